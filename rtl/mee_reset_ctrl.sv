@@ -1,0 +1,45 @@
+// Core reset of the clk domain and the scan enable that waits for it after test mode is entered.
+module mee_reset_ctrl (
+  input  logic clk,
+  input  logic rst_n,                       // pin, asynchronous
+  input  logic test_mode,                   // pin, static during a test
+  input  logic scan_en,                     // pin
+  output logic core_rst_n,                  // synchronous reset of the clk domain
+  output logic core_scan_en);               // scan enable of every chain in the clk domain
+
+  logic sync_rst_n;
+  logic test_mode_sync;
+  logic [4:0] hold_count;
+  logic hold_done;
+
+  mee_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(sync_rst_n));
+
+  // TEST MODE ENTRY
+  // These flops have no reset and stay off the scan chains. The rst_n pin belongs to the
+  // tester in test mode, so it must not restart the hold, and a scan shift must not end it.
+  mee_sync #(.WIDTH(1)) u_test_mode_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(test_mode),
+    .q(test_mode_sync));
+
+  always_ff @(posedge clk) begin
+    if (!test_mode_sync) begin
+      hold_count <= '0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + 5'd1;
+    end
+  end
+
+  assign hold_done = hold_count[4];
+
+  // The domain is held in reset from the rise of test_mode until 16 cycles after it has been
+  // synchronised, and scan shifting is blocked for as long, so no secret reaches scan_out.
+  assign core_rst_n = test_mode ? (sync_rst_n && hold_done) : sync_rst_n;
+  assign core_scan_en = scan_en && test_mode && hold_done;
+
+endmodule
