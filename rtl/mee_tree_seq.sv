@@ -1,0 +1,1166 @@
+// Integrity tree of counter nodes: version service, bitmap lines, miss walks and evictions.
+module mee_tree_seq (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // configuration
+  input  logic             cfg_enable,
+  input  logic [63:0]      cfg_hash_key,
+  input  logic [127:0]     cfg_tree_key,
+  input  logic [31:0]      cfg_boot_nonce,
+  input  logic             wipe,
+  output logic             wipe_busy,
+  output logic             err_node_mac,
+
+  // version service
+  input  logic             ver_req_valid,
+  output logic             ver_req_ready,
+  input  logic             ver_req_write,
+  input  logic [26:0]      ver_req_addr,
+  output logic             ver_rsp_valid,
+  input  logic             ver_rsp_ready,
+  output logic [55:0]      ver_rsp_version,
+  output logic             ver_rsp_error,
+
+  // bitmap service
+  input  logic             bm_req_valid,
+  output logic             bm_req_ready,
+  input  logic [1:0]       bm_req_slice,
+  input  logic             bm_req_write,
+  input  logic [20:0]      bm_req_page,
+  input  logic [63:0]      bm_req_word,
+  output logic             bm_rsp_valid,
+  input  logic             bm_rsp_ready,
+  output logic [1:0]       bm_rsp_slice,
+  output logic [63:0]      bm_rsp_word,
+  output logic             bm_rsp_error,
+
+  // DRAM
+  output logic             tree_mem_req_valid,
+  input  logic             tree_mem_req_ready,
+  output logic             tree_mem_req_write,
+  output logic [27:0]      tree_mem_req_addr,
+  output logic [5:0]       tree_mem_req_tag,
+  output logic [511:0]     tree_mem_req_data,
+  output logic [63:0]      tree_mem_req_meta,
+  input  logic             tree_mem_rsp_valid,
+  input  logic [5:0]       tree_mem_rsp_tag,
+  input  logic [511:0]     tree_mem_rsp_data,
+  input  logic [63:0]      tree_mem_rsp_meta,
+
+  // memory BIST of the node cache macros
+  input  logic [7:0]       bist_en,
+  input  logic [7:0]       bist_we,
+  input  logic [7:0][7:0]  bist_addr,
+  input  logic [7:0]       bist_data,
+  input  logic [7:0]       bist_clear,
+  output logic [7:0]       bist_fail
+);
+
+  // NODE ROW FORMAT
+  // Counters c0..c7 in [447:0], then the tag, valid, dirty and the number of cached children.
+  localparam int ROW_TAG = 448;
+  localparam int ROW_VALID = 464;
+  localparam int ROW_DIRTY = 465;
+  localparam int ROW_CHILDREN = 466;
+
+  // Levels 0..7 are the data tree (0 = leaf), levels 8..13 the bitmap tree (8 = its leaf).
+  localparam logic [3:0] DATA_LEAF = 4'd0;
+  localparam logic [3:0] DATA_TOP = 4'd7;
+  localparam logic [3:0] BITMAP_LEAF = 4'd8;
+  localparam logic [3:0] BITMAP_TOP = 4'd13;
+
+  // SET PLACEMENT
+  // Every level owns an aligned range of the 512 sets, so a node never competes for a set with its
+  // ancestors. The cache is inclusive (a cached node's parent is cached), so an eviction always finds
+  // its parent on chip and never needs a walk. Set bit 0 selects the bank.
+  // The nine top nodes (levels 7 and 13) have a set each and are never evicted. Their root counters
+  // therefore stay zero, need no flops, and the top nodes are created as zeros after every wipe.
+  function automatic logic [3:0] set_bits(input logic [3:0] level);
+    case (level)
+      4'd0: set_bits = 4'd8;
+      4'd1: set_bits = 4'd6;
+      4'd2: set_bits = 4'd5;
+      4'd3: set_bits = 4'd4;
+      4'd4: set_bits = 4'd4;
+      4'd5: set_bits = 4'd4;
+      4'd6: set_bits = 4'd4;
+      4'd7: set_bits = 4'd3;
+      4'd8: set_bits = 4'd5;
+      4'd9: set_bits = 4'd4;
+      4'd10: set_bits = 4'd4;
+      4'd11: set_bits = 4'd3;
+      4'd12: set_bits = 4'd3;
+      default: set_bits = 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic [8:0] set_base(input logic [3:0] level);
+    case (level)
+      4'd0: set_base = 9'd0;
+      4'd1: set_base = 9'd256;
+      4'd2: set_base = 9'd320;
+      4'd3: set_base = 9'd384;
+      4'd4: set_base = 9'd400;
+      4'd5: set_base = 9'd416;
+      4'd6: set_base = 9'd432;
+      4'd7: set_base = 9'd480;
+      4'd8: set_base = 9'd352;
+      4'd9: set_base = 9'd448;
+      4'd10: set_base = 9'd464;
+      4'd11: set_base = 9'd488;
+      4'd12: set_base = 9'd496;
+      default: set_base = 9'd504;
+    endcase
+  endfunction
+
+  function automatic logic [8:0] node_set(input logic [3:0] level, input logic [23:0] index);
+    logic [8:0] mask;
+    mask = 9'((10'd1 << set_bits(level)) - 10'd1);
+    node_set = set_base(level) | (index[8:0] & mask);
+  endfunction
+
+  function automatic logic [15:0] node_tag(input logic [3:0] level, input logic [23:0] index);
+    node_tag = 16'(index >> set_bits(level));
+  endfunction
+
+  function automatic logic [23:0] node_index(input logic [3:0] level, input logic [8:0] set, input logic [15:0] tag);
+    logic [8:0] mask;
+    mask = 9'((10'd1 << set_bits(level)) - 10'd1);
+    node_index = ({8'b0, tag} << set_bits(level)) | {15'b0, set & mask};
+  endfunction
+
+  function automatic logic node_is_top(input logic [3:0] level);
+    node_is_top = (level == DATA_TOP) || (level == BITMAP_TOP);
+  endfunction
+
+  function automatic logic [27:0] node_dram_addr(input logic [3:0] level, input logic [23:0] index);
+    if (level < BITMAP_LEAF) begin
+      node_dram_addr = mee_pkg::node_addr(level[2:0], index);
+    end else begin
+      node_dram_addr = mee_pkg::bnode_addr(3'(level - BITMAP_LEAF), index[14:0]);
+    end
+  endfunction
+
+  // Index of the node at a level on the path above a leaf of the same tree.
+  function automatic logic [23:0] path_index(input logic [3:0] level, input logic [23:0] leaf_index);
+    logic [2:0] height;
+    height = (level < BITMAP_LEAF) ? level[2:0] : 3'(level - BITMAP_LEAF);
+    path_index = leaf_index >> (3 * height);
+  endfunction
+
+  function automatic logic [55:0] row_counter(input logic [511:0] row, input logic [2:0] slot);
+    row_counter = row[56*slot +: 56];
+  endfunction
+
+  typedef enum logic [5:0] {
+    IDLE,
+    PROBE_RD,
+    PROBE_CHK,
+    INS_OCC_RD,
+    INS_OCC_CHK,
+    EV_LOOK,
+    EV_CHILD_RD,
+    EV_CHILD_CHK,
+    EV_CUR_RD,
+    EV_CUR_CHK,
+    EV_TAKE,
+    EV_PAR_RD,
+    EV_PAR_CHK,
+    EV_MAC,
+    EV_MAC_WAIT,
+    EV_MEM_WAIT,
+    EV_INV,
+    EV_NEXT,
+    INS_FETCH,
+    INS_MEM_WAIT,
+    INS_MAC_WAIT,
+    INS_WR,
+    INS_PAR2_RD,
+    INS_PAR2_CHK,
+    INS_NEXT,
+    TARGET_DONE,
+    AHEAD_PICK,
+    AHEAD_RD,
+    AHEAD_CHK,
+    AHEAD_WAIT,
+    INS_AHEAD_WAIT,
+    BM_RD,
+    BM_CHK,
+    BM_FETCH,
+    BM_MEM_WAIT,
+    BM_MAC_WAIT,
+    BM_USE,
+    BM_NODE_RD,
+    BM_NODE_CHK,
+    BM_MAC2,
+    BM_MAC2_WAIT,
+    BM_MEM_WR_WAIT,
+    BM_RSP_WAIT,
+    FAIL
+  } state_t;
+
+  localparam logic [1:0] CHANGE_COUNT = 2'd0;      // increment the slot and mark the row dirty
+  localparam logic [1:0] CHANGE_EVICT = 2'd1;      // a child leaves, counted if it was dirty
+  localparam logic [1:0] CHANGE_INSTALL = 2'd2;    // a child arrives
+
+  typedef enum logic [1:0] {
+    OP_VER,
+    OP_BM_FILL,
+    OP_BM_WRITE
+  } op_t;
+
+  logic enable;
+  logic clear;
+  logic sweep_busy;
+
+  // NODE CACHE PORTS
+  logic [1:0]        bank_ce;
+  logic [1:0]        bank_we;
+  logic [1:0][7:0]   bank_row;
+  logic [1:0][511:0] bank_wdata;
+  logic [1:0][511:0] bank_rdata;
+
+  // version pipeline
+  logic        ver_read_req;
+  logic        ver_read_bank;
+  logic [7:0]  ver_read_row;
+  logic        ver_read_grant;
+  logic        ver_write_valid;
+  logic        ver_write_bank;
+  logic [7:0]  ver_write_row;
+  logic [511:0] ver_write_data;
+  logic        miss_valid;
+  logic [26:0] miss_addr;
+  logic        miss_done;
+  logic        miss_error;
+
+  // sequencer access, registered ahead of the macro pins
+  logic        access_valid;
+  logic        access_write;
+  logic [8:0]  access_set;
+  logic [511:0] access_data;
+  logic        access_grant;
+  logic        read_pending;
+  logic        read_bank;
+  logic        row_ready;
+  logic [511:0] row_q;
+
+  // SEQUENCER STATE
+  state_t      state;
+  op_t         op;
+  logic [3:0]  target_level;
+  logic [23:0] target_index;
+  logic [3:0]  node_level;                          // node being probed or installed
+  logic [23:0] node_idx;
+  logic [3:0]  top_level;                           // root of the subtree being evicted
+  logic [23:0] top_idx;
+  logic [3:0]  cur_level;                           // node of that subtree being evicted now
+  logic [23:0] cur_idx;
+  logic [2:0]  child;
+  logic        forced;
+  logic        cur_dirty;
+  logic [55:0] counter;                             // parent counter of the MAC being made
+  logic [55:0] parent_counter;                      // parent counter of the node to install next
+  logic [511:0] line;
+  logic [63:0] meta;
+
+  logic        bm_pending;
+  logic        bm_line_hit;
+
+  // BITMAP LINE CACHE
+  // The last verified bitmap line is kept, and bitmap writes go through it to DRAM, so it always
+  // equals the DRAM line under the current counter. Consecutive pages share a line.
+  logic        kept_valid;
+  logic [17:0] kept_index;
+  logic [511:0] kept_line;
+  logic [1:0]  bm_slice;
+  logic        bm_write;
+  logic [20:0] bm_page;
+  logic [63:0] bm_word;
+
+  logic        mem_valid;
+  logic        mem_write;
+  logic [27:0] mem_addr;
+  logic [5:0]  mem_tag;
+
+  logic        mac_valid;
+  logic        mac_line_valid;
+  logic        mac_ready;
+  logic        mac_bitmap;
+  logic [27:0] mac_addr;
+  logic        mac_rsp_valid;
+  logic [63:0] mac_rsp;
+  logic [63:0] mac_q;
+
+  logic        mem_rsp_match;
+
+  // LOOK-AHEAD FETCH
+  // After a miss that continues an ascending run of leaves, the next leaves are read from DRAM ahead
+  // of their own misses. An entry is dropped when its leaf is written back, so it never holds an old
+  // image, and it is verified like any other fetch when it is used.
+  localparam int AHEAD = 2;                          // entries; the entry indexes below are one bit
+
+  logic        last_miss_valid;
+  logic [23:0] last_miss_leaf;
+  logic [23:0] ahead_candidate;
+  logic [AHEAD-1:0]        ahead_valid;
+  logic [AHEAD-1:0]        ahead_arrived;
+  logic [AHEAD-1:0][23:0]  ahead_leaf;
+  logic [AHEAD-1:0][5:0]   ahead_tag;
+  logic [AHEAD-1:0][511:0] ahead_line;
+  logic [AHEAD-1:0]        ahead_capture;
+  logic [AHEAD-1:0]        ahead_match;
+  logic [AHEAD-1:0]        ahead_known;
+  logic        ahead_free;
+  logic        ahead_free_index;
+  logic        ahead_hit_index;
+  logic        ahead_select;
+  logic [3:0]  node_parent_level;
+  logic [23:0] node_parent_idx;
+  logic [3:0]  cur_parent_level;
+  logic [23:0] cur_parent_idx;
+  logic [3:0]  child_level;
+  logic [23:0] child_idx;
+  logic [511:0] row_updated;
+  logic [7:0]  row_slot;                            // one-hot counter slot of the row being read
+  logic [1:0]  row_change;                          // what the read-modify-write does to it
+  logic [55:0] row_slot_counter;
+  logic [55:0] row_slot_next;
+
+  assign enable = cfg_enable && !sweep_busy;
+
+  // WIPE
+  // The wipe is registered here because it clears most flops of the tree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= wipe;
+    end
+  end
+
+  assign wipe_busy = sweep_busy || wipe || clear;
+
+  // NODE CACHE
+  mee_node_cache u_cache (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .wipe(clear),
+    .sweep_busy(sweep_busy),
+    .bank_ce(bank_ce),
+    .bank_we(bank_we),
+    .bank_row(bank_row),
+    .bank_wdata(bank_wdata),
+    .bank_rdata(bank_rdata),
+    .bist_en(bist_en),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail)
+  );
+
+  // VERSION PIPELINE
+  mee_tree_ver u_ver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .flush(clear),
+    .ver_req_valid(ver_req_valid),
+    .ver_req_ready(ver_req_ready),
+    .ver_req_write(ver_req_write),
+    .ver_req_addr(ver_req_addr),
+    .ver_rsp_valid(ver_rsp_valid),
+    .ver_rsp_ready(ver_rsp_ready),
+    .ver_rsp_version(ver_rsp_version),
+    .ver_rsp_error(ver_rsp_error),
+    .read_req(ver_read_req),
+    .read_bank(ver_read_bank),
+    .read_row(ver_read_row),
+    .read_grant(ver_read_grant),
+    .bank_rdata(bank_rdata),
+    .write_valid(ver_write_valid),
+    .write_bank(ver_write_bank),
+    .write_row(ver_write_row),
+    .write_data(ver_write_data),
+    .other_write(access_grant && access_write),
+    .other_write_bank(access_set[0]),
+    .other_write_row(access_set[8:1]),
+    .miss_valid(miss_valid),
+    .miss_addr(miss_addr),
+    .miss_done(miss_done),
+    .miss_error(miss_error)
+  );
+
+  // BANK ARBITER
+  // A pipeline write was decided a cycle earlier and always goes. The sequencer comes next and
+  // the pipeline's read takes a bank that is left free.
+  assign access_grant = access_valid && !(ver_write_valid && (ver_write_bank == access_set[0]));
+  assign ver_read_grant = ver_read_req
+                       && !(ver_write_valid && (ver_write_bank == ver_read_bank))
+                       && !(access_grant && (access_set[0] == ver_read_bank));
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_ce[b] = 1'b0;
+      bank_we[b] = 1'b0;
+      bank_row[b] = ver_read_row;
+      bank_wdata[b] = ver_write_data;
+      if (ver_write_valid && (ver_write_bank == b[0])) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_row[b] = ver_write_row;
+      end else if (access_grant && (access_set[0] == b[0])) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = access_write;
+        bank_row[b] = access_set[8:1];
+        bank_wdata[b] = access_data;
+      end else if (ver_read_grant && (ver_read_bank == b[0])) begin
+        bank_ce[b] = 1'b1;
+      end
+    end
+  end
+
+  // SEQUENCER READ DATA
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      read_pending <= 1'b0;
+      read_bank <= 1'b0;
+      row_ready <= 1'b0;
+    end else begin
+      read_pending <= access_grant && !access_write;
+      read_bank <= access_set[0];
+      row_ready <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      row_q <= bank_rdata[read_bank];
+    end
+    for (int e = 0; e < AHEAD; e++) begin
+      if (ahead_capture[e]) begin
+        ahead_line[e] <= tree_mem_rsp_data;
+      end
+    end
+    if ((state == BM_USE) || (state == BM_MAC2)) begin
+      kept_line <= line;
+    end
+  end
+
+  // NODE MAC
+  mee_node_mac u_mac (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hash_key(cfg_hash_key),
+    .tree_key(cfg_tree_key),
+    .boot_nonce(cfg_boot_nonce),
+    .req_valid(mac_valid),
+    .req_ready(mac_ready),
+    .req_bitmap(mac_bitmap),
+    .req_addr(mac_addr),
+    .req_counter(counter),
+    .req_line_valid(mac_line_valid),
+    .req_line(line),
+    .rsp_valid(mac_rsp_valid),
+    .rsp_mac(mac_rsp)
+  );
+
+  // DRAM REQUESTS
+  assign tree_mem_req_valid = mem_valid;
+  assign tree_mem_req_write = mem_write;
+  assign tree_mem_req_addr = mem_addr;
+  assign tree_mem_req_tag = mem_tag;
+  assign tree_mem_req_data = line;
+  assign tree_mem_req_meta = mac_q;
+
+  assign mem_rsp_match = tree_mem_rsp_valid && (tree_mem_rsp_tag == mem_tag);
+
+  // LOOK-AHEAD ENTRIES
+  always_comb begin
+    ahead_free = 1'b0;
+    ahead_free_index = 1'b0;
+    ahead_hit_index = 1'b0;
+    for (int e = 0; e < AHEAD; e++) begin
+      ahead_capture[e] = ahead_valid[e] && !ahead_arrived[e] && tree_mem_rsp_valid && (tree_mem_rsp_tag == ahead_tag[e]);
+      ahead_match[e] = ahead_valid[e] && (node_level == DATA_LEAF) && (node_idx == ahead_leaf[e]);
+      ahead_known[e] = ahead_valid[e] && (ahead_leaf[e] == ahead_candidate);
+      if (!ahead_valid[e] && !ahead_free) begin
+        ahead_free = 1'b1;
+        ahead_free_index = e[0];
+      end
+      if (ahead_match[e]) begin
+        ahead_hit_index = e[0];
+      end
+    end
+  end
+
+  // BITMAP REQUESTS
+  assign bm_req_ready = enable && !bm_pending;
+  assign bm_line_hit = kept_valid && (kept_index == bm_page[20:3]);
+
+  // NODE RELATIONS
+  assign node_parent_level = node_level + 4'd1;
+  assign node_parent_idx = node_idx >> 3;
+  assign cur_parent_level = cur_level + 4'd1;
+  assign cur_parent_idx = cur_idx >> 3;
+  assign child_level = cur_level - 4'd1;
+  assign child_idx = {cur_idx[20:0], child};
+
+  // ROW UPDATES
+  always_comb begin
+    row_slot_counter = '0;
+    for (int j = 0; j < 8; j++) begin
+      row_slot_counter = row_slot_counter | ({56{row_slot[j]}} & row_q[56*j +: 56]);
+    end
+  end
+
+  assign row_slot_next = row_slot_counter + 56'd1;
+
+  always_comb begin
+    row_updated = row_q;
+    case (row_change)
+      CHANGE_EVICT: begin
+        for (int j = 0; j < 8; j++) begin
+          if (row_slot[j] && cur_dirty) begin
+            row_updated[56*j +: 56] = row_slot_next;
+          end
+        end
+        row_updated[ROW_CHILDREN +: 4] = row_q[ROW_CHILDREN +: 4] - 4'd1;
+        row_updated[ROW_DIRTY] = row_q[ROW_DIRTY] || cur_dirty;
+      end
+      CHANGE_INSTALL: begin
+        row_updated[ROW_CHILDREN +: 4] = row_q[ROW_CHILDREN +: 4] + 4'd1;
+      end
+      default: begin
+        for (int j = 0; j < 8; j++) begin
+          if (row_slot[j]) begin
+            row_updated[56*j +: 56] = row_slot_next;
+          end
+        end
+        row_updated[ROW_DIRTY] = 1'b1;
+      end
+    endcase
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      state <= IDLE;
+      op <= OP_VER;
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      access_set <= '0;
+      mem_valid <= 1'b0;
+      mem_write <= 1'b0;
+      mem_addr <= '0;
+      // Tags run on across a wipe, so a late response of an old read is less likely to match.
+      if (!rst_n) begin
+        mem_tag <= '0;
+      end
+      mac_valid <= 1'b0;
+      mac_line_valid <= 1'b0;
+      mac_bitmap <= 1'b0;
+      mac_addr <= '0;
+      mac_q <= '0;
+      bm_pending <= 1'b0;
+      kept_valid <= 1'b0;
+      kept_index <= '0;
+      bm_slice <= '0;
+      bm_write <= 1'b0;
+      bm_page <= '0;
+      bm_word <= '0;
+      bm_rsp_valid <= 1'b0;
+      bm_rsp_slice <= '0;
+      bm_rsp_word <= '0;
+      bm_rsp_error <= 1'b0;
+      miss_done <= 1'b0;
+      miss_error <= 1'b0;
+      err_node_mac <= 1'b0;
+      counter <= '0;
+      parent_counter <= '0;
+      target_level <= '0;
+      target_index <= '0;
+      node_level <= '0;
+      node_idx <= '0;
+      top_level <= '0;
+      top_idx <= '0;
+      cur_level <= '0;
+      cur_idx <= '0;
+      child <= '0;
+      row_slot <= '0;
+      row_change <= CHANGE_COUNT;
+      forced <= 1'b0;
+      cur_dirty <= 1'b0;
+      last_miss_valid <= 1'b0;
+      last_miss_leaf <= '0;
+      ahead_candidate <= '0;
+      ahead_valid <= '0;
+      ahead_arrived <= '0;
+      ahead_leaf <= '0;
+      ahead_tag <= '0;
+      ahead_select <= 1'b0;
+    end else begin
+      miss_done <= 1'b0;
+      miss_error <= 1'b0;
+      err_node_mac <= 1'b0;
+
+      if (access_grant) begin
+        access_valid <= 1'b0;
+      end
+      if (tree_mem_req_valid && tree_mem_req_ready) begin
+        mem_valid <= 1'b0;
+      end
+      if (mac_valid && mac_ready) begin
+        mac_valid <= 1'b0;
+      end
+      if (mac_rsp_valid) begin
+        mac_q <= mac_rsp;
+      end
+      if (bm_rsp_valid && bm_rsp_ready) begin
+        bm_rsp_valid <= 1'b0;
+      end
+
+      for (int e = 0; e < AHEAD; e++) begin
+        if (ahead_capture[e]) begin
+          ahead_arrived[e] <= 1'b1;
+        end
+      end
+
+      if (bm_req_valid && bm_req_ready) begin
+        bm_pending <= 1'b1;
+        bm_slice <= bm_req_slice;
+        bm_write <= bm_req_write;
+        bm_page <= bm_req_page;
+        bm_word <= bm_req_word;
+      end
+
+      case (state)
+        IDLE: begin
+          if (enable && miss_valid && !miss_done && !miss_error) begin
+            op <= OP_VER;
+            target_level <= DATA_LEAF;
+            target_index <= miss_addr[26:3];
+            node_level <= DATA_LEAF + 4'd1;
+            node_idx <= {3'b0, miss_addr[26:6]};
+            state <= PROBE_RD;
+          end else if (enable && bm_pending && !bm_write && bm_line_hit) begin
+            op <= OP_BM_FILL;
+            bm_rsp_valid <= 1'b1;
+            bm_rsp_slice <= bm_slice;
+            bm_rsp_word <= kept_line[64*bm_page[2:0] +: 64];
+            bm_rsp_error <= 1'b0;
+            state <= BM_RSP_WAIT;
+          end else if (enable && bm_pending) begin
+            op <= bm_write ? OP_BM_WRITE : OP_BM_FILL;
+            target_level <= BITMAP_LEAF;
+            target_index <= {9'b0, bm_page[20:6]};
+            node_level <= BITMAP_LEAF;
+            node_idx <= {9'b0, bm_page[20:6]};
+            state <= PROBE_RD;
+          end
+        end
+
+        // WALK UP
+        // Find the lowest cached node on the path; by inclusion every node above it is cached.
+        // A version miss starts at the leaf's parent, since the pipeline found the leaf missing.
+        PROBE_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(node_level, node_idx);
+            row_slot <= 8'b1 << 3'(path_index(node_level - 4'd1, target_index));
+            state <= PROBE_CHK;
+          end
+        end
+
+        PROBE_CHK: begin
+          if (row_ready) begin
+            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(node_level, node_idx))) begin
+              if (node_level == target_level) begin
+                state <= TARGET_DONE;
+              end else begin
+                parent_counter <= row_slot_counter;
+                node_level <= node_level - 4'd1;
+                node_idx <= path_index(node_level - 4'd1, target_index);
+                state <= INS_OCC_RD;
+              end
+            end else if (node_is_top(node_level)) begin
+              parent_counter <= '0;
+              state <= INS_OCC_RD;
+            end else begin
+              node_level <= node_parent_level;
+              node_idx <= node_parent_idx;
+              state <= PROBE_RD;
+            end
+          end
+        end
+
+        // INSTALL, TOP DOWN
+        INS_OCC_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(node_level, node_idx);
+            state <= INS_OCC_CHK;
+          end
+        end
+
+        INS_OCC_CHK: begin
+          if (row_ready) begin
+            if (row_q[ROW_VALID]) begin
+              top_level <= node_level;
+              top_idx <= node_index(node_level, node_set(node_level, node_idx), row_q[ROW_TAG +: 16]);
+              cur_level <= node_level;
+              cur_idx <= node_index(node_level, node_set(node_level, node_idx), row_q[ROW_TAG +: 16]);
+              forced <= 1'b0;
+              state <= EV_LOOK;
+            end else begin
+              state <= INS_FETCH;
+            end
+          end
+        end
+
+        // EVICT A SUBTREE
+        // The victim's cached descendants leave first, deepest first, each one under a cached parent.
+        EV_LOOK: begin
+          if ((row_q[ROW_CHILDREN +: 4] != 4'd0) && !forced) begin
+            child <= '0;
+            state <= EV_CHILD_RD;
+          end else begin
+            state <= EV_TAKE;
+          end
+        end
+
+        EV_CHILD_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(child_level, child_idx);
+            state <= EV_CHILD_CHK;
+          end
+        end
+
+        EV_CHILD_CHK: begin
+          if (row_ready) begin
+            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(child_level, child_idx))) begin
+              cur_level <= child_level;
+              cur_idx <= child_idx;
+              state <= EV_LOOK;
+            end else if (child == 3'd7) begin
+              // A child count without a cached child is dropped rather than searched forever.
+              forced <= 1'b1;
+              state <= EV_CUR_RD;
+            end else begin
+              child <= child + 3'd1;
+              state <= EV_CHILD_RD;
+            end
+          end
+        end
+
+        EV_CUR_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(cur_level, cur_idx);
+            state <= EV_CUR_CHK;
+          end
+        end
+
+        EV_CUR_CHK: begin
+          if (row_ready) begin
+            state <= EV_LOOK;
+          end
+        end
+
+        EV_TAKE: begin
+          line <= row_q;
+          cur_dirty <= row_q[ROW_DIRTY];
+          forced <= 1'b0;
+          state <= EV_PAR_RD;
+        end
+
+        EV_PAR_RD: begin
+          top_never_evicted : assert (!node_is_top(cur_level));
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(cur_parent_level, cur_parent_idx);
+            row_slot <= 8'b1 << cur_idx[2:0];
+            row_change <= CHANGE_EVICT;
+            state <= EV_PAR_CHK;
+          end
+        end
+
+        EV_PAR_CHK: begin
+          if (row_ready) begin
+            counter <= row_slot_next;
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_data <= row_updated;
+            state <= cur_dirty ? EV_MAC : EV_INV;
+          end
+        end
+
+        EV_MAC: begin
+          mac_valid <= 1'b1;
+          mac_line_valid <= 1'b1;
+          mac_bitmap <= 1'b0;
+          mac_addr <= node_dram_addr(cur_level, cur_idx);
+          state <= EV_MAC_WAIT;
+        end
+
+        EV_MAC_WAIT: begin
+          if (mac_rsp_valid) begin
+            for (int e = 0; e < AHEAD; e++) begin
+              if ((cur_level == DATA_LEAF) && (cur_idx == ahead_leaf[e])) begin
+                ahead_valid[e] <= 1'b0;
+              end
+            end
+            line[511:448] <= mac_rsp;
+            mem_valid <= 1'b1;
+            mem_write <= 1'b1;
+            mem_addr <= mac_addr;
+            state <= EV_MEM_WAIT;
+          end
+        end
+
+        EV_MEM_WAIT: begin
+          if (!mem_valid) begin
+            state <= EV_INV;
+          end
+        end
+
+        EV_INV: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_set <= node_set(cur_level, cur_idx);
+            access_data <= '0;
+            state <= EV_NEXT;
+          end
+        end
+
+        EV_NEXT: begin
+          if ((cur_level == top_level) && (cur_idx == top_idx)) begin
+            state <= INS_FETCH;
+          end else begin
+            cur_level <= top_level;
+            cur_idx <= top_idx;
+            state <= EV_CUR_RD;
+          end
+        end
+
+        // FETCH AND VERIFY
+        // The parent counter was read on the way down, and an eviction never changes that slot.
+        // A node under a zero counter was never written back and starts as zeros.
+        INS_FETCH: begin
+          mac_addr <= node_dram_addr(node_level, node_idx);
+          counter <= parent_counter;
+          if (parent_counter == 56'd0) begin
+            line <= '0;
+            state <= INS_WR;
+          end else if (|ahead_match) begin
+            ahead_select <= ahead_hit_index;
+            mac_valid <= 1'b1;
+            mac_line_valid <= 1'b0;
+            mac_bitmap <= 1'b0;
+            state <= INS_AHEAD_WAIT;
+          end else begin
+            mac_valid <= 1'b1;
+            mac_line_valid <= 1'b0;
+            mac_bitmap <= 1'b0;
+            mem_valid <= 1'b1;
+            mem_write <= 1'b0;
+            mem_addr <= node_dram_addr(node_level, node_idx);
+            mem_tag <= mem_tag + 6'd1;
+            state <= INS_MEM_WAIT;
+          end
+        end
+
+        INS_AHEAD_WAIT: begin
+          if (ahead_arrived[ahead_select]) begin
+            line <= ahead_line[ahead_select];
+            mac_line_valid <= 1'b1;
+            ahead_valid[ahead_select] <= 1'b0;
+            state <= INS_MAC_WAIT;
+          end
+        end
+
+        // The pad was started with the read, so only the hash is left once the line is in.
+        INS_MEM_WAIT: begin
+          if (!mem_valid && mem_rsp_match) begin
+            line <= tree_mem_rsp_data;
+            mac_line_valid <= 1'b1;
+            state <= INS_MAC_WAIT;
+          end
+        end
+
+        INS_MAC_WAIT: begin
+          if (mac_rsp_valid) begin
+            state <= (mac_rsp == line[511:448]) ? INS_WR : FAIL;
+          end
+        end
+
+        INS_WR: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_set <= node_set(node_level, node_idx);
+            access_data <= '0;
+            access_data[447:0] <= line[447:0];
+            access_data[ROW_TAG +: 16] <= node_tag(node_level, node_idx);
+            access_data[ROW_VALID] <= 1'b1;
+            state <= node_is_top(node_level) ? INS_NEXT : INS_PAR2_RD;
+          end
+        end
+
+        INS_PAR2_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(node_parent_level, node_parent_idx);
+            row_change <= CHANGE_INSTALL;
+            state <= INS_PAR2_CHK;
+          end
+        end
+
+        INS_PAR2_CHK: begin
+          if (row_ready) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_data <= row_updated;
+            state <= INS_NEXT;
+          end
+        end
+
+        INS_NEXT: begin
+          if (node_level == target_level) begin
+            state <= TARGET_DONE;
+          end else begin
+            parent_counter <= row_counter(line, 3'(path_index(node_level - 4'd1, target_index)));
+            node_level <= node_level - 4'd1;
+            node_idx <= path_index(node_level - 4'd1, target_index);
+            state <= INS_OCC_RD;
+          end
+        end
+
+        TARGET_DONE: begin
+          if (op == OP_VER) begin
+            miss_done <= 1'b1;
+            last_miss_valid <= 1'b1;
+            last_miss_leaf <= target_index;
+            if (last_miss_valid && (target_index == last_miss_leaf + 24'd1)) begin
+              // entries that the run has passed are of no more use
+              for (int e = 0; e < AHEAD; e++) begin
+                if ((ahead_leaf[e] <= target_index) || (ahead_leaf[e] > target_index + 24'(AHEAD))) begin
+                  ahead_valid[e] <= 1'b0;
+                end
+              end
+              ahead_candidate <= target_index + 24'd1;
+              state <= AHEAD_PICK;
+            end else begin
+              state <= IDLE;
+            end
+          end else begin
+            state <= BM_RD;
+          end
+        end
+
+        // The pipeline runs again meanwhile; these states touch only a parent row and the DRAM port.
+        AHEAD_PICK: begin
+          if ((ahead_candidate > target_index + 24'(AHEAD)) || (!(|ahead_known) && !ahead_free)) begin
+            state <= IDLE;
+          end else if (|ahead_known) begin
+            ahead_candidate <= ahead_candidate + 24'd1;
+          end else begin
+            node_level <= DATA_LEAF + 4'd1;
+            node_idx <= ahead_candidate >> 3;
+            state <= AHEAD_RD;
+          end
+        end
+
+        AHEAD_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(node_level, node_idx);
+            row_slot <= 8'b1 << ahead_candidate[2:0];
+            state <= AHEAD_CHK;
+          end
+        end
+
+        AHEAD_CHK: begin
+          if (row_ready) begin
+            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(node_level, node_idx)) &&
+                (row_slot_counter != 56'd0)) begin
+              mem_valid <= 1'b1;
+              mem_write <= 1'b0;
+              mem_addr <= node_dram_addr(DATA_LEAF, ahead_candidate);
+              mem_tag <= mem_tag + 6'd1;
+              ahead_valid[ahead_free_index] <= 1'b1;
+              ahead_arrived[ahead_free_index] <= 1'b0;
+              ahead_leaf[ahead_free_index] <= ahead_candidate;
+              ahead_tag[ahead_free_index] <= mem_tag + 6'd1;
+            end
+            state <= AHEAD_WAIT;
+          end
+        end
+
+        AHEAD_WAIT: begin
+          if (!mem_valid) begin
+            ahead_candidate <= ahead_candidate + 24'd1;
+            state <= AHEAD_PICK;
+          end
+        end
+
+        // BITMAP LINE
+        BM_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(target_level, target_index);
+            row_slot <= 8'b1 << bm_page[5:3];
+            state <= BM_CHK;
+          end
+        end
+
+        BM_CHK: begin
+          if (row_ready) begin
+            counter <= row_slot_counter;
+            state <= BM_FETCH;
+          end
+        end
+
+        // A bitmap line under a zero counter reads as all ones: every line of its pages is known zero.
+        BM_FETCH: begin
+          mac_addr <= mee_pkg::bitmap_line_addr(bm_page);
+          if (counter == 56'd0) begin
+            line <= '1;
+            state <= BM_USE;
+          end else if (bm_line_hit) begin
+            line <= kept_line;
+            state <= BM_USE;
+          end else begin
+            mac_valid <= 1'b1;
+            mac_line_valid <= 1'b0;
+            mac_bitmap <= 1'b1;
+            mem_valid <= 1'b1;
+            mem_write <= 1'b0;
+            mem_addr <= mee_pkg::bitmap_line_addr(bm_page);
+            mem_tag <= mem_tag + 6'd1;
+            state <= BM_MEM_WAIT;
+          end
+        end
+
+        BM_MEM_WAIT: begin
+          if (!mem_valid && mem_rsp_match) begin
+            line <= tree_mem_rsp_data;
+            meta <= tree_mem_rsp_meta;
+            mac_line_valid <= 1'b1;
+            state <= BM_MAC_WAIT;
+          end
+        end
+
+        BM_MAC_WAIT: begin
+          if (mac_rsp_valid) begin
+            state <= (mac_rsp == meta) ? BM_USE : FAIL;
+          end
+        end
+
+        BM_USE: begin
+          kept_valid <= 1'b1;
+          kept_index <= bm_page[20:3];
+          if (op == OP_BM_FILL) begin
+            bm_rsp_valid <= 1'b1;
+            bm_rsp_slice <= bm_slice;
+            bm_rsp_word <= line[64*bm_page[2:0] +: 64];
+            bm_rsp_error <= 1'b0;
+            state <= BM_RSP_WAIT;
+          end else begin
+            line[64*bm_page[2:0] +: 64] <= bm_word;
+            state <= BM_NODE_RD;
+          end
+        end
+
+        BM_NODE_RD: begin
+          if (!access_valid) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(target_level, target_index);
+            row_slot <= 8'b1 << bm_page[5:3];
+            row_change <= CHANGE_COUNT;
+            state <= BM_NODE_CHK;
+          end
+        end
+
+        BM_NODE_CHK: begin
+          if (row_ready) begin
+            counter <= row_slot_next;
+            access_valid <= 1'b1;
+            access_write <= 1'b1;
+            access_data <= row_updated;
+            state <= BM_MAC2;
+          end
+        end
+
+        BM_MAC2: begin
+          mac_valid <= 1'b1;
+          mac_line_valid <= 1'b1;
+          mac_bitmap <= 1'b1;
+          state <= BM_MAC2_WAIT;
+        end
+
+        BM_MAC2_WAIT: begin
+          if (mac_rsp_valid) begin
+            mem_valid <= 1'b1;
+            mem_write <= 1'b1;
+            mem_addr <= mac_addr;
+            state <= BM_MEM_WR_WAIT;
+          end
+        end
+
+        BM_MEM_WR_WAIT: begin
+          if (!mem_valid) begin
+            bm_pending <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        BM_RSP_WAIT: begin
+          if (!bm_rsp_valid) begin
+            bm_pending <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        // VERIFICATION FAILURE
+        // Nothing of the failed chain is installed; the request is answered with an error.
+        FAIL: begin
+          err_node_mac <= 1'b1;
+          if (op == OP_VER) begin
+            miss_error <= 1'b1;
+            state <= IDLE;
+          end else if (op == OP_BM_FILL) begin
+            bm_rsp_valid <= 1'b1;
+            bm_rsp_slice <= bm_slice;
+            bm_rsp_word <= '0;
+            bm_rsp_error <= 1'b1;
+            state <= BM_RSP_WAIT;
+          end else begin
+            bm_pending <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

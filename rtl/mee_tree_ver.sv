@@ -1,0 +1,285 @@
+// Version read and increment pipeline over the leaf nodes held in the node cache.
+module mee_tree_ver (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+  input  logic             flush,
+
+  input  logic             ver_req_valid,
+  output logic             ver_req_ready,
+  input  logic             ver_req_write,
+  input  logic [26:0]      ver_req_addr,
+  output logic             ver_rsp_valid,
+  input  logic             ver_rsp_ready,
+  output logic [55:0]      ver_rsp_version,
+  output logic             ver_rsp_error,
+
+  // node cache
+  output logic             read_req,
+  output logic             read_bank,
+  output logic [7:0]       read_row,
+  input  logic             read_grant,
+  input  logic [1:0][511:0] bank_rdata,
+  output logic             write_valid,
+  output logic             write_bank,
+  output logic [7:0]       write_row,
+  output logic [511:0]     write_data,
+  input  logic             other_write,          // a sequencer write this cycle
+  input  logic             other_write_bank,
+  input  logic [7:0]       other_write_row,
+
+  // leaf misses
+  output logic             miss_valid,
+  output logic [26:0]      miss_addr,
+  input  logic             miss_done,            // leaf installed, replay the request
+  input  logic             miss_error            // chain failed, answer the request with an error
+);
+
+  localparam int REQ_DEPTH = 4;
+  localparam int RSP_DEPTH = 4;
+
+  // REQUEST QUEUE
+  // Entries stay queued until their version is known, so a miss can replay them in order.
+  logic [REQ_DEPTH-1:0]       req_write;
+  logic [REQ_DEPTH-1:0][26:0] req_addr;
+  logic [1:0] req_tail;
+  logic [1:0] req_head;
+  logic [2:0] req_count;
+  logic [1:0] req_issued;                           // entries past the head already in the pipeline
+  logic [1:0] issue_index;                          // head plus req_issued, kept as a register
+  logic       issue_write;
+  logic [26:0] issue_addr;
+  logic       push_req;
+  logic       pop_req;
+
+  // RESPONSE QUEUE
+  logic [RSP_DEPTH-1:0][55:0] rsp_version;
+  logic [RSP_DEPTH-1:0]       rsp_error;
+  logic [1:0] rsp_tail;
+  logic [1:0] rsp_head;
+  logic [2:0] rsp_count;
+  logic       rsp_queued;
+  logic       push_rsp;
+  logic [55:0] push_version;
+  logic       push_error;
+  logic       pop_rsp;
+
+  // PIPELINE
+  logic        s1_valid;
+  logic        s1_write;
+  logic [26:0] s1_addr;
+  logic        s2_valid;
+  logic        s2_write;
+  logic [26:0] s2_addr;
+  logic [511:0] s2_row_q;
+  logic        s3_valid;
+  logic        s3_write;
+  logic        s3_bank;
+  logic [7:0]  s3_row_index;
+  logic [7:0]  s3_slot;
+  logic [55:0] s3_version;
+  logic [511:0] s3_row;
+  logic        last_valid;                          // the row below is the newest copy of its row
+  logic        last_bank;
+  logic [7:0]  last_row;
+  logic [511:0] last_data;
+  logic        miss_pending;
+  logic [2:0]  inflight;
+
+  logic        s2_forward;                          // read the newest written row instead of the macro's
+  logic        s1_forward;
+  logic [511:0] s2_row;
+  logic        s2_hit;
+  logic        s2_miss;
+  logic [7:0]  s2_slot;                             // one-hot counter slot, decoded in s1
+  logic [55:0] s2_counter;
+  logic [55:0] s2_counter_macro;
+  logic [55:0] s2_counter_last;
+  logic [55:0] s2_counter_next;
+  logic [511:0] s3_row_next;
+
+  // INPUT
+  assign ver_req_ready = enable && (req_count < 3'(REQ_DEPTH));
+  assign push_req = ver_req_valid && ver_req_ready;
+
+  // ISSUE
+  // One read every second cycle at most, so the newest write is the only one a read can miss.
+  assign issue_write = req_write[issue_index];
+  assign issue_addr = req_addr[issue_index];
+  assign inflight = {2'b0, s1_valid} + {2'b0, s2_valid} + {2'b0, s3_valid};
+
+  assign read_req = enable
+                 && !flush
+                 && !miss_pending
+                 && !s1_valid
+                 && (req_count > {1'b0, req_issued})
+                 && ((rsp_count + inflight) < 3'(RSP_DEPTH));
+  assign read_bank = issue_addr[3];
+  assign read_row = {1'b0, issue_addr[10:4]};
+
+  // FORWARD DECISION
+  // Made a stage early: the row that s3 loads at the end of this cycle is the one s1 will use.
+  always_comb begin
+    if (s3_valid && s3_write) begin
+      s1_forward = (s3_bank == s1_addr[3]) && (s3_row_index == {1'b0, s1_addr[10:4]});
+    end else begin
+      s1_forward = last_valid
+                && (last_bank == s1_addr[3])
+                && (last_row == {1'b0, s1_addr[10:4]})
+                && !(other_write && (other_write_bank == last_bank) && (other_write_row == last_row));
+    end
+  end
+
+  // HIT AND INCREMENT
+  // Both copies are selected and incremented side by side, so the forward mux comes last.
+  assign s2_row = s2_forward ? last_data : s2_row_q;
+  assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
+  assign s2_miss = s2_valid && !s2_hit;
+
+  always_comb begin
+    s2_counter_macro = '0;
+    s2_counter_last = '0;
+    for (int j = 0; j < 8; j++) begin
+      s2_counter_macro = s2_counter_macro | ({56{s2_slot[j]}} & s2_row_q[56*j +: 56]);
+      s2_counter_last = s2_counter_last | ({56{s2_slot[j]}} & last_data[56*j +: 56]);
+    end
+  end
+
+  assign s2_counter = s2_forward ? s2_counter_last : s2_counter_macro;
+  assign s2_counter_next = s2_forward ? (s2_counter_last + 56'd1) : (s2_counter_macro + 56'd1);
+
+  // The incremented counter is put into its row in s3, off the increment's path, and the row goes
+  // to the macro from there.
+  always_comb begin
+    s3_row_next = s3_row;
+    for (int j = 0; j < 8; j++) begin
+      if (s3_slot[j]) begin
+        s3_row_next[56*j +: 56] = s3_version;
+      end
+    end
+    s3_row_next[465] = 1'b1;
+  end
+
+  assign pop_req = s2_valid && s2_hit;
+
+  // RESPONSES
+  // A hit goes straight out when the queue is empty; errors always pass through the queue.
+  assign rsp_queued = (rsp_count != 3'd0);
+  assign push_rsp = (s3_valid && (rsp_queued || !ver_rsp_ready)) || miss_error;
+  assign push_version = s3_valid ? s3_version : '0;
+  assign push_error = !s3_valid;
+  assign pop_rsp = rsp_queued && ver_rsp_ready;
+
+  assign ver_rsp_valid = rsp_queued || s3_valid;
+  assign ver_rsp_version = rsp_queued ? rsp_version[rsp_head] : s3_version;
+  assign ver_rsp_error = rsp_queued && rsp_error[rsp_head];
+
+  assign write_valid = s3_valid && s3_write;
+  assign write_bank = s3_bank;
+  assign write_row = s3_row_index;
+  assign write_data = s3_row_next;
+
+  assign miss_valid = miss_pending;
+  assign miss_addr = req_addr[req_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      req_tail <= '0;
+      req_head <= '0;
+      issue_index <= '0;
+      req_count <= '0;
+      req_issued <= '0;
+      rsp_tail <= '0;
+      rsp_head <= '0;
+      rsp_count <= '0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      last_valid <= 1'b0;
+      miss_pending <= 1'b0;
+    end else begin
+      // queue pointers
+      if (push_req) begin
+        req_tail <= req_tail + 2'd1;
+      end
+      if (pop_req || miss_error) begin
+        req_head <= req_head + 2'd1;
+      end
+      req_count <= req_count + {2'b0, push_req} - {2'b0, pop_req || miss_error};
+
+      if (s2_miss) begin
+        req_issued <= '0;
+        issue_index <= req_head;
+      end else begin
+        req_issued <= req_issued + {1'b0, read_grant} - {1'b0, pop_req};
+        if (read_grant) begin
+          issue_index <= issue_index + 2'd1;
+        end else if (miss_error) begin
+          issue_index <= req_head + 2'd1;
+        end
+      end
+
+      if (push_rsp) begin
+        rsp_tail <= rsp_tail + 2'd1;
+      end
+      if (pop_rsp) begin
+        rsp_head <= rsp_head + 2'd1;
+      end
+      rsp_count <= rsp_count + {2'b0, push_rsp} - {2'b0, pop_rsp};
+
+      // stages
+      s1_valid <= read_grant && !s2_miss;
+      s2_valid <= s1_valid;
+      s3_valid <= pop_req;
+
+      if (s2_miss) begin
+        miss_pending <= 1'b1;
+      end else if (miss_done || miss_error) begin
+        miss_pending <= 1'b0;
+      end
+
+      // newest written row
+      if (s3_valid && s3_write) begin
+        last_valid <= 1'b1;
+      end else if (other_write && (other_write_bank == last_bank) && (other_write_row == last_row)) begin
+        last_valid <= 1'b0;
+      end
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (push_req) begin
+      req_write[req_tail] <= ver_req_write;
+      req_addr[req_tail] <= ver_req_addr;
+    end
+
+    if (push_rsp) begin
+      rsp_version[rsp_tail] <= push_version;
+      rsp_error[rsp_tail] <= push_error;
+    end
+
+    if (read_grant) begin
+      s1_write <= issue_write;
+      s1_addr <= issue_addr;
+    end
+    s2_write <= s1_write;
+    s2_addr <= s1_addr;
+    s2_forward <= s1_forward;
+    s2_slot <= 8'b1 << s1_addr[2:0];
+    s2_row_q <= bank_rdata[s1_addr[3]];
+
+    s3_write <= s2_write;
+    s3_bank <= s2_addr[3];
+    s3_row_index <= {1'b0, s2_addr[10:4]};
+    s3_slot <= s2_slot;
+    s3_version <= s2_write ? s2_counter_next : s2_counter;
+    s3_row <= s2_row;
+    if (s3_valid && s3_write) begin
+      last_bank <= s3_bank;
+      last_row <= s3_row_index;
+      last_data <= s3_row_next;
+    end
+  end
+
+endmodule

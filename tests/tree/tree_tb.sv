@@ -1,0 +1,826 @@
+// Self-checking unit testbench of the integrity tree against a DRAM model and a reference MAC.
+module tree_tb;
+
+  // TIMEBASE
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  longint unsigned cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int errors = 0;
+
+  // DUT
+  logic         cfg_enable;
+  logic [63:0]  cfg_hash_key;
+  logic [127:0] cfg_tree_key;
+  logic [31:0]  cfg_boot_nonce;
+  logic         wipe;
+  logic         wipe_busy;
+  logic         err_node_mac;
+
+  logic         ver_req_valid;
+  logic         ver_req_ready;
+  logic         ver_req_write;
+  logic [26:0]  ver_req_addr;
+  logic         ver_rsp_valid;
+  logic         ver_rsp_ready;
+  logic [55:0]  ver_rsp_version;
+  logic         ver_rsp_error;
+
+  logic         bm_req_valid;
+  logic         bm_req_ready;
+  logic [1:0]   bm_req_slice;
+  logic         bm_req_write;
+  logic [20:0]  bm_req_page;
+  logic [63:0]  bm_req_word;
+  logic         bm_rsp_valid;
+  logic         bm_rsp_ready;
+  logic [1:0]   bm_rsp_slice;
+  logic [63:0]  bm_rsp_word;
+  logic         bm_rsp_error;
+
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic         mem_req_write;
+  logic [27:0]  mem_req_addr;
+  logic [5:0]   mem_req_tag;
+  logic [511:0] mem_req_data;
+  logic [63:0]  mem_req_meta;
+  logic         mem_rsp_valid;
+  logic [5:0]   mem_rsp_tag;
+  logic [511:0] mem_rsp_data;
+  logic [63:0]  mem_rsp_meta;
+
+  logic [7:0]   bist_fail;
+
+  mee_tree_seq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .cfg_enable(cfg_enable),
+    .cfg_hash_key(cfg_hash_key),
+    .cfg_tree_key(cfg_tree_key),
+    .cfg_boot_nonce(cfg_boot_nonce),
+    .wipe(wipe),
+    .wipe_busy(wipe_busy),
+    .err_node_mac(err_node_mac),
+    .ver_req_valid(ver_req_valid),
+    .ver_req_ready(ver_req_ready),
+    .ver_req_write(ver_req_write),
+    .ver_req_addr(ver_req_addr),
+    .ver_rsp_valid(ver_rsp_valid),
+    .ver_rsp_ready(ver_rsp_ready),
+    .ver_rsp_version(ver_rsp_version),
+    .ver_rsp_error(ver_rsp_error),
+    .bm_req_valid(bm_req_valid),
+    .bm_req_ready(bm_req_ready),
+    .bm_req_slice(bm_req_slice),
+    .bm_req_write(bm_req_write),
+    .bm_req_page(bm_req_page),
+    .bm_req_word(bm_req_word),
+    .bm_rsp_valid(bm_rsp_valid),
+    .bm_rsp_ready(bm_rsp_ready),
+    .bm_rsp_slice(bm_rsp_slice),
+    .bm_rsp_word(bm_rsp_word),
+    .bm_rsp_error(bm_rsp_error),
+    .tree_mem_req_valid(mem_req_valid),
+    .tree_mem_req_ready(mem_req_ready),
+    .tree_mem_req_write(mem_req_write),
+    .tree_mem_req_addr(mem_req_addr),
+    .tree_mem_req_tag(mem_req_tag),
+    .tree_mem_req_data(mem_req_data),
+    .tree_mem_req_meta(mem_req_meta),
+    .tree_mem_rsp_valid(mem_rsp_valid),
+    .tree_mem_rsp_tag(mem_rsp_tag),
+    .tree_mem_rsp_data(mem_rsp_data),
+    .tree_mem_rsp_meta(mem_rsp_meta),
+    .bist_en(8'b0),
+    .bist_we(8'b0),
+    .bist_addr('0),
+    .bist_data(8'b0),
+    .bist_clear(8'b0),
+    .bist_fail(bist_fail)
+  );
+
+  // REFERENCE AES-128
+  function automatic logic [7:0] gf8_mul(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] p = 8'h00;
+    logic [7:0] x = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) p = p ^ x;
+      x = {x[6:0], 1'b0} ^ (x[7] ? 8'h1b : 8'h00);
+    end
+    return p;
+  endfunction
+
+  function automatic logic [7:0] sbox(input logic [7:0] a);
+    logic [7:0] inv = 8'h01;
+    logic [7:0] s;
+    // a^254 is the inverse in GF(2^8), and maps zero to zero
+    for (int i = 0; i < 254; i++) inv = gf8_mul(inv, a);
+    if (a == 8'h00) inv = 8'h00;
+    s = inv ^ {inv[6:0], inv[7]} ^ {inv[5:0], inv[7:6]} ^ {inv[4:0], inv[7:5]} ^ {inv[3:0], inv[7:4]} ^ 8'h63;
+    return s;
+  endfunction
+
+  logic [7:0] sbox_table [256];
+  initial for (int i = 0; i < 256; i++) sbox_table[i] = sbox(8'(i));
+
+  function automatic logic [127:0] aes128(input logic [127:0] key, input logic [127:0] block);
+    logic [7:0] st [16];
+    logic [7:0] t [16];
+    logic [7:0] rk [16];
+    logic [7:0] rcon = 8'h01;
+    logic [7:0] tmp [4];
+    logic [127:0] out;
+    for (int i = 0; i < 16; i++) begin
+      st[i] = block[127-8*i -: 8] ^ key[127-8*i -: 8];
+      rk[i] = key[127-8*i -: 8];
+    end
+    for (int round = 1; round <= 10; round++) begin
+      // key schedule
+      tmp[0] = sbox_table[rk[13]] ^ rcon;
+      tmp[1] = sbox_table[rk[14]];
+      tmp[2] = sbox_table[rk[15]];
+      tmp[3] = sbox_table[rk[12]];
+      for (int i = 0; i < 4; i++) rk[i] = rk[i] ^ tmp[i];
+      for (int i = 4; i < 16; i++) rk[i] = rk[i] ^ rk[i-4];
+      rcon = gf8_mul(rcon, 8'h02);
+      // sub bytes and shift rows
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 4; r++) begin
+          t[4*c+r] = sbox_table[st[4*((c+r)%4)+r]];
+        end
+      end
+      // mix columns
+      if (round != 10) begin
+        for (int c = 0; c < 4; c++) begin
+          st[4*c+0] = gf8_mul(t[4*c+0], 8'h02) ^ gf8_mul(t[4*c+1], 8'h03) ^ t[4*c+2] ^ t[4*c+3];
+          st[4*c+1] = t[4*c+0] ^ gf8_mul(t[4*c+1], 8'h02) ^ gf8_mul(t[4*c+2], 8'h03) ^ t[4*c+3];
+          st[4*c+2] = t[4*c+0] ^ t[4*c+1] ^ gf8_mul(t[4*c+2], 8'h02) ^ gf8_mul(t[4*c+3], 8'h03);
+          st[4*c+3] = gf8_mul(t[4*c+0], 8'h03) ^ t[4*c+1] ^ t[4*c+2] ^ gf8_mul(t[4*c+3], 8'h02);
+        end
+      end else begin
+        for (int i = 0; i < 16; i++) st[i] = t[i];
+      end
+      for (int i = 0; i < 16; i++) st[i] = st[i] ^ rk[i];
+    end
+    for (int i = 0; i < 16; i++) out[127-8*i -: 8] = st[i];
+    return out;
+  endfunction
+
+  // REFERENCE MAC
+  function automatic logic [63:0] gf64_mul(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] p = '0;
+    logic [63:0] x = a;
+    for (int i = 0; i < 64; i++) begin
+      if (b[i]) p = p ^ x;
+      x = {x[62:0], 1'b0} ^ (x[63] ? 64'h1b : 64'h0);
+    end
+    return p;
+  endfunction
+
+  function automatic logic [63:0] ref_mac(input logic bitmap, input logic [27:0] addr, input logic [55:0] parent,
+                                          input logic [511:0] line);
+    logic [63:0] acc = '0;
+    logic [63:0] word;
+    logic [127:0] pad_block;
+    logic [127:0] pad;
+    for (int i = 0; i < 8; i++) begin
+      word = line[64*i +: 64];
+      if (!bitmap && (i == 7)) word = '0;
+      acc = gf64_mul(acc ^ word, cfg_hash_key);
+    end
+    pad_block = {bitmap ? 2'b10 : 2'b01, cfg_boot_nonce, 6'b0, addr, parent, 4'b0};
+    pad = aes128(cfg_tree_key, pad_block);
+    return acc ^ pad[127:64] ^ pad[63:0];
+  endfunction
+
+  // ADDRESS MAP
+  localparam logic [27:0] NODE_REGION = 28'h800_0000;
+  localparam logic [27:0] BITMAP_REGION = 28'hA00_0000;
+  localparam logic [27:0] BNODE_REGION = 28'hA04_0000;
+
+  function automatic logic [27:0] data_node_base(input int level);
+    logic [27:0] base = '0;
+    for (int k = 0; k < level; k++) base = base + (28'd1 << (24 - 3*k));
+    return base;
+  endfunction
+
+  function automatic logic [27:0] bitmap_node_base(input int level);
+    logic [27:0] base = '0;
+    for (int k = 0; k < level; k++) base = base + (28'd1 << (15 - 3*k));
+    return base;
+  endfunction
+
+  // kind: 0 data node, 1 bitmap node, 2 bitmap line, -1 none
+  function automatic void decode(input logic [27:0] addr, output int kind, output int level, output int unsigned index);
+    kind = -1;
+    level = 0;
+    index = 0;
+    for (int k = 0; k < 8; k++) begin
+      if ((addr >= NODE_REGION + data_node_base(k)) && (addr < NODE_REGION + data_node_base(k + 1))) begin
+        kind = 0;
+        level = k;
+        index = 32'(addr - NODE_REGION - data_node_base(k));
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      if ((addr >= BNODE_REGION + bitmap_node_base(k)) && (addr < BNODE_REGION + bitmap_node_base(k + 1))) begin
+        kind = 1;
+        level = k;
+        index = 32'(addr - BNODE_REGION - bitmap_node_base(k));
+      end
+    end
+    if ((addr >= BITMAP_REGION) && (addr < BITMAP_REGION + 28'h4_0000)) begin
+      kind = 2;
+      index = 32'(addr - BITMAP_REGION);
+    end
+  endfunction
+
+  // REFERENCE STATE
+  longint unsigned version_ref [int unsigned];         // line address -> version, at acceptance
+  longint unsigned version_rsp [int unsigned];         // the same, at the response
+  logic [63:0] bitmap_ref [int unsigned];              // page -> word
+  int unsigned write_count [logic [27:0]];             // DRAM line -> write-backs by the tree
+  int unsigned dram_reads = 0;
+  int unsigned dram_writes = 0;
+  int unsigned mac_errors_seen = 0;
+
+  function automatic longint unsigned ref_version(input int unsigned line);
+    return version_ref.exists(line) ? version_ref[line] : 0;
+  endfunction
+
+  function automatic int unsigned ref_count(input logic [27:0] addr);
+    return write_count.exists(addr) ? write_count[addr] : 0;
+  endfunction
+
+  // Expected counter j of a node image, from the reference state.
+  function automatic longint unsigned expected_counter(input int kind, input int level, input int unsigned index, input int j);
+    int unsigned child = index * 8 + j;
+    if (kind == 0) begin
+      if (level == 0) return 0;
+      return ref_count(NODE_REGION + data_node_base(level - 1) + 28'(child));
+    end
+    if (level == 0) return ref_count(BITMAP_REGION + 28'(child));
+    return ref_count(BNODE_REGION + bitmap_node_base(level - 1) + 28'(child));
+  endfunction
+
+  // DRAM MODEL
+  // Reads return in random order after 20 to 140 cycles; a write is visible to every later read.
+  logic [575:0] dram [logic [27:0]];
+  typedef struct {
+    longint unsigned due;
+    logic [5:0] tag;
+    logic [575:0] image;
+  } pending_t;
+  pending_t pending [$];
+  int mem_ready_percent = 90;
+  int min_latency = 20;
+  int max_latency = 140;
+
+  always @(posedge clk) begin
+    int kind;
+    int level;
+    int unsigned index;
+    logic [63:0] mac;
+    int ready_list [$];
+
+    if (mem_req_valid && mem_req_ready) begin
+      decode(mem_req_addr, kind, level, index);
+      if (kind < 0) begin
+        $display("ERROR %0d: tree access outside the metadata map at %h", cycle, mem_req_addr);
+        errors++;
+      end
+      if (mem_req_write) begin
+        dram_writes++;
+        write_count[mem_req_addr] = ref_count(mem_req_addr) + 1;
+        dram[mem_req_addr] = {mem_req_meta, mem_req_data};
+        mac = ref_mac(kind == 2, mem_req_addr, 56'(write_count[mem_req_addr]), mem_req_data);
+        if (kind == 2) begin
+          if (mem_req_meta != mac) begin
+            $display("ERROR %0d: bitmap line %h MAC %h, expected %h", cycle, mem_req_addr, mem_req_meta, mac);
+            errors++;
+          end
+          for (int w = 0; w < 8; w++) begin
+            int unsigned page;
+            logic [63:0] expect_word;
+            page = index * 8 + w;
+            expect_word = bitmap_ref.exists(page) ? bitmap_ref[page] : '1;
+            if (mem_req_data[64*w +: 64] != expect_word) begin
+              $display("ERROR %0d: bitmap line %h word %0d is %h, expected %h", cycle, mem_req_addr, w,
+                       mem_req_data[64*w +: 64], expect_word);
+              errors++;
+            end
+          end
+        end else if (kind >= 0) begin
+          if (mem_req_data[511:448] != mac) begin
+            $display("ERROR %0d: node %h MAC %h, expected %h", cycle, mem_req_addr, mem_req_data[511:448], mac);
+            errors++;
+          end
+          // A leaf may already hold increments whose responses are still queued.
+          for (int j = 0; j < 8; j++) begin
+            if ((kind == 0) && (level == 0)) begin
+              int unsigned line;
+              longint unsigned low;
+              line = index * 8 + j;
+              low = version_rsp.exists(line) ? version_rsp[line] : 0;
+              if ((mem_req_data[56*j +: 56] < 56'(low)) || (mem_req_data[56*j +: 56] > 56'(ref_version(line)))) begin
+                $display("ERROR %0d: leaf %h counter %0d is %0d, expected %0d to %0d", cycle, mem_req_addr, j,
+                         mem_req_data[56*j +: 56], low, ref_version(line));
+                errors++;
+              end
+            end else if (mem_req_data[56*j +: 56] != 56'(expected_counter(kind, level, index, j))) begin
+              $display("ERROR %0d: node %h counter %0d is %0d, expected %0d", cycle, mem_req_addr, j,
+                       mem_req_data[56*j +: 56], expected_counter(kind, level, index, j));
+              errors++;
+            end
+          end
+        end
+      end else begin
+        pending_t entry;
+        dram_reads++;
+        if (ref_count(mem_req_addr) == 0) begin
+          $display("ERROR %0d: read of never written line %h (its counter should be zero)", cycle, mem_req_addr);
+          errors++;
+        end
+        entry.image = dram.exists(mem_req_addr) ? dram[mem_req_addr] : '0;
+        entry.due = cycle + 64'(min_latency) + 64'($urandom_range(max_latency - min_latency));
+        entry.tag = mem_req_tag;
+        pending.push_back(entry);
+      end
+    end
+    mem_req_ready <= ($urandom_range(99) < mem_ready_percent);
+
+    mem_rsp_valid <= 1'b0;
+    ready_list.delete();
+    for (int i = 0; i < pending.size(); i++) begin
+      if (pending[i].due <= cycle) ready_list.push_back(i);
+    end
+    if (ready_list.size() > 0) begin
+      int pick;
+      pick = ready_list[$urandom_range(ready_list.size() - 1)];
+      mem_rsp_valid <= 1'b1;
+      mem_rsp_tag <= pending[pick].tag;
+      mem_rsp_data <= pending[pick].image[511:0];
+      mem_rsp_meta <= pending[pick].image[575:512];
+      pending.delete(pick);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (err_node_mac) mac_errors_seen++;
+  end
+
+  // COVERAGE OF THE SEQUENCER
+  // Entries into each state, printed at the end so that a run shows which paths it took.
+  int unsigned state_entries [64];
+  logic [5:0] state_before = '0;
+  always @(posedge clk) begin
+    if (dut.state != state_before) state_entries[dut.state]++;
+    state_before <= dut.state;
+  end
+
+  // VERSION REQUESTS
+  typedef struct {
+    logic write;
+    int unsigned line;
+    logic expect_error;
+  } ver_op_t;
+  typedef struct {
+    longint unsigned version;
+    logic error;
+    logic write;
+    int unsigned line;
+    longint unsigned sent;
+  } ver_expect_t;
+  ver_op_t ver_queue [$];
+  ver_expect_t ver_expect [$];
+  int ver_gap_percent = 0;                              // chance of an idle cycle between requests
+  int rsp_stall_percent = 0;
+  longint unsigned ver_done = 0;
+  longint unsigned last_rsp = 0;
+  longint unsigned max_latency_seen = 0;
+  longint unsigned min_latency_seen = 1000;
+  longint unsigned rsp_pairs = 0;
+  longint unsigned rsps = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ver_req_valid <= 1'b0;
+      ver_rsp_ready <= 1'b0;
+    end else begin
+      if (ver_req_valid && ver_req_ready) begin
+        ver_op_t op;
+        ver_expect_t exp;
+        op = ver_queue.pop_front();
+        exp.sent = cycle;
+        exp.error = op.expect_error;
+        exp.write = op.write;
+        exp.line = op.line;
+        if (op.expect_error) begin
+          exp.version = 0;
+        end else if (op.write) begin
+          version_ref[op.line] = ref_version(op.line) + 1;
+          exp.version = version_ref[op.line];
+        end else begin
+          exp.version = ref_version(op.line);
+        end
+        ver_expect.push_back(exp);
+      end
+      if (ver_rsp_valid && ver_rsp_ready) begin
+        ver_expect_t exp;
+        if (ver_expect.size() == 0) begin
+          $display("ERROR %0d: version response without request", cycle);
+          errors++;
+        end else begin
+          exp = ver_expect.pop_front();
+          if (exp.write && !exp.error) version_rsp[exp.line] = exp.version;
+          if (cycle - last_rsp == 2) rsp_pairs++;
+          last_rsp = cycle;
+          rsps++;
+          if ((ver_rsp_error != exp.error) || (!exp.error && (ver_rsp_version != 56'(exp.version)))) begin
+            $display("ERROR %0d: version %0d error %0d, expected %0d error %0d", cycle, ver_rsp_version,
+                     ver_rsp_error, exp.version, exp.error);
+            errors++;
+          end
+          if (cycle - exp.sent > max_latency_seen) max_latency_seen = cycle - exp.sent;
+          if (cycle - exp.sent < min_latency_seen) min_latency_seen = cycle - exp.sent;
+        end
+        ver_done++;
+      end
+      ver_rsp_ready <= ($urandom_range(99) >= rsp_stall_percent);
+
+      // next request
+      if (!(ver_req_valid && !ver_req_ready)) begin
+        if ((ver_queue.size() > 0) && ($urandom_range(99) >= ver_gap_percent)) begin
+          ver_op_t next;
+          next = ver_queue[0];
+          ver_req_valid <= 1'b1;
+          ver_req_write <= next.write;
+          ver_req_addr <= 27'(next.line);
+        end else begin
+          ver_req_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // BITMAP REQUESTS
+  typedef struct {
+    logic write;
+    int unsigned page;
+    logic [63:0] word;
+    logic expect_error;
+  } bm_op_t;
+  typedef struct {
+    logic [63:0] word;
+    logic error;
+    logic [1:0] slice;
+  } bm_expect_t;
+  bm_op_t bm_queue [$];
+  bm_expect_t bm_expect [$];
+  longint unsigned bm_done = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bm_req_valid <= 1'b0;
+      bm_rsp_ready <= 1'b0;
+    end else begin
+      if (bm_req_valid && bm_req_ready) begin
+        bm_op_t op;
+        op = bm_queue.pop_front();
+        if (op.write) begin
+          if (!op.expect_error) bitmap_ref[op.page] = op.word;
+          bm_done++;
+        end else begin
+          bm_expect_t exp;
+          exp.word = bitmap_ref.exists(op.page) ? bitmap_ref[op.page] : '1;
+          exp.error = op.expect_error;
+          exp.slice = 2'(op.page);
+          bm_expect.push_back(exp);
+        end
+      end
+      if (bm_rsp_valid && bm_rsp_ready) begin
+        bm_expect_t exp;
+        if (bm_expect.size() == 0) begin
+          $display("ERROR %0d: bitmap response without fill", cycle);
+          errors++;
+        end else begin
+          exp = bm_expect.pop_front();
+          if ((bm_rsp_error != exp.error) || (bm_rsp_slice != exp.slice) ||
+              (!exp.error && (bm_rsp_word != exp.word))) begin
+            $display("ERROR %0d: bitmap word %h error %0d slice %0d, expected %h error %0d slice %0d", cycle,
+                     bm_rsp_word, bm_rsp_error, bm_rsp_slice, exp.word, exp.error, exp.slice);
+            errors++;
+          end
+        end
+        bm_done++;
+      end
+      bm_rsp_ready <= ($urandom_range(99) >= rsp_stall_percent);
+
+      if (!(bm_req_valid && !bm_req_ready)) begin
+        if (bm_queue.size() > 0) begin
+          bm_op_t next;
+          next = bm_queue[0];
+          bm_req_valid <= 1'b1;
+          bm_req_write <= next.write;
+          bm_req_page <= 21'(next.page);
+          bm_req_word <= next.word;
+          bm_req_slice <= 2'(next.page);
+        end else begin
+          bm_req_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // HELPERS
+  function automatic logic busy();
+    return (ver_queue.size() != 0) || (ver_expect.size() != 0) || (bm_queue.size() != 0) ||
+           (bm_expect.size() != 0) || ver_req_valid || bm_req_valid || (dut.state != 0) || dut.bm_pending ||
+           (dut.u_ver.req_count != 0) || (dut.u_ver.rsp_count != 0) || dut.mem_valid;
+  endfunction
+
+  task automatic wait_idle(input longint unsigned limit);
+    longint unsigned start = cycle;
+    int quiet = 0;
+    while (quiet < 8) begin
+      @(negedge clk);
+      quiet = busy() ? 0 : quiet + 1;
+      if (cycle - start > limit) begin
+        $display("ERROR %0d: timeout, %0d versions and %0d bitmap requests left", cycle, ver_queue.size(),
+                 bm_queue.size());
+        errors++;
+        $finish;
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic ver(input logic write, input int unsigned line, input logic expect_error = 1'b0);
+    ver_op_t op;
+    op.write = write;
+    op.line = line & 32'h7ff_ffff;
+    op.expect_error = expect_error;
+    ver_queue.push_back(op);
+  endtask
+
+  task automatic bm(input logic write, input int unsigned page, input logic [63:0] word,
+                    input logic expect_error = 1'b0);
+    bm_op_t op;
+    op.write = write;
+    op.page = page & 32'h1f_ffff;
+    op.word = word;
+    op.expect_error = expect_error;
+    bm_queue.push_back(op);
+  endtask
+
+  function automatic logic [27:0] leaf_addr(input int unsigned line);
+    return NODE_REGION + 28'(line >> 3);
+  endfunction
+
+  // Push a leaf out of the cache through its set and write it back.
+  task automatic evict_leaf(input int unsigned line);
+    for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
+  endtask
+
+  task automatic restart(input logic [31:0] nonce);
+    @(posedge clk);
+    wipe <= 1'b1;
+    @(posedge clk);
+    wipe <= 1'b0;
+    cfg_boot_nonce <= nonce;
+    version_ref.delete();
+    version_rsp.delete();
+    bitmap_ref.delete();
+    write_count.delete();
+    @(posedge clk);
+    while (wipe_busy) @(posedge clk);
+  endtask
+
+  // TESTS
+  initial begin
+    int unsigned seed;
+    int unsigned line;
+    int unsigned errors_before;
+    logic [575:0] saved;
+    logic [575:0] saved_old;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    if (aes128(128'h000102030405060708090a0b0c0d0e0f, 128'h00112233445566778899aabbccddeeff)
+        != 128'h69c4e0d86a7b0430d8cdb78070b4c55a) begin
+      $display("ERROR: reference AES fails the FIPS-197 C.1 vector");
+      errors++;
+    end
+
+    cfg_enable = 1'b0;
+    cfg_hash_key = 64'h0f1e_2d3c_4b5a_6978;
+    cfg_tree_key = 128'h2b7e1516_28aed2a6_abf71588_09cf4f3c;
+    cfg_boot_nonce = 32'h1234_5678;
+    wipe = 1'b0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    if (!wipe_busy) begin
+      $display("ERROR: no tag sweep after reset");
+      errors++;
+    end
+    while (wipe_busy) @(posedge clk);
+    cfg_enable <= 1'b1;
+    repeat (2) @(posedge clk);
+
+    // fresh memory reads as version zero without DRAM traffic
+    ver(1'b0, 0);
+    ver(1'b0, 27'h7ff_ffff);
+    bm(1'b0, 5, '0);
+    wait_idle(100000);
+    if (dram_reads != 0) begin
+      $display("ERROR: %0d DRAM reads on a fresh tree", dram_reads);
+      errors++;
+    end
+    $display("fresh tree: %0d cycles so far, %0d DRAM writes", cycle, dram_writes);
+
+    // directed increments of one leaf
+    for (int i = 0; i < 8; i++) ver(1'b1, 32'h100 + i);
+    for (int i = 0; i < 8; i++) ver(1'b0, 32'h100 + i);
+    ver(1'b1, 32'h103);
+    wait_idle(100000);
+
+    // hit rate and latency: warm one leaf, then stream hits with no gaps
+    for (int i = 0; i < 8; i++) ver(1'b0, 32'h200 + i);
+    wait_idle(100000);
+    rsp_pairs = 0;
+    rsps = 0;
+    max_latency_seen = 0;
+    min_latency_seen = 1000;
+    for (int i = 0; i < 64; i++) ver(i[0], 32'h200 + (i % 8));
+    wait_idle(100000);
+    $display("hits: %0d answered, %0d of them 2 cycles after the previous, latency from %0d cycles",
+             rsps, rsp_pairs, min_latency_seen);
+    if (rsp_pairs < rsps - 1) begin
+      $display("ERROR: hits did not flow at one every 2 cycles with a fixed latency");
+      errors++;
+    end
+
+    // cost of single misses with a 140-cycle DRAM round trip: a dirty victim and a new leaf under a
+    // zero counter, then a dirty victim and a leaf fetched from DRAM and verified
+    min_latency = 140;
+    ver(1'b1, 32'h30_0000);
+    wait_idle(100000);
+    max_latency_seen = 0;
+    ver(1'b1, 32'h30_0000 + 2048);
+    wait_idle(100000);
+    $display("miss: dirty victim, new leaf under a zero counter: %0d cycles", max_latency_seen);
+    max_latency_seen = 0;
+    ver(1'b0, 32'h30_0000);
+    wait_idle(100000);
+    $display("miss: dirty victim, leaf fetched and verified: %0d cycles", max_latency_seen);
+    min_latency = 20;
+
+    // random traffic over a window four times the leaf reach, far lines and conflicting sets
+    rsp_stall_percent = 10;
+    ver_gap_percent = 20;
+    for (int i = 0; i < 6000; i++) begin
+      int choice;
+      choice = $urandom_range(99);
+      if (choice < 60) line = $urandom_range(8191);
+      else if (choice < 80) line = $urandom;
+      else line = ($urandom_range(15) << 11) + $urandom_range(15);
+      ver($urandom_range(99) < 60, line);
+      if ($urandom_range(99) < 8) begin
+        bm($urandom_range(1), $urandom_range(1023) + (($urandom_range(3) == 0) ? $urandom : 0),
+           {$urandom, $urandom});
+      end
+    end
+    wait_idle(5000000);
+    $display("random: %0d versions, %0d bitmap ops, %0d DRAM reads, %0d DRAM writes, cycle %0d", ver_done,
+             bm_done, dram_reads, dram_writes, cycle);
+    rsp_stall_percent = 0;
+    ver_gap_percent = 0;
+
+    // a tampered leaf fails, and the restored leaf verifies again
+    line = 32'h5_0000;
+    ver(1'b1, line);
+    evict_leaf(line);
+    wait_idle(100000);
+    if (!dram.exists(leaf_addr(line))) begin
+      $display("ERROR: leaf of line %h was not written back", line);
+      errors++;
+    end else begin
+      errors_before = mac_errors_seen;
+      saved = dram[leaf_addr(line)];
+      dram[leaf_addr(line)] = saved ^ (576'd1 << 77);
+      ver(1'b0, line, 1'b1);
+      wait_idle(100000);
+      if (mac_errors_seen != errors_before + 1) begin
+        $display("ERROR: tampered leaf gave %0d err_node_mac pulses", mac_errors_seen - errors_before);
+        errors++;
+      end
+      dram[leaf_addr(line)] = saved;
+      ver(1'b0, line);
+      wait_idle(100000);
+    end
+
+    // an old leaf image replayed after a newer write-back fails
+    line = 32'h6_0000;
+    ver(1'b1, line);
+    evict_leaf(line);
+    wait_idle(100000);
+    saved_old = dram[leaf_addr(line)];
+    ver(1'b1, line);
+    evict_leaf(line);
+    wait_idle(100000);
+    saved = dram[leaf_addr(line)];
+    dram[leaf_addr(line)] = saved_old;
+    ver(1'b1, line, 1'b1);
+    wait_idle(100000);
+    dram[leaf_addr(line)] = saved;
+    ver(1'b1, line);
+    wait_idle(100000);
+
+    // a tampered bitmap line fails its fill, and a stale one is refused too
+    bm(1'b1, 32'h777, 64'h1234);
+    wait_idle(100000);
+    saved_old = dram[BITMAP_REGION + 28'(32'h777 >> 3)];
+    bm(1'b1, 32'h777, 64'h5678);
+    wait_idle(100000);
+    saved = dram[BITMAP_REGION + 28'(32'h777 >> 3)];
+    // The tree keeps the last bitmap line on chip, so a fill of another line pushes it out first.
+    dram[BITMAP_REGION + 28'(32'h777 >> 3)] = saved ^ (576'd1 << 530);
+    bm(1'b0, 32'h777, '0);
+    bm(1'b0, 32'h1000, '0);
+    bm(1'b0, 32'h777, '0, 1'b1);
+    wait_idle(100000);
+    dram[BITMAP_REGION + 28'(32'h777 >> 3)] = saved_old;
+    bm(1'b0, 32'h777, '0, 1'b1);
+    wait_idle(100000);
+    dram[BITMAP_REGION + 28'(32'h777 >> 3)] = saved;
+    bm(1'b0, 32'h777, '0);
+    bm(1'b0, 32'h776, '0);
+    wait_idle(100000);
+
+    // bitmap traffic over consecutive pages: fills, write-backs, then fills of the written words
+    for (int pass = 0; pass < 3; pass++) begin
+      longint unsigned start;
+      start = cycle;
+      for (int i = 0; i < 64; i++) bm(pass == 1, 32'h2000 + i, {$urandom, $urandom});
+      wait_idle(1000000);
+      if (pass == 1) $display("bitmap pass %0d: 64 writes in %0d cycles", pass, cycle - start);
+      else $display("bitmap pass %0d: 64 fills in %0d cycles", pass, cycle - start);
+    end
+
+    // streaming writes in address order
+    // The second pass finds every leaf written back, so each leaf is fetched and verified.
+    max_latency = 140;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint unsigned start;
+      longint unsigned reads;
+      start = cycle;
+      reads = dram_reads;
+      for (int i = 0; i < 4096; i++) ver(1'b1, 32'h10_0000 + i);
+      wait_idle(5000000);
+      $display("stream pass %0d: 4096 writes in %0d cycles (%0d per kcycle), %0d DRAM reads", pass,
+               cycle - start, 4096 * 1000 / (cycle - start), dram_reads - reads);
+    end
+
+    // a tampered leaf inside an ascending run fails for each of its lines, also when read ahead
+    line = 32'h10_0000 + 20 * 8;
+    saved = dram[leaf_addr(line)];
+    dram[leaf_addr(line)] = saved ^ (576'd1 << 3);
+    for (int i = 0; i < 256; i++) begin
+      ver(1'b1, 32'h10_0000 + i, (i / 8) == 20);
+    end
+    wait_idle(5000000);
+    dram[leaf_addr(line)] = saved;
+    ver(1'b0, line);
+    wait_idle(100000);
+
+    // a wipe ends the protected memory: versions read zero, bitmap words all ones
+    restart(32'h9abc_def0);
+    ver(1'b0, 32'h100);
+    ver(1'b0, 32'h5_0000);
+    bm(1'b0, 32'h777, '0);
+    wait_idle(100000);
+    for (int i = 0; i < 2000; i++) begin
+      ver($urandom_range(1), $urandom_range(16383));
+    end
+    wait_idle(5000000);
+
+    $write("state entries:");
+    for (int i = 0; i < 64; i++) if (state_entries[i] != 0) $write(" %0d:%0d", i, state_entries[i]);
+    $write("\n");
+    if (errors == 0) $display("PASS tree_tb: %0d versions, %0d bitmap ops, %0d cycles", ver_done, bm_done, cycle);
+    else $display("FAIL tree_tb: %0d errors", errors);
+    $finish;
+  end
+
+  final begin
+    if (errors != 0) $fatal(1, "tree_tb failed");
+  end
+
+endmodule
