@@ -602,7 +602,7 @@ module mee_slice_tb;
     end
   end
 
-  // PROGRAM HELPERS
+  // PROGRAM ROUTINES
   function automatic bit [26:0] line(input bit [20:0] page, input bit [5:0] index);
     return {page, index};
   endfunction

@@ -1,0 +1,1926 @@
+`timescale 1ns / 1ps
+
+module mee_tb;
+  import mee_ref_pkg::*;
+
+  // REGISTER ADDRESSES
+  localparam bit [15:0] REG_ID = 16'h00;
+  localparam bit [15:0] REG_CTRL = 16'h01;
+  localparam bit [15:0] REG_STATUS = 16'h02;
+  localparam bit [15:0] REG_HASH_KEY_LO = 16'h04;
+  localparam bit [15:0] REG_HASH_KEY_HI = 16'h05;
+  localparam bit [15:0] REG_TREE_KEY0 = 16'h08;
+  localparam bit [15:0] REG_BOOT_NONCE = 16'h0C;
+  localparam bit [15:0] REG_KEY_DATA0 = 16'h10;
+  localparam bit [15:0] REG_KEY_CMD = 16'h14;
+  localparam bit [15:0] REG_KEY_STATUS = 16'h15;
+  localparam bit [15:0] REG_ERR_LINE_MAC = 16'h18;
+  localparam bit [15:0] REG_ERR_NODE_MAC = 16'h19;
+  localparam bit [15:0] REG_ERR_STALE_RSP = 16'h1A;
+  localparam bit [15:0] REG_BIST_RESULT0 = 16'h20;
+  localparam bit [15:0] REG_BIST_RESULT1 = 16'h21;
+
+  localparam bit [31:0] ENGINE_ID = 32'h4D45_0001;
+  localparam bit [31:0] TAP_IDCODE = 32'h1BE3_3001;
+  localparam bit [31:0] SECOND_IDCODE = 32'h0A5C_3001;
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+  // Minimum reset lengths in cycles of each domain's clock
+  localparam int RST_CYCLES = 240;
+  localparam int RING_RST_CYCLES = 4;
+  localparam int TRST_CYCLES = 4;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.714;
+  int errors = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #20.0 tck = ~tck;
+  end
+
+  // The bench samples and drives every link on the falling edge of its clock. Inputs changed on
+  // the rising edge raced the design's flops in the simulator.
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic [39:0] scan_out;
+  logic fab_req_valid = 1'b0;
+  logic fab_req_write = 1'b0;
+  logic [26:0] fab_req_addr = '0;
+  logic [6:0] fab_req_key_id = '0;
+  logic [7:0] fab_req_id = '0;
+  logic [511:0] fab_req_data = '0;
+  logic fab_req_ready;
+  logic fab_req_credit;
+  logic fab_rsp_valid;
+  logic [7:0] fab_rsp_id;
+  logic [1:0] fab_rsp_status;
+  logic [511:0] fab_rsp_data;
+  logic fab_rsp_ready = 1'b0;
+  logic fab_rsp_credit = 1'b0;
+  logic dram_req_valid;
+  logic dram_req_write;
+  logic [27:0] dram_req_addr;
+  logic [9:0] dram_req_id;
+  logic [511:0] dram_req_data;
+  logic [63:0] dram_req_meta;
+  logic dram_req_ready = 1'b0;
+  logic dram_req_credit = 1'b0;
+  logic dram_rsp_valid = 1'b0;
+  logic [9:0] dram_rsp_id = '0;
+  logic [511:0] dram_rsp_data = '0;
+  logic [63:0] dram_rsp_meta = '0;
+  logic dram_rsp_ready;
+  logic dram_rsp_credit;
+
+  mee_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(40'h0),
+    .scan_out(scan_out),
+    .fab_req_valid(fab_req_valid),
+    .fab_req_write(fab_req_write),
+    .fab_req_addr(fab_req_addr),
+    .fab_req_key_id(fab_req_key_id),
+    .fab_req_id(fab_req_id),
+    .fab_req_data(fab_req_data),
+    .fab_req_ready(fab_req_ready),
+    .fab_req_credit(fab_req_credit),
+    .fab_rsp_valid(fab_rsp_valid),
+    .fab_rsp_id(fab_rsp_id),
+    .fab_rsp_status(fab_rsp_status),
+    .fab_rsp_data(fab_rsp_data),
+    .fab_rsp_ready(fab_rsp_ready),
+    .fab_rsp_credit(fab_rsp_credit),
+    .dram_req_valid(dram_req_valid),
+    .dram_req_write(dram_req_write),
+    .dram_req_addr(dram_req_addr),
+    .dram_req_id(dram_req_id),
+    .dram_req_data(dram_req_data),
+    .dram_req_meta(dram_req_meta),
+    .dram_req_ready(dram_req_ready),
+    .dram_req_credit(dram_req_credit),
+    .dram_rsp_valid(dram_rsp_valid),
+    .dram_rsp_id(dram_rsp_id),
+    .dram_rsp_data(dram_rsp_data),
+    .dram_rsp_meta(dram_rsp_meta),
+    .dram_rsp_ready(dram_rsp_ready),
+    .dram_rsp_credit(dram_rsp_credit));
+
+  // SECOND TAP OF A CHAIN
+  // The falling-edge flop retimes the engine's rising-edge TDO for the next device.
+  logic chain_mode = 1'b0;
+  logic retimed_tdo = 1'b0;
+  logic second_tdo;
+
+  always @(negedge tck)
+    retimed_tdo <= tdo;
+
+  mee_tap_model #(.IDCODE(SECOND_IDCODE)) second_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(retimed_tdo),
+    .tdo(second_tdo));
+
+  wire chain_tdo = chain_mode ? second_tdo : tdo;
+
+  // CHECKS AND REPORTING
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void phase(input string name);
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
+  function automatic bit [7:0] word_differences(input bit [511:0] seen, input bit [511:0] expected);
+    bit [7:0] words;
+    for (int w = 0; w < 8; w++)
+      words[w] = (seen[64 * w +: 64] != expected[64 * w +: 64]);
+    return words;
+  endfunction
+
+  function automatic string kind_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  bit trace_progress = 0;
+
+  always @(negedge clk)
+    if (trace_progress && cycle % 5000 == 0) begin
+      $display("cycle %0d: %0d requests, %0d responses, %0d outstanding, DRAM %0d reads %0d writes %0d pending, ready %b%b",
+               cycle, requests_sent, responses_seen, outstanding_count, dram_reads_total, dram_writes_total,
+               dram_pending.size(), fab_req_ready, dram_rsp_ready);
+      $fflush();
+    end
+
+  always @(negedge clk)
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in test %s", cycle, test_name);
+      $display("  fabric: %0d queued, %0d outstanding, %0d credits, last response at cycle %0d", fab_queue.size(),
+               outstanding_count, fab_credits, last_response_cycle);
+      $display("  DRAM: %0d responses pending, %0d response credits, %0d requests outstanding", dram_pending.size(),
+               dram_rsp_credits, dram_req_outstanding);
+      for (int i = 0; i < 256; i++)
+        if (outstanding[i]) begin
+          $display("  oldest id %0d line %h %s sent at cycle %0d", i, sent_addr[i], kind_name(expect_write[i]),
+                   sent_cycle[i]);
+          break;
+        end
+      $finish;
+    end
+
+  // REFERENCE STATE
+  engine_model model = new();
+  bit [63:0] hash_key = 64'h0;
+  bit [127:0] tree_key = 128'h0;
+  bit [31:0] nonce = 32'h0;
+  bit [31:0] next_nonce = 32'h1000_0001;
+
+  // Lines of non-zero writes waiting for their DRAM write, in request order
+  typedef struct {
+    bit [511:0] plain;
+    bit [127:0] key;
+  } pending_write_t;
+  pending_write_t write_queue [bit [26:0]][$];
+  bit [55:0] last_version [bit [26:0]];
+  int need_dram [bit [26:0]];
+  int meta_writes [bit [27:0]];
+  longint data_writes_checked = 0;
+  longint meta_writes_checked = 0;
+
+  function automatic void clear_reference();
+    model.wipe();
+    write_queue.delete();
+    last_version.delete();
+    need_dram.delete();
+    meta_writes.delete();
+  endfunction
+
+  // READY LEVELS
+  // The engine may show ready only after the bench has asked for the enable.
+  bit allow_ready = 0;
+  longint ready_grace_until = 0;
+
+  always @(negedge clk)
+    if (!allow_ready && cycle > ready_grace_until && (fab_req_ready === 1'b1 || dram_rsp_ready === 1'b1))
+      fail($sformatf("ready high before the enable (fab_req_ready %b dram_rsp_ready %b)", fab_req_ready,
+                     dram_rsp_ready));
+
+  // The partner discards responses to requests taken before dram_rsp_ready fell, which is safe only
+  // while ready stays low for longer than the 140-cycle round trip.
+  bit dram_rsp_ready_level = 0;
+  longint dram_rsp_ready_fell = 0;
+
+  always @(negedge clk) begin
+    if (dram_rsp_ready_level && dram_rsp_ready !== 1'b1)
+      dram_rsp_ready_fell = cycle;
+    if (!dram_rsp_ready_level && dram_rsp_ready === 1'b1 && dram_rsp_ready_fell > 0
+        && cycle - dram_rsp_ready_fell <= 140)
+      fail($sformatf("dram_rsp_ready was low for only %0d cycles", cycle - dram_rsp_ready_fell));
+    dram_rsp_ready_level = (dram_rsp_ready === 1'b1);
+  end
+
+  function automatic void forbid_ready(input int grace);
+    allow_ready = 0;
+    ready_grace_until = cycle + grace;
+  endfunction
+
+  // FABRIC LINK
+  typedef struct {
+    bit write;
+    bit [26:0] addr;
+    bit [6:0] key_id;
+    bit [511:0] data;
+    bit loose;
+  } fab_request_t;
+
+  fab_request_t fab_queue [$];
+  int fab_credits = 0;
+  bit fab_req_ready_seen = 0;
+  bit outstanding [256];
+  bit [1:0] expect_status [256];
+  bit [511:0] expect_data [256];
+  bit expect_loose [256];
+  bit expect_write [256];
+  longint sent_cycle [256];
+  bit [26:0] sent_addr [256];
+  int outstanding_count = 0;
+  int next_id = 0;
+  longint requests_sent = 0;
+  longint responses_seen = 0;
+  longint last_response_cycle = 0;
+  longint first_response_cycle = 0;
+  longint last_send_cycle = 0;
+  int rsp_credit_owed = 0;
+  int rsp_credit_hold = 0;
+  bit random_rsp_credit = 0;
+  int stray_valid_cycles = 0;
+  longint credit_stall_cycles = 0;
+  longint fab_rsp_cycle [256];
+
+  initial
+    for (int i = 0; i < 256; i++) begin
+      outstanding[i] = 0;
+      expect_status[i] = 0;
+      expect_data[i] = 0;
+      expect_loose[i] = 0;
+      expect_write[i] = 0;
+      sent_cycle[i] = 0;
+      sent_addr[i] = 0;
+      fab_rsp_cycle[i] = 0;
+    end
+
+  function automatic int free_id();
+    for (int k = 0; k < 256; k++) begin
+      int id;
+      id = (next_id + k) % 256;
+      if (!outstanding[id])
+        return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic void drop_fabric();
+    fab_queue.delete();
+    for (int i = 0; i < 256; i++)
+      outstanding[i] = 0;
+    outstanding_count = 0;
+    rsp_credit_owed = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    int id;
+    fab_request_t request;
+    bit [1:0] status;
+    bit [511:0] data;
+
+    // credits
+    if (fab_req_ready !== 1'b1)
+      fab_credits = 0;
+    else if (!fab_req_ready_seen)
+      fab_credits = 16;
+    else if (fab_req_credit === 1'b1)
+      fab_credits++;
+    if (fab_req_ready === 1'b1 && fab_req_credit === 1'b1 && !fab_req_ready_seen)
+      fail("fab_req_credit in the cycle that fab_req_ready rose");
+    if (fab_credits > 16)
+      fail("more than 16 fab_req credits returned");
+    fab_req_ready_seen = (fab_req_ready === 1'b1);
+
+    // response
+    // a valid while ready is low is not a transfer
+    if (fab_rsp_valid === 1'b1 && fab_rsp_ready) begin
+      id = fab_rsp_id;
+      responses_seen++;
+      last_response_cycle = cycle;
+      if (first_response_cycle < 0)
+        first_response_cycle = cycle;
+      if (!outstanding[id])
+        fail($sformatf("response for id %0d, which is not outstanding", id));
+      else begin
+        fab_rsp_cycle[id] = cycle;
+        if (!expect_loose[id] && fab_rsp_status != expect_status[id])
+          fail($sformatf("%s of line %h id %0d: status %0d, expected %0d", kind_name(expect_write[id]),
+                         sent_addr[id], id, fab_rsp_status, expect_status[id]));
+        else if (expect_loose[id] && !(fab_rsp_status == STATUS_OK && fab_rsp_data == expect_data[id])
+                 && !(fab_rsp_status == STATUS_INTEGRITY && fab_rsp_data == 0))
+          fail($sformatf("read of line %h id %0d across a rekey: status %0d, neither the old line nor INTEGRITY",
+                         sent_addr[id], id, fab_rsp_status));
+        else if (!expect_loose[id] && fab_rsp_data != expect_data[id])
+          fail($sformatf("%s of line %h id %0d: 64-bit words %b differ, word 7 %h, expected %h",
+                         kind_name(expect_write[id]), sent_addr[id], id, word_differences(fab_rsp_data, expect_data[id]),
+                         fab_rsp_data[511:448], expect_data[id][511:448]));
+        outstanding[id] = 0;
+        outstanding_count--;
+        rsp_credit_owed++;
+      end
+    end
+
+    // response credits, returned at once or after a random hold
+    fab_rsp_credit <= 1'b0;
+    if (rsp_credit_hold > 0)
+      rsp_credit_hold--;
+    else if (rsp_credit_owed > 0 && fab_rsp_ready) begin
+      fab_rsp_credit <= 1'b1;
+      rsp_credit_owed--;
+      if (random_rsp_credit)
+        rsp_credit_hold = ($urandom % 4 == 0) ? $urandom % 12 : 0;
+    end
+
+    // request
+    fab_req_valid <= 1'b0;
+    if (fab_queue.size() > 0 && fab_req_ready === 1'b1 && fab_credits == 0)
+      credit_stall_cycles++;
+    if (stray_valid_cycles > 0) begin
+      stray_valid_cycles--;
+      if (fab_req_ready !== 1'b1) begin
+        fab_req_valid <= 1'b1;
+        fab_req_write <= 1'($urandom);
+        fab_req_addr <= 27'($urandom);
+        fab_req_id <= 8'($urandom);
+        fab_req_data <= {16{$urandom}};
+      end
+    end
+    else if (fab_queue.size() > 0 && fab_credits > 0 && fab_req_ready === 1'b1) begin
+      id = free_id();
+      if (id >= 0) begin
+        request = fab_queue.pop_front();
+        next_id = (id + 1) % 256;
+        fab_req_valid <= 1'b1;
+        fab_req_write <= request.write;
+        fab_req_addr <= request.addr;
+        fab_req_key_id <= request.key_id;
+        fab_req_id <= 8'(id);
+        fab_req_data <= request.write ? request.data : {16{$urandom}};
+        fab_credits--;
+        outstanding[id] = 1;
+        outstanding_count++;
+        requests_sent++;
+        last_send_cycle = cycle;
+        sent_cycle[id] = cycle;
+        sent_addr[id] = request.addr;
+        expect_write[id] = request.write;
+        expect_loose[id] = request.loose;
+        if (request.write) begin
+          model.write(request.addr, request.key_id, request.data);
+          if (request.data != 0)
+            write_queue[request.addr].push_back('{plain: request.data, key: model.keys[request.key_id]});
+          expect_status[id] = STATUS_OK;
+          expect_data[id] = 0;
+        end
+        else begin
+          model.expect_read(request.addr, request.key_id, status, data);
+          expect_status[id] = status;
+          expect_data[id] = data;
+          if (!model.is_zero(request.addr)) begin
+            if (need_dram.exists(request.addr))
+              need_dram[request.addr]++;
+            else
+              need_dram[request.addr] = 1;
+          end
+          if (request.loose)
+            expect_data[id] = model.plain.exists(request.addr) ? model.plain[request.addr] : 0;
+        end
+      end
+    end
+  end
+
+  task automatic fab_write(input bit [26:0] addr, input int key_id, input bit [511:0] data);
+    fab_queue.push_back('{write: 1, addr: addr, key_id: 7'(key_id), data: data, loose: 0});
+  endtask
+
+  task automatic fab_read(input bit [26:0] addr, input int key_id);
+    fab_queue.push_back('{write: 0, addr: addr, key_id: 7'(key_id), data: 0, loose: 0});
+  endtask
+
+  // A read whose outcome depends on a rekey that is in progress
+  task automatic fab_read_loose(input bit [26:0] addr, input int key_id);
+    fab_queue.push_back('{write: 0, addr: addr, key_id: 7'(key_id), data: 0, loose: 1});
+  endtask
+
+  function automatic bit [511:0] random_line();
+    bit [511:0] line;
+    for (int w = 0; w < 16; w++)
+      line[32 * w +: 32] = $urandom;
+    line[0] = 1'b1;
+    return line;
+  endfunction
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_fabric_idle(input int limit = 200000);
+    longint start;
+    start = cycle;
+    while (fab_queue.size() > 0 || outstanding_count > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("fabric not idle after %0d cycles: %0d queued, %0d outstanding", limit, fab_queue.size(),
+                       outstanding_count));
+        for (int i = 0; i < 256; i++)
+          if (outstanding[i]) begin
+            $display("  outstanding id %0d line %h %s sent at cycle %0d", i, sent_addr[i],
+                     kind_name(expect_write[i]), sent_cycle[i]);
+            break;
+          end
+        finish_run();
+      end
+    end
+  endtask
+
+  // DRAM MODEL
+  // Sparse 16 GiB store of written lines and their metadata. Requests are taken at once and
+  // answered after a latency. Responses of different lines can pass each other, those of one line
+  // keep their order.
+  bit [511:0] dram_data [bit [27:0]];
+  bit [63:0] dram_meta [bit [27:0]];
+  bit [511:0] dram_history_data [bit [27:0]][$];
+  bit [63:0] dram_history_meta [bit [27:0]][$];
+  bit [511:0] replay_data [bit [27:0]];
+  bit [63:0] replay_meta [bit [27:0]];
+  longint line_release [bit [27:0]];
+  int dram_reads [bit [27:0]];
+
+  typedef struct {
+    longint due;
+    bit [9:0] id;
+    bit [511:0] data;
+    bit [63:0] meta;
+    int epoch;
+  } dram_response_t;
+
+  dram_response_t dram_pending [$];
+  int dram_latency = 40;
+  int dram_jitter = 8;
+  bit dram_discard_on_ready_fall = 1;
+  int dram_req_credit_delay = 2;
+  bit dram_random_credit = 0;
+  longint dram_credit_due [$];
+  int dram_req_outstanding = 0;
+  int dram_rsp_credits = 0;
+  bit dram_rsp_ready_seen = 0;
+  int dram_ready_epoch = 0;
+  int dram_hold_until_epoch = 0;
+  longint dram_reads_total = 0;
+  longint dram_writes_total = 0;
+  longint dram_data_writes = 0;
+  longint last_dram_rsp_cycle = 0;
+  bit [9:0] last_dram_rsp_id = 0;
+  bit check_ciphertext = 1;
+  bit inject_fault = 0;
+  bit fault_injected = 0;
+  int stray_dram_rsp_cycles = 0;
+
+  function automatic void check_data_write(input bit [26:0] addr, input bit [511:0] data, input bit [63:0] meta);
+    pending_write_t entry;
+    bit [55:0] first;
+    bit [55:0] limit;
+    bit [511:0] cipher;
+    bit [63:0] mac;
+    bit found;
+    if (!write_queue.exists(addr) || write_queue[addr].size() == 0) begin
+      fail($sformatf("DRAM write of data line %h with no write of that line pending", addr));
+      return;
+    end
+    entry = write_queue[addr].pop_front();
+    if (!check_ciphertext)
+      return;
+    first = last_version.exists(addr) ? last_version[addr] + 1 : 56'd1;
+    limit = model.writes.exists(addr) ? 56'(model.writes[addr]) : 56'd0;
+    found = 0;
+    for (bit [55:0] version = first; version <= limit && !found; version++) begin
+      cipher = encrypt_line(entry.plain, entry.key, version, nonce, addr, hash_key, mac);
+      if (cipher == data) begin
+        found = 1;
+        last_version[addr] = version;
+        if (mac != meta)
+          fail($sformatf("line MAC of data line %h version %0d: %h, expected %h", addr, version, meta, mac));
+      end
+    end
+    if (!found)
+      fail($sformatf("DRAM write of data line %h is not the reference ciphertext for versions %0d to %0d", addr,
+                     first, limit));
+    data_writes_checked++;
+  endfunction
+
+  function automatic void check_meta_write(input bit [27:0] addr, input bit [511:0] data, input bit [63:0] meta);
+    region_t region;
+    bit [63:0] expected;
+    bit [55:0] parent;
+    region = region_of(addr);
+    if (meta_writes.exists(addr))
+      meta_writes[addr]++;
+    else
+      meta_writes[addr] = 1;
+    parent = 56'(meta_writes[addr]);
+    if (region == KIND_NONE) begin
+      fail($sformatf("DRAM write to %h, outside the memory map", addr));
+      return;
+    end
+    if (region == KIND_BITMAP) begin
+      expected = meta_mac(PAD_BITMAP, data, tree_key, hash_key, nonce, addr, parent);
+      if (expected != meta)
+        fail($sformatf("bitmap line %h write %0d: MAC %h, expected %h", addr, parent, meta, expected));
+    end
+    else begin
+      expected = meta_mac(PAD_NODE, data, tree_key, hash_key, nonce, addr, parent);
+      if (expected != data[511:448])
+        fail($sformatf("tree node %h write %0d: MAC %h, expected %h", addr, parent, data[511:448], expected));
+    end
+    meta_writes_checked++;
+  endfunction
+
+  always @(negedge clk) begin
+    bit [27:0] addr;
+    dram_response_t response;
+    longint due;
+    int pick;
+
+    // request side
+    dram_req_credit <= 1'b0;
+    if (dram_credit_due.size() > 0 && dram_credit_due[0] <= cycle) begin
+      void'(dram_credit_due.pop_front());
+      if (dram_req_ready) begin
+        dram_req_credit <= 1'b1;
+        dram_req_outstanding--;
+      end
+    end
+    if (dram_req_valid === 1'b1 && dram_req_ready) begin
+      addr = dram_req_addr;
+      dram_req_outstanding++;
+      if (dram_req_outstanding > 16)
+        fail("engine sent more dram_req than its 16 credits");
+      due = cycle + dram_req_credit_delay + (dram_random_credit ? $urandom % 24 : 0);
+      if (dram_credit_due.size() > 0 && dram_credit_due[$] > due)
+        due = dram_credit_due[$];
+      dram_credit_due.push_back(due);
+      if (dram_req_write) begin
+        dram_writes_total++;
+        if (!addr[27]) begin
+          dram_data_writes++;
+          check_data_write(addr[26:0], dram_req_data, dram_req_meta);
+        end
+        else
+          check_meta_write(addr, dram_req_data, dram_req_meta);
+        if (dram_data.exists(addr)) begin
+          dram_history_data[addr].push_back(dram_data[addr]);
+          dram_history_meta[addr].push_back(dram_meta[addr]);
+        end
+        dram_data[addr] = dram_req_data;
+        dram_meta[addr] = dram_req_meta;
+      end
+      else begin
+        dram_reads_total++;
+        if (dram_reads.exists(addr))
+          dram_reads[addr]++;
+        else
+          dram_reads[addr] = 1;
+        if (!addr[27]) begin
+          if (!need_dram.exists(addr[26:0]) || need_dram[addr[26:0]] == 0)
+            fail($sformatf("DRAM read of data line %h, which is known zero to every read in flight", addr));
+          else
+            need_dram[addr[26:0]]--;
+        end
+        response.id = dram_req_id;
+        if (replay_data.exists(addr)) begin
+          response.data = replay_data[addr];
+          response.meta = replay_meta[addr];
+        end
+        else begin
+          response.data = dram_data.exists(addr) ? dram_data[addr] : 512'h0;
+          response.meta = dram_meta.exists(addr) ? dram_meta[addr] : 64'h0;
+        end
+        // +inject_fault damages one data line unseen by the reference, to show that the bench fails
+        if (inject_fault && !addr[27] && !fault_injected) begin
+          response.data[7] = ~response.data[7];
+          fault_injected = 1;
+        end
+        due = cycle + dram_latency + (dram_jitter > 0 ? $urandom % (dram_jitter + 1) : 0);
+        if (line_release.exists(addr) && line_release[addr] >= due)
+          due = line_release[addr] + 1;
+        line_release[addr] = due;
+        response.due = due;
+        response.epoch = dram_ready_epoch;
+        dram_pending.push_back(response);
+      end
+    end
+
+    // response credits
+    if (dram_rsp_ready !== 1'b1) begin
+      if (dram_rsp_ready_seen) begin
+        dram_ready_epoch++;
+        if (dram_discard_on_ready_fall)
+          dram_pending.delete();
+      end
+      dram_rsp_credits = 0;
+    end
+    else if (!dram_rsp_ready_seen)
+      dram_rsp_credits = 16;
+    else if (dram_rsp_credit === 1'b1)
+      dram_rsp_credits++;
+    if (dram_rsp_credits > 16)
+      fail("more than 16 dram_rsp credits returned");
+    dram_rsp_ready_seen = (dram_rsp_ready === 1'b1);
+
+    // response side
+    dram_rsp_valid <= 1'b0;
+    if (stray_dram_rsp_cycles > 0) begin
+      stray_dram_rsp_cycles--;
+      if (dram_rsp_ready !== 1'b1) begin
+        dram_rsp_valid <= 1'b1;
+        dram_rsp_id <= 10'($urandom);
+        dram_rsp_data <= {16{$urandom}};
+        dram_rsp_meta <= {$urandom, $urandom};
+      end
+    end
+    else if (dram_rsp_ready === 1'b1 && dram_rsp_credits > 0) begin
+      pick = -1;
+      for (int i = 0; i < dram_pending.size(); i++)
+        if (dram_pending[i].due <= cycle && (pick < 0 || dram_pending[i].due < dram_pending[pick].due))
+          pick = i;
+      if (pick >= 0) begin
+        response = dram_pending[pick];
+        dram_pending.delete(pick);
+        dram_rsp_valid <= 1'b1;
+        dram_rsp_id <= response.id;
+        dram_rsp_data <= response.data;
+        dram_rsp_meta <= response.meta;
+        dram_rsp_credits--;
+        last_dram_rsp_cycle = cycle;
+        last_dram_rsp_id = response.id;
+      end
+    end
+  end
+
+  task automatic wait_written(input bit [26:0] addr);
+    int waited;
+    waited = 0;
+    while (write_queue.exists(addr) && write_queue[addr].size() > 0 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail($sformatf("write of line %h never reached DRAM", addr));
+  endtask
+
+  task automatic dram_corrupt(input bit [27:0] addr, input int bit_index);
+    if (!dram_data.exists(addr))
+      fail($sformatf("corruption of DRAM line %h, which was never written", addr));
+    else if (bit_index >= 512)
+      dram_meta[addr][bit_index - 512] = ~dram_meta[addr][bit_index - 512];
+    else
+      dram_data[addr][bit_index] = ~dram_data[addr][bit_index];
+  endtask
+
+  // RING MASTER
+  bit [31:0] ring_rx [$];
+  bit trace_ring = 0;
+
+  always @(negedge ring_clk) begin
+    if (trace_ring && ring_in_valid)
+      $display("%0t ring in %h", $realtime, ring_in_data);
+    if (trace_ring && ring_out_valid === 1'b1)
+      $display("%0t ring out %h", $realtime, ring_out_data);
+    if (!ring_rst_n)
+      ring_rx.delete();
+    else if (ring_out_valid === 1'b1)
+      ring_rx.push_back(ring_out_data);
+  end
+
+  task automatic ring_send(input bit [31:0] words [$]);
+    foreach (words[i]) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= words[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  // One register access; returns 0 when no answer came.
+  task automatic ring_try(input bit write, input bit [15:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                          output bit ok, input int limit = 400, input bit immediate = 0);
+    bit [31:0] words [$];
+    bit [31:0] header;
+    int waited;
+    ok = 0;
+    rdata = 0;
+    if (!immediate)
+      @(negedge ring_clk);
+    ring_rx.delete();
+    words.push_back({1'b1, write, 6'd0, 8'd0, addr});
+    if (write)
+      words.push_back(wdata);
+    ring_send(words);
+    waited = 0;
+    while (ring_rx.size() < 2 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_rx.size() < 2)
+      return;
+    header = ring_rx.pop_front();
+    rdata = ring_rx.pop_front();
+    if (header != {1'b0, write, 6'd0, 8'd0, addr}) begin
+      fail($sformatf("ring response header %h for %s of %h", header, kind_name(write), addr));
+      return;
+    end
+    if (write && rdata != wdata)
+      fail($sformatf("ring write of %h echoed %h, expected %h", addr, rdata, wdata));
+    ok = 1;
+  endtask
+
+  task automatic ring_write(input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit ok;
+    ring_try(1, addr, data, unused, ok);
+    if (!ok)
+      fail($sformatf("no ring response to the write of register %h", addr));
+  endtask
+
+  task automatic ring_read(input bit [15:0] addr, output bit [31:0] data);
+    bit ok;
+    ring_try(0, addr, 0, data, ok);
+    if (!ok)
+      fail($sformatf("no ring response to the read of register %h", addr));
+  endtask
+
+  task automatic ring_expect(input bit [15:0] addr, input bit [31:0] expected, input bit [31:0] mask = '1);
+    bit [31:0] data;
+    ring_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  // ACCESSES IN THE FIRST CYCLE AFTER A RESET
+  // Called in the falling edge where the reset pin rises. A domain's reset ends two rising edges
+  // later, when its synchroniser releases, so the access meets the third edge. A miss is counted
+  // and the access repeated.
+  localparam int RELEASE_EDGES = 2;
+  int ring_first_misses = 0;
+  int tap_first_misses = 0;
+
+  task automatic ring_first_access();
+    bit [31:0] data;
+    bit ok;
+    repeat (RELEASE_EDGES) @(negedge ring_clk);
+    ring_try(0, REG_ID, 0, data, ok, 100, 1);
+    if (!ok || data != ENGINE_ID) begin
+      ring_first_misses++;
+      ring_expect(REG_ID, ENGINE_ID);
+    end
+  endtask
+
+  task automatic tap_first_access();
+    bit [127:0] value;
+    repeat (RELEASE_EDGES) @(negedge tck);
+    tms <= 1'b0;
+    tdi <= 1'b0;
+    @(posedge tck);
+    tap_dr(32, 0, value);
+    if (value[31:0] != TAP_IDCODE) begin
+      tap_first_misses++;
+      tap_reset();
+      tap_check_idcode();
+    end
+  endtask
+
+  function automatic void report_first_access();
+    if (ring_first_misses > 0)
+      fail($sformatf("%0d ring commands sent in the first ring_clk cycle after ring_rst_n were lost",
+                     ring_first_misses));
+    if (tap_first_misses > 0)
+      fail($sformatf("%0d TAP scans begun in the first tck cycle after trst_n went wrong", tap_first_misses));
+  endfunction
+
+  // ENGINE BRING-UP
+  function automatic bit [127:0] make_key(input int id, input int generation);
+    return {32'h6b65_7900 + 32'(id), 32'(generation), 32'h5a5a_0000 ^ 32'(id * 7919), 32'hc3c3_0000 + 32'(generation)};
+  endfunction
+
+  task automatic load_key(input int id, input bit [127:0] key);
+    bit [31:0] status;
+    int polls;
+    for (int w = 0; w < 4; w++)
+      ring_write(REG_KEY_DATA0 + 16'(w), key[32 * w +: 32]);
+    ring_write(REG_KEY_CMD, 32'(id));
+    polls = 0;
+    do begin
+      ring_read(REG_KEY_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail($sformatf("KEY_BUSY still set after loading key %0d", id));
+    model.set_key(id, key);
+  endtask
+
+  // H and the tree key stay the same over resets and only the nonce changes, so pads of one place
+  // and count repeat unless the nonce enters them.
+  task automatic load_secrets();
+    if (hash_key == 0) begin
+      hash_key = {$urandom, $urandom} | 64'h1;
+      tree_key = {$urandom, $urandom, $urandom, $urandom};
+    end
+    nonce = next_nonce;
+    next_nonce = next_nonce + 32'h0001_0003;
+    ring_write(REG_HASH_KEY_LO, hash_key[31:0]);
+    ring_write(REG_HASH_KEY_HI, hash_key[63:32]);
+    for (int w = 0; w < 4; w++)
+      ring_write(REG_TREE_KEY0 + 16'(w), tree_key[32 * w +: 32]);
+    ring_write(REG_BOOT_NONCE, nonce);
+  endtask
+
+  task automatic wait_engine_ready(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(fab_req_ready === 1'b1 && dram_rsp_ready === 1'b1) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("fab_req_ready and dram_rsp_ready did not rise after the enable");
+      finish_run();
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic enable_engine();
+    bit [31:0] status;
+    allow_ready = 1;
+    ring_write(REG_CTRL, 32'h1);
+    ring_read(REG_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS %h after the enable: ENABLED is clear", status));
+    wait_engine_ready();
+  endtask
+
+  task automatic bring_up(input int key_ids [$]);
+    load_secrets();
+    foreach (key_ids[i])
+      load_key(key_ids[i], make_key(key_ids[i], 0));
+    enable_engine();
+  endtask
+
+  // Partner ready levels follow the core reset.
+  task automatic partners_ready();
+    fab_rsp_ready <= 1'b1;
+    dram_req_ready <= 1'b1;
+  endtask
+
+  task automatic partners_reset();
+    fab_rsp_ready <= 1'b0;
+    dram_req_ready <= 1'b0;
+    dram_credit_due.delete();
+    dram_req_outstanding = 0;
+  endtask
+
+  task automatic pulse_rst(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    forbid_ready(4);
+    partners_reset();
+    drop_fabric();
+    repeat (cycles) @(negedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    stray_valid_cycles = 3;
+    stray_dram_rsp_cycles = 3;
+    clear_reference();
+    wait_cycles(8);
+    partners_ready();
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (RST_CYCLES + 4) @(negedge clk);
+    repeat (RING_RST_CYCLES) @(negedge ring_clk);
+    repeat (TRST_CYCLES) @(posedge tck);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_cycles(8);
+    partners_ready();
+    wait_cycles(300);
+  endtask
+
+  // TAP MASTER
+  // TMS and TDI change on the falling edge, and TDO is read 1 ns before the rising edge.
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms <= tms_value;
+    tdi <= tdi_value;
+    #19;
+    tdo_value = chain_tdo;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_scan(input bit ir_scan, input int length, input bit [127:0] value_in,
+                          output bit [127:0] value_out);
+    bit unused;
+    bit out_bit;
+    value_out = 0;
+    tap_step(1, 0, unused);
+    if (ir_scan)
+      tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value_in[i], out_bit);
+      value_out[i] = out_bit;
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_ir(input bit [3:0] instruction);
+    bit [127:0] captured;
+    tap_scan(1, 4, 128'(instruction), captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("IR capture %b, expected 01 in its low bits", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input int length, input bit [127:0] value_in, output bit [127:0] value_out);
+    tap_scan(0, length, value_in, value_out);
+  endtask
+
+  task automatic tap_check_idcode();
+    bit [127:0] value;
+    tap_dr(32, 0, value);
+    if (value[31:0] != TAP_IDCODE)
+      fail($sformatf("IDCODE %h, expected %h", value[31:0], TAP_IDCODE));
+  endtask
+
+  task automatic tap_bist_status(output bit [37:0] status);
+    bit [127:0] value;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(38, 0, value);
+    status = value[37:0];
+  endtask
+
+  // TRAFFIC ROUTINES
+  function automatic bit [26:0] line_of(input int page, input int line);
+    return 27'(page * 64 + line);
+  endfunction
+
+  int traffic_stop = 0;
+  bit rekey_reads = 0;
+
+  // Random reads and writes over a window of lines until traffic_stop is set
+  task automatic background_traffic(input int base_page, input int pages, input int key_id);
+    bit [26:0] addr;
+    while (!traffic_stop) begin
+      if (fab_queue.size() < 8) begin
+        addr = line_of(base_page + $urandom % pages, $urandom % 64);
+        case ($urandom % 4)
+          0: fab_write(addr, key_id, random_line());
+          1: fab_write(addr, key_id, 0);
+          default: fab_read(addr, key_id);
+        endcase
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Writes 2048 lines apart share the test line's node sets on every level up to the fourth, as
+  // long as a level holds at most 256 sets, and push its nodes out of the node cache.
+  task automatic evict_nodes(input bit [26:0] line, input int count);
+    for (int i = 0; i < count; i++)
+      fab_write(line + 27'(2048 * (64 + i)), 0, random_line());
+    wait_fabric_idle();
+  endtask
+
+  // Bitmap set of a page is shared by the pages 1024 apart in the same slice.
+  task automatic evict_bitmap(input int page);
+    fab_read(line_of(page + 1024, 5), 0);
+    fab_read(line_of(page + 2048, 5), 0);
+    fab_read(line_of(page + 3072, 5), 0);
+    wait_fabric_idle();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    longint start;
+    longint stop;
+    int lines;
+    int figure;
+    bring_up('{0});
+    check_ciphertext = 1;
+    dram_latency = 60;
+    dram_jitter = 16;
+
+    for (int page = 0; page < 128; page++)
+      fab_read(line_of(page, 0), 0);
+    wait_fabric_idle();
+
+    lines = 8192;
+    credit_stall_cycles = 0;
+    start = cycle;
+    for (int i = 0; i < lines; i++)
+      fab_write(27'(i), 0, random_line());
+    wait_fabric_idle(100000);
+    stop = last_response_cycle;
+    figure = int'((longint'(lines) * 1000) / (stop - start));
+    $display("FIGURE lines_per_kcycle %0d", figure);
+    $display("workload: %0d lines in %0d cycles, %0d of them waiting for fab_req credits", lines, stop - start,
+             credit_stall_cycles);
+    $display("workload: %0d data and %0d metadata writes checked", data_writes_checked, meta_writes_checked);
+
+    for (int i = 0; i < 64; i++)
+      fab_read(27'($urandom % lines), 0);
+    wait_fabric_idle();
+    if (figure < 500)
+      fail($sformatf("stream of non-zero writes ran at %0d lines per 1000 cycles, below 500", figure));
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    bit [26:0] addr;
+    int pages [6];
+    int keys [3];
+    int key_id;
+    keys = '{0, 9, 77};
+    bring_up('{0, 9, 77});
+    random_rsp_credit = 1;
+    dram_random_credit = 1;
+    dram_latency = 20 + $urandom % 100;
+    dram_jitter = 40;
+    pages = '{0, 1, 2, 3, 5, 14};
+    for (int i = 0; i < 1500; i++) begin
+      addr = line_of(pages[$urandom % 6], $urandom % 16);
+      key_id = keys[addr[1:0] % 3];
+      if ($urandom % 16 == 0)
+        key_id = keys[$urandom % 3];
+      case ($urandom % 8)
+        0, 1, 2: fab_write(addr, key_id, random_line());
+        3: fab_write(addr, key_id, 0);
+        default: fab_read(addr, key_id);
+      endcase
+      if ($urandom % 100 == 0)
+        evict_nodes(addr, 6);
+      if ($urandom % 200 == 0)
+        wait_fabric_idle();
+      if ($urandom % 100 == 0)
+        dram_latency = 10 + $urandom % 131;
+      while (fab_queue.size() > 24)
+        @(negedge clk);
+    end
+    wait_fabric_idle();
+    for (int p = 0; p < 6; p++)
+      for (int line = 0; line < 16; line++)
+        fab_read(line_of(pages[p], line), keys[line % 3]);
+    wait_fabric_idle();
+    $display("random: %0d requests, %0d data and %0d metadata writes checked", requests_sent,
+             data_writes_checked, meta_writes_checked);
+    if (data_writes_checked == 0 || meta_writes_checked == 0)
+      fail("random run checked no DRAM writes");
+  endtask
+
+  // RUN: COLLISIONS
+  task automatic run_collisions();
+    bit [26:0] line;
+    bit [511:0] data;
+    bring_up('{0, 3, 5});
+
+    phase("one line: write, then read on the next cycle (each request is taken in its own cycle)");
+    line = line_of(4, 9);
+    for (int round = 0; round < 8; round++) begin
+      fab_write(line, 0, random_line());
+      fab_read(line, 0);
+      fab_write(line, 0, 0);
+      fab_read(line, 0);
+      fab_read(line_of(4, 10), 0);
+      fab_write(line, 0, random_line());
+      fab_write(line, 0, random_line());
+      fab_read(line, 0);
+      fab_read(line, 0);
+      fab_write(line_of(4, 10), 0, (round % 2) ? 0 : random_line());
+      fab_read(line_of(4, 10), 0);
+      if (round % 3 == 0)
+        wait_fabric_idle();
+    end
+    wait_fabric_idle();
+
+    phase("one bitmap set: pages 1024 apart in one slice, two ways");
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        fab_write(line_of(8 + 1024 * k, round), 0, random_line());
+        fab_read(line_of(8 + 1024 * k, (round + 1) % 64), 0);
+        fab_write(line_of(8 + 1024 * k, round + 8), 0, 0);
+        fab_read(line_of(8 + 1024 * k, round), 0);
+        fab_read(line_of(8 + 1024 * ((k + 1) % 4), round), 0);
+      end
+    end
+    wait_fabric_idle();
+
+    phase("read then write of one line on a cold bitmap page");
+    data = random_line();
+    fab_write(line_of(16, 3), 0, data);
+    wait_fabric_idle();
+    evict_bitmap(16);
+    fab_read(line_of(16, 3), 0);
+    fab_write(line_of(16, 3), 0, random_line());
+    fab_read(line_of(16, 3), 0);
+    wait_fabric_idle();
+
+    phase("zeros under one key and data under another on one page, read under a third");
+    fab_write(line_of(20, 1), 5, 0);
+    fab_write(line_of(20, 0), 3, random_line());
+    wait_fabric_idle();
+    evict_bitmap(20);
+    fab_read(line_of(20, 0), 0);
+    fab_read(line_of(20, 1), 0);
+    wait_fabric_idle();
+
+    phase("two key IDs on one page");
+    data = random_line();
+    fab_write(line_of(12, 0), 3, data);
+    fab_write(line_of(12, 1), 5, random_line());
+    wait_fabric_idle();
+    evict_bitmap(12);
+    evict_nodes(line_of(12, 0), 8);
+    fab_read(line_of(12, 0), 3);
+    fab_read(line_of(12, 1), 5);
+    fab_read(line_of(12, 0), 5);
+    wait_fabric_idle();
+    $display("collisions: %0d requests, %0d data writes checked", requests_sent, data_writes_checked);
+  endtask
+
+  // RUN: LATENCY
+  task automatic run_latency();
+    bit [26:0] line;
+    int id;
+    int zero_latency;
+    int read_latency;
+    longint reads_before;
+    bring_up('{0});
+    dram_jitter = 0;
+
+    phase("warm the page, then time a known-zero read");
+    fab_read(line_of(20, 1), 0);
+    wait_fabric_idle();
+    wait_cycles(20);
+    reads_before = dram_reads_total;
+    id = next_id;
+    fab_read(line_of(20, 2), 0);
+    wait_fabric_idle();
+    zero_latency = int'(fab_rsp_cycle[id] - sent_cycle[id]);
+    $display("FIGURE known_zero_read_cycles %0d", zero_latency);
+    if (zero_latency > 10)
+      fail($sformatf("known-zero read took %0d cycles, more than 10", zero_latency));
+    if (dram_reads_total != reads_before)
+      fail("known-zero read went to DRAM");
+
+    phase("DRAM data with counter and keystream long ready");
+    line = line_of(20, 3);
+    fab_write(line, 0, random_line());
+    wait_fabric_idle();
+    wait_cycles(50);
+    dram_latency = 120;
+    id = next_id;
+    fab_read(line, 0);
+    wait_fabric_idle();
+    read_latency = int'(fab_rsp_cycle[id] - last_dram_rsp_cycle);
+    $display("FIGURE dram_read_return_cycles %0d", read_latency);
+    if (read_latency > 17)
+      fail($sformatf("DRAM read data took %0d cycles to the fabric, more than 17", read_latency));
+
+    phase("several more to catch a slow case");
+    for (int i = 0; i < 8; i++) begin
+      fab_write(line_of(21 + i, i), 0, random_line());
+      wait_fabric_idle();
+      wait_cycles(30);
+      id = next_id;
+      fab_read(line_of(21 + i, i), 0);
+      wait_fabric_idle();
+      if (fab_rsp_cycle[id] - last_dram_rsp_cycle > 17)
+        fail($sformatf("DRAM read data took %0d cycles to the fabric", fab_rsp_cycle[id] - last_dram_rsp_cycle));
+      id = next_id;
+      fab_read(line_of(21 + i, i + 1), 0);
+      wait_fabric_idle();
+      if (fab_rsp_cycle[id] - sent_cycle[id] > 10)
+        fail($sformatf("known-zero read took %0d cycles", fab_rsp_cycle[id] - sent_cycle[id]));
+    end
+  endtask
+
+  // RUN: REKEY
+  task automatic run_rekey();
+    bring_up('{1, 2});
+    for (int line = 0; line < 32; line++)
+      fab_write(line_of(40 + line % 4, line), 1, (line % 5 == 0) ? 0 : random_line());
+    for (int line = 0; line < 16; line++)
+      fab_write(line_of(44 + line % 4, line), 2, random_line());
+    wait_fabric_idle();
+
+    phase("traffic on key 2 runs through the rekey of key 1");
+    traffic_stop = 0;
+    fork
+      background_traffic(44, 4, 2);
+    join_none
+    wait_cycles(100);
+    load_key(1, make_key(1, 1));
+    wait_cycles(100);
+    traffic_stop = 1;
+    wait_fabric_idle();
+
+    for (int line = 0; line < 32; line++)
+      fab_read(line_of(40 + line % 4, line), 1);
+    for (int line = 32; line < 40; line++)
+      fab_read(line_of(40 + line % 4, line), 1);
+    wait_fabric_idle();
+
+    phase("new writes under the new key read back");
+    for (int line = 0; line < 8; line++)
+      fab_write(line_of(40 + line % 4, line), 1, random_line());
+    for (int line = 0; line < 8; line++)
+      fab_read(line_of(40 + line % 4, line), 1);
+    wait_fabric_idle();
+
+    phase("rekey with reads of the same key in flight: those between KEY_CMD and KEY_BUSY low may see either key");
+    traffic_stop = 0;
+    fork
+      background_traffic(44, 4, 2);
+    join_none
+    for (int line = 0; line < 8; line++)
+      fab_read(line_of(40 + line % 4, line), 1);
+    rekey_reads = 1;
+    fork
+      while (rekey_reads) begin
+        if (fab_queue.size() < 4)
+          fab_read_loose(line_of(40 + $urandom % 4, $urandom % 8), 1);
+        wait_cycles(3);
+      end
+      begin
+        load_key(1, make_key(1, 2));
+        rekey_reads = 0;
+      end
+    join
+    traffic_stop = 1;
+    wait_fabric_idle();
+    for (int line = 0; line < 8; line++)
+      fab_read(line_of(40 + line % 4, line), 1);
+    wait_fabric_idle();
+  endtask
+
+  // RUN: MAC_FAIL
+  task automatic run_mac_fail();
+    bit [26:0] line;
+    bit [27:0] leaf;
+    bit [27:0] bitmap_line;
+    bit [31:0] count;
+    bring_up('{0});
+
+    phase("corrupted data line");
+    line = line_of(60, 7);
+    fab_write(line, 0, random_line());
+    wait_fabric_idle();
+    wait_written(line);
+    dram_corrupt({1'b0, line}, 100);
+    model.poison(line);
+    fab_read(line, 0);
+    wait_fabric_idle();
+    ring_read(REG_ERR_LINE_MAC, count);
+    if (count == 0)
+      fail("ERR_LINE_MAC did not count the corrupted line");
+    line = line_of(60, 8);
+    fab_write(line, 0, random_line());
+    wait_fabric_idle();
+    wait_written(line);
+    dram_corrupt({1'b0, line}, 512 + 3);
+    model.poison(line);
+    fab_read(line, 0);
+    wait_fabric_idle();
+
+    phase("corrupted leaf node");
+    for (int i = 0; i < 8; i++)
+      fab_write(line_of(70, i), 0, random_line());
+    wait_fabric_idle();
+    leaf = line_node_addr(line_of(70, 0), 0);
+    evict_nodes(line_of(70, 0), 8);
+    if (!dram_data.exists(leaf))
+      fail($sformatf("leaf node %h was never written back, so its corruption can't be tested", leaf));
+    else begin
+      dram_corrupt(leaf, 57);
+      for (int i = 0; i < 8; i++)
+        model.poison(line_of(70, i));
+      fab_read(line_of(70, 2), 0);
+      fab_read(line_of(70, 3), 0);
+      wait_fabric_idle();
+      ring_read(REG_ERR_NODE_MAC, count);
+      if (count == 0)
+        fail("ERR_NODE_MAC did not count the corrupted node");
+    end
+
+    phase("stale bitmap line replayed");
+    bitmap_line = bitmap_line_addr(21'(80));
+    fab_write(line_of(80, 1), 0, random_line());
+    wait_fabric_idle();
+    evict_bitmap(80);
+    if (!dram_data.exists(bitmap_line))
+      fail($sformatf("bitmap line %h was not written back after its page left the cache", bitmap_line));
+    fab_write(line_of(80, 2), 0, random_line());
+    wait_fabric_idle();
+    evict_bitmap(80);
+    if (!dram_history_data.exists(bitmap_line) || dram_history_data[bitmap_line].size() == 0)
+      fail($sformatf("bitmap line %h was written back only once", bitmap_line));
+    else begin
+      replay_data[bitmap_line] = dram_history_data[bitmap_line][0];
+      replay_meta[bitmap_line] = dram_history_meta[bitmap_line][0];
+      for (int p = 80; p < 88; p++)
+        for (int i = 0; i < 4; i++)
+          model.poison(line_of(p, i));
+      fab_read(line_of(80, 2), 0);
+      fab_read(line_of(80, 3), 0);
+      wait_fabric_idle();
+    end
+  endtask
+
+  // RUN: READ_STREAM
+  // Consecutive reads go to the four slices in turn, 16 pages deep.
+  function automatic bit [26:0] stream_line(input int i);
+    return line_of(i % 16, (i / 16) % 64);
+  endfunction
+
+  task automatic run_read_stream();
+    longint start;
+    int lines;
+    int figure;
+    bring_up('{0});
+    lines = 1024;
+    for (int i = 0; i < lines; i++)
+      fab_write(stream_line(i), 0, random_line());
+    wait_fabric_idle();
+    dram_latency = 140;
+    dram_jitter = 0;
+    wait_cycles(200);
+    credit_stall_cycles = 0;
+    first_response_cycle = -1;
+    start = cycle;
+    for (int i = 0; i < lines; i++)
+      fab_read(stream_line(i), 0);
+    wait_fabric_idle();
+    $display("read_stream: %0d lines in %0d cycles, %0d of them waiting for fab_req credits", lines,
+             last_response_cycle - start, credit_stall_cycles);
+
+    // The rate is taken between the first and the last response, past the 140-cycle fill. It must
+    // stay within 5% of the channel's 500 lines per 1000 cycles.
+    figure = int'((longint'(lines - 1) * 1000) / (last_response_cycle - first_response_cycle));
+    $display("FIGURE read_lines_per_kcycle %0d", figure);
+    if (figure < 475)
+      fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles", figure));
+  endtask
+
+  // RUN: RING
+  task automatic run_ring();
+    bit [31:0] words [$];
+    int waited;
+
+    ring_expect(REG_ID, ENGINE_ID);
+    ring_expect(REG_STATUS, 32'h0, 32'h41);
+
+    phase("enable refused before the secrets are loaded");
+    ring_write(REG_CTRL, 32'h1);
+    ring_expect(REG_STATUS, 32'h0, 32'h1);
+    if (fab_req_ready === 1'b1)
+      fail("fab_req_ready rose with nothing loaded");
+
+    phase("write-only registers read zero");
+    load_secrets();
+    ring_expect(REG_STATUS, 32'h40, 32'h41);
+    ring_expect(REG_HASH_KEY_LO, 0);
+    ring_expect(REG_HASH_KEY_HI, 0);
+    ring_expect(REG_TREE_KEY0, 0);
+    ring_expect(REG_TREE_KEY0 + 16'd3, 0);
+    ring_expect(REG_BOOT_NONCE, 0);
+    ring_write(REG_KEY_DATA0 + 16'd2, 32'hdead_beef);
+    ring_expect(REG_KEY_DATA0 + 16'd2, 0);
+    load_key(0, make_key(0, 0));
+    ring_expect(REG_KEY_CMD, 0);
+    ring_expect(REG_KEY_STATUS, 0);
+    for (int r = 0; r < 3; r++)
+      ring_expect(REG_ERR_LINE_MAC + 16'(r), 0);
+    enable_engine();
+    ring_expect(REG_CTRL, 32'h1, 32'h1);
+    ring_expect(REG_STATUS, 32'h41, 32'h41);
+
+    phase("packets for nodes further on pass through with their hop count lowered");
+    for (int hop = 1; hop < 4; hop++) begin
+      @(negedge ring_clk);
+      ring_rx.delete();
+      words.delete();
+      words.push_back({1'b1, 1'b1, 6'(hop), 8'd0, REG_CTRL});
+      words.push_back(32'h0);
+      ring_send(words);
+      waited = 0;
+      while (ring_rx.size() < 2 && waited < 20) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (ring_rx.size() < 2)
+        fail($sformatf("packet with hop %0d did not pass through", hop));
+      else begin
+        if (ring_rx[0] != {1'b1, 1'b1, 6'(hop - 1), 8'd0, REG_CTRL} || ring_rx[1] != 32'h0)
+          fail($sformatf("packet with hop %0d passed as %h %h", hop, ring_rx[0], ring_rx[1]));
+        if (waited > 3)
+          fail($sformatf("pass-through took %0d ring cycles", waited));
+      end
+      wait_cycles(50);
+    end
+    @(negedge ring_clk);
+    ring_rx.delete();
+    words.delete();
+    words.push_back({1'b1, 1'b0, 6'd2, 8'd0, REG_ID});
+    ring_send(words);
+    repeat (4) @(negedge ring_clk);
+    if (ring_rx.size() != 1 || ring_rx[0] != {1'b1, 1'b0, 6'd1, 8'd0, REG_ID})
+      fail("read packet with hop 2 did not pass through unchanged");
+    ring_expect(REG_STATUS, 32'h1, 32'h1);
+
+    phase("traffic with register reads beside it");
+    for (int i = 0; i < 64; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    ring_expect(REG_ID, ENGINE_ID);
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(i % 8, i), 0);
+    wait_fabric_idle();
+    ring_expect(REG_ERR_LINE_MAC, 0);
+    ring_expect(REG_ERR_NODE_MAC, 0);
+    ring_expect(REG_ERR_STALE_RSP, 0);
+  endtask
+
+  // RUN: TAP
+  task automatic run_tap();
+    bit [127:0] value;
+    bit [127:0] pattern;
+    bit unused;
+    bring_up('{0});
+    for (int i = 0; i < 16; i++)
+      fab_write(line_of(i % 4, i), 0, random_line());
+    tap_reset();
+    tap_check_idcode();
+    tap_ir(IR_IDCODE);
+    tap_check_idcode();
+
+    phase("BYPASS delays TDI by one bit");
+    tap_ir(IR_BYPASS);
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    tap_dr(16, pattern, value);
+    if (value[0] != 1'b0 || value[15:1] != pattern[14:0])
+      fail($sformatf("BYPASS returned %h for %h", value[15:0], pattern[15:0]));
+    tap_ir(4'b0110);
+    tap_dr(8, pattern, value);
+    if (value[7:1] != pattern[6:0])
+      fail("an unused instruction does not select BYPASS");
+
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(38, 0, value);
+    if (value[37:34] != 4'b0000)
+      fail($sformatf("MBIST_STATUS %h before any BIST", value[37:0]));
+
+    phase("two TAPs in series");
+    chain_mode = 1;
+    tap_reset();
+    tap_dr(64, 0, value);
+    if (value[31:0] != SECOND_IDCODE || value[63:32] != TAP_IDCODE)
+      fail($sformatf("chain IDCODEs %h, expected %h %h", value[63:0], TAP_IDCODE, SECOND_IDCODE));
+    tap_scan(1, 8, 128'hff, value);
+    if (value[3:0] != 4'b0001 || value[7:4] != 4'b0001)
+      fail($sformatf("chain IR capture %b", value[7:0]));
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    tap_dr(16, pattern, value);
+    if (value[1:0] != 2'b00 || value[15:2] != pattern[13:0])
+      fail($sformatf("chain BYPASS returned %h for %h", value[15:0], pattern[15:0]));
+    tap_scan(1, 8, 128'h1f, value);
+    tap_dr(33, 0, value);
+    if (value[0] != 1'b0 || value[32:1] != TAP_IDCODE)
+      fail($sformatf("engine IDCODE behind the second TAP's bypass: %h", value[32:0]));
+    tap_scan(1, 8, 128'hf1, value);
+    tap_dr(33, 0, value);
+    if (value[31:0] != SECOND_IDCODE || value[32] != 1'b0)
+      fail($sformatf("second IDCODE with the engine in bypass: %h", value[32:0]));
+    chain_mode = 0;
+    tap_reset();
+    tap_check_idcode();
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i % 4, i), 0);
+    wait_fabric_idle();
+  endtask
+
+  // RUN: BIST
+  task automatic run_bist();
+    bit [37:0] status;
+    bit [127:0] value;
+    bit [31:0] reg_value;
+    int polls;
+    tap_reset();
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 4, i), 0, random_line());
+    wait_fabric_idle();
+
+    phase("refused while enabled, through the TAP and the ring");
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 1, value);
+    repeat (40) @(posedge tck);
+    tap_bist_status(status);
+    if (!status[37])
+      fail($sformatf("BIST start while enabled was not refused: MBIST_STATUS %h", status));
+    if (status[34])
+      fail("BIST runs while the engine is enabled");
+    ring_write(REG_CTRL, 32'h3);
+    ring_read(REG_STATUS, reg_value);
+    if (!reg_value[5] || reg_value[2] || !reg_value[0])
+      fail($sformatf("STATUS %h after a ring BIST start while enabled", reg_value));
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 4, i), 0);
+    wait_fabric_idle();
+
+    phase("disable, then run BIST from the TAP");
+    forbid_ready(200);
+    ring_write(REG_CTRL, 32'h0);
+    wait_cycles(100);
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 1, value);
+    polls = 0;
+    do begin
+      repeat (50) @(posedge tck);
+      tap_bist_status(status);
+      polls++;
+    end while (!status[35] && polls < 100);
+    $display("bist: MBIST_STATUS %h after %0d polls", status, polls);
+    if (!status[35])
+      fail("BIST did not finish");
+    if (status[36] || status[33:0] != 0)
+      fail($sformatf("BIST failed on fault-free memories: result %h", status[33:0]));
+    if (status[37])
+      fail("BIST start with the engine disabled was refused");
+    ring_expect(REG_BIST_RESULT0, 0);
+    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    ring_read(REG_STATUS, reg_value);
+    if (!reg_value[3] || reg_value[4] || reg_value[6])
+      fail($sformatf("STATUS %h after BIST: expected DONE, no FAIL and LOADED clear", reg_value));
+
+    phase("the enable needs every secret again");
+    ring_write(REG_CTRL, 32'h1);
+    ring_read(REG_STATUS, reg_value);
+    if (reg_value[0])
+      fail("enable accepted after BIST without a reload");
+    wait_cycles(300);
+    partners_reset();
+    drop_fabric();
+    clear_reference();
+    wait_cycles(4);
+    partners_ready();
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 4, i), 0);
+    for (int i = 0; i < 16; i++)
+      fab_write(line_of(i % 4, i), 0, random_line());
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i % 4, i), 0);
+    wait_fabric_idle();
+  endtask
+
+  // RUN: RESETS
+  task automatic run_resets();
+    bit [31:0] count;
+    bit [127:0] value;
+    bit ok;
+    bit [31:0] data;
+    bring_up('{0});
+
+    phase("core reset alone in mid-traffic, DRAM responses held over it");
+    for (int i = 0; i < 200; i++)
+      fab_write(line_of(i % 16, i % 64), 0, random_line());
+    for (int i = 0; i < 100; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    dram_latency = 100;
+    dram_discard_on_ready_fall = 0;
+    while (requests_sent < 280 || dram_pending.size() < 4)
+      @(negedge clk);
+    pulse_rst(RST_CYCLES + 4);
+    wait_cycles(200);
+    if (dram_req_valid === 1'b1)
+      fail("DRAM request after rst_n without an enable");
+    bring_up('{0});
+    wait_cycles(300);
+    ring_read(REG_ERR_STALE_RSP, count);
+    $display("resets: %0d stale DRAM responses dropped", count);
+    if (count == 0)
+      fail("ERR_STALE_RSP did not count the responses held over rst_n");
+    if (dram_pending.size() != 0)
+      fail("stale DRAM responses were not taken");
+
+    phase("memory reads as zeros, and a full burst on links that were idle");
+    dram_latency = 40;
+    dram_discard_on_ready_fall = 1;
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    for (int i = 0; i < 48; i++)
+      fab_write(line_of(i % 16, i % 64), 0, random_line());
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    wait_fabric_idle();
+
+    phase("two core resets with the partner discarding its responses");
+    for (int i = 0; i < 100; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    while (dram_pending.size() < 4)
+      @(negedge clk);
+    pulse_rst(RST_CYCLES);
+    bring_up('{0});
+    for (int i = 0; i < 48; i++)
+      fab_write(line_of(i % 16, i % 64), 0, random_line());
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    while (dram_pending.size() < 4)
+      @(negedge clk);
+    pulse_rst(RST_CYCLES);
+    bring_up('{0});
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    wait_fabric_idle();
+
+    phase("ring reset alone in mid-traffic, then an access in its first cycle after");
+    for (int i = 0; i < 100; i++)
+      fab_write(line_of(i % 8, i % 64), 0, random_line());
+    fork
+      ring_try(0, REG_STATUS, 0, data, ok, 40);
+    join_none
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RING_RST_CYCLES + 2) @(negedge ring_clk);
+    disable fork;
+    ring_rst_n = 1'b1;
+    ring_first_access();
+    ring_expect(REG_STATUS, 32'h1, 32'h1);
+    for (int i = 0; i < 100; i++)
+      fab_read(line_of(i % 8, i % 64), 0);
+    wait_fabric_idle();
+
+    phase("TAP reset alone in a scan, then an access in its first cycle after");
+    for (int i = 0; i < 100; i++)
+      fab_write(line_of(i % 8, i % 64), 0, random_line());
+    tap_reset();
+    tap_ir(IR_MBIST_STATUS);
+    fork
+      tap_dr(38, 0, value);
+    join_none
+    repeat (10) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (TRST_CYCLES) @(posedge tck);
+    disable fork;
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_first_access();
+    for (int i = 0; i < 100; i++)
+      fab_read(line_of(i % 8, i % 64), 0);
+    wait_fabric_idle();
+    ring_expect(REG_STATUS, 32'h1, 32'h1);
+  endtask
+
+  // RUN: RESET_MIN
+  task automatic run_reset_min();
+    bit [31:0] data;
+    bit ok;
+    bit [127:0] value;
+    int offset;
+    bring_up('{0});
+
+    phase("ring reset at its minimum length in each ring cycle of a register access");
+    for (offset = 0; offset < 14; offset++) begin
+      fork
+        ring_try(0, REG_STATUS, 0, data, ok, 60);
+      join_none
+      repeat (offset) @(negedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (RING_RST_CYCLES - 1) @(negedge ring_clk);
+      disable fork;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_first_access();
+      wait_cycles($urandom % 20);
+    end
+
+    phase("TAP reset at its minimum length in each tck cycle of a status scan");
+    for (offset = 0; offset < 6; offset++) begin
+      tap_reset();
+      tap_ir(IR_MBIST_STATUS);
+      fork
+        tap_dr(38, 0, value);
+      join_none
+      repeat (offset) @(posedge tck);
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (TRST_CYCLES) @(posedge tck);
+      disable fork;
+      @(negedge tck);
+      trst_n = 1'b1;
+      tap_first_access();
+    end
+
+    phase("core reset at its minimum length during ring and TAP transfers, in each ring cycle of the access");
+    for (offset = 0; offset < 12; offset++) begin
+      if (offset % 6 == 0)
+        bring_up('{0});
+      if (fab_req_ready === 1'b1)
+        for (int i = 0; i < 20 + $urandom % 40; i++)
+          fab_write(line_of($urandom % 16, $urandom % 64), 0, random_line());
+      wait_cycles($urandom % 60);
+      fork
+        ring_try(0, REG_STATUS, 0, data, ok, 120);
+        begin
+          repeat (offset) @(negedge ring_clk);
+          pulse_rst(RST_CYCLES);
+        end
+      join
+      ring_expect(REG_ID, ENGINE_ID);
+      ring_expect(REG_STATUS, 32'h0, 32'h41);
+    end
+    for (offset = 0; offset < 4; offset++) begin
+      tap_ir(IR_MBIST_STATUS);
+      fork
+        tap_dr(38, 0, value);
+        begin
+          repeat (offset) @(negedge tck);
+          pulse_rst(RST_CYCLES);
+        end
+      join
+      tap_dr(38, 0, value);
+      if (value[37:34] != 4'b0000)
+        fail($sformatf("MBIST_STATUS %h after rst_n", value[37:0]));
+    end
+
+    phase("all three together at their minimum lengths from random traffic");
+    for (int round = 0; round < 2; round++) begin
+      bring_up('{0});
+      for (int i = 0; i < 30 + $urandom % 40; i++)
+        fab_write(line_of($urandom % 16, $urandom % 64), 0, random_line());
+      wait_cycles($urandom % 80);
+      fork
+        begin
+          pulse_rst(RST_CYCLES);
+        end
+        begin
+          repeat ($urandom % 3) @(negedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          repeat (RING_RST_CYCLES) @(negedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          @(negedge tck);
+          trst_n = 1'b0;
+          repeat (TRST_CYCLES) @(posedge tck);
+          @(negedge tck);
+          trst_n = 1'b1;
+        end
+      join
+      ring_in_valid <= 1'b0;
+      ring_expect(REG_ID, ENGINE_ID);
+      tap_reset();
+      tap_check_idcode();
+    end
+
+    bring_up('{0});
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(i % 16, i), 0);
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 16, i), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 16, i), 0);
+    wait_fabric_idle();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_ring = $test$plusargs("trace_ring");
+    trace_progress = $test$plusargs("trace_progress");
+    inject_fault = $test$plusargs("inject_fault");
+    void'($urandom(seed));
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 120000;
+        run_workload();
+      end
+      "random": run_random();
+      "collisions": run_collisions();
+      "latency": run_latency();
+      "rekey": run_rekey();
+      "mac_fail": run_mac_fail();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "ring": run_ring();
+      "tap": run_tap();
+      "bist": run_bist();
+      "read_stream": run_read_stream();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    report_first_access();
+    finish_run();
+  end
+
+endmodule
