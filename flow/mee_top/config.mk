@@ -1,0 +1,46 @@
+# DESIGN
+export DESIGN_NAME = mee_top
+export DESIGN_NICKNAME = mee_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export VERILOG_FILES = $(FLOW_BUILD)/mee_top/synth.v
+export SDC_FILE = $(FLOW_ROOT)/constraints/mee_top.func.sdc
+
+# MACROS
+# The slice's views come from its own placed layout, one Liberty file a corner.
+SLICE_VIEWS = $(FLOW_BUILD)/mee_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/mee_slice.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mee_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mee_slice_fast.lib
+
+# FLOORPLAN
+# Slices of 216.54 x 145.26 um with 2.16 um edges, an 11.952 um channel and a 92.07 um spine, on whole
+# sites and rows, give a die of 449.388 x 386.91 um (1.161:1).
+export DIE_AREA = 0 0 449.388 386.91
+export CORE_AREA = 2.16 2.16 447.228 384.75
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = u_reset_ctrl.* *_sync.*
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_bumps.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
+export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
+export TNS_END_PERCENT = 100

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# SLICE CHAINS
+# Slice s owns scan ports 8s to 8s+7. Its chains are stitched inside it, so here its scan outputs only
+# replace the constants that the netlist gave the top's ports.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mee_slice"} continue
+  if {![regexp {u_slice(\d+)$} [$inst getName] -> slice]} {
+    error "scan: slice instance [$inst getName] has no index"
+  }
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_out\[[expr {8 * $slice + $chain}]\]"]
+    set old [$port getNet]
+    $port disconnect
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    set slice_out [$inst findITerm "scan_out\[$chain\]"]
+    set net [$slice_out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "u_slice${slice}_scan_out_$chain"]
+      $slice_out connect $net
+    }
+    $port connect $net
+  }
+  puts "scan: slice $slice drives scan_out\[[expr {8 * $slice + 7}]:[expr {8 * $slice}]\]"
+}
