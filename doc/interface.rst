@@ -92,7 +92,7 @@ All ports except the ring, TAP and the asynchronous reset pins belong to ``clk``
    * - ``fab_req_credit``
      - out
      - 1
-     - pulse, one of the 16 request entries freed
+     - pulse, one of the 3 request entries freed
    * - ``fab_rsp_valid``
      - out
      - 1
@@ -168,7 +168,7 @@ All ports except the ring, TAP and the asynchronous reset pins belong to ``clk``
    * - ``dram_rsp_credit``
      - out
      - 1
-     - pulse, one of the 16 response entries freed
+     - pulse, one of the 3 response entries freed
 
 Links
 -----
@@ -191,7 +191,7 @@ The four channels (``fab_req``, ``fab_rsp``, ``dram_req``, ``dram_rsp``) use the
      - depth
    * - ``fab_req``
      - engine
-     - 16
+     - 3
    * - ``fab_rsp``
      - fabric
      - 16
@@ -200,7 +200,10 @@ The four channels (``fab_req``, ``fab_rsp``, ``dram_req``, ``dram_rsp``) use the
      - 16
    * - ``dram_rsp``
      - engine
-     - 16
+     - 3
+
+The engine's two depths carry 0.5 line per cycle when the fabric and the partner send within 3
+cycles of a credit pulse. A slower sender only lowers the rate.
 
 The engine's ``fab_req_ready`` and ``dram_rsp_ready`` are low from the assertion of ``rst_n``, or
 from the start of a wipe, until ``CTRL.ENABLE`` is set and the tag sweeps are done. They also fall

@@ -2,6 +2,7 @@
 module mee_bitmap_mux (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // SLICE BITMAP REQUESTS
   input  logic [3:0]       bitmap_req_valid,
@@ -46,36 +47,33 @@ module mee_bitmap_mux (
   logic [3:0] rsp_send;
 
   // REQUEST QUEUES
+  // Requests are written from the pins straight into the queue entries.
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    logic in_valid;
     bitmap_req_t in_request;
-    logic [2:0] count;
+    logic [$clog2(BITMAP_REQ_DEPTH+1)-1:0] count;     // unused, credits bound the queue
     logic [2:0] rsp_count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_valid <= 1'b0;
         bitmap_req_credit[s] <= 1'b0;
       end else begin
-        in_valid <= bitmap_req_valid[s];
         bitmap_req_credit[s] <= pop[s];
       end
     end
 
-    always_ff @(posedge clk) begin
-      in_request.write <= bitmap_req_write[s];
-      in_request.page <= bitmap_req_page[s];
-      in_request.word <= bitmap_req_word[s];
-    end
+    assign in_request.write = bitmap_req_write[s];
+    assign in_request.page = bitmap_req_page[s];
+    assign in_request.word = bitmap_req_word[s];
 
     mee_queue #(
       .WIDTH($bits(bitmap_req_t)),
       .DEPTH(BITMAP_REQ_DEPTH),
-      .BYPASS(1'b1)
+      .BYPASS(1'b0)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .in_valid(in_valid),
+      .test_mode(test_mode),
+      .in_valid(bitmap_req_valid[s]),
       .in_data(in_request),
       .head_valid(head_valid[s]),
       .head_data(head[s]),

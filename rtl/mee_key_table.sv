@@ -22,6 +22,8 @@ module mee_key_table (
   output logic [6:0]   rekey_key_id,
   input  logic [3:0]   rekey_clear,
   input  logic         steer_drained,
+  output logic         flush_start,
+  input  logic         flush_done,
   output logic         sweep_busy,
 
   // MEMORY BIST
@@ -41,6 +43,7 @@ module mee_key_table (
     IDLE,
     SETTLE,
     DRAIN,
+    FLUSH,
     WRITE,
     RELEASE
   } state_t;
@@ -102,6 +105,14 @@ module mee_key_table (
         end
         DRAIN: begin
           if ((&rekey_clear) && steer_drained) begin
+            settle_count <= 3'd3;
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (settle_count != '0) begin
+            settle_count <= settle_count - 1'b1;
+          end else if (flush_done) begin
             state <= WRITE;
           end
         end
@@ -120,7 +131,12 @@ module mee_key_table (
     end
   end
 
-  assign rekey_hold = (state == SETTLE) || (state == DRAIN) || (state == WRITE);
+  assign rekey_hold = (state == SETTLE) || (state == DRAIN) || (state == FLUSH) || (state == WRITE);
+
+  // A write that read the old key may still wait in the merge after its slice reports clear,
+  // so the lines held there at this point must reach the south link before the swap. The
+  // merge's answer is valid two cycles after the start.
+  assign flush_start = (state == FLUSH) && (settle_count == 3'd2);
   assign key_busy = staged_valid || (state != IDLE);
   assign sweep_busy = (state == SWEEP);
   assign rd_blocked = (state == WRITE) || (state == SWEEP);

@@ -3,6 +3,7 @@ module mee_merge (
   input  logic              clk,
   input  logic              rst_n,               // core reset
   input  logic              link_rst_n,          // slice links, also dropped by a wipe
+  input  logic              test_mode,
   input  logic              wipe,
   input  logic              cfg_enable,
   input  logic              wipe_busy,
@@ -35,11 +36,12 @@ module mee_merge (
   output logic [3:0]        mem_req_credit,
 
   // SLICE DRAM RESPONSES
+  // One payload bus serves the four slices, which have valids of their own.
   output logic [3:0]        mem_rsp_valid,
-  output logic [3:0]        mem_rsp_last,
-  output logic [3:0][5:0]   mem_rsp_tag,
-  output logic [3:0][255:0] mem_rsp_data,
-  output logic [3:0][63:0]  mem_rsp_meta,
+  output logic              mem_rsp_last,
+  output logic [5:0]        mem_rsp_tag,
+  output logic [255:0]      mem_rsp_data,
+  output logic [63:0]       mem_rsp_meta,
   input  logic [3:0]        mem_rsp_credit,
 
   // TREE DRAM TRAFFIC
@@ -70,6 +72,10 @@ module mee_merge (
   input  logic [63:0]       dram_rsp_meta,
   output logic              dram_rsp_ready,
   output logic              dram_rsp_credit,
+
+  // REKEY FLUSH
+  input  logic              flush_start,         // pulse: send every slice line held now
+  output logic              flush_done,
 
   output logic              err_stale_rsp
 );
@@ -102,6 +108,7 @@ module mee_merge (
   // FABRIC RESPONSES
 
   logic [3:0] rsp_valid;
+  logic [3:0] rsp_has_data;
   logic [3:0][7:0] rsp_id;
   logic [3:0][1:0] rsp_status;
   logic [3:0][511:0] rsp_data;
@@ -111,6 +118,7 @@ module mee_merge (
     mee_rsp_collect u_collect (
       .clk(clk),
       .rst_n(link_rst_n),
+      .test_mode(test_mode),
       .host_rsp_valid(host_rsp_valid[s]),
       .host_rsp_last(host_rsp_last[s]),
       .host_rsp_zero(host_rsp_zero[s]),
@@ -119,6 +127,7 @@ module mee_merge (
       .host_rsp_data(host_rsp_data[s]),
       .host_rsp_credit(host_rsp_credit[s]),
       .rsp_valid(rsp_valid[s]),
+      .rsp_has_data(rsp_has_data[s]),
       .rsp_id(rsp_id[s]),
       .rsp_status(rsp_status[s]),
       .rsp_data(rsp_data[s]),
@@ -129,7 +138,7 @@ module mee_merge (
   logic fab_ready_q;
   logic fab_ready_last;
   logic fab_credit_q;
-  logic [4:0] fab_count;
+  logic [$clog2(FAB_RSP_DEPTH+1)-1:0] fab_count;
   logic fab_send;
 
   always_ff @(posedge clk) begin
@@ -160,7 +169,6 @@ module mee_merge (
 
   // Response arbitration
   logic [3:0] fab_grant;
-  logic [1:0] fab_source;
 
   mee_rr_arbiter #(
     .N(4)
@@ -174,16 +182,28 @@ module mee_merge (
   assign fab_send = |fab_grant;
   assign rsp_take = fab_grant;
 
+  // Fabric response flops
+  // The payload flops load in every cycle from a one-hot selection, which gives zeros when
+  // nothing is granted and for responses without data.
+  logic [511:0] fab_data_next;
+  logic [7:0] fab_id_next;
+  logic [1:0] fab_status_next;
+
   always_comb begin
-    fab_source = 2'd0;
+    fab_data_next = '0;
+    fab_id_next = '0;
+    fab_status_next = '0;
     for (int s = 0; s < 4; s++) begin
+      if (fab_grant[s] && rsp_has_data[s]) begin
+        fab_data_next = fab_data_next | rsp_data[s];
+      end
       if (fab_grant[s]) begin
-        fab_source = 2'(s);
+        fab_id_next = fab_id_next | rsp_id[s];
+        fab_status_next = fab_status_next | rsp_status[s];
       end
     end
   end
 
-  // Fabric response flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_rsp_valid <= 1'b0;
@@ -193,11 +213,9 @@ module mee_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (fab_send) begin
-      fab_rsp_id <= rsp_id[fab_source];
-      fab_rsp_status <= rsp_status[fab_source];
-      fab_rsp_data <= rsp_data[fab_source];
-    end
+    fab_rsp_id <= fab_id_next;
+    fab_rsp_status <= fab_status_next;
+    fab_rsp_data <= fab_data_next;
   end
 
   // SOUTH REQUESTS
@@ -208,12 +226,14 @@ module mee_merge (
   logic [3:0][5:0] line_tag;
   logic [3:0][511:0] line_data;
   logic [3:0][63:0] line_meta;
+  logic [3:0][3:0] line_count;
   logic [4:0] south_grant;
 
   for (genvar s = 0; s < 4; s++) begin : g_assemble
     mee_req_assemble u_assemble (
       .clk(clk),
       .rst_n(link_rst_n),
+      .test_mode(test_mode),
       .mem_req_valid(mem_req_valid[s]),
       .mem_req_write(mem_req_write[s]),
       .mem_req_last(mem_req_last[s]),
@@ -228,14 +248,15 @@ module mee_merge (
       .line_tag(line_tag[s]),
       .line_data(line_data[s]),
       .line_meta(line_meta[s]),
-      .line_take(south_grant[s]));
+      .line_take(south_grant[s]),
+      .line_count(line_count[s]));
   end
 
   // DRAM ready and credit flops
   logic dram_ready_q;
   logic dram_ready_last;
   logic dram_credit_q;
-  logic [4:0] dram_count;
+  logic [$clog2(DRAM_REQ_DEPTH+1)-1:0] dram_count;
   logic south_send;
 
   always_ff @(posedge clk) begin
@@ -266,8 +287,6 @@ module mee_merge (
 
   // Source arbitration
   // Each source is a queue in its own order, so round robin keeps every source's order.
-  logic [2:0] south_source;
-
   mee_rr_arbiter #(
     .N(5)
   ) u_south_arbiter (
@@ -280,16 +299,30 @@ module mee_merge (
   assign south_send = |south_grant;
   assign tree_mem_req_ready = south_grant[4];
 
+  // DRAM request flops
+  logic dram_write_next;
+  logic [27:0] dram_addr_next;
+  logic [8:0] dram_id_next;
+  logic [511:0] dram_data_next;
+  logic [63:0] dram_meta_next;
+
   always_comb begin
-    south_source = 3'd0;
-    for (int s = 0; s < 5; s++) begin
+    dram_write_next = south_grant[4] && tree_mem_req_write;
+    dram_addr_next = south_grant[4] ? tree_mem_req_addr : '0;
+    dram_id_next = south_grant[4] ? {SOURCE_TREE, tree_mem_req_tag} : '0;
+    dram_data_next = south_grant[4] ? tree_mem_req_data : '0;
+    dram_meta_next = south_grant[4] ? tree_mem_req_meta : '0;
+    for (int s = 0; s < 4; s++) begin
       if (south_grant[s]) begin
-        south_source = 3'(s);
+        dram_write_next = dram_write_next | line_write[s];
+        dram_addr_next = dram_addr_next | {1'b0, line_addr[s]};
+        dram_id_next = dram_id_next | {3'(s), line_tag[s]};
+        dram_data_next = dram_data_next | line_data[s];
+        dram_meta_next = dram_meta_next | line_meta[s];
       end
     end
   end
 
-  // DRAM request flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dram_req_valid <= 1'b0;
@@ -299,20 +332,35 @@ module mee_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (south_send) begin
-      if (south_grant[4]) begin
-        dram_req_write <= tree_mem_req_write;
-        dram_req_addr <= tree_mem_req_addr;
-        dram_req_id <= {generation, SOURCE_TREE, tree_mem_req_tag};
-        dram_req_data <= tree_mem_req_data;
-        dram_req_meta <= tree_mem_req_meta;
-      end else begin
-        dram_req_write <= line_write[south_source[1:0]];
-        dram_req_addr <= {1'b0, line_addr[south_source[1:0]]};
-        dram_req_id <= {generation, south_source, line_tag[south_source[1:0]]};
-        dram_req_data <= line_data[south_source[1:0]];
-        dram_req_meta <= line_meta[south_source[1:0]];
+    dram_req_write <= dram_write_next;
+    dram_req_addr <= dram_addr_next;
+    dram_req_id <= {generation, dram_id_next};
+    dram_req_data <= dram_data_next;
+    dram_req_meta <= dram_meta_next;
+  end
+
+  // Rekey flush
+  // Every line that a slice has handed over when the flush starts leaves ahead of later ones,
+  // so counting each slice's departures down from its current number is enough.
+  logic [3:0][3:0] flush_left;
+
+  for (genvar s = 0; s < 4; s++) begin : g_flush
+    always_ff @(posedge clk) begin
+      if (!link_rst_n) begin
+        flush_left[s] <= '0;
+      end else if (flush_start) begin
+        flush_left[s] <= line_count[s] - 4'(south_grant[s]);
+      end else if (south_grant[s] && (flush_left[s] != '0)) begin
+        flush_left[s] <= flush_left[s] - 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= !flush_start && (flush_left == '0);
     end
   end
 
@@ -324,44 +372,29 @@ module mee_merge (
     logic [63:0]  meta;
   } response_t;
 
-  // DRAM response flops
-  // The port flops carry no reset so that nothing stands in front of them. The valid is
-  // qualified by the ready level that the partner saw in the same cycle.
-  logic in_valid_raw;
-  response_t in_response;
-  logic rsp_ready_seen;
-  logic in_valid;
-
-  always_ff @(posedge clk) begin
-    in_valid_raw <= dram_rsp_valid;
-    in_response.id <= dram_rsp_id;
-    in_response.data <= dram_rsp_data;
-    in_response.meta <= dram_rsp_meta;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_ready_seen <= 1'b0;
-    end else begin
-      rsp_ready_seen <= dram_rsp_ready;
-    end
-  end
-
-  assign in_valid = in_valid_raw && rsp_ready_seen;
-
   // Response queue
+  // Responses are written from the pins straight into the queue entries. The valid counts only
+  // while the ready level that the partner saw in the same cycle is high.
+  logic in_valid;
+  response_t in_response;
   logic head_valid;
   response_t head;
   logic head_pop;
-  logic [4:0] queue_count;
+  logic [$clog2(DRAM_RSP_DEPTH+1)-1:0] queue_count;
+
+  assign in_valid = dram_rsp_valid && dram_rsp_ready;
+  assign in_response.id = dram_rsp_id;
+  assign in_response.data = dram_rsp_data;
+  assign in_response.meta = dram_rsp_meta;
 
   mee_queue #(
     .WIDTH($bits(response_t)),
     .DEPTH(DRAM_RSP_DEPTH),
-    .BYPASS(1'b1)
+    .BYPASS(1'b0)
   ) u_response_queue (
     .clk(clk),
     .rst_n(link_rst_n),
+    .test_mode(test_mode),
     .in_valid(in_valid),
     .in_data(in_response),
     .head_valid(head_valid),
@@ -370,6 +403,8 @@ module mee_merge (
     .count(queue_count));
 
   // Routing by source
+  // A slice line keeps the head for two cycles, one for each beat, so the line is never copied
+  // out of the queue. The upper beat has the cycle to itself.
   logic head_stale;
   logic [2:0] head_source;
   logic [1:0] head_slice;
@@ -377,16 +412,17 @@ module mee_merge (
   logic head_to_slice;
   logic [3:0] slice_free;
   logic [3:0] beat0_send;
-  logic [3:0] beat1_pending;
-  logic [3:0][255:0] beat1_data;
+  logic upper_due;
+  logic [1:0] upper_slice;
 
   assign head_source = head.id[8:6];
   assign head_slice = head_source[1:0];
   assign head_stale = (head.id[9] != generation) || (head_source > SOURCE_TREE);
   assign head_to_tree = !head_stale && (head_source == SOURCE_TREE);
   assign head_to_slice = !head_stale && !head_source[2];
-  assign head_pop = head_valid && (head_stale || head_to_tree || (head_to_slice && slice_free[head_slice]));
-  assign beat0_send = (head_valid && head_to_slice && slice_free[head_slice]) ? (4'b0001 << head_slice) : 4'b0000;
+  assign beat0_send = (head_valid && !upper_due && head_to_slice && slice_free[head_slice])
+                      ? (4'b0001 << head_slice) : 4'b0000;
+  assign head_pop = upper_due || (head_valid && (head_stale || head_to_tree));
 
   // Ready rises only with the queue empty, because the partner loads its full credit count then.
   always_ff @(posedge clk) begin
@@ -395,17 +431,28 @@ module mee_merge (
       dram_rsp_credit <= 1'b0;
       err_stale_rsp <= 1'b0;
     end else begin
-      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || ((queue_count == '0) && !in_valid));
+      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || (queue_count == '0));
       dram_rsp_credit <= head_pop && dram_rsp_ready;
-      err_stale_rsp <= head_pop && head_stale;
+      err_stale_rsp <= head_pop && !upper_due && head_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      upper_due <= 1'b0;
+      upper_slice <= '0;
+    end else begin
+      upper_due <= |beat0_send;
+      if (|beat0_send) begin
+        upper_slice <= head_slice;
+      end
     end
   end
 
   // Slice DRAM response links
-  // A line holds two beats of credit from its first beat, and its upper half waits one cycle
-  // beside the queue so that the head can move on to another slice or the tree.
+  // A line takes two beats of credit with its first beat.
   for (genvar s = 0; s < 4; s++) begin : g_slice_rsp
-    logic [3:0] count;
+    logic [$clog2(MEM_RSP_DEPTH+1)-1:0] count;
 
     mee_link_credit #(
       .DEPTH(MEM_RSP_DEPTH),
@@ -420,49 +467,42 @@ module mee_merge (
       .send(beat0_send[s] ? 2'd2 : 2'd0),
       .count(count));
 
-    assign slice_free[s] = (count >= 4'd2) && !beat1_pending[s];
+    assign slice_free[s] = (count >= 2);
 
     always_ff @(posedge clk) begin
       if (!link_rst_n) begin
-        beat1_pending[s] <= 1'b0;
         mem_rsp_valid[s] <= 1'b0;
       end else begin
-        beat1_pending[s] <= beat0_send[s];
-        mem_rsp_valid[s] <= beat0_send[s] || beat1_pending[s];
-      end
-    end
-
-    // The payload follows the queue head whenever no second beat is due, so the routing
-    // decision reaches only the valid flop.
-    always_ff @(posedge clk) begin
-      if (beat1_pending[s]) begin
-        mem_rsp_last[s] <= 1'b1;
-        mem_rsp_data[s] <= beat1_data[s];
-      end else if (head_valid) begin
-        beat1_data[s] <= head.data[511:256];
-        mem_rsp_last[s] <= 1'b0;
-        mem_rsp_tag[s] <= head.id[5:0];
-        mem_rsp_data[s] <= head.data[255:0];
-        mem_rsp_meta[s] <= head.meta;
+        mem_rsp_valid[s] <= beat0_send[s] || (upper_due && (upper_slice == 2'(s)));
       end
     end
   end
 
-  // Tree DRAM responses
+  // The response flops load the head in every cycle, and the beat flag picks the half that
+  // the slices see. The tree takes the whole line from the same flops.
+  logic [511:0] south_data;
+  logic upper_beat;
+
+  always_ff @(posedge clk) begin
+    south_data <= head.data;
+    mem_rsp_tag <= head.id[5:0];
+    mem_rsp_meta <= head.meta;
+  end
+
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
+      upper_beat <= 1'b0;
       tree_mem_rsp_valid <= 1'b0;
     end else begin
-      tree_mem_rsp_valid <= head_valid && head_to_tree;
+      upper_beat <= upper_due;
+      tree_mem_rsp_valid <= head_valid && !upper_due && head_to_tree;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      tree_mem_rsp_tag <= head.id[5:0];
-      tree_mem_rsp_data <= head.data;
-      tree_mem_rsp_meta <= head.meta;
-    end
-  end
+  assign mem_rsp_last = upper_beat;
+  assign mem_rsp_data = upper_beat ? south_data[511:256] : south_data[255:0];
+  assign tree_mem_rsp_tag = mem_rsp_tag;
+  assign tree_mem_rsp_data = south_data;
+  assign tree_mem_rsp_meta = mem_rsp_meta;
 
 endmodule

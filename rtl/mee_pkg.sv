@@ -22,15 +22,15 @@ package mee_pkg;
   // LINK DEPTHS
   localparam int HOST_REQ_DEPTH = 8;
   localparam int HOST_CTX_DEPTH = 8;
-  localparam int HOST_RSP_DEPTH = 8;
+  localparam int HOST_RSP_DEPTH = 3;
   localparam int MEM_REQ_DEPTH = 8;
   localparam int MEM_RSP_DEPTH = 8;
   localparam int BITMAP_REQ_DEPTH = 4;
   localparam int BITMAP_RSP_DEPTH = 4;
-  localparam int FAB_REQ_DEPTH = 16;
+  localparam int FAB_REQ_DEPTH = 3;
   localparam int FAB_RSP_DEPTH = 16;
   localparam int DRAM_REQ_DEPTH = 16;
-  localparam int DRAM_RSP_DEPTH = 16;
+  localparam int DRAM_RSP_DEPTH = 3;
 
   // STATUS CODES
   localparam logic [1:0] STATUS_OK = 2'd0;

@@ -1,4 +1,4 @@
-// Flop queue whose head shows the incoming entry while the queue is empty.
+// Flop queue with clock-gated entries, whose head shows the incoming entry while the queue is empty.
 module mee_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,                  // at least 2
@@ -6,6 +6,7 @@ module mee_queue #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         in_valid,   // never refused, the sender holds credits
   input  logic [WIDTH-1:0]             in_data,
   output logic                         head_valid,
@@ -21,14 +22,13 @@ module mee_queue #(
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic stored;
-  logic push;
+  logic full;
   logic drop;
 
   assign stored = (count != '0);
+  assign full = (count == ($clog2(DEPTH+1))'(DEPTH));
 
   // HEAD
-  // An entry taken while it passes the empty queue is still written and skipped at once, so
-  // the write enables never wait for the pop.
   logic [WIDTH-1:0] stored_head;
 
   if ((1 << PTR_W) == DEPTH) begin : g_full_index
@@ -53,13 +53,32 @@ module mee_queue #(
     assign head_data = stored_head;
   end
 
-  assign push = in_valid;
   assign drop = pop && head_valid;
 
   // STORAGE
+  // The free entry under the write pointer samples the input in every cycle, so its clock
+  // enable comes from flops alone and a valid input never reaches a gate. An entry taken while
+  // it passes the empty queue is still written and skipped at once.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic gated_clk;
+    logic [WIDTH-1:0] value;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable((write_ptr == PTR_W'(i)) && !full),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      value <= in_data;
+    end
+
+    assign entry[i] = value;
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= in_data;
+    if (rst_n) begin
+      assert (!(in_valid && full && !drop));
     end
   end
 
@@ -70,15 +89,15 @@ module mee_queue #(
       read_ptr <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end
       if (drop) begin
         read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
       end
-      if (push && !drop) begin
+      if (in_valid && !drop) begin
         count <= count + 1'b1;
-      end else if (drop && !push) begin
+      end else if (drop && !in_valid) begin
         count <= count - 1'b1;
       end
     end

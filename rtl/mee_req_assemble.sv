@@ -2,6 +2,7 @@
 module mee_req_assemble (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // SLICE REQUEST
   input  logic         mem_req_valid,
@@ -20,7 +21,8 @@ module mee_req_assemble (
   output logic [5:0]   line_tag,
   output logic [511:0] line_data,
   output logic [63:0]  line_meta,
-  input  logic         line_take
+  input  logic         line_take,
+  output logic [3:0]   line_count           // requests held, for the rekey flush
 );
 
   import mee_pkg::*;
@@ -32,80 +34,58 @@ module mee_req_assemble (
     logic         slot;
   } header_t;
 
-  // INPUT FLOPS
-  logic in_valid;
-  logic in_write;
-  logic in_last;
-  logic [26:0] in_addr;
-  logic [5:0] in_tag;
-  logic [127:0] in_data;
-  logic [63:0] in_meta;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= mem_req_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_write <= mem_req_write;
-    in_last <= mem_req_last;
-    in_addr <= mem_req_addr;
-    in_tag <= mem_req_tag;
-    in_data <= mem_req_data;
-    in_meta <= mem_req_meta;
-  end
-
   // WRITE DATA SLOTS
-  // Eight beats of credit hold at most two write lines, so two slots are enough.
+  // Eight beats of credit hold at most two write lines, so two slots are enough. The beat
+  // position that comes next samples the pins in every cycle while its slot is free, so the
+  // gate enables come from flops alone.
   logic [1:0] beat;
-  logic slot;
-  logic [26:0] first_addr;
-  logic [5:0] first_tag;
-  logic [511:0] slot_data [2];
+  logic write_slot;
+  logic [1:0] slot_full;
+  logic [127:0] slot_data [2][4];
   logic [63:0] slot_meta [2];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat <= '0;
-      slot <= 1'b0;
-    end else if (in_valid && in_write) begin
-      if (in_last) begin
-        beat <= '0;
-        slot <= !slot;
-      end else begin
-        beat <= beat + 1'b1;
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      logic gated_clk;
+      logic [127:0] value;
+
+      mee_clock_gate u_gate (
+        .clk(clk),
+        .enable(!slot_full[k] && (write_slot == 1'(k)) && (beat == 2'(b))),
+        .test_enable(test_mode),
+        .gated_clk(gated_clk));
+
+      always_ff @(posedge gated_clk) begin
+        value <= mem_req_data;
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && (beat == '0)) begin
-      first_addr <= in_addr;
-      first_tag <= in_tag;
-    end
-  end
+      assign slot_data[k][b] = value;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_write) begin
-      slot_data[slot][128*beat +: 128] <= in_data;
-      if (in_last) begin
-        slot_meta[slot] <= in_meta;
+      // The tag travels with the last beat.
+      if (b == 3) begin : g_meta
+        logic [63:0] meta;
+
+        always_ff @(posedge gated_clk) begin
+          meta <= mem_req_meta;
+        end
+
+        assign slot_meta[k] = meta;
       end
     end
   end
 
   // LINE HEADERS
+  // A line's header enters the queue with its first beat, and a write line may leave only once
+  // its slot is full.
   header_t in_header;
   header_t head;
+  logic head_valid;
   logic [3:0] header_count;
 
-  assign in_header.write = in_write;
-  assign in_header.addr = (beat == '0) ? in_addr : first_addr;
-  assign in_header.tag = (beat == '0) ? in_tag : first_tag;
-  assign in_header.slot = slot;
+  assign in_header.write = mem_req_write;
+  assign in_header.addr = mem_req_addr;
+  assign in_header.tag = mem_req_tag;
+  assign in_header.slot = write_slot;
 
   mee_queue #(
     .WIDTH($bits(header_t)),
@@ -114,32 +94,62 @@ module mee_req_assemble (
   ) u_header_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid && in_last),
+    .test_mode(test_mode),
+    .in_valid(mem_req_valid && (beat == '0)),
     .in_data(in_header),
-    .head_valid(line_valid),
+    .head_valid(head_valid),
     .head_data(head),
     .pop(line_take),
     .count(header_count));
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+      write_slot <= 1'b0;
+      slot_full <= '0;
+    end else begin
+      if (mem_req_valid && mem_req_write) begin
+        if (mem_req_last) begin
+          beat <= '0;
+          write_slot <= !write_slot;
+        end else begin
+          beat <= beat + 1'b1;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (mem_req_valid && mem_req_write && mem_req_last && (write_slot == 1'(k))) begin
+          slot_full[k] <= 1'b1;
+        end else if (line_take && head.write && (head.slot == 1'(k))) begin
+          slot_full[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(mem_req_valid && mem_req_write && slot_full[write_slot]));
+    end
+  end
+
+  assign line_valid = head_valid && (!head.write || slot_full[head.slot]);
   assign line_write = head.write;
   assign line_addr = head.addr;
   assign line_tag = head.tag;
-  assign line_data = slot_data[head.slot];
+  assign line_data = {slot_data[head.slot][3], slot_data[head.slot][2], slot_data[head.slot][1],
+                      slot_data[head.slot][0]};
   assign line_meta = slot_meta[head.slot];
+  assign line_count = header_count;
 
   // CREDITS
   // A write line returns its four beats one pulse at a time.
-  logic [2:0] freed;
-
-  assign freed = !line_take ? 3'd0 : (head.write ? 3'd4 : 3'd1);
-
   mee_credit_return #(
     .DEPTH(MEM_REQ_DEPTH),
     .FREE_W(3)
   ) u_credit_return (
     .clk(clk),
     .rst_n(rst_n),
-    .freed(freed),
+    .freed(!line_take ? 3'd0 : (head.write ? 3'd4 : 3'd1)),
     .credit(mem_req_credit));
 
 endmodule

@@ -2,6 +2,7 @@
 module mee_steer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // FABRIC REQUEST
   input  logic         fab_req_valid,
@@ -57,11 +58,13 @@ module mee_steer (
 
   import mee_pkg::*;
 
-  localparam int PENDING_DEPTH = 48;        // writes that a slice line buffer holds
-  localparam int PENDING_COUNT_W = $clog2(PENDING_DEPTH + 1);
+  localparam int POOL_DEPTH = 96;           // pending requests of all slices, see the sizing notes
+  localparam int POOL_W = $clog2(POOL_DEPTH);
+  localparam int POOL_COUNT_W = $clog2(POOL_DEPTH + 1);
   localparam int FLIGHT_DEPTH = 4 * HOST_CTX_DEPTH;
   localparam int FLIGHT_COUNT_W = $clog2(FLIGHT_DEPTH + 1);
-  localparam int UNREAD_W = $clog2(PENDING_DEPTH + HOST_CTX_DEPTH + 1);
+  localparam int UNREAD_W = $clog2(POOL_DEPTH + FLIGHT_DEPTH + 1);
+  localparam int QUEUE_COUNT_W = $clog2(FAB_REQ_DEPTH + 1);
 
   typedef struct packed {
     logic         write;
@@ -71,9 +74,11 @@ module mee_steer (
     logic [511:0] data;
   } request_t;
 
+  // The slice bits of the address are implied by the list that holds the entry.
   typedef struct packed {
     logic         write;
-    logic [26:0]  addr;
+    logic [18:0]  page_high;
+    logic [5:0]   line;
     logic [6:0]   key_id;
   } pending_t;
 
@@ -82,46 +87,31 @@ module mee_steer (
     logic [6:0]   key_id;
   } flight_t;
 
-  // FABRIC PORT FLOPS
-  // The port flops carry no reset so that nothing stands in front of them. The valid is
-  // qualified by the ready level that the fabric saw in the same cycle.
-  logic in_valid_raw;
-  request_t in_request;
-  logic ready_seen;
-  logic in_valid;
-
-  always_ff @(posedge clk) begin
-    in_valid_raw <= fab_req_valid;
-    in_request.write <= fab_req_write;
-    in_request.addr <= fab_req_addr;
-    in_request.key_id <= fab_req_key_id;
-    in_request.id <= fab_req_id;
-    in_request.data <= fab_req_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_seen <= 1'b0;
-    end else begin
-      ready_seen <= fab_req_ready;
-    end
-  end
-
-  assign in_valid = in_valid_raw && ready_seen;
-
   // REQUEST QUEUE
+  // Requests are written from the pins straight into the queue entries, and the head is taken
+  // from the entries only, so no path runs from a pin to the slices.
+  logic in_valid;
+  request_t in_request;
   logic head_valid;
   request_t head;
   logic head_done;
-  logic [4:0] queue_count;
+  logic [QUEUE_COUNT_W-1:0] queue_count;
+
+  assign in_valid = fab_req_valid && fab_req_ready;
+  assign in_request.write = fab_req_write;
+  assign in_request.addr = fab_req_addr;
+  assign in_request.key_id = fab_req_key_id;
+  assign in_request.id = fab_req_id;
+  assign in_request.data = fab_req_data;
 
   mee_queue #(
     .WIDTH($bits(request_t)),
     .DEPTH(FAB_REQ_DEPTH),
-    .BYPASS(1'b1)
+    .BYPASS(1'b0)
   ) u_request_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(in_valid),
     .in_data(in_request),
     .head_valid(head_valid),
@@ -131,17 +121,24 @@ module mee_steer (
 
   // FABRIC READY AND CREDITS
   // Ready rises only with the queue empty, because the fabric loads its full credit count then.
-  logic queue_idle;
-
-  assign queue_idle = (queue_count == '0) && !in_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_req_ready <= 1'b0;
       fab_req_credit <= 1'b0;
     end else begin
-      fab_req_ready <= cfg_enable && !wipe_busy && (&slice_ready) && (fab_req_ready || queue_idle);
+      fab_req_ready <= cfg_enable && !wipe_busy && (&slice_up) && (fab_req_ready || (queue_count == '0));
       fab_req_credit <= head_done && fab_req_ready;
+    end
+  end
+
+  // Slice ready is a level from the slice pins, registered before it reaches the issue logic.
+  logic [3:0] slice_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_up <= '0;
+    end else begin
+      slice_up <= slice_ready;
     end
   end
 
@@ -174,13 +171,14 @@ module mee_steer (
   logic head_beat;                          // second beat of a write is next
   logic head_last;
   logic head_blocked;
-  logic pending_full;
+  logic pool_room;
   logic issue;
 
   assign head_slice = head.addr[7:6];
   assign head_last = !head.write || head_beat;
   assign head_blocked = rekey_hold && (head.key_id == rekey_key_id) && !head_beat;
-  assign issue = head_valid && req_credit_ok[head_slice] && slice_ready[head_slice] && !head_blocked && !pending_full;
+  assign issue = head_valid && req_credit_ok[head_slice] && slice_up[head_slice] && !head_blocked
+                 && (pool_room || head_beat);
   assign head_done = issue && head_last;
   assign req_send = issue ? (4'b0001 << head_slice) : 4'b0000;
 
@@ -196,79 +194,186 @@ module mee_steer (
     end
   end
 
-  // The payload flops follow the head without waiting for the issue decision, because
-  // host_req_valid alone marks a beat.
+  // The payload flops follow the head in every cycle, because host_req_valid alone marks a beat.
   always_ff @(posedge clk) begin
-    if (head_valid) begin
-      host_req_write <= head.write;
-      host_req_last <= head_last;
-      host_req_addr <= head.addr;
-      host_req_key_id <= head.key_id;
-      host_req_id <= head.id;
-      host_req_data <= head_beat ? head.data[511:256] : head.data[255:0];
-    end
+    host_req_write <= head.write;
+    host_req_last <= head_last;
+    host_req_addr <= head.addr;
+    host_req_key_id <= head.key_id;
+    host_req_id <= head.id;
+    host_req_data <= head_beat ? head.data[511:256] : head.data[255:0];
   end
 
-  // VERSION QUEUES
-  // Issued requests wait per slice for their version request, which is sent only once the
-  // slice has a context entry for its answer. A slice takes contexts only as fast as it
-  // encrypts, so a backlog in one slice never holds up another's.
-  pending_t pending_entry;
+  // PENDING POOL
+  // Issued requests wait for their version request in one pool shared by the slices, as a
+  // linked list per slice in issue order. A slice takes contexts only as fast as it encrypts,
+  // so a backlog in one slice never holds up another's, and the pool only needs to hold the sum
+  // of the backlogs that a stream in address order leaves, not four times the largest one.
+  pending_t pool_data [POOL_DEPTH];
+  logic [POOL_W-1:0] pool_next [POOL_DEPTH];
+  logic [POOL_DEPTH-1:0] pool_free;
+  logic [POOL_W-1:0] alloc_index;
+  logic [3:0][POOL_W-1:0] list_head;
+  logic [3:0][POOL_W-1:0] list_tail;
+  logic [3:0][POOL_COUNT_W-1:0] list_count;
   logic [3:0] pending_valid;
-  pending_t pending_head [4];
-  logic [3:0] pending_room;
+  logic push;
   logic [3:0] ctx_credit_ok;
   logic [3:0] ver_grant;
   logic [1:0] ver_slice;
-  logic ver_send;
-  logic ver_load;
-  logic flight_full;
+  logic ver_room;
+  logic pop_valid;                          // a granted entry leaves the pool this cycle
+  logic [1:0] pop_slice;
+  logic [POOL_W-1:0] pop_index;
+  pending_t pop_entry;
+  logic [POOL_W-1:0] pop_next;
 
-  assign pending_full = !pending_room[head_slice];
+  assign push = issue && !head_beat;
+  assign pool_room = alloc_valid;
 
-  // Issued requests pass one register on the way to their queue, which keeps the issue
-  // decision off the queues' write enables. Room is kept for that entry.
-  logic staged_valid;
-  logic [1:0] staged_slice;
+  // The two lowest free entries are found from flops, and the next entry to fill is picked
+  // from them with the push alone, so the issue decision reaches only a small multiplexer.
+  // The list links and the frees of read entries follow one cycle later from flops. An entry
+  // freed in the cycle of a push that takes the last one is found a cycle later.
+  logic [POOL_DEPTH-1:0] alloc_onehot;
+  logic alloc_valid;
+  logic [POOL_DEPTH-1:0] first_free;
+  logic [POOL_DEPTH-1:0] second_free;
+  logic [POOL_DEPTH-1:0] alloc_next;
+  logic push_q;
+  logic [1:0] push_slice_q;
+  logic [POOL_W-1:0] push_index_q;
+  logic free_q;
+  logic [POOL_W-1:0] free_index_q;
+
+  always_comb begin
+    first_free = '0;
+    for (int i = POOL_DEPTH - 1; i >= 0; i--) begin
+      if (pool_free[i]) begin
+        first_free = '0;
+        first_free[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    second_free = '0;
+    for (int i = POOL_DEPTH - 1; i >= 0; i--) begin
+      if (pool_free[i] && !first_free[i]) begin
+        second_free = '0;
+        second_free[i] = 1'b1;
+      end
+    end
+  end
+
+  assign alloc_next = (push && (first_free == alloc_onehot)) ? second_free : first_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staged_valid <= 1'b0;
+      pool_free <= '1;
+      alloc_onehot <= POOL_DEPTH'(1);
+      alloc_valid <= 1'b1;
+      push_q <= 1'b0;
+      free_q <= 1'b0;
     end else begin
-      staged_valid <= head_done;
+      for (int i = 0; i < POOL_DEPTH; i++) begin
+        if (push && alloc_onehot[i]) begin
+          pool_free[i] <= 1'b0;
+        end else if (free_q && (free_index_q == POOL_W'(i))) begin
+          pool_free[i] <= 1'b1;
+        end
+      end
+      alloc_onehot <= alloc_next;
+      alloc_valid <= |alloc_next;
+      push_q <= push;
+      free_q <= pop_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_done) begin
-      staged_slice <= head_slice;
-      pending_entry.write <= head.write;
-      pending_entry.addr <= head.addr;
-      pending_entry.key_id <= head.key_id;
+    push_slice_q <= head_slice;
+    push_index_q <= alloc_index;
+    free_index_q <= pop_index;
+  end
+
+  always_comb begin
+    alloc_index = '0;
+    for (int i = 0; i < POOL_DEPTH; i++) begin
+      if (alloc_onehot[i]) begin
+        alloc_index = alloc_index | POOL_W'(i);
+      end
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_pending
-    logic [PENDING_COUNT_W-1:0] pending_count;
-    logic [3:0] credit_count;
+  // The free entry that the next push will take samples the head in every cycle.
+  for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_pool
+    logic gated_clk;
+    pending_t value;
 
-    mee_queue #(
-      .WIDTH($bits(pending_t)),
-      .DEPTH(PENDING_DEPTH),
-      .BYPASS(1'b0)
-    ) u_queue (
+    mee_clock_gate u_gate (
       .clk(clk),
-      .rst_n(rst_n),
-      .in_valid(staged_valid && (staged_slice == 2'(s))),
-      .in_data(pending_entry),
-      .head_valid(pending_valid[s]),
-      .head_data(pending_head[s]),
-      .pop(ver_grant[s]),
-      .count(pending_count));
+      .enable(alloc_onehot[i]),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
 
-    assign pending_room[s] = (pending_count < PENDING_COUNT_W'(PENDING_DEPTH - 1));
+    always_ff @(posedge gated_clk) begin
+      value.write <= head.write;
+      value.page_high <= head.addr[26:8];
+      value.line <= head.addr[5:0];
+      value.key_id <= head.key_id;
+    end
+
+    assign pool_data[i] = value;
+  end
+
+  // Links
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
+      if (push_q && (list_count[push_slice_q] != '0) && (list_tail[push_slice_q] == POOL_W'(i))) begin
+        pool_next[i] <= push_index_q;
+      end
+    end
+  end
+
+  // An entry is granted in one cycle and read in the next, so the arbiter never drives the pool's
+  // read multiplexers. A list's count leaves out granted entries.
+  assign pop_index = list_head[pop_slice];
+  assign pop_entry = pool_data[pop_index];
+  assign pop_next = pool_next[pop_index];
+
+  for (genvar s = 0; s < 4; s++) begin : g_list
+    logic pushed;
+    logic granted;
+    logic popping;
+
+    assign pushed = push_q && (push_slice_q == 2'(s));
+    assign granted = ver_grant[s];
+    assign popping = pop_valid && (pop_slice == 2'(s));
+    assign pending_valid[s] = (list_count[s] != '0);
+
+    // A push onto a list with no entry left to grant starts it afresh, even while its last
+    // granted entry is being read.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_head[s] <= '0;
+        list_tail[s] <= '0;
+        list_count[s] <= '0;
+      end else begin
+        if (pushed && (list_count[s] == '0)) begin
+          list_head[s] <= push_index_q;
+        end else if (popping) begin
+          list_head[s] <= pop_next;
+        end
+        if (pushed) begin
+          list_tail[s] <= push_index_q;
+        end
+        list_count[s] <= list_count[s] + POOL_COUNT_W'(pushed) - POOL_COUNT_W'(granted);
+      end
+    end
 
     // The context credit is spent when the version request leaves, so every answer finds room.
+    logic [3:0] credit_count;
+
     mee_link_credit #(
       .DEPTH(HOST_CTX_DEPTH),
       .START_FULL(1'b1),
@@ -286,12 +391,26 @@ module mee_steer (
   end
 
   // VERSION REQUEST
+  // Read entries wait in a two-entry queue whose head drives the tree, so a grant needs room
+  // counted from flops alone.
+  typedef struct packed {
+    logic         write;
+    logic [26:0]  addr;
+    logic [1:0]   slice;
+    logic [6:0]   key_id;
+  } version_t;
+
+  version_t stage_entry;
+  version_t stage_head;
+  logic [1:0] stage_count;
+  logic ver_sent;
+
   mee_rr_arbiter #(
     .N(4)
   ) u_ver_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(pending_valid & ctx_credit_ok & {4{ver_load && !flight_full}}),
+    .request(pending_valid & ctx_credit_ok & {4{ver_room}}),
     .advance(1'b1),
     .grant(ver_grant));
 
@@ -304,24 +423,37 @@ module mee_steer (
     end
   end
 
-  // The request leaves from flops, so the tree sees no path through the pending queues.
-  assign ver_load = !ver_req_valid || ver_req_ready;
-  assign ver_send = |ver_grant;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ver_req_valid <= 1'b0;
-    end else if (ver_load) begin
-      ver_req_valid <= ver_send;
+      pop_valid <= 1'b0;
+      pop_slice <= '0;
+    end else begin
+      pop_valid <= |ver_grant;
+      pop_slice <= ver_slice;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ver_send) begin
-      ver_req_write <= pending_head[ver_slice].write;
-      ver_req_addr <= pending_head[ver_slice].addr;
-    end
-  end
+  assign stage_entry.write = pop_entry.write;
+  assign stage_entry.addr = {pop_entry.page_high, pop_slice, pop_entry.line};
+  assign stage_entry.slice = pop_slice;
+  assign stage_entry.key_id = pop_entry.key_id;
+
+  mee_shift_queue #(
+    .WIDTH($bits(version_t)),
+    .DEPTH(2)
+  ) u_stage_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(pop_valid),
+    .push_data(stage_entry),
+    .head_valid(ver_req_valid),
+    .head_data(stage_head),
+    .pop(ver_req_ready),
+    .count(stage_count));
+
+  assign ver_req_write = stage_head.write;
+  assign ver_req_addr = stage_head.addr;
+  assign ver_sent = ver_req_valid && ver_req_ready;
 
   // VERSIONS IN FLIGHT
   flight_t flight_entry;
@@ -336,16 +468,20 @@ module mee_steer (
   ) u_flight_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(ver_send),
+    .push(ver_sent),
     .push_data(flight_entry),
     .head_valid(flight_valid),
     .head_data(flight_head),
     .pop(ctx_take),
     .count(flight_count));
 
-  assign flight_entry.slice = ver_slice;
-  assign flight_entry.key_id = pending_head[ver_slice].key_id;
-  assign flight_full = (flight_count == FLIGHT_COUNT_W'(FLIGHT_DEPTH));
+  assign flight_entry.slice = stage_head.slice;
+  assign flight_entry.key_id = stage_head.key_id;
+
+  // A grant is read in the next cycle, so the room in the staging queue counts the entry being
+  // read. Every version in the staging queue or in flight holds a context credit, so the
+  // flight queue, as deep as all context links together, never fills.
+  assign ver_room = (stage_count == '0) || ((stage_count == 2'd1) && !pop_valid);
 
   // KEY READ
   // The version response is taken together with the key read, and the context flops follow
@@ -391,10 +527,8 @@ module mee_steer (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      host_ctx_version <= stage_version;
-      host_ctx_error <= stage_error;
-    end
+    host_ctx_version <= stage_version;
+    host_ctx_error <= stage_error;
   end
 
   // REKEY DRAIN
@@ -403,6 +537,20 @@ module mee_steer (
   // its issue order.
   logic hold_seen;
   logic [3:0] slice_drained;
+  logic issued_valid;
+  logic [1:0] issued_slice;
+
+  // Issues are counted one cycle late to keep the counters off the issue path. A request
+  // issued in the cycle before the hold rises is still counted when the hold is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      issued_slice <= '0;
+    end else begin
+      issued_valid <= push;
+      issued_slice <= head_slice;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,7 +566,7 @@ module mee_steer (
     logic [UNREAD_W-1:0] drain_count;
     logic issued;
 
-    assign issued = head_done && (head_slice == 2'(s));
+    assign issued = issued_valid && (issued_slice == 2'(s));
     assign unread_next = unread + UNREAD_W'(issued) - UNREAD_W'(ctx_send[s]);
 
     always_ff @(posedge clk) begin

@@ -202,10 +202,10 @@ module mee_top (
   logic [3:0][63:0] mem_req_meta;
   logic [3:0] mem_req_credit;
   logic [3:0] mem_rsp_valid;
-  logic [3:0] mem_rsp_last;
-  logic [3:0][5:0] mem_rsp_tag;
-  logic [3:0][255:0] mem_rsp_data;
-  logic [3:0][63:0] mem_rsp_meta;
+  logic mem_rsp_last;
+  logic [5:0] mem_rsp_tag;
+  logic [255:0] mem_rsp_data;
+  logic [63:0] mem_rsp_meta;
   logic [3:0] mem_rsp_credit;
   logic [3:0] bitmap_req_valid;
   logic [3:0] bitmap_req_write;
@@ -265,10 +265,10 @@ module mee_top (
     .mem_req_meta(mem_req_meta[0]),
     .mem_req_credit(mem_req_credit[0]),
     .mem_rsp_valid(mem_rsp_valid[0]),
-    .mem_rsp_last(mem_rsp_last[0]),
-    .mem_rsp_tag(mem_rsp_tag[0]),
-    .mem_rsp_data(mem_rsp_data[0]),
-    .mem_rsp_meta(mem_rsp_meta[0]),
+    .mem_rsp_last(mem_rsp_last),
+    .mem_rsp_tag(mem_rsp_tag),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_meta(mem_rsp_meta),
     .mem_rsp_credit(mem_rsp_credit[0]),
     .bitmap_req_valid(bitmap_req_valid[0]),
     .bitmap_req_write(bitmap_req_write[0]),
@@ -327,10 +327,10 @@ module mee_top (
     .mem_req_meta(mem_req_meta[1]),
     .mem_req_credit(mem_req_credit[1]),
     .mem_rsp_valid(mem_rsp_valid[1]),
-    .mem_rsp_last(mem_rsp_last[1]),
-    .mem_rsp_tag(mem_rsp_tag[1]),
-    .mem_rsp_data(mem_rsp_data[1]),
-    .mem_rsp_meta(mem_rsp_meta[1]),
+    .mem_rsp_last(mem_rsp_last),
+    .mem_rsp_tag(mem_rsp_tag),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_meta(mem_rsp_meta),
     .mem_rsp_credit(mem_rsp_credit[1]),
     .bitmap_req_valid(bitmap_req_valid[1]),
     .bitmap_req_write(bitmap_req_write[1]),
@@ -389,10 +389,10 @@ module mee_top (
     .mem_req_meta(mem_req_meta[2]),
     .mem_req_credit(mem_req_credit[2]),
     .mem_rsp_valid(mem_rsp_valid[2]),
-    .mem_rsp_last(mem_rsp_last[2]),
-    .mem_rsp_tag(mem_rsp_tag[2]),
-    .mem_rsp_data(mem_rsp_data[2]),
-    .mem_rsp_meta(mem_rsp_meta[2]),
+    .mem_rsp_last(mem_rsp_last),
+    .mem_rsp_tag(mem_rsp_tag),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_meta(mem_rsp_meta),
     .mem_rsp_credit(mem_rsp_credit[2]),
     .bitmap_req_valid(bitmap_req_valid[2]),
     .bitmap_req_write(bitmap_req_write[2]),
@@ -451,10 +451,10 @@ module mee_top (
     .mem_req_meta(mem_req_meta[3]),
     .mem_req_credit(mem_req_credit[3]),
     .mem_rsp_valid(mem_rsp_valid[3]),
-    .mem_rsp_last(mem_rsp_last[3]),
-    .mem_rsp_tag(mem_rsp_tag[3]),
-    .mem_rsp_data(mem_rsp_data[3]),
-    .mem_rsp_meta(mem_rsp_meta[3]),
+    .mem_rsp_last(mem_rsp_last),
+    .mem_rsp_tag(mem_rsp_tag),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_meta(mem_rsp_meta),
     .mem_rsp_credit(mem_rsp_credit[3]),
     .bitmap_req_valid(bitmap_req_valid[3]),
     .bitmap_req_write(bitmap_req_write[3]),
@@ -493,6 +493,7 @@ module mee_top (
   mee_steer u_steer (
     .clk(clk),
     .rst_n(link_rst_n),
+    .test_mode(test_mode),
     .fab_req_valid(fab_req_valid),
     .fab_req_write(fab_req_write),
     .fab_req_addr(fab_req_addr),
@@ -543,6 +544,8 @@ module mee_top (
 
   // KEY TABLE
   logic key_sweep_busy;
+  logic flush_start;
+  logic flush_done;
 
   mee_key_table u_key_table (
     .clk(clk),
@@ -561,6 +564,8 @@ module mee_top (
     .rekey_key_id(rekey_key_id),
     .rekey_clear(rekey_clear),
     .steer_drained(rekey_drained),
+    .flush_start(flush_start),
+    .flush_done(flush_done),
     .sweep_busy(key_sweep_busy),
     .bist_en(top_bist_en),
     .bist_we(top_bist_we),
@@ -649,6 +654,7 @@ module mee_top (
   mee_bitmap_mux u_bitmap_mux (
     .clk(clk),
     .rst_n(link_rst_n),
+    .test_mode(test_mode),
     .bitmap_req_valid(bitmap_req_valid),
     .bitmap_req_write(bitmap_req_write),
     .bitmap_req_page(bitmap_req_page),
@@ -675,6 +681,7 @@ module mee_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
+    .test_mode(test_mode),
     .wipe(wipe),
     .cfg_enable(cfg_enable),
     .wipe_busy(wipe_busy),
@@ -730,6 +737,8 @@ module mee_top (
     .dram_rsp_meta(dram_rsp_meta),
     .dram_rsp_ready(dram_rsp_ready),
     .dram_rsp_credit(dram_rsp_credit),
+    .flush_start(flush_start),
+    .flush_done(flush_done),
     .err_stale_rsp(err_stale_rsp));
 
   // MEMORY BIST
