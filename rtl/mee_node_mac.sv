@@ -1,4 +1,4 @@
-// MAC of a tree node or bitmap line: GF(2^64) hash of the line plus a pad from the tree key.
+// Pads and line hashes for tree-node and bitmap-line MACs, each a tagged in-order pipeline.
 module mee_node_mac (
   input  logic         clk,
   input  logic         rst_n,
@@ -6,75 +6,109 @@ module mee_node_mac (
   input  logic [127:0] tree_key,
   input  logic [31:0]  boot_nonce,
 
-  input  logic         req_valid,
-  output logic         req_ready,
-  input  logic         req_bitmap,           // 1 bitmap line, 0 tree node
-  input  logic [27:0]  req_addr,
-  input  logic [55:0]  req_counter,          // parent counter
-  input  logic         req_line_valid,       // the line may follow the request, the hash waits for it
-  input  logic [511:0] req_line,             // held stable by the requester until rsp_valid
+  // pad, one block every five cycles
+  input  logic         pad_valid,
+  output logic         pad_ready,
+  input  logic         pad_bitmap,           // 1 bitmap line, 0 tree node
+  input  logic [27:0]  pad_addr,
+  input  logic [55:0]  pad_counter,          // parent counter
+  input  logic [5:0]   pad_tag,
+  output logic         pad_out_valid,
+  output logic [63:0]  pad_out,
+  output logic [5:0]   pad_out_tag,
 
-  output logic         rsp_valid,
-  output logic [63:0]  rsp_mac
+  // hash, one line every four cycles
+  input  logic         hash_valid,
+  output logic         hash_ready,
+  input  logic         hash_node,            // a tree node's MAC field takes part as a zero word
+  input  logic [5:0]   hash_tag,
+  input  logic [511:0] hash_line,            // held from acceptance until hash_ready rises again
+  output logic         hash_out_valid,
+  output logic [63:0]  hash_out,
+  output logic [5:0]   hash_out_tag
 );
 
-  logic         busy;
-  logic         node_line;
-  logic         hash_running;
-  logic         hash_started;
-  logic [1:0]   pair;
-  logic         hash_done;
-  logic [63:0]  hash;
-  logic         pad_done;
-  logic [63:0]  pad;
-
-  logic         aes_ready;
-  logic         aes_start;
-  logic         aes_sent;
   logic [127:0] pad_block;
-  logic         aes_out_valid;
   logic [127:0] aes_out_block;
+
+  logic         running;
+  logic [1:0]   pair;
+  logic [1:0]   take_pair;
+  logic         node_line;
+  logic         take_node;
+  logic [5:0]   line_tag;
+  logic         take;
   logic [127:0] words;
   logic         feed_valid;                  // word pairs are registered ahead of the multipliers
   logic         feed_first;
   logic [127:0] feed_words;
-  logic         line_mac_valid;
-  logic [63:0]  line_mac_hash;
 
-  assign req_ready = !busy;
-
-  // PAD BLOCK
-  // The block is formed from the request's own inputs, so the requester holds them until the pad is launched.
+  // PAD
   assign pad_block = mee_pkg::mac_pad_block(
-      req_bitmap ? mee_pkg::PAD_KIND_BITMAP : mee_pkg::PAD_KIND_NODE,
+      pad_bitmap ? mee_pkg::PAD_KIND_BITMAP : mee_pkg::PAD_KIND_NODE,
       boot_nonce,
-      req_addr,
-      req_counter);
+      pad_addr,
+      pad_counter);
 
-  assign aes_start = busy && !aes_sent;
-
-  mee_aes_pipe #(.R(2), .TAG_W(1)) u_aes (
+  mee_aes_pipe #(.R(2), .TAG_W(6)) u_aes (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(aes_start),
-    .in_ready(aes_ready),
+    .in_valid(pad_valid),
+    .in_ready(pad_ready),
     .in_key(tree_key),
     .in_block(pad_block),
-    .in_tag(1'b0),
+    .in_tag(pad_tag),
     .mid_valid(),
     .mid_state(),
     .mid_tag(),
-    .out_valid(aes_out_valid),
+    .out_valid(pad_out_valid),
     .out_block(aes_out_block),
-    .out_tag()
+    .out_tag(pad_out_tag)
   );
 
-  // LINE HASH
-  // A tree node's MAC field takes part as a zero word.
+  assign pad_out = mee_pkg::fold64(aes_out_block);
+
+  // HASH FEED
+  assign hash_ready = !running;
+  assign take = running || hash_valid;
+  assign take_pair = running ? pair : 2'd0;
+  assign take_node = running ? node_line : hash_node;
+
   always_comb begin
-    words = req_line[128*pair +: 128];
-    if (node_line && (pair == 2'd3)) begin
+    words = hash_line[128*take_pair +: 128];
+    if (take_node && (take_pair == 2'd3)) begin
       words[127:64] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      pair <= '0;
+      node_line <= 1'b0;
+      line_tag <= '0;
+      hash_out_tag <= '0;
+      feed_valid <= 1'b0;
+      feed_first <= 1'b0;
+      feed_words <= '0;
+    end else begin
+      feed_valid <= take;
+      feed_first <= !running;
+      feed_words <= words;
+      if (!running) begin
+        if (hash_valid) begin
+          running <= 1'b1;
+          pair <= 2'd1;
+          node_line <= hash_node;
+          line_tag <= hash_tag;
+        end
+      end else begin
+        pair <= pair + 2'd1;
+        if (pair == 2'd3) begin
+          running <= 1'b0;
+          hash_out_tag <= line_tag;
+        end
+      end
     end
   end
 
@@ -85,79 +119,8 @@ module mee_node_mac (
     .in_valid(feed_valid),
     .in_first(feed_first),
     .in_words(feed_words),
-    .out_valid(line_mac_valid),
-    .out_hash(line_mac_hash)
+    .out_valid(hash_out_valid),
+    .out_hash(hash_out)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      feed_valid <= 1'b0;
-      feed_first <= 1'b0;
-      feed_words <= '0;
-    end else begin
-      feed_valid <= hash_running;
-      feed_first <= (pair == 2'd0);
-      feed_words <= words;
-    end
-  end
-
-  // SEQUENCE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      node_line <= 1'b0;
-      hash_running <= 1'b0;
-      hash_started <= 1'b0;
-      pair <= '0;
-      aes_sent <= 1'b0;
-      hash_done <= 1'b0;
-      hash <= '0;
-      pad_done <= 1'b0;
-      pad <= '0;
-      rsp_valid <= 1'b0;
-      rsp_mac <= '0;
-    end else begin
-      rsp_valid <= 1'b0;
-      if (!busy) begin
-        if (req_valid) begin
-          busy <= 1'b1;
-          node_line <= !req_bitmap;
-          hash_running <= req_line_valid;
-          hash_started <= req_line_valid;
-          pair <= '0;
-          aes_sent <= 1'b0;
-          hash_done <= 1'b0;
-          pad_done <= 1'b0;
-        end
-      end else begin
-        if (aes_start && aes_ready) begin
-          aes_sent <= 1'b1;
-        end
-        if (!hash_started && req_line_valid) begin
-          hash_running <= 1'b1;
-          hash_started <= 1'b1;
-        end
-        if (hash_running) begin
-          pair <= pair + 2'd1;
-          if (pair == 2'd3) begin
-            hash_running <= 1'b0;
-          end
-        end
-        if (line_mac_valid) begin
-          hash_done <= 1'b1;
-          hash <= line_mac_hash;
-        end
-        if (aes_out_valid) begin
-          pad_done <= 1'b1;
-          pad <= mee_pkg::fold64(aes_out_block);
-        end
-        if (hash_done && pad_done) begin
-          busy <= 1'b0;
-          rsp_valid <= 1'b1;
-          rsp_mac <= hash ^ pad;
-        end
-      end
-    end
-  end
 
 endmodule

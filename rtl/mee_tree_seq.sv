@@ -181,11 +181,6 @@ module mee_tree_seq (
     INS_PAR2_CHK,
     INS_NEXT,
     TARGET_DONE,
-    AHEAD_PICK,
-    AHEAD_RD,
-    AHEAD_CHK,
-    AHEAD_WAIT,
-    INS_AHEAD_WAIT,
     BM_RD,
     BM_CHK,
     BM_FETCH,
@@ -294,29 +289,90 @@ module mee_tree_seq (
   logic [63:0] mac_rsp;
   logic [63:0] mac_q;
 
+  // walk side of the node MAC
+  logic        walk_mac_busy;
+  logic        walk_hash_sent;
+  logic        walk_pad_ok;
+  logic        walk_hash_ok;
+  logic [63:0] walk_pad;
+  logic [63:0] walk_hash;
+  logic        walk_hash_valid;
+
+  // node MAC ports
+  logic        pad_valid;
+  logic        pad_ready;
+  logic        pad_bitmap;
+  logic [27:0] pad_addr;
+  logic [55:0] pad_counter;
+  logic [5:0]  pad_tag;
+  logic        pad_out_valid;
+  logic [63:0] pad_out;
+  logic [5:0]  pad_out_tag;
+  logic        hash_valid;
+  logic        hash_ready;
+  logic        hash_node;
+  logic [5:0]  hash_tag;
+  logic [511:0] hash_line;
+  logic        hash_out_valid;
+  logic [63:0] hash_out;
+  logic [5:0]  hash_out_tag;
+
+  // FILL ENGINE
+  logic        fill_idle;
+  logic        fill_hold;
+  logic        fill_err;
+  logic        fill_miss_done;
+  logic        fill_miss_error;
+  logic        fill_walk_request;
+  logic        walk_pending;                      // a miss waits for the walk
+  logic        walk_miss_done;
+  logic        walk_miss_error;
+  logic        walk_err;
+  logic        lock_valid;
+  logic        lock_bank;
+  logic [7:0]  lock_row;
+  logic        lock_busy;
+  logic        fill_main_valid;
+  logic        fill_main_write;
+  logic [8:0]  fill_main_set;
+  logic [511:0] fill_main_data;
+  logic        fill_main_grant;
+  logic        fill_install_valid;
+  logic [8:0]  fill_install_set;
+  logic [511:0] fill_install_data;
+  logic        fill_install_grant;
+  logic        fill_mem_valid;
+  logic        fill_mem_write;
+  logic [27:0] fill_mem_addr;
+  logic [5:0]  fill_mem_tag;
+  logic        fill_mem_load;                     // a write-back goes into the line register
+  logic [511:0] fill_mem_data;
+  logic        fill_pad_valid;
+  logic [27:0] fill_pad_addr;
+  logic [55:0] fill_pad_counter;
+  logic [5:0]  fill_pad_tag;
+  logic        fill_hash_valid;
+  logic [5:0]  fill_hash_tag;
+  logic [511:0] fill_hash_line;
+  logic        seen_valid;
+  logic [23:0] seen_leaf;
+
+  // BANK ARBITER
+  logic [1:0]  ver_write_on;
+  logic [1:0]  ver_read_on;
+  logic [1:0]  main_on;
+  logic [1:0]  install_on;
+  logic [1:0]  walk_on;
+  logic [1:0]  sequencer_on;
+  logic [1:0]  sequencer_write;
+  logic [1:0][7:0] sequencer_row;
+  logic [1:0][511:0] sequencer_data;
+  logic        sequencer_first;                   // a sequencer access lost to a version read last cycle
+  logic [1:0]  other_write;
+  logic [1:0][7:0] other_write_row;
+
   logic        mem_rsp_match;
 
-  // LOOK-AHEAD FETCH
-  // After a miss that continues an ascending run of leaves, the next leaves are read from DRAM ahead
-  // of their own misses. An entry is dropped when its leaf is written back, so it never holds an old
-  // image, and it is verified like any other fetch when it is used.
-  localparam int AHEAD = 2;                          // entries; the entry indexes below are one bit
-
-  logic        last_miss_valid;
-  logic [23:0] last_miss_leaf;
-  logic [23:0] ahead_candidate;
-  logic [AHEAD-1:0]        ahead_valid;
-  logic [AHEAD-1:0]        ahead_arrived;
-  logic [AHEAD-1:0][23:0]  ahead_leaf;
-  logic [AHEAD-1:0][5:0]   ahead_tag;
-  logic [AHEAD-1:0][511:0] ahead_line;
-  logic [AHEAD-1:0]        ahead_capture;
-  logic [AHEAD-1:0]        ahead_match;
-  logic [AHEAD-1:0]        ahead_known;
-  logic        ahead_free;
-  logic        ahead_free_index;
-  logic        ahead_hit_index;
-  logic        ahead_select;
   logic [3:0]  node_parent_level;
   logic [23:0] node_parent_idx;
   logic [3:0]  cur_parent_level;
@@ -386,41 +442,179 @@ module mee_tree_seq (
     .write_bank(ver_write_bank),
     .write_row(ver_write_row),
     .write_data(ver_write_data),
-    .other_write(access_grant && access_write),
-    .other_write_bank(access_set[0]),
-    .other_write_row(access_set[8:1]),
+    .other_write(other_write),
+    .other_write_row(other_write_row),
+    .lock_valid(lock_valid),
+    .lock_bank(lock_bank),
+    .lock_row(lock_row),
+    .lock_busy(lock_busy),
     .miss_valid(miss_valid),
     .miss_addr(miss_addr),
     .miss_done(miss_done),
     .miss_error(miss_error)
   );
 
-  // BANK ARBITER
-  // A pipeline write was decided a cycle earlier and always goes. The sequencer comes next and
-  // the pipeline's read takes a bank that is left free.
-  assign access_grant = access_valid && !(ver_write_valid && (ver_write_bank == access_set[0]));
-  assign ver_read_grant = ver_read_req
-                       && !(ver_write_valid && (ver_write_bank == ver_read_bank))
-                       && !(access_grant && (access_set[0] == ver_read_bank));
+  assign miss_done = walk_miss_done || fill_miss_done;
+  assign miss_error = walk_miss_error || fill_miss_error;
+  assign err_node_mac = walk_err || fill_err;
 
+  // FILL ENGINE
+  // It serves leaf misses whose parent is cached and runs ahead of ascending runs. The walk below
+  // takes the rest, and only while the fill engine is idle, so the two never share a node.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      seen_valid <= 1'b0;
+      seen_leaf <= '0;
+      walk_pending <= 1'b0;
+    end else begin
+      seen_valid <= ver_req_valid && ver_req_ready;
+      seen_leaf <= ver_req_addr[26:3];
+      if (fill_walk_request) begin
+        walk_pending <= 1'b1;
+      end else if (walk_miss_done || walk_miss_error || !miss_valid) begin
+        walk_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign fill_hold = walk_pending || (state != IDLE) || bm_pending;
+
+  mee_tree_fill u_fill (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .enable(enable),
+    .hold(fill_hold),
+    .idle(fill_idle),
+    .err_node_mac(fill_err),
+    .seen_valid(seen_valid),
+    .seen_leaf(seen_leaf),
+    .miss_valid(miss_valid),
+    .miss_leaf(miss_addr[26:3]),
+    .miss_done(fill_miss_done),
+    .miss_error(fill_miss_error),
+    .walk_request(fill_walk_request),
+    .lock_valid(lock_valid),
+    .lock_bank(lock_bank),
+    .lock_row(lock_row),
+    .lock_busy(lock_busy),
+    .main_valid(fill_main_valid),
+    .main_write(fill_main_write),
+    .main_set(fill_main_set),
+    .main_data(fill_main_data),
+    .main_grant(fill_main_grant),
+    .install_valid(fill_install_valid),
+    .install_set(fill_install_set),
+    .install_data(fill_install_data),
+    .install_grant(fill_install_grant),
+    .bank_rdata(bank_rdata),
+    .mem_valid(fill_mem_valid),
+    .mem_ready(tree_mem_req_ready),
+    .mem_write(fill_mem_write),
+    .mem_addr(fill_mem_addr),
+    .mem_tag(fill_mem_tag),
+    .mem_load(fill_mem_load),
+    .mem_load_data(fill_mem_data),
+    .mem_rsp_valid(tree_mem_rsp_valid),
+    .mem_rsp_tag(tree_mem_rsp_tag),
+    .mem_rsp_data(tree_mem_rsp_data),
+    .pad_valid(fill_pad_valid),
+    .pad_ready(pad_ready),
+    .pad_addr(fill_pad_addr),
+    .pad_counter(fill_pad_counter),
+    .pad_tag(fill_pad_tag),
+    .pad_out_valid(pad_out_valid),
+    .pad_out(pad_out),
+    .pad_out_tag(pad_out_tag),
+    .hash_valid(fill_hash_valid),
+    .hash_ready(hash_ready),
+    .hash_tag(fill_hash_tag),
+    .hash_line(fill_hash_line),
+    .hash_out_valid(hash_out_valid),
+    .hash_out(hash_out),
+    .hash_out_tag(hash_out_tag)
+  );
+
+  // BANK ARBITER
+  // A pipeline write was decided a cycle earlier and always goes. A version read comes next, unless
+  // a sequencer access lost to one in the cycle before; then the fill engine's issue access, its
+  // install and the walk, in that order. The walk and the fill engine never run together.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_ce[b] = 1'b0;
-      bank_we[b] = 1'b0;
-      bank_row[b] = ver_read_row;
-      bank_wdata[b] = ver_write_data;
-      if (ver_write_valid && (ver_write_bank == b[0])) begin
-        bank_ce[b] = 1'b1;
-        bank_we[b] = 1'b1;
-        bank_row[b] = ver_write_row;
-      end else if (access_grant && (access_set[0] == b[0])) begin
-        bank_ce[b] = 1'b1;
-        bank_we[b] = access_write;
-        bank_row[b] = access_set[8:1];
-        bank_wdata[b] = access_data;
-      end else if (ver_read_grant && (ver_read_bank == b[0])) begin
-        bank_ce[b] = 1'b1;
+      ver_write_on[b] = ver_write_valid && (ver_write_bank == b[0]);
+      ver_read_on[b] = 1'b0;
+      main_on[b] = 1'b0;
+      install_on[b] = 1'b0;
+      walk_on[b] = 1'b0;
+      if (!ver_write_on[b]) begin
+        if (ver_read_req && (ver_read_bank == b[0]) && !sequencer_first) begin
+          ver_read_on[b] = 1'b1;
+        end else if (fill_main_valid && (fill_main_set[0] == b[0])) begin
+          main_on[b] = 1'b1;
+        end else if (fill_install_valid && (fill_install_set[0] == b[0])) begin
+          install_on[b] = 1'b1;
+        end else if (access_valid && (access_set[0] == b[0])) begin
+          walk_on[b] = 1'b1;
+        end else if (ver_read_req && (ver_read_bank == b[0])) begin
+          ver_read_on[b] = 1'b1;
+        end
       end
+    end
+  end
+
+  assign ver_read_grant = |ver_read_on;
+  assign fill_main_grant = |main_on;
+  assign fill_install_grant = |install_on;
+  assign access_grant = |walk_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      sequencer_first <= 1'b0;
+    end else begin
+      sequencer_first <= ver_read_grant
+                      && ((fill_main_valid && (fill_main_set[0] == ver_read_bank))
+                          || (fill_install_valid && (fill_install_set[0] == ver_read_bank))
+                          || (access_valid && (access_set[0] == ver_read_bank)));
+    end
+  end
+
+  // The sequencer's row and data are chosen among the sequencer alone, so the version read's late
+  // grant only steers the row and enables.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (fill_main_valid && (fill_main_set[0] == b[0])) begin
+        sequencer_write[b] = fill_main_write;
+        sequencer_row[b] = fill_main_set[8:1];
+        sequencer_data[b] = fill_main_data;
+      end else if (fill_install_valid && (fill_install_set[0] == b[0])) begin
+        sequencer_write[b] = 1'b1;
+        sequencer_row[b] = fill_install_set[8:1];
+        sequencer_data[b] = fill_install_data;
+      end else begin
+        sequencer_write[b] = access_write;
+        sequencer_row[b] = access_set[8:1];
+        sequencer_data[b] = access_data;
+      end
+      sequencer_on[b] = main_on[b] || install_on[b] || walk_on[b];
+      bank_ce[b] = ver_write_on[b] || ver_read_on[b] || sequencer_on[b];
+      bank_we[b] = ver_write_on[b] || (sequencer_on[b] && sequencer_write[b]);
+      if (ver_write_on[b]) begin
+        bank_row[b] = ver_write_row;
+      end else if (ver_read_on[b]) begin
+        bank_row[b] = ver_read_row;
+      end else begin
+        bank_row[b] = sequencer_row[b];
+      end
+      bank_wdata[b] = ver_write_on[b] ? ver_write_data : sequencer_data[b];
+    end
+  end
+
+  // SEQUENCER WRITES
+  // The version pipeline drops its open row when a sequencer write lands on it, in either bank.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      other_write[b] = sequencer_on[b] && sequencer_write[b] && (sequencer_row[b] < 8'd128);
+      other_write_row[b] = sequencer_row[b];
     end
   end
 
@@ -441,62 +635,100 @@ module mee_tree_seq (
     if (read_pending) begin
       row_q <= bank_rdata[read_bank];
     end
-    for (int e = 0; e < AHEAD; e++) begin
-      if (ahead_capture[e]) begin
-        ahead_line[e] <= tree_mem_rsp_data;
-      end
-    end
     if ((state == BM_USE) || (state == BM_MAC2)) begin
       kept_line <= line;
     end
   end
 
   // NODE MAC
+  // The walk's MAC is a pad and a hash under tag 6'b110000; the fill engine uses the other tags.
+  assign walk_hash_valid = walk_mac_busy && mac_line_valid && !walk_hash_sent;
+  assign mac_ready = pad_ready && !fill_pad_valid;
+
+  assign pad_valid = fill_pad_valid || mac_valid;
+  assign pad_bitmap = !fill_pad_valid && mac_bitmap;
+  assign pad_addr = fill_pad_valid ? fill_pad_addr : mac_addr;
+  assign pad_counter = fill_pad_valid ? fill_pad_counter : counter;
+  assign pad_tag = fill_pad_valid ? fill_pad_tag : 6'b110000;
+
+  assign hash_valid = walk_mac_busy ? walk_hash_valid : fill_hash_valid;
+  assign hash_node = !(walk_mac_busy && mac_bitmap);
+  assign hash_tag = walk_mac_busy ? 6'b110000 : fill_hash_tag;
+  assign hash_line = walk_mac_busy ? line : fill_hash_line;
+
   mee_node_mac u_mac (
     .clk(clk),
     .rst_n(rst_n),
     .hash_key(cfg_hash_key),
     .tree_key(cfg_tree_key),
     .boot_nonce(cfg_boot_nonce),
-    .req_valid(mac_valid),
-    .req_ready(mac_ready),
-    .req_bitmap(mac_bitmap),
-    .req_addr(mac_addr),
-    .req_counter(counter),
-    .req_line_valid(mac_line_valid),
-    .req_line(line),
-    .rsp_valid(mac_rsp_valid),
-    .rsp_mac(mac_rsp)
+    .pad_valid(pad_valid),
+    .pad_ready(pad_ready),
+    .pad_bitmap(pad_bitmap),
+    .pad_addr(pad_addr),
+    .pad_counter(pad_counter),
+    .pad_tag(pad_tag),
+    .pad_out_valid(pad_out_valid),
+    .pad_out(pad_out),
+    .pad_out_tag(pad_out_tag),
+    .hash_valid(hash_valid),
+    .hash_ready(hash_ready),
+    .hash_node(hash_node),
+    .hash_tag(hash_tag),
+    .hash_line(hash_line),
+    .hash_out_valid(hash_out_valid),
+    .hash_out(hash_out),
+    .hash_out_tag(hash_out_tag)
   );
 
-  // DRAM REQUESTS
-  assign tree_mem_req_valid = mem_valid;
-  assign tree_mem_req_write = mem_write;
-  assign tree_mem_req_addr = mem_addr;
-  assign tree_mem_req_tag = mem_tag;
-  assign tree_mem_req_data = line;
-  assign tree_mem_req_meta = mac_q;
-
-  assign mem_rsp_match = tree_mem_rsp_valid && (tree_mem_rsp_tag == mem_tag);
-
-  // LOOK-AHEAD ENTRIES
-  always_comb begin
-    ahead_free = 1'b0;
-    ahead_free_index = 1'b0;
-    ahead_hit_index = 1'b0;
-    for (int e = 0; e < AHEAD; e++) begin
-      ahead_capture[e] = ahead_valid[e] && !ahead_arrived[e] && tree_mem_rsp_valid && (tree_mem_rsp_tag == ahead_tag[e]);
-      ahead_match[e] = ahead_valid[e] && (node_level == DATA_LEAF) && (node_idx == ahead_leaf[e]);
-      ahead_known[e] = ahead_valid[e] && (ahead_leaf[e] == ahead_candidate);
-      if (!ahead_valid[e] && !ahead_free) begin
-        ahead_free = 1'b1;
-        ahead_free_index = e[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      walk_mac_busy <= 1'b0;
+      walk_hash_sent <= 1'b0;
+      walk_pad_ok <= 1'b0;
+      walk_hash_ok <= 1'b0;
+      walk_pad <= '0;
+      walk_hash <= '0;
+      mac_rsp_valid <= 1'b0;
+      mac_rsp <= '0;
+    end else begin
+      mac_rsp_valid <= 1'b0;
+      if (mac_valid && mac_ready) begin
+        walk_mac_busy <= 1'b1;
+        walk_hash_sent <= 1'b0;
+        walk_pad_ok <= 1'b0;
+        walk_hash_ok <= 1'b0;
       end
-      if (ahead_match[e]) begin
-        ahead_hit_index = e[0];
+      if (walk_hash_valid && hash_ready) begin
+        walk_hash_sent <= 1'b1;
+      end
+      if (pad_out_valid && (pad_out_tag == 6'b110000)) begin
+        walk_pad_ok <= 1'b1;
+        walk_pad <= pad_out;
+      end
+      if (hash_out_valid && (hash_out_tag == 6'b110000)) begin
+        walk_hash_ok <= 1'b1;
+        walk_hash <= hash_out;
+      end
+      if (walk_mac_busy && walk_pad_ok && walk_hash_ok) begin
+        walk_mac_busy <= 1'b0;
+        mac_rsp_valid <= 1'b1;
+        mac_rsp <= walk_pad ^ walk_hash;
       end
     end
   end
+
+  // DRAM REQUESTS
+  assign tree_mem_req_valid = mem_valid || fill_mem_valid;
+  assign tree_mem_req_write = mem_valid ? mem_write : fill_mem_write;
+  assign tree_mem_req_addr = mem_valid ? mem_addr : fill_mem_addr;
+  assign tree_mem_req_tag = mem_valid ? mem_tag : fill_mem_tag;
+  assign tree_mem_req_data = line;
+  assign tree_mem_req_meta = mac_q;
+
+  walk_and_fill_apart : assert property (@(posedge clk) disable iff (!rst_n) !(mem_valid && fill_mem_valid));
+
+  assign mem_rsp_match = tree_mem_rsp_valid && (tree_mem_rsp_tag == mem_tag);
 
   // BITMAP REQUESTS
   assign bm_req_ready = enable && !bm_pending;
@@ -577,9 +809,9 @@ module mee_tree_seq (
       bm_rsp_slice <= '0;
       bm_rsp_word <= '0;
       bm_rsp_error <= 1'b0;
-      miss_done <= 1'b0;
-      miss_error <= 1'b0;
-      err_node_mac <= 1'b0;
+      walk_miss_done <= 1'b0;
+      walk_miss_error <= 1'b0;
+      walk_err <= 1'b0;
       counter <= '0;
       parent_counter <= '0;
       target_level <= '0;
@@ -595,18 +827,10 @@ module mee_tree_seq (
       row_change <= CHANGE_COUNT;
       forced <= 1'b0;
       cur_dirty <= 1'b0;
-      last_miss_valid <= 1'b0;
-      last_miss_leaf <= '0;
-      ahead_candidate <= '0;
-      ahead_valid <= '0;
-      ahead_arrived <= '0;
-      ahead_leaf <= '0;
-      ahead_tag <= '0;
-      ahead_select <= 1'b0;
     end else begin
-      miss_done <= 1'b0;
-      miss_error <= 1'b0;
-      err_node_mac <= 1'b0;
+      walk_miss_done <= 1'b0;
+      walk_miss_error <= 1'b0;
+      walk_err <= 1'b0;
 
       if (access_grant) begin
         access_valid <= 1'b0;
@@ -624,10 +848,9 @@ module mee_tree_seq (
         bm_rsp_valid <= 1'b0;
       end
 
-      for (int e = 0; e < AHEAD; e++) begin
-        if (ahead_capture[e]) begin
-          ahead_arrived[e] <= 1'b1;
-        end
+      // The fill engine's write-backs leave through the line register too, while the walk is idle.
+      if (fill_mem_load) begin
+        line <= fill_mem_data;
       end
 
       if (bm_req_valid && bm_req_ready) begin
@@ -640,7 +863,7 @@ module mee_tree_seq (
 
       case (state)
         IDLE: begin
-          if (enable && miss_valid && !miss_done && !miss_error) begin
+          if (enable && miss_valid && walk_pending && fill_idle && !miss_done && !miss_error) begin
             op <= OP_VER;
             target_level <= DATA_LEAF;
             target_index <= miss_addr[26:3];
@@ -654,7 +877,7 @@ module mee_tree_seq (
             bm_rsp_word <= kept_line[64*bm_page[2:0] +: 64];
             bm_rsp_error <= 1'b0;
             state <= BM_RSP_WAIT;
-          end else if (enable && bm_pending) begin
+          end else if (enable && bm_pending && !walk_pending && fill_idle) begin
             op <= bm_write ? OP_BM_WRITE : OP_BM_FILL;
             target_level <= BITMAP_LEAF;
             target_index <= {9'b0, bm_page[20:6]};
@@ -815,11 +1038,6 @@ module mee_tree_seq (
 
         EV_MAC_WAIT: begin
           if (mac_rsp_valid) begin
-            for (int e = 0; e < AHEAD; e++) begin
-              if ((cur_level == DATA_LEAF) && (cur_idx == ahead_leaf[e])) begin
-                ahead_valid[e] <= 1'b0;
-              end
-            end
             line[511:448] <= mac_rsp;
             mem_valid <= 1'b1;
             mem_write <= 1'b1;
@@ -863,12 +1081,6 @@ module mee_tree_seq (
           if (parent_counter == 56'd0) begin
             line <= '0;
             state <= INS_WR;
-          end else if (|ahead_match) begin
-            ahead_select <= ahead_hit_index;
-            mac_valid <= 1'b1;
-            mac_line_valid <= 1'b0;
-            mac_bitmap <= 1'b0;
-            state <= INS_AHEAD_WAIT;
           end else begin
             mac_valid <= 1'b1;
             mac_line_valid <= 1'b0;
@@ -876,17 +1088,8 @@ module mee_tree_seq (
             mem_valid <= 1'b1;
             mem_write <= 1'b0;
             mem_addr <= node_dram_addr(node_level, node_idx);
-            mem_tag <= mem_tag + 6'd1;
+            mem_tag <= {2'b10, mem_tag[3:0] + 4'd1};
             state <= INS_MEM_WAIT;
-          end
-        end
-
-        INS_AHEAD_WAIT: begin
-          if (ahead_arrived[ahead_select]) begin
-            line <= ahead_line[ahead_select];
-            mac_line_valid <= 1'b1;
-            ahead_valid[ahead_select] <= 1'b0;
-            state <= INS_MAC_WAIT;
           end
         end
 
@@ -950,70 +1153,10 @@ module mee_tree_seq (
 
         TARGET_DONE: begin
           if (op == OP_VER) begin
-            miss_done <= 1'b1;
-            last_miss_valid <= 1'b1;
-            last_miss_leaf <= target_index;
-            if (last_miss_valid && (target_index == last_miss_leaf + 24'd1)) begin
-              // entries that the run has passed are of no more use
-              for (int e = 0; e < AHEAD; e++) begin
-                if ((ahead_leaf[e] <= target_index) || (ahead_leaf[e] > target_index + 24'(AHEAD))) begin
-                  ahead_valid[e] <= 1'b0;
-                end
-              end
-              ahead_candidate <= target_index + 24'd1;
-              state <= AHEAD_PICK;
-            end else begin
-              state <= IDLE;
-            end
+            walk_miss_done <= 1'b1;
+            state <= IDLE;
           end else begin
             state <= BM_RD;
-          end
-        end
-
-        // The pipeline runs again meanwhile; these states touch only a parent row and the DRAM port.
-        AHEAD_PICK: begin
-          if ((ahead_candidate > target_index + 24'(AHEAD)) || (!(|ahead_known) && !ahead_free)) begin
-            state <= IDLE;
-          end else if (|ahead_known) begin
-            ahead_candidate <= ahead_candidate + 24'd1;
-          end else begin
-            node_level <= DATA_LEAF + 4'd1;
-            node_idx <= ahead_candidate >> 3;
-            state <= AHEAD_RD;
-          end
-        end
-
-        AHEAD_RD: begin
-          if (!access_valid) begin
-            access_valid <= 1'b1;
-            access_write <= 1'b0;
-            access_set <= node_set(node_level, node_idx);
-            row_slot <= 8'b1 << ahead_candidate[2:0];
-            state <= AHEAD_CHK;
-          end
-        end
-
-        AHEAD_CHK: begin
-          if (row_ready) begin
-            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(node_level, node_idx)) &&
-                (row_slot_counter != 56'd0)) begin
-              mem_valid <= 1'b1;
-              mem_write <= 1'b0;
-              mem_addr <= node_dram_addr(DATA_LEAF, ahead_candidate);
-              mem_tag <= mem_tag + 6'd1;
-              ahead_valid[ahead_free_index] <= 1'b1;
-              ahead_arrived[ahead_free_index] <= 1'b0;
-              ahead_leaf[ahead_free_index] <= ahead_candidate;
-              ahead_tag[ahead_free_index] <= mem_tag + 6'd1;
-            end
-            state <= AHEAD_WAIT;
-          end
-        end
-
-        AHEAD_WAIT: begin
-          if (!mem_valid) begin
-            ahead_candidate <= ahead_candidate + 24'd1;
-            state <= AHEAD_PICK;
           end
         end
 
@@ -1051,7 +1194,7 @@ module mee_tree_seq (
             mem_valid <= 1'b1;
             mem_write <= 1'b0;
             mem_addr <= mee_pkg::bitmap_line_addr(bm_page);
-            mem_tag <= mem_tag + 6'd1;
+            mem_tag <= {2'b10, mem_tag[3:0] + 4'd1};
             state <= BM_MEM_WAIT;
           end
         end
@@ -1140,9 +1283,9 @@ module mee_tree_seq (
         // VERIFICATION FAILURE
         // Nothing of the failed chain is installed; the request is answered with an error.
         FAIL: begin
-          err_node_mac <= 1'b1;
+          walk_err <= 1'b1;
           if (op == OP_VER) begin
-            miss_error <= 1'b1;
+            walk_miss_error <= 1'b1;
             state <= IDLE;
           end else if (op == OP_BM_FILL) begin
             bm_rsp_valid <= 1'b1;

@@ -24,9 +24,14 @@ module mee_tree_ver (
   output logic             write_bank,
   output logic [7:0]       write_row,
   output logic [511:0]     write_data,
-  input  logic             other_write,          // a sequencer write this cycle
-  input  logic             other_write_bank,
-  input  logic [7:0]       other_write_row,
+  input  logic [1:0]       other_write,          // a sequencer write this cycle, one per bank
+  input  logic [1:0][7:0]  other_write_row,
+
+  // row lock of the fill engine
+  input  logic             lock_valid,
+  input  logic             lock_bank,
+  input  logic [7:0]       lock_row,
+  output logic             lock_busy,            // a request on the locked row is still in the pipeline
 
   // leaf misses
   output logic             miss_valid,
@@ -47,8 +52,15 @@ module mee_tree_ver (
   logic [2:0] req_count;
   logic [1:0] req_issued;                           // entries past the head already in the pipeline
   logic [1:0] issue_index;                          // head plus req_issued, kept as a register
-  logic       issue_write;
+  logic [1:0] issue_index_next;
+  logic       issue_write;                          // the entry at issue_index, kept as a register
   logic [26:0] issue_addr;
+  logic       issue_bank;
+  logic [7:0] issue_row;
+  logic       can_issue;
+  logic       issue_locked;
+  logic       issue_skip;                           // the row will be forwarded, so the macro is not read
+  logic       issue_go;
   logic       push_req;
   logic       pop_req;
 
@@ -66,6 +78,7 @@ module mee_tree_ver (
 
   // PIPELINE
   logic        s1_valid;
+  logic        s1_skip;
   logic        s1_write;
   logic [26:0] s1_addr;
   logic        s2_valid;
@@ -93,9 +106,13 @@ module mee_tree_ver (
   logic        s2_miss;
   logic [7:0]  s2_slot;                             // one-hot counter slot, decoded in s1
   logic [55:0] s2_counter;
-  logic [55:0] s2_counter_macro;
+  logic [55:0] s2_counter_macro;                    // the slot of both copies, selected in s1
   logic [55:0] s2_counter_last;
   logic [55:0] s2_counter_next;
+  logic [7:0]  s1_slot;
+  logic [511:0] s1_last_row;                        // last_data as it will be in s2
+  logic [55:0] s1_counter_macro;
+  logic [55:0] s1_counter_last;
   logic [511:0] s3_row_next;
 
   // INPUT
@@ -103,30 +120,57 @@ module mee_tree_ver (
   assign push_req = ver_req_valid && ver_req_ready;
 
   // ISSUE
-  // One read every second cycle at most, so the newest write is the only one a read can miss.
-  assign issue_write = req_write[issue_index];
-  assign issue_addr = req_addr[issue_index];
+  // One request every second cycle at most, so the newest write is the only one a read can miss.
+  assign issue_bank = issue_addr[3];
+  assign issue_row = {1'b0, issue_addr[10:4]};
   assign inflight = {2'b0, s1_valid} + {2'b0, s2_valid} + {2'b0, s3_valid};
+  assign issue_locked = lock_valid && (lock_bank == issue_bank) && (lock_row == issue_row);
 
-  assign read_req = enable
-                 && !flush
-                 && !miss_pending
-                 && !s1_valid
-                 && (req_count > {1'b0, req_issued})
-                 && ((rsp_count + inflight) < 3'(RSP_DEPTH));
-  assign read_bank = issue_addr[3];
-  assign read_row = {1'b0, issue_addr[10:4]};
+  assign can_issue = enable
+                  && !flush
+                  && !miss_pending
+                  && !s1_valid
+                  && !issue_locked
+                  && (req_count > {1'b0, req_issued})
+                  && ((rsp_count + inflight) < 3'(RSP_DEPTH));
+
+  // OPEN ROW
+  // A request on the row that the pipeline touched last takes it from last_data two cycles later,
+  // so a stream of one leaf reads the macro once. The decision follows the s1 forward rule below:
+  // the stage ahead (s2, or s3 when s2 is empty) decides what last_data will hold. Sequencer writes
+  // are left out here to keep the bank arbiter off this path. They reach a leaf row only while it
+  // is locked or invalid, and a locked row is not issued, so the row kept here is never written.
+  always_comb begin
+    if (s2_valid) begin
+      issue_skip = (s2_addr[3] == issue_bank) && ({1'b0, s2_addr[10:4]} == issue_row);
+    end else if (s3_valid) begin
+      issue_skip = (s3_bank == issue_bank) && (s3_row_index == issue_row);
+    end else begin
+      issue_skip = last_valid
+                && (last_bank == issue_bank)
+                && (last_row == issue_row);
+    end
+  end
+
+  assign read_req = can_issue && !issue_skip;
+  assign read_bank = issue_bank;
+  assign read_row = issue_row;
+  assign issue_go = can_issue && (issue_skip || read_grant);
+
+  assign lock_busy = (s1_valid && (s1_addr[3] == lock_bank) && ({1'b0, s1_addr[10:4]} == lock_row))
+                  || (s2_valid && (s2_addr[3] == lock_bank) && ({1'b0, s2_addr[10:4]} == lock_row))
+                  || (s3_valid && (s3_bank == lock_bank) && (s3_row_index == lock_row));
 
   // FORWARD DECISION
   // Made a stage early: the row that s3 loads at the end of this cycle is the one s1 will use.
   always_comb begin
-    if (s3_valid && s3_write) begin
+    if (s3_valid) begin
       s1_forward = (s3_bank == s1_addr[3]) && (s3_row_index == {1'b0, s1_addr[10:4]});
     end else begin
       s1_forward = last_valid
                 && (last_bank == s1_addr[3])
                 && (last_row == {1'b0, s1_addr[10:4]})
-                && !(other_write && (other_write_bank == last_bank) && (other_write_row == last_row));
+                && !(other_write[last_bank] && (other_write_row[last_bank] == last_row));
     end
   end
 
@@ -136,17 +180,21 @@ module mee_tree_ver (
   assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
   assign s2_miss = s2_valid && !s2_hit;
 
+  // The counter is selected a stage early, so s2 holds only the increment.
+  assign s1_slot = 8'b1 << s1_addr[2:0];
+  assign s1_last_row = s3_valid ? (s3_write ? s3_row_next : s3_row) : last_data;
+
   always_comb begin
-    s2_counter_macro = '0;
-    s2_counter_last = '0;
+    s1_counter_macro = '0;
+    s1_counter_last = '0;
     for (int j = 0; j < 8; j++) begin
-      s2_counter_macro = s2_counter_macro | ({56{s2_slot[j]}} & s2_row_q[56*j +: 56]);
-      s2_counter_last = s2_counter_last | ({56{s2_slot[j]}} & last_data[56*j +: 56]);
+      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & bank_rdata[s1_addr[3]][56*j +: 56]);
+      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s1_last_row[56*j +: 56]);
     end
   end
 
   assign s2_counter = s2_forward ? s2_counter_last : s2_counter_macro;
-  assign s2_counter_next = s2_forward ? (s2_counter_last + 56'd1) : (s2_counter_macro + 56'd1);
+  assign s2_counter_next = s2_counter + 56'd1;
 
   // The incremented counter is put into its row in s3, off the increment's path, and the row goes
   // to the macro from there.
@@ -207,16 +255,11 @@ module mee_tree_ver (
       end
       req_count <= req_count + {2'b0, push_req} - {2'b0, pop_req || miss_error};
 
+      issue_index <= issue_index_next;
       if (s2_miss) begin
         req_issued <= '0;
-        issue_index <= req_head;
       end else begin
-        req_issued <= req_issued + {1'b0, read_grant} - {1'b0, pop_req};
-        if (read_grant) begin
-          issue_index <= issue_index + 2'd1;
-        end else if (miss_error) begin
-          issue_index <= req_head + 2'd1;
-        end
+        req_issued <= req_issued + {1'b0, issue_go} - {1'b0, pop_req};
       end
 
       if (push_rsp) begin
@@ -228,7 +271,7 @@ module mee_tree_ver (
       rsp_count <= rsp_count + {2'b0, push_rsp} - {2'b0, pop_rsp};
 
       // stages
-      s1_valid <= read_grant && !s2_miss;
+      s1_valid <= issue_go && !s2_miss;
       s2_valid <= s1_valid;
       s3_valid <= pop_req;
 
@@ -238,17 +281,38 @@ module mee_tree_ver (
         miss_pending <= 1'b0;
       end
 
-      // newest written row
-      if (s3_valid && s3_write) begin
-        last_valid <= 1'b1;
-      end else if (other_write && (other_write_bank == last_bank) && (other_write_row == last_row)) begin
+      // newest row touched
+      if (s3_valid) begin
+        last_valid <= !(other_write[s3_bank] && (other_write_row[s3_bank] == s3_row_index));
+      end else if (other_write[last_bank] && (other_write_row[last_bank] == last_row)) begin
         last_valid <= 1'b0;
       end
     end
   end
 
+  always_comb begin
+    if (s2_miss) begin
+      issue_index_next = req_head;
+    end else if (issue_go) begin
+      issue_index_next = issue_index + 2'd1;
+    end else if (miss_error) begin
+      issue_index_next = req_head + 2'd1;
+    end else begin
+      issue_index_next = issue_index;
+    end
+  end
+
   // DATA
+  // The entry to issue next is copied ahead, so the open-row check starts from flops.
   always_ff @(posedge clk) begin
+    if (push_req && (req_tail == issue_index_next)) begin
+      issue_write <= ver_req_write;
+      issue_addr <= ver_req_addr;
+    end else begin
+      issue_write <= req_write[issue_index_next];
+      issue_addr <= req_addr[issue_index_next];
+    end
+
     if (push_req) begin
       req_write[req_tail] <= ver_req_write;
       req_addr[req_tail] <= ver_req_addr;
@@ -259,14 +323,17 @@ module mee_tree_ver (
       rsp_error[rsp_tail] <= push_error;
     end
 
-    if (read_grant) begin
+    if (issue_go) begin
+      s1_skip <= issue_skip;
       s1_write <= issue_write;
       s1_addr <= issue_addr;
     end
     s2_write <= s1_write;
     s2_addr <= s1_addr;
     s2_forward <= s1_forward;
-    s2_slot <= 8'b1 << s1_addr[2:0];
+    s2_slot <= s1_slot;
+    s2_counter_macro <= s1_counter_macro;
+    s2_counter_last <= s1_counter_last;
     s2_row_q <= bank_rdata[s1_addr[3]];
 
     s3_write <= s2_write;
@@ -275,11 +342,14 @@ module mee_tree_ver (
     s3_slot <= s2_slot;
     s3_version <= s2_write ? s2_counter_next : s2_counter;
     s3_row <= s2_row;
-    if (s3_valid && s3_write) begin
+    if (s3_valid) begin
       last_bank <= s3_bank;
       last_row <= s3_row_index;
-      last_data <= s3_row_next;
+      last_data <= s3_write ? s3_row_next : s3_row;
     end
   end
+
+  open_row_kept : assert property (@(posedge clk) disable iff (!rst_n || flush)
+      (s1_valid && s1_skip) |-> s1_forward);
 
 endmodule

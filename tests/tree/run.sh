@@ -19,6 +19,7 @@ $root/rtl/mee_sram_256x128.sv
 $root/rtl/mee_node_cache.sv
 $root/rtl/mee_node_mac.sv
 $root/rtl/mee_tree_ver.sv
+$root/rtl/mee_tree_fill.sv
 $root/rtl/mee_tree_seq.sv
 $root/tests/tree/tree_tb.sv
 "

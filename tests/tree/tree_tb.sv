@@ -11,6 +11,9 @@ module tree_tb;
 
   int errors = 0;
 
+  // Lowest accepted rate of the stream case, in lines per 1,000 cycles.
+  localparam longint unsigned STREAM_RATE_LIMIT = 475;
+
   // DUT
   logic         cfg_enable;
   logic [63:0]  cfg_hash_key;
@@ -399,6 +402,13 @@ module tree_tb;
   ver_op_t ver_queue [$];
   ver_expect_t ver_expect [$];
   int ver_gap_percent = 0;                              // chance of an idle cycle between requests
+  int ver_spacing = 1;                                  // least cycles from one accepted request to the next
+  int ver_hold = 0;
+  longint unsigned first_accept = 0;
+  longint unsigned steady_accept = 0;                   // acceptance of the 1025th line of a stream
+  int unsigned accepted = 0;
+  longint unsigned last_response = 0;
+  bit measuring = 0;
   int rsp_stall_percent = 0;
   longint unsigned ver_done = 0;
   longint unsigned last_rsp = 0;
@@ -415,6 +425,10 @@ module tree_tb;
       if (ver_req_valid && ver_req_ready) begin
         ver_op_t op;
         ver_expect_t exp;
+        if (measuring && (first_accept == 0)) first_accept = cycle;
+        if (measuring) accepted++;
+        if (measuring && (accepted == 1025)) steady_accept = cycle;
+        ver_hold = ver_spacing - 1;
         op = ver_queue.pop_front();
         exp.sent = cycle;
         exp.error = op.expect_error;
@@ -437,6 +451,7 @@ module tree_tb;
           errors++;
         end else begin
           exp = ver_expect.pop_front();
+          last_response = cycle;
           if (exp.write && !exp.error) version_rsp[exp.line] = exp.version;
           if (cycle - last_rsp == 2) rsp_pairs++;
           last_rsp = cycle;
@@ -455,7 +470,10 @@ module tree_tb;
 
       // next request
       if (!(ver_req_valid && !ver_req_ready)) begin
-        if ((ver_queue.size() > 0) && ($urandom_range(99) >= ver_gap_percent)) begin
+        if (ver_hold > 0) begin
+          ver_req_valid <= 1'b0;
+          ver_hold--;
+        end else if ((ver_queue.size() > 0) && ($urandom_range(99) >= ver_gap_percent)) begin
           ver_op_t next;
           next = ver_queue[0];
           ver_req_valid <= 1'b1;
@@ -541,7 +559,7 @@ module tree_tb;
   function automatic logic busy();
     return (ver_queue.size() != 0) || (ver_expect.size() != 0) || (bm_queue.size() != 0) ||
            (bm_expect.size() != 0) || ver_req_valid || bm_req_valid || (dut.state != 0) || dut.bm_pending ||
-           (dut.u_ver.req_count != 0) || (dut.u_ver.rsp_count != 0) || dut.mem_valid;
+           (dut.u_ver.req_count != 0) || (dut.u_ver.rsp_count != 0) || dut.mem_valid || !dut.fill_idle;
   endfunction
 
   task automatic wait_idle(input longint unsigned limit);
@@ -553,6 +571,14 @@ module tree_tb;
       if (cycle - start > limit) begin
         $display("ERROR %0d: timeout, %0d versions and %0d bitmap requests left", cycle, ver_queue.size(),
                  bm_queue.size());
+        $display("DUMP state %0d bm_pending %0d walk_pending %0d miss_pending %0d miss_addr %h fill idle %0d fill state %0d slots %p buffers %p wb %b parked %0d hold %0d main_q %0d install_q %0d mem_q %0d pad_q %0d hash_q %0d lock %0d lock_busy %0d req_count %0d issued %0d",
+          dut.state, dut.bm_pending, dut.walk_pending, dut.u_ver.miss_pending, dut.u_ver.miss_addr, dut.fill_idle, dut.u_fill.state,
+          dut.u_fill.slot_state, dut.u_fill.buffer_state, dut.u_fill.wb_valid, dut.u_fill.miss_parked, dut.u_fill.hold,
+          dut.u_fill.main_q, dut.u_fill.install_q, dut.u_fill.mem_q, dut.u_fill.pad_q, dut.u_fill.hash_q, dut.u_fill.lock_q, dut.lock_busy,
+          dut.u_ver.req_count, dut.u_ver.req_issued);
+        $display("DUMP s1 %0d s2 %0d s3 %0d skip %0d rsp_count %0d rsp_valid %0d rsp_ready %0d issue_addr %h locked %0d last_valid %0d expect %0d",
+          dut.u_ver.s1_valid, dut.u_ver.s2_valid, dut.u_ver.s3_valid, dut.u_ver.s1_skip, dut.u_ver.rsp_count, ver_rsp_valid,
+          ver_rsp_ready, dut.u_ver.issue_addr, dut.u_ver.issue_locked, dut.u_ver.last_valid, ver_expect.size());
         errors++;
         $finish;
       end
@@ -799,6 +825,91 @@ module tree_tb;
     dram[leaf_addr(line)] = saved;
     ver(1'b0, line);
     wait_idle(100000);
+
+    // STREAM RATE
+    // One version increment offered every 2 cycles over 8192 lines in address order, twice the leaf
+    // reach, with every DRAM read taking 140 cycles. The first pass creates the leaves, the second
+    // fetches and verifies every leaf and writes back a dirty victim for each. The rate runs from
+    // the first acceptance to the last response.
+    // It starts from a wiped tree, as after a reset.
+    restart(32'h5555_0001);
+    errors_before = mac_errors_seen;
+    min_latency = 140;
+    max_latency = 140;
+    ver_spacing = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint unsigned reads;
+      longint unsigned writes;
+      longint unsigned rate;
+      reads = dram_reads;
+      writes = dram_writes;
+      first_accept = 0;
+      accepted = 0;
+      measuring = 1;
+      for (int i = 0; i < 8192; i++) ver(1'b1, 32'h20_0000 + i);
+      wait_idle(5000000);
+      measuring = 0;
+      rate = 64'd8192 * 1000 / (last_response - first_accept + 2);
+      $display("stream rate pass %0d: %0d lines per kcycle (8192 lines in %0d cycles), %0d after the first 1024 lines, %0d DRAM reads, %0d DRAM writes",
+               pass, rate, last_response - first_accept + 2, 64'd7168 * 1000 / (last_response - steady_accept + 2),
+               dram_reads - reads, dram_writes - writes);
+      if (rate < STREAM_RATE_LIMIT) begin
+        $display("ERROR: stream rate %0d per kcycle is below %0d", rate, STREAM_RATE_LIMIT);
+        errors++;
+      end
+    end
+    ver_spacing = 1;
+    min_latency = 20;
+
+    // RANDOM MIX
+    // Ascending runs of reads and writes, scattered lines over a window four times the leaf reach,
+    // bitmap fills and write-backs, at changing gaps, stalls and DRAM latencies.
+    rsp_stall_percent = 10;
+    for (int segment = 0; segment < 60; segment++) begin
+      int unsigned base;
+      int unsigned length;
+      int kind;
+      min_latency = 20 + $urandom_range(100);
+      max_latency = min_latency + $urandom_range(40);
+      ver_gap_percent = $urandom_range(30);
+      ver_spacing = 1 + $urandom_range(1);
+      kind = $urandom_range(4);
+      base = 32'h40_0000 + $urandom_range(8191);
+      length = 16 + $urandom_range(300);
+      for (int i = 0; i < length; i++) begin
+        case (kind)
+          0: ver($urandom_range(99) < 80, base + i);
+          1: ver($urandom_range(99) < 50, 32'h40_0000 + $urandom_range(8191));
+          2: begin
+            ver($urandom_range(99) < 70, base + i);
+            if ($urandom_range(99) < 10) bm($urandom_range(1), 32'h1_0000 + $urandom_range(255), {$urandom, $urandom});
+          end
+          // a run that also touches the leaves which the look-ahead is about to evict
+          3: begin
+            ver(1'b1, base + i);
+            if ((i % 3) == 0) ver($urandom_range(1), base + i + 32'd184 + $urandom_range(16) - 32'd2048);
+          end
+          default: begin
+            if ($urandom_range(99) < 50) ver($urandom_range(1), base + i);
+            else ver($urandom_range(1), (base + i) ^ (32'd1 << (11 + $urandom_range(3))));
+            if ($urandom_range(99) < 5) bm($urandom_range(1), 32'h1_0000 + $urandom_range(255), {$urandom, $urandom});
+          end
+        endcase
+      end
+      if ($urandom_range(3) == 0) wait_idle(5000000);
+    end
+    wait_idle(5000000);
+    $display("random mix: %0d versions, %0d bitmap ops, %0d DRAM reads, %0d DRAM writes, cycle %0d", ver_done,
+             bm_done, dram_reads, dram_writes, cycle);
+    if (mac_errors_seen != errors_before) begin
+      $display("ERROR: %0d err_node_mac pulses without tampering", mac_errors_seen - errors_before);
+      errors++;
+    end
+    rsp_stall_percent = 0;
+    ver_gap_percent = 0;
+    ver_spacing = 1;
+    min_latency = 20;
+    max_latency = 140;
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
     restart(32'h9abc_def0);
