@@ -555,7 +555,7 @@ module tree_tb;
     end
   end
 
-  // HELPERS
+  // ROUTINES
   function automatic logic busy();
     return (ver_queue.size() != 0) || (ver_expect.size() != 0) || (bm_queue.size() != 0) ||
            (bm_expect.size() != 0) || ver_req_valid || bm_req_valid || (dut.state != 0) || dut.bm_pending ||
