@@ -48,9 +48,18 @@ early-%:
 equiv: equiv-synth-mee_slice equiv-synth-mee_top
 
 # LANDING CHECK
-# The two function runs and the layout run side by side, four cores each.
+# The two function runs go in the background beside the layout run, four cores each. The layout
+# run stays serial because the stock flow's own make does not take a parallel parent.
 ci:
-	$(MAKE) -j 3 JOBS=4 mutants-mee_slice mutants-mee_top ci-layout
+	mkdir -p $(BUILD)
+	$(MAKE) JOBS=4 mutants-mee_slice > $(BUILD)/ci_mee_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) JOBS=4 mutants-mee_top > $(BUILD)/ci_mee_top.log 2>&1 & top=$$!; \
+	layout=0; $(MAKE) ci-layout || layout=$$?; \
+	slice_rc=0; wait $$slice || slice_rc=$$?; \
+	top_rc=0; wait $$top || top_rc=$$?; \
+	cat $(BUILD)/ci_mee_slice.log $(BUILD)/ci_mee_top.log; \
+	echo "ci: layout $$layout, mee_slice function $$slice_rc, mee_top function $$top_rc"; \
+	test $$layout -eq 0 -a $$slice_rc -eq 0 -a $$top_rc -eq 0
 
 ci-layout:
 	$(MAKE) placed-slack

@@ -52,7 +52,7 @@ First review
      - high
      - Bitmap lines are plaintext under the tree with the top's node MAC. Slices ask the top for
        page words.
-     - node cipher load in the specification, ``workload``
+     - *Bregenz-MEE specification*, section Tree load, ``workload``
    * - R6
      - An ``rst_n`` alone lost dirty tree nodes and the secrets, and the links reopened, so every
        later fill failed its MAC.
@@ -135,9 +135,12 @@ Second review
        parent miss, 160 cycles), so the stream reached 476 lines per 1,000 cycles, or 394 with
        serial reads.
      - high
-     - The tree sequencer reads the next leaves of an ascending run ahead of their misses (two
-       entries). The ``workload`` run measures the figure, and a shortfall is listed with it.
-     - ``workload``
+     - Built as the tree's fill engine. It keeps leaves installed 24 ahead of an ascending run
+       and their parents 4 pages ahead, with up to 12 DRAM reads in flight. At commit 6d1f0d7
+       the tree's stream test reaches 477 to 493 lines per 1,000 cycles (499 past the first
+       1,024 lines), and ``workload`` 211 against 500 (121 at 00a39f1). The goal is not met,
+       and the remaining limit lies outside the tree.
+     - ``workload``, tree unit test (stream)
    * - S5
      - TDO changes on the rising edge of TCK. In a chain of TAPs with 1 ns of TCK skew and
        0.5 ns from ``tdo`` to the next ``tdi`` the next TAP fails hold.

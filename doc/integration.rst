@@ -3,7 +3,7 @@ Integration notes
 
 Bregenz-MEE is placed once per DDR5 channel, between the fabric and the channel's scheduler and
 data path. These notes cover what the chip around it must provide. Port and register details are
-in ``interface.rst``.
+in *Interface of mee_top*.
 
 Clocks
 ------
@@ -21,13 +21,14 @@ Resets
   cycles, ``trst_n`` 4 ``tck`` cycles. The ``rst_n`` figure comes from the TAP handshake and holds
   whatever the other two resets do.
 - Any reset may come alone and at any time. ``ring_rst_n`` and ``trst_n`` alone leave traffic
-  running. ``rst_n`` ends the protected memory's contents (see the specification).
+  running. ``rst_n`` ends the protected memory's contents (see the *Bregenz-MEE specification*,
+  section Resets).
 - In ``test_mode`` the reset synchronisers are bypassed, so the tester drives the resets directly.
 
 Link partners
 -------------
 
-- Fabric: send only while ``fab_req_ready`` is 1 and a credit is held. Load 16 credits when
+- Fabric: send only while ``fab_req_ready`` is 1 and a credit is held. Load 3 credits when
   ``fab_req_ready`` rises and drop them when it falls. Drive ``fab_rsp_ready`` as a level and
   return one ``fab_rsp_credit`` pulse per freed entry of its 16.
 - DRAM partner (scheduler and data path):
@@ -38,7 +39,10 @@ Link partners
   - discard every response to a request accepted before ``dram_rsp_ready`` last fell, and
     perform writes accepted before it fell ahead of later writes to the line, or not at all;
   - accept 16 requests after ``dram_req_ready`` rises, return a ``dram_req_credit`` pulse per
-    freed entry, and send responses only against the engine's 16 ``dram_rsp`` credits.
+    freed entry, and send responses only against the engine's 3 ``dram_rsp`` credits.
+
+- The engine's 3 entries on ``fab_req`` and ``dram_rsp`` carry the full 0.5 line per cycle only
+  if the fabric and the partner send within 3 cycles of a credit pulse.
 
 - The south link's input and output delay is 464 ps each way, because the partner's ECC decode
   and encode share the cycle. The fabric link's is 290 ps.

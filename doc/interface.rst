@@ -2,7 +2,8 @@ Interface of mee_top
 ====================
 
 This is what the engine shows at its ports and registers. A testbench built from this page and
-the address map and formats in ``spec.rst`` should be able to check every response.
+the sections Address map and Formats of the *Bregenz-MEE specification* should be able to check
+every response.
 
 Ports
 -----
@@ -454,4 +455,5 @@ IEEE 1149.1 controller without boundary scan. The IR is 4 bits.
 ``MBIST_STATUS`` captures the last status fetched from the ``clk`` domain, which the TAP refreshes
 continually over its crossing. A status read twice in a row is current within a few ``tck``
 periods. ``tdo`` is launched on the rising edge of ``tck``. A chain of TAPs needs a falling-edge
-``tck`` flop between this ``tdo`` and the next ``tdi`` (see ``integration.rst``).
+``tck`` flop between this ``tdo`` and the next ``tdi`` (see *Integration notes*, section TAP
+chaining).
