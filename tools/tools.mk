@@ -24,13 +24,14 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
 pnr_command = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # EQUIVALENCE
-# equiv_command TOP SOURCES NETLIST LIBS WORK_DIR STAGES_DIR
+# equiv_command TOP SOURCES NETLIST LIBS WORK_DIR STAGES_DIR CLOCKS BLACKBOXES
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one level below. Where the reference holds unknown values, the netlist may
-# take any value there.
+# take any value there. With several clocks the control rule is turned off, so crossings between
+# them are left to the sign-off crossing check.
 define equiv_command
 rm -rf $(5) && mkdir -p $(5)/in
-$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) -o $(5)/in/ref.v --findings $(5)/in/ref.found $(2)
+$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(8),--blackbox $(box)) -o $(5)/in/ref.v --findings $(5)/in/ref.found $(2)
 cp $(3) $(5)/in/net.v
 printf '%s\n' \
   "input_paths:" \
@@ -42,7 +43,8 @@ printf '%s\n' \
   "mode: replace" \
   "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(5)/in/ref.found && echo dont_care || echo free)" \
   "coarse_cells: true" \
-  "clock: ['clk']" \
+  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]" \
+  $(if $(word 2,$(7)),"control_rule: off") \
   "hints: ['$$(realpath $(6))']" \
   "report_json: 'report.json'" \
   "log_file: 'equiv.log'" \
