@@ -1,7 +1,3 @@
-# LAYOUT FLOW
-# Included by the top Makefile. Results go under $(FLOW_BUILD)/LEVEL: synth/ holds the netlist,
-# orfs/ the layout flow's own results and views/ a level's abstract. The netlist (synth.v), the placed
-# DEF (placed.def), its picture and its timing report sit at the top of the folder.
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_ROOT)/build
@@ -24,23 +20,62 @@ std_libs = $(foreach vt,$(THRESHOLDS), \
 STD_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(THRESHOLDS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Small and fractional drives crowd the pins, and flops without a scan twin are barred. Scan flops
-# and clock gates come only from the layout scripts and the RTL's own wrappers.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+# and clock gates come only from the layout scripts and the RTL's own wrappers, so the layout may
+# size scan flops. It gets its list on make's command line, because the platform overwrites any
+# DONT_USE_CELLS of a design.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+LAYOUT_DONT_USE = $(filter-out SDF*,$(DONT_USE))
 
 SLICE_MACROS = fakeram7_64x256 fakeram_256x64 fakeram7_256x34
 TOP_MACROS = fakeram_256x128 fakeram7_128x64
 
+# CONTENT STAMPS
+# Each stage depends on a stamp that lists the sha256 of its inputs and the settings it runs with.
+# The stamp is rewritten only when that list changes, so a touched file or a fresh checkout of the
+# same content redoes nothing, and any change of content redoes the stage.
+stamp = $(FLOW_BUILD)/stamps/$(1).sha256
+
+# stamp_rule NAME FILES SETTINGS
+define stamp_rule
+$(call stamp,$(1)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@sed -i -e 's|  $(FLOW_BUILD)/|  |' -e 's|  $(FLOW_ROOT)/|  |' $$@.new
+	@echo '$(strip $(3))' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# LAYOUT FLOW
 # level_results LEVEL
 level_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
-# A level counts as placed after detailed placement and one round of timing repair.
-PLACED_DB = 3_6_place_repair_timing.odb
+# The slice counts as placed after detailed placement and one round of timing repair. The top stops
+# at detailed placement: its logic overfills the spine, and repair there only spends hours on
+# paths that the next area cut must remove.
+placed_db = $(if $(filter mee_top,$(1)),3_5_place_dp.odb,3_6_place_repair_timing.odb)
+PLACED_DB = $(call placed_db,mee_slice)
+
+# orfs_start LEVEL SDC
+# The flow starts afresh from our netlist and constraints, handed in as its synthesis results.
+define orfs_start
+rm -rf $(FLOW_BUILD)/$(1)/orfs
+mkdir -p $(call level_results,$(1))
+cp $(FLOW_BUILD)/$(1)/synth.v $(call level_results,$(1))/1_2_yosys.v
+cat $(2) $(FLOW_ROOT)/constraints/scan_free.sdc > $(call level_results,$(1))/1_2_yosys.sdc
+endef
 
 # orfs_make LEVEL TARGET
-# The netlist and constraints are handed in as the flow's synthesis results, which -o keeps as they
-# are. Since -o also hides their changes from the later stages, a new netlist or SDC clears those.
+# -o keeps the handed-in synthesis results as they are.
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs $(ORFS_TOOL_VARS) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc $(2)
+
+# write_def LEVEL DB DEF
+write_def = LAYOUT_DB=$(call level_results,$(1))/$(2) LAYOUT_DEF=$(3) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl \
+  > $(basename $(3)).log 2>&1
 
 # picture LEVEL STAGE LEFS
 picture = LAYOUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def LAYOUT_LEFS="$(3)" \
@@ -48,56 +83,73 @@ picture = LAYOUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def LAYOUT_LEFS="$(3)" \
   openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/save_picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1
 
 # placed_timing LEVEL LIBS SDC
-placed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/$(PLACED_DB) TIMING_SDC=$(3) PLATFORM_DIR=$(ASAP7_DIR) \
+placed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/$(call placed_db,$(1)) TIMING_SDC=$(3) PLATFORM_DIR=$(ASAP7_DIR) \
   $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_placed_timing.tcl > $(FLOW_BUILD)/$(1)/placed_timing.txt 2>&1
 
-.PHONY: synth-mee_slice floorplan-mee_slice place-mee_slice views-mee_slice synth-mee_top floorplan-mee_top place-mee_top check-floorplan \
-  equiv-synth-mee_slice equiv-synth-mee_top
+SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/tools/tools.mk
+LAYOUT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,dont_use.tcl pin_rows.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl write_def.tcl)
+LAYOUT_SETTINGS = $(ORFS_TOOL_VARS) $(LAYOUT_DONT_USE) $(call placed_db,mee_slice) $(call placed_db,mee_top)
+
+.PHONY: synth-mee_slice floorplan-mee_slice place-mee_slice views-mee_slice groute-mee_slice \
+  synth-mee_top floorplan-mee_top place-mee_top check-floorplan equiv-synth-mee_slice equiv-synth-mee_top
 
 # SLICE
 SLICE_BUILD = $(FLOW_BUILD)/mee_slice
 SLICE_RESULTS = $(call level_results,mee_slice)
 SLICE_SDC = $(FLOW_ROOT)/constraints/mee_slice.func.sdc
+SLICE_LIBS = $(call std_libs,SS) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib)
+SLICE_LEFS = $(STD_LEFS) $(SLICE_MACROS:%=$(ASAP7_DIR)/lef/%.lef)
 
-$(SLICE_BUILD)/synth.v: $(RTL_SOURCES) $(SLICE_SDC) $(FLOW_ROOT)/tools/synth.tcl
+$(eval $(call stamp_rule,synth-mee_slice,$(SYNTH_INPUTS) $(SLICE_SDC),$(SLICE_LIBS) $(DONT_USE)))
+$(SLICE_BUILD)/synth.v: $(call stamp,synth-mee_slice)
 	rm -rf $(SLICE_BUILD)/synth
 	mkdir -p $(SLICE_BUILD)/synth
-	$(call synth_command,mee_slice,$(RTL_SOURCES),$(SLICE_SDC),$(call std_libs,SS) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib),$(STD_LEFS) $(SLICE_MACROS:%=$(ASAP7_DIR)/lef/%.lef),,$(SLICE_BUILD)/synth,$@,$(SYNTH_DONT_USE)) > $(SLICE_BUILD)/synth/synth.log 2>&1
+	$(call synth_command,mee_slice,$(RTL_SOURCES),$(SLICE_SDC),$(SLICE_LIBS),$(SLICE_LEFS),,$(SLICE_BUILD)/synth,$@,$(DONT_USE)) > $(SLICE_BUILD)/synth/synth.log 2>&1
 
 synth-mee_slice: $(SLICE_BUILD)/synth.v
 
 equiv-synth-mee_slice: $(SLICE_BUILD)/synth.v
-	$(call equiv_command,mee_slice,$(RTL_SOURCES),$<,$(call std_libs,SS) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib),$(SLICE_BUILD)/equiv_synth,$(SLICE_BUILD)/synth/stages)
+	$(call equiv_command,mee_slice,$(RTL_SOURCES),$<,$(SLICE_LIBS),$(SLICE_BUILD)/equiv_synth,$(SLICE_BUILD)/synth/stages,clk,)
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v
-	mkdir -p $(SLICE_RESULTS)
-	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
-	cp $< $@
+SLICE_LAYOUT_INPUTS = $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/flow/mee_slice/config.mk \
+  $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_slice_,pins.tcl macros.tcl pdn.tcl)
+$(eval $(call stamp_rule,layout-mee_slice,$(SLICE_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))
 
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc
-	mkdir -p $(SLICE_RESULTS)
-	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
-	cat $^ > $@
-
-floorplan-mee_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+$(SLICE_BUILD)/floorplan.def: $(call stamp,layout-mee_slice)
+	$(call orfs_start,mee_slice,$(SLICE_SDC))
 	$(call orfs_make,mee_slice,floorplan)
+	$(call write_def,mee_slice,2_floorplan.odb,$@)
 
-$(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+floorplan-mee_slice: $(SLICE_BUILD)/floorplan.def
+
+# Placement goes on from the floorplan's results.
+$(SLICE_BUILD)/placed.def: $(SLICE_BUILD)/floorplan.def
 	$(call orfs_make,mee_slice,place_repair_timing)
-	LAYOUT_DB=$(SLICE_RESULTS)/$(PLACED_DB) LAYOUT_DEF=$@ $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl > $(SLICE_BUILD)/write_def.log 2>&1
+	$(call write_def,mee_slice,$(PLACED_DB),$@)
 
-place-mee_slice: $(SLICE_BUILD)/placed.def
-	$(call picture,mee_slice,placed,$(STD_LEFS) $(SLICE_MACROS:%=$(ASAP7_DIR)/lef/%.lef))
-	$(call placed_timing,mee_slice,$(call std_libs,SS) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib),$(SLICE_SDC))
+$(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.def
+	$(call picture,mee_slice,placed,$(SLICE_LEFS))
+
+$(SLICE_BUILD)/placed_timing.txt: $(SLICE_BUILD)/placed.def
+	$(call placed_timing,mee_slice,$(SLICE_LIBS),$(SLICE_SDC))
+
+place-mee_slice: $(SLICE_BUILD)/placed.png $(SLICE_BUILD)/placed_timing.txt
+
+# The clock tree and global route start from the repaired placement, which the flow's own chain
+# would skip, so it is copied over the flow's placement result first.
+groute-mee_slice: $(SLICE_BUILD)/placed.def
+	cp $(SLICE_RESULTS)/$(PLACED_DB) $(SLICE_RESULTS)/3_place.odb
+	$(call orfs_make,mee_slice,cts grt)
 
 # The top reads the slice as a hard macro, by an abstract and timing views of its placed layout.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 view_command = VIEW_DB=$(SLICE_RESULTS)/$(PLACED_DB) VIEW_SDC=$(SLICE_SDC) VIEW_NAME=mee_slice_$(1) \
   PLATFORM_DIR=$(ASAP7_DIR) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_views.tcl
 
-$(SLICE_VIEWS)/mee_slice.lef: $(SLICE_BUILD)/placed.def
+$(eval $(call stamp_rule,views-mee_slice,$(SLICE_BUILD)/placed.def $(SLICE_SDC) $(FLOW_ROOT)/flow/scripts/write_views.tcl,$(PLACED_DB)))
+$(SLICE_VIEWS)/mee_slice.lef: $(call stamp,views-mee_slice)
 	mkdir -p $(SLICE_VIEWS)
-	VIEW_LIBS="$(call std_libs,SS) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib)" VIEW_LIB=$(SLICE_VIEWS)/mee_slice_slow.lib \
+	VIEW_LIBS="$(SLICE_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/mee_slice_slow.lib \
 	  VIEW_LEF=$@ $(call view_command,slow) > $(SLICE_VIEWS)/slow.log 2>&1
 	VIEW_LIBS="$(call std_libs,TT) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib)" VIEW_LIB=$(SLICE_VIEWS)/mee_slice_typical.lib \
 	  $(call view_command,typical) > $(SLICE_VIEWS)/typical.log 2>&1
@@ -110,46 +162,56 @@ views-mee_slice: $(SLICE_VIEWS)/mee_slice.lef
 TOP_BUILD = $(FLOW_BUILD)/mee_top
 TOP_RESULTS = $(call level_results,mee_top)
 TOP_SDC = $(FLOW_ROOT)/constraints/mee_top.func.sdc
+TOP_LIBS = $(call std_libs,SS) $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib)
+TOP_LEFS = $(STD_LEFS) $(SLICE_VIEWS)/mee_slice.lef $(TOP_MACROS:%=$(ASAP7_DIR)/lef/%.lef)
 
-$(TOP_BUILD)/synth.v: $(RTL_SOURCES) $(TOP_SDC) $(FLOW_ROOT)/tools/synth.tcl
+$(eval $(call stamp_rule,synth-mee_top,$(SYNTH_INPUTS) $(TOP_SDC),$(TOP_LIBS) $(DONT_USE)))
+$(TOP_BUILD)/synth.v: $(call stamp,synth-mee_top)
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth
-	$(call synth_command,mee_top,$(RTL_SOURCES),$(TOP_SDC),$(call std_libs,SS) $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib),$(STD_LEFS) $(TOP_MACROS:%=$(ASAP7_DIR)/lef/%.lef),mee_slice,$(TOP_BUILD)/synth,$@,$(SYNTH_DONT_USE)) > $(TOP_BUILD)/synth/synth.log 2>&1
+	$(call synth_command,mee_top,$(RTL_SOURCES),$(TOP_SDC),$(TOP_LIBS),$(STD_LEFS) $(TOP_MACROS:%=$(ASAP7_DIR)/lef/%.lef),mee_slice,$(TOP_BUILD)/synth,$@,$(DONT_USE)) > $(TOP_BUILD)/synth/synth.log 2>&1
 
 synth-mee_top: $(TOP_BUILD)/synth.v
 
+# The slice stays a black box, compared at its pins.
 equiv-synth-mee_top: $(TOP_BUILD)/synth.v
-	$(call equiv_command,mee_top,$(RTL_SOURCES),$<,$(call std_libs,SS) $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib),$(TOP_BUILD)/equiv_synth,$(TOP_BUILD)/synth/stages)
+	$(call equiv_command,mee_top,$(RTL_SOURCES),$<,$(TOP_LIBS),$(TOP_BUILD)/equiv_synth,$(TOP_BUILD)/synth/stages,clk ring_clk tck,mee_slice)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
-	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
-	cp $< $@
+TOP_LAYOUT_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/flow/mee_top/config.mk \
+  $(SLICE_VIEWS)/mee_slice.lef $(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib \
+  $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_top_,pins.tcl macros.tcl pdn.tcl bumps.tcl scan.tcl) $(FLOW_ROOT)/flow/scripts/bump_sites.tcl
+$(eval $(call stamp_rule,layout-mee_top,$(TOP_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc
-	mkdir -p $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
-	cat $^ > $@
+$(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib: $(SLICE_VIEWS)/mee_slice.lef
 
-floorplan-mee_top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(SLICE_VIEWS)/mee_slice.lef
+$(TOP_BUILD)/floorplan.def: $(call stamp,layout-mee_top)
+	$(call orfs_start,mee_top,$(TOP_SDC))
 	$(call orfs_make,mee_top,floorplan)
-	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(TOP_BUILD)/floorplan.def $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
-	$(call picture,mee_top,floorplan,$(STD_LEFS) $(SLICE_VIEWS)/mee_slice.lef $(TOP_MACROS:%=$(ASAP7_DIR)/lef/%.lef))
+	$(call write_def,mee_top,2_floorplan.odb,$@)
 
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(SLICE_VIEWS)/mee_slice.lef
-	$(call orfs_make,mee_top,place_repair_timing)
-	LAYOUT_DB=$(TOP_RESULTS)/$(PLACED_DB) LAYOUT_DEF=$@ $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan.def
+	$(call picture,mee_top,floorplan,$(TOP_LEFS))
 
-place-mee_top: $(TOP_BUILD)/placed.def
-	$(call picture,mee_top,placed,$(STD_LEFS) $(SLICE_VIEWS)/mee_slice.lef $(TOP_MACROS:%=$(ASAP7_DIR)/lef/%.lef))
-	$(call placed_timing,mee_top,$(call std_libs,SS) $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib) $(SLICE_VIEWS)/mee_slice_slow.lib,$(TOP_SDC))
+floorplan-mee_top: $(TOP_BUILD)/floorplan.png
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.def
+	$(call orfs_make,mee_top,place)
+	$(call write_def,mee_top,$(call placed_db,mee_top),$@)
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
+	$(call picture,mee_top,placed,$(TOP_LEFS))
+
+$(TOP_BUILD)/placed_timing.txt: $(TOP_BUILD)/placed.def
+	$(call placed_timing,mee_top,$(TOP_LIBS) $(SLICE_VIEWS)/mee_slice_slow.lib,$(TOP_SDC))
+
+place-mee_top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_timing.txt
 
 # CHECK
 # Holds each placed level and its flow settings to the floorplan and scan targets.
 # check_command LEVEL
-check_command = LEVEL=$(1) LAYOUT_DB=$(call level_results,$(1))/$(PLACED_DB) FLOW_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+check_command = LEVEL=$(1) LAYOUT_DB=$(call level_results,$(1))/$(call placed_db,$(1)) FLOW_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   $(pnr_command) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-check-floorplan:
+check-floorplan: $(SLICE_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	$(call check_command,mee_slice)
 	$(call check_command,mee_top)

@@ -81,11 +81,20 @@ set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 
 # SCAN
 # The chains only shift with scan_en held at 1, which this mode excludes, so the scan ports carry no
-# functional path.
+# functional path, and the scan inputs get no delay.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_clock -max 290 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 290 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_clock -max 290 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
+
+# Chains 38 and 39 shift on the ring and TAP clocks, so their outputs take those clocks.
+set scan_outputs {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}$core_clock -max 290 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[38]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[38]}]
+set_output_delay {*}$tap_clock -max 20000 [get_ports {scan_out[39]}]
+set_output_delay {*}$tap_clock -min 0 [get_ports {scan_out[39]}]

@@ -51,19 +51,16 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_inputs [get_ports {fab_req_valid fab_req_write fab_req_addr* fab_req_key_id* fab_req_id* fab_req_data* fab_rsp_ready fab_rsp_credit}]
 set fabric_outputs [get_ports {fab_req_ready fab_req_credit fab_rsp_valid fab_rsp_id* fab_rsp_status* fab_rsp_data*}]
-set_input_delay {*}$core_clock -max 290 $fabric_inputs
-set_input_delay {*}$core_clock -min 0 $fabric_inputs
-set_output_delay {*}$core_clock -max 290 $fabric_outputs
-set_output_delay {*}$core_clock -min 0 $fabric_outputs
+# Both links are idle while the chains shift, and their budgets hold only at speed, so their ports
+# are not timed in this mode.
+set_false_path -from $fabric_inputs
+set_false_path -to $fabric_outputs
 
 # SOUTH LINK
-# The data path's ECC decode and encode share the cycle with us, so 464 ps each way are outside.
 set south_inputs [get_ports {dram_rsp_valid dram_rsp_id* dram_rsp_data* dram_rsp_meta* dram_req_ready dram_req_credit}]
 set south_outputs [get_ports {dram_req_valid dram_req_write dram_req_addr* dram_req_id* dram_req_data* dram_req_meta* dram_rsp_ready dram_rsp_credit}]
-set_input_delay {*}$core_clock -max 464 $south_inputs
-set_input_delay {*}$core_clock -min 0 $south_inputs
-set_output_delay {*}$core_clock -max 464 $south_outputs
-set_output_delay {*}$core_clock -min 0 $south_outputs
+set_false_path -from $south_inputs
+set_false_path -to $south_outputs
 
 # REGISTER RING
 set ring_clock [at_mean_arrival ring_clk]
@@ -81,8 +78,22 @@ set_output_delay {*}$tap_clock -max 20000 [get_ports tdo]
 set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 
 # SCAN
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chains 38 and 39 shift on the ring and TAP clocks, so their ports take those clocks.
+set scan_inputs [get_ports {scan_en test_mode}]
+set scan_outputs {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_clock -max 5000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 5000 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[38]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[38]}]
+set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[38]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[38]}]
+set_input_delay {*}$tap_clock -max 5000 [get_ports {scan_in[39]}]
+set_input_delay {*}$tap_clock -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$tap_clock -max 5000 [get_ports {scan_out[39]}]
+set_output_delay {*}$tap_clock -min 0 [get_ports {scan_out[39]}]

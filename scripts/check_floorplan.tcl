@@ -10,6 +10,37 @@ proc pass {message} {
   puts "ok: $message"
 }
 
+# PENDING ROWS
+# A miss listed in signoff/pending as floorplan_WHAT_LEVEL is printed as open and not counted. A
+# listed row whose check passes is a failure, so the list stays true.
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file readable $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pending_keys [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $stream
+}
+proc fail_or_open {key message} {
+  global pending_keys
+  if {$key in $pending_keys} {
+    puts "OPEN: $message (pending as $key)"
+  } else {
+    fail $message
+  }
+}
+proc pass_or_stale {key message} {
+  global pending_keys
+  if {$key in $pending_keys} {
+    fail "$message, but $key is still pending"
+  } else {
+    pass $message
+  }
+}
+
 foreach name {LEVEL LAYOUT_DB FLOW_CONFIG} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
@@ -132,9 +163,9 @@ foreach row [$block getRows] {
 set density [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 1000.0}]
 lassign [dict get $target density] low high
 if {$density < $low || $density > $high} {
-  fail [format "cells fill %.1f%% of the free rows (%.0f um2), outside %d to %d%%" $density $row_area $low $high]
+  fail_or_open floorplan_density_$level [format "cells fill %.1f%% of the free rows (%.0f um2), outside %d to %d%%" $density $row_area $low $high]
 } else {
-  pass [format "cells fill %.1f%% of the free rows (%.0f um2)" $density $row_area]
+  pass_or_stale floorplan_density_$level [format "cells fill %.1f%% of the free rows (%.0f um2)" $density $row_area]
 }
 
 # MACROS

@@ -24,6 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # is a core of 214.38 x 143.10 um, on whole sites and rows, with 1.08 um around it.
 export DIE_AREA = 0 0 216.54 145.26
 export CORE_AREA = 1.08 1.08 215.46 144.18
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_EXCLUDE =
@@ -41,4 +42,9 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = {clk 8 0}
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl

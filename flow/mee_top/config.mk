@@ -25,6 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/m
 # sites and rows, give a die of 449.388 x 386.91 um (1.161:1).
 export DIE_AREA = 0 0 449.388 386.91
 export CORE_AREA = 2.16 2.16 447.228 384.75
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_EXCLUDE = u_reset_ctrl.* *_sync.*
@@ -43,4 +44,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl

@@ -13,13 +13,7 @@ foreach inst [$block getInsts] {
     set port [$block findBTerm "scan_out\[[expr {8 * $slice + $chain}]\]"]
     set old [$port getNet]
     $port disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-      }
-      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-    }
+    release_constant $old
     set slice_out [$inst findITerm "scan_out\[$chain\]"]
     set net [$slice_out getNet]
     if {$net eq "NULL"} {

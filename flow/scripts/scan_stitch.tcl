@@ -55,6 +55,20 @@ proc chain_order {flops} {
   return [lmap entry [concat $down $up] { lindex $entry 0 }]
 }
 
+# Synthesis may share the constant net of a tied scan output with other loads, so its tie cell and
+# net go only once nothing reads them any more.
+proc release_constant {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
 # flops by domain
 set by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -96,13 +110,7 @@ foreach chain_spec $::env(SCAN_CHAINS) {
     set out [$block findBTerm "scan_out\[$port_index\]"]
     set old [$out getNet]
     $out disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-      }
-      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-    }
+    release_constant $old
     $out connect $previous
     puts "scan: chain $port_index on $clock with [llength $order] flops"
   }

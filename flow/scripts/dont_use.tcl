@@ -1,0 +1,3 @@
+# The floorplan's and the placement's timing repairs don't read the dont-use list by themselves, and
+# would otherwise fill the design with fractional drives and delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
