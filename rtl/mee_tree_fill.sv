@@ -427,7 +427,11 @@ module mee_tree_fill #(
     v_counter = v_slot + 56'd1;
     v_updated = v_row;
     if (victim_dirty) begin
-      v_updated[56*victim_index[2:0] +: 56] = v_counter;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (victim_index[2:0] == 3'(slot)) begin
+          v_updated[56*slot +: 56] = v_counter;
+        end
+      end
       v_updated[ROW_DIRTY] = 1'b1;
     end
     v_updated[ROW_CHILDREN +: 4] = v_row[ROW_CHILDREN +: 4] - 4'd1;

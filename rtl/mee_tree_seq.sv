@@ -1224,7 +1224,13 @@ module mee_tree_seq (
             bm_rsp_error <= 1'b0;
             state <= BM_RSP_WAIT;
           end else begin
-            line[64*bm_page[2:0] +: 64] <= bm_word;
+            // The word is written by a decoded select, not by a variable part-select on the left,
+            // which some netlist writers print as an out-of-range slice.
+            for (int word = 0; word < 8; word++) begin
+              if (bm_page[2:0] == 3'(word)) begin
+                line[64*word +: 64] <= bm_word;
+              end
+            end
             state <= BM_NODE_RD;
           end
         end
