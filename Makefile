@@ -6,7 +6,7 @@ BUILD := build
 JOBS ?= 8
 LEVELS := mee_slice mee_top
 
-.PHONY: all lint model bench mutants placed-slack early equiv ci ci-layout signoff
+.PHONY: all lint model bench mutants placed-slack early equiv ci ci-layout
 all: lint
 
 # TOOL AND FLOW TARGETS
