@@ -1711,6 +1711,26 @@ module mee_tb;
     if (dram_pending.size() != 0)
       fail("stale DRAM responses were not taken");
 
+    // With one generation bit, a second reset brings the old generation back, so only the
+    // partner's discard keeps responses of the first epoch out.
+    phase("two core resets before the enable, reads in flight, partner discarding");
+    dram_latency = 100;
+    dram_discard_on_ready_fall = 1;
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 16, 8 + i % 8), 0, random_line());
+    wait_fabric_idle();
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(i % 16, 8 + i % 8), 0);
+    while (dram_pending.size() < 4)
+      @(negedge clk);
+    pulse_rst(RST_CYCLES + 4);
+    wait_cycles(50);
+    pulse_rst(RST_CYCLES + 4);
+    bring_up('{0});
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(i % 16, i % 64), 0);
+    wait_fabric_idle();
+
     phase("memory reads as zeros, and a full burst on links that were idle");
     dram_latency = 40;
     dram_discard_on_ready_fall = 1;
