@@ -20,7 +20,10 @@ synth_command = SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" S
 
 # PLACE AND ROUTE
 # The stock flow runs on the router's binary, and pnr_command runs one of our own scripts in it.
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+# laypnr's own settings come from a hook of ours, which the flow's scripts source after the
+# constraints wherever it is named.
+export PNR_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/pnr_settings.tcl
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL)
 pnr_command = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # EQUIVALENCE
