@@ -80,18 +80,25 @@ set_output_delay {*}$tap_clock -max 20000 [get_ports tdo]
 set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 
 # SCAN
-# The chains only shift with scan_en held at 1, which this mode excludes, so the scan ports carry no
-# functional path, and the scan inputs get no delay.
-set_false_path -from [get_ports scan_in*]
+# The chains only shift with scan_en held at 1, which this mode excludes, so the scan outputs carry
+# no functional path. The scan inputs end at the held-off scan muxes and need only their delay.
 set_false_path -to [get_ports scan_out*]
 set_input_delay {*}$core_clock -max 290 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 
-# Chains 38 and 39 shift on the ring and TAP clocks, so their outputs take those clocks.
+# Chains 38 and 39 shift on the ring and TAP clocks, so their ports take those clocks.
+set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < 38} {incr chain} {
+  lappend scan_inputs {*}[get_ports "scan_in\[$chain\]"]
   lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
+set_input_delay {*}$core_clock -max 290 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[38]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[38]}]
+set_input_delay {*}$tap_clock -max 20000 [get_ports {scan_in[39]}]
+set_input_delay {*}$tap_clock -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$core_clock -max 290 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
 set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[38]}]

@@ -51,16 +51,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_inputs [get_ports {fab_req_valid fab_req_write fab_req_addr* fab_req_key_id* fab_req_id* fab_req_data* fab_rsp_ready fab_rsp_credit}]
 set fabric_outputs [get_ports {fab_req_ready fab_req_credit fab_rsp_valid fab_rsp_id* fab_rsp_status* fab_rsp_data*}]
-# Both links are idle while the chains shift, and their budgets hold only at speed, so their ports
-# are not timed in this mode.
-set_false_path -from $fabric_inputs
-set_false_path -to $fabric_outputs
+# Both links are idle while the chains shift. They keep their at-speed budgets, which the 10 ns
+# clock meets with room.
+set_input_delay {*}$core_clock -max 290 $fabric_inputs
+set_input_delay {*}$core_clock -min 0 $fabric_inputs
+set_output_delay {*}$core_clock -max 290 $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
 
 # SOUTH LINK
 set south_inputs [get_ports {dram_rsp_valid dram_rsp_id* dram_rsp_data* dram_rsp_meta* dram_req_ready dram_req_credit}]
 set south_outputs [get_ports {dram_req_valid dram_req_write dram_req_addr* dram_req_id* dram_req_data* dram_req_meta* dram_rsp_ready dram_rsp_credit}]
-set_false_path -from $south_inputs
-set_false_path -to $south_outputs
+set_input_delay {*}$core_clock -max 464 $south_inputs
+set_input_delay {*}$core_clock -min 0 $south_inputs
+set_output_delay {*}$core_clock -max 464 $south_outputs
+set_output_delay {*}$core_clock -min 0 $south_outputs
 
 # REGISTER RING
 set ring_clock [at_mean_arrival ring_clk]
