@@ -90,8 +90,8 @@ SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/tools/to
 LAYOUT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,dont_use.tcl pin_rows.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl write_def.tcl)
 LAYOUT_SETTINGS = $(ORFS_TOOL_VARS) $(LAYOUT_DONT_USE) $(call placed_db,mee_slice) $(call placed_db,mee_top)
 
-.PHONY: synth-mee_slice floorplan-mee_slice place-mee_slice views-mee_slice groute-mee_slice \
-  synth-mee_top floorplan-mee_top place-mee_top check-floorplan equiv-synth-mee_slice equiv-synth-mee_top
+.PHONY: synth-mee_slice floorplan-mee_slice place-mee_slice final-mee_slice views-mee_slice \
+  synth-mee_top floorplan-mee_top place-mee_top final-mee_top check-floorplan equiv-synth-mee_slice equiv-synth-mee_top
 
 # SLICE
 SLICE_BUILD = $(FLOW_BUILD)/mee_slice
@@ -135,18 +135,40 @@ $(SLICE_BUILD)/placed_timing.txt: $(SLICE_BUILD)/placed.def
 
 place-mee_slice: $(SLICE_BUILD)/placed.png $(SLICE_BUILD)/placed_timing.txt
 
-# The clock tree and global route start from the repaired placement, which the flow's own chain
-# would skip, so it is copied over the flow's placement result first.
-groute-mee_slice: $(SLICE_BUILD)/placed.def
+# The clock tree, routing and the final stage start from the repaired placement, which the flow's
+# own chain would skip, so it is copied over the flow's placement result first.
+SLICE_FINAL_INPUTS = $(SLICE_BUILD)/placed.def $(FLOW_ROOT)/flow/mee_slice/route.mk \
+  $(addprefix $(FLOW_ROOT)/flow/scripts/,pre_cts.tcl post_cts.tcl groute_layers.tcl)
+$(eval $(call stamp_rule,final-mee_slice,$(SLICE_FINAL_INPUTS),$(LAYOUT_SETTINGS)))
+
+$(SLICE_BUILD)/final.def: $(call stamp,final-mee_slice)
 	cp $(SLICE_RESULTS)/$(PLACED_DB) $(SLICE_RESULTS)/3_place.odb
-	$(call orfs_make,mee_slice,cts grt)
+	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(call orfs_make,mee_slice,finish)
+	$(call write_def,mee_slice,6_final.odb,$@)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
 
-# The top reads the slice as a hard macro, by an abstract and timing views of its placed layout.
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def
+	$(call picture,mee_slice,final,$(SLICE_LEFS))
+
+# routed_timing LEVEL LIBS SDC
+routed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/6_final.odb TIMING_SDC=$(3) \
+  TIMING_SPEF=$(call level_results,$(1))/6_final.spef $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_routed.tcl
+
+$(SLICE_BUILD)/routed_slow.txt: $(SLICE_BUILD)/final.def
+	$(call routed_timing,mee_slice,$(SLICE_LIBS),$(SLICE_SDC)) > $@ 2>&1
+
+$(SLICE_BUILD)/routed_fast.txt: $(SLICE_BUILD)/final.def
+	$(call routed_timing,mee_slice,$(call std_libs,FF) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib),$(SLICE_SDC)) > $@ 2>&1
+
+final-mee_slice: $(SLICE_BUILD)/final.png $(SLICE_BUILD)/routed_slow.txt $(SLICE_BUILD)/routed_fast.txt
+
+# The top reads the slice as a hard macro, by an abstract and timing views of its routed layout.
 SLICE_VIEWS = $(SLICE_BUILD)/views
-view_command = VIEW_DB=$(SLICE_RESULTS)/$(PLACED_DB) VIEW_SDC=$(SLICE_SDC) VIEW_NAME=mee_slice_$(1) \
-  PLATFORM_DIR=$(ASAP7_DIR) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_views.tcl
+view_command = VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=$(SLICE_SDC) \
+  VIEW_NAME=mee_slice_$(1) PLATFORM_DIR=$(ASAP7_DIR) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_views.tcl
 
-$(eval $(call stamp_rule,views-mee_slice,$(SLICE_BUILD)/placed.def $(SLICE_SDC) $(FLOW_ROOT)/flow/scripts/write_views.tcl,$(PLACED_DB)))
+$(eval $(call stamp_rule,views-mee_slice,$(SLICE_BUILD)/final.def $(SLICE_SDC) $(FLOW_ROOT)/flow/scripts/write_views.tcl,))
 $(SLICE_VIEWS)/mee_slice.lef: $(call stamp,views-mee_slice)
 	mkdir -p $(SLICE_VIEWS)
 	VIEW_LIBS="$(SLICE_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/mee_slice_slow.lib \
@@ -205,6 +227,29 @@ $(TOP_BUILD)/placed_timing.txt: $(TOP_BUILD)/placed.def
 	$(call placed_timing,mee_top,$(TOP_LIBS) $(SLICE_VIEWS)/mee_slice_slow.lib,$(TOP_SDC))
 
 place-mee_top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_timing.txt
+
+TOP_FINAL_INPUTS = $(TOP_BUILD)/placed.def $(FLOW_ROOT)/flow/mee_top/route.mk $(SLICE_BUILD)/final.gds \
+  $(addprefix $(FLOW_ROOT)/flow/scripts/,pre_cts.tcl post_cts.tcl upper_layer_rc.tcl)
+$(eval $(call stamp_rule,final-mee_top,$(TOP_FINAL_INPUTS),$(LAYOUT_SETTINGS)))
+
+$(TOP_BUILD)/final.def: $(call stamp,final-mee_top)
+	cp $(TOP_RESULTS)/$(call placed_db,mee_top) $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call orfs_make,mee_top,finish)
+	$(call write_def,mee_top,6_final.odb,$@)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
+	$(call picture,mee_top,final,$(TOP_LEFS))
+
+TOP_TIMING_LIBS = $(SLICE_VIEWS)/mee_slice_$(1).lib $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib)
+$(TOP_BUILD)/routed_slow.txt: $(TOP_BUILD)/final.def
+	$(call routed_timing,mee_top,$(call std_libs,SS) $(call TOP_TIMING_LIBS,slow),$(TOP_SDC)) > $@ 2>&1
+
+$(TOP_BUILD)/routed_fast.txt: $(TOP_BUILD)/final.def
+	$(call routed_timing,mee_top,$(call std_libs,FF) $(call TOP_TIMING_LIBS,fast),$(TOP_SDC)) > $@ 2>&1
+
+final-mee_top: $(TOP_BUILD)/final.png $(TOP_BUILD)/routed_slow.txt $(TOP_BUILD)/routed_fast.txt
 
 # CHECK
 # Holds each placed level and its flow settings to the floorplan and scan targets.

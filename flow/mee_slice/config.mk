@@ -20,10 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The first synthesis gave 13,710 um2 of standard cells and 5,267 um2 of macros. At 62% and 1.5:1 that
-# is a core of 214.38 x 143.10 um, on whole sites and rows, with 1.08 um around it.
-export DIE_AREA = 0 0 216.54 145.26
-export CORE_AREA = 1.08 1.08 215.46 144.18
+# The first synthesis gave 13,710 um2 of standard cells and 5,267 um2 of macros, 62% of a 214.38 x
+# 143.10 um core. Scan flops, taps, repair and the clock tree took that core to 71%, and its global
+# route overflowed on M2 and M4, so the core is sized for 62% after the clock tree: 229.662 x 153.09 um
+# (1.5:1), on whole sites and rows, with 1.08 um around it.
+export DIE_AREA = 0 0 231.822 155.25
+export CORE_AREA = 1.08 1.08 230.742 154.17
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
@@ -45,6 +47,5 @@ export SCAN_CHAINS = {clk 8 0}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export TNS_END_PERCENT = 100
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+# CLOCK TREE, ROUTING AND FINISH
+include $(FLOW_ROOT)/flow/mee_slice/route.mk

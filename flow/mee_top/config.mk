@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/m
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mee_slice_fast.lib
 
 # FLOORPLAN
-# Slices of 216.54 x 145.26 um with 2.16 um edges, an 11.952 um channel and a 92.07 um spine, on whole
-# sites and rows, give a die of 449.388 x 386.91 um (1.161:1).
-export DIE_AREA = 0 0 449.388 386.91
-export CORE_AREA = 2.16 2.16 447.228 384.75
+# Slices of 231.822 x 155.25 um with 2.16 um edges, an 11.952 um channel and a 92.07 um spine, on whole
+# sites and rows, give a die of 479.952 x 406.89 um (1.180:1).
+export DIE_AREA = 0 0 479.952 406.89
+export CORE_AREA = 2.16 2.16 477.792 404.73
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
@@ -47,6 +47,5 @@ export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export TNS_END_PERCENT = 100
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+# CLOCK TREE, ROUTING AND FINISH
+include $(FLOW_ROOT)/flow/mee_top/route.mk

@@ -4,12 +4,27 @@
 # synchroniser stages and the flops that sequence the test-mode entry.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable_port [$block findBTerm scan_en]
-set scan_enable [$scan_enable_port getNet]
-if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  $scan_enable_port connect $scan_enable
+
+# SCAN ENABLE
+# A level with hardened slices gives its own flops the gated enable that the slices take from the
+# reset controller. The scan_en pin alone would shift the top's key registers out before the clk
+# domain has been held in reset after test_mode rises. A slice takes its enable from its pin.
+set scan_enable NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mee_slice"} {
+    set scan_enable [[$inst findITerm scan_en] getNet]
+    break
+  }
 }
+if {$scan_enable eq "NULL"} {
+  set scan_enable_port [$block findBTerm scan_en]
+  set scan_enable [$scan_enable_port getNet]
+  if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    $scan_enable_port connect $scan_enable
+  }
+}
+puts "scan: enable net [$scan_enable getName]"
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
 set swapped 0
