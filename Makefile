@@ -6,11 +6,13 @@ BUILD := build
 JOBS ?= 8
 LEVELS := mee_slice mee_top
 
-.PHONY: all lint model bench mutants placed-slack early equiv ci ci-layout
+.PHONY: all lint model bench mutants placed-slack routed-checks early equiv ci ci-layout signoff
 all: lint
 
 # TOOL AND FLOW TARGETS
 include flow.mk
+include netlist.mk
+include checks.mk
 
 # RTL LINT
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -36,8 +38,16 @@ mutants-%:
 # Placed slack is held to the pending list, the placed level to its floorplan and scan targets,
 # and its constraints to the limits in every mode and corner.
 placed-slack: place-mee_slice place-mee_top
-	python3 scripts/check_placed_slack.py mee_slice $(BUILD)/mee_slice/placed_timing.txt signoff/pending
-	python3 scripts/check_placed_slack.py mee_top $(BUILD)/mee_top/placed_timing.txt signoff/pending
+	python3 scripts/check_stage.py placed mee_slice $(BUILD)/mee_slice/placed_timing.txt signoff/pending
+	python3 scripts/check_stage.py placed mee_top $(BUILD)/mee_top/placed_timing.txt signoff/pending
+
+# ROUTED CHECKS
+# Routed slack at both corners, unrouted nets and the router's DRC count, held to the pending list.
+# The top joins once it routes.
+router_drc = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
+routed-checks: final-mee_slice
+	python3 scripts/check_stage.py routed mee_slice $(BUILD)/mee_slice/routed_slow.txt signoff/pending $(call router_drc,mee_slice)
+	python3 scripts/check_stage.py routed_fast mee_slice $(BUILD)/mee_slice/routed_fast.txt signoff/pending
 
 early: $(addprefix early-,$(LEVELS))
 early-mee_slice: place-mee_slice
@@ -64,5 +74,20 @@ ci:
 ci-layout:
 	$(MAKE) placed-slack
 	$(MAKE) check-floorplan
+	$(MAKE) routed-checks
 	$(MAKE) early
 	$(MAKE) equiv
+
+# SIGN-OFF
+# Every level from this checkout to GDS, the sign-off command on each, then our own scripts. Every
+# step runs, and the target fails at the end if any did.
+signoff:
+	status=0; \
+	$(MAKE) final-mee_slice views-mee_slice final-mee_top || status=1; \
+	signoff run signoff/mee_slice.toml -j $(JOBS) || status=1; \
+	signoff run signoff/mee_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) scan-mee_slice SCAN_SLICE_DB=$(call level_results,mee_slice)/6_final.odb || status=1; \
+	$(MAKE) scan-mee_top xstate-mee_top SCAN_SLICE_DB=$(call level_results,mee_slice)/6_final.odb \
+	  SCAN_TOP_DB=$(call level_results,mee_top)/6_final.odb || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
