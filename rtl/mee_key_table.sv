@@ -9,7 +9,7 @@ module mee_key_table (
   input  logic         rd_en,
   input  logic [6:0]   rd_id,
   output logic [127:0] rd_key,               // one cycle after rd_en
-  output logic         rd_blocked,           // the macros are written this cycle
+  output logic         rd_block_ahead,       // the macros may be written two cycles from now
 
   // KEY LOAD
   input  logic         key_wr_valid,
@@ -55,6 +55,7 @@ module mee_key_table (
   logic [6:0] staged_id;
   logic [127:0] staged_key;
   logic [127:0] active_key;
+  logic rd_blocked;
 
   // KEY STAGING
   // A load that comes while a rekey runs waits here. Key flops are reset so that a test_mode
@@ -140,6 +141,7 @@ module mee_key_table (
   assign key_busy = staged_valid || (state != IDLE);
   assign sweep_busy = (state == SWEEP);
   assign rd_blocked = (state == WRITE) || (state == SWEEP);
+  assign rd_block_ahead = (state == SWEEP) || ((state == FLUSH) && (settle_count[2:1] == 2'b00));
 
   // MACRO PORT
   // Reset and wipe sweep every key to zero.

@@ -50,7 +50,7 @@ module mee_steer (
   output logic         key_rd_en,
   output logic [6:0]   key_rd_id,
   input  logic [127:0] key_rd_key,
-  input  logic         key_rd_blocked,
+  input  logic         key_rd_block_ahead,   // the key table's macros may be written two cycles on
   input  logic         rekey_hold,
   input  logic [6:0]   rekey_key_id,
   output logic         rekey_drained
@@ -61,9 +61,11 @@ module mee_steer (
   localparam int POOL_DEPTH = 96;           // pending requests of all slices, see the sizing notes
   localparam int POOL_W = $clog2(POOL_DEPTH);
   localparam int POOL_COUNT_W = $clog2(POOL_DEPTH + 1);
-  localparam int FLIGHT_DEPTH = 4 * HOST_CTX_DEPTH;
+  localparam int VERSION_DEPTH = 8;         // version requests not yet taken by the tree
+  localparam int VERSION_COUNT_W = $clog2(VERSION_DEPTH + 1);
+  localparam int FLIGHT_DEPTH = 8;          // version requests in the tree
   localparam int FLIGHT_COUNT_W = $clog2(FLIGHT_DEPTH + 1);
-  localparam int UNREAD_W = $clog2(POOL_DEPTH + FLIGHT_DEPTH + 1);
+  localparam int UNREAD_W = $clog2(POOL_DEPTH + 1);
   localparam int QUEUE_COUNT_W = $clog2(FAB_REQ_DEPTH + 1);
 
   typedef struct packed {
@@ -73,19 +75,6 @@ module mee_steer (
     logic [7:0]   id;
     logic [511:0] data;
   } request_t;
-
-  // The slice bits of the address are implied by the list that holds the entry.
-  typedef struct packed {
-    logic         write;
-    logic [18:0]  page_high;
-    logic [5:0]   line;
-    logic [6:0]   key_id;
-  } pending_t;
-
-  typedef struct packed {
-    logic [1:0]   slice;
-    logic [6:0]   key_id;
-  } flight_t;
 
   // REQUEST QUEUE
   // Requests are written from the pins straight into the queue entries, and the head is taken
@@ -178,7 +167,7 @@ module mee_steer (
   assign head_last = !head.write || head_beat;
   assign head_blocked = rekey_hold && (head.key_id == rekey_key_id) && !head_beat;
   assign issue = head_valid && req_credit_ok[head_slice] && slice_up[head_slice] && !head_blocked
-                 && (pool_room || head_beat);
+                 && ((pool_room && version_room) || !head_last);
   assign head_done = issue && head_last;
   assign req_send = issue ? (4'b0001 << head_slice) : 4'b0000;
 
@@ -204,31 +193,132 @@ module mee_steer (
     host_req_data <= head_beat ? head.data[511:256] : head.data[255:0];
   end
 
+  // VERSION REQUESTS
+  // Versions are asked for in issue order over all slices, so that the tree sees the fabric's own
+  // order. A stream in address order then stays one ascending run, which the tree fetches ahead.
+  typedef struct packed {
+    logic              write;
+    logic [26:0]       addr;
+    logic [6:0]        key_id;
+    logic [POOL_W-1:0] index;
+  } version_t;
+
+  typedef struct packed {
+    logic [6:0]        key_id;
+    logic [POOL_W-1:0] index;
+  } flight_t;
+
+  version_t version_entry;
+  version_t version_head;
+  logic version_valid;
+  logic version_room;
+  logic [VERSION_COUNT_W-1:0] version_count;
+  logic ver_sent;
+  logic flight_room;
+
+  assign version_entry.write = head.write;
+  assign version_entry.addr = head.addr;
+  assign version_entry.key_id = head.key_id;
+  assign version_entry.index = alloc_index;
+  assign version_room = (version_count != VERSION_COUNT_W'(VERSION_DEPTH));
+
+  mee_queue #(
+    .WIDTH($bits(version_t)),
+    .DEPTH(VERSION_DEPTH),
+    .BYPASS(1'b0)
+  ) u_version_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .in_valid(push),
+    .in_data(version_entry),
+    .head_valid(version_valid),
+    .head_data(version_head),
+    .pop(ver_sent),
+    .count(version_count));
+
+  assign ver_req_valid = version_valid && flight_room;
+  assign ver_req_write = version_head.write;
+  assign ver_req_addr = version_head.addr;
+  assign ver_sent = ver_req_valid && ver_req_ready;
+
+  // VERSIONS IN FLIGHT
+  flight_t flight_entry;
+  flight_t flight_head;
+  logic flight_valid;
+  logic [FLIGHT_COUNT_W-1:0] flight_count;
+  logic answer_take;
+
+  assign flight_entry.key_id = version_head.key_id;
+  assign flight_entry.index = version_head.index;
+
+  mee_shift_queue #(
+    .WIDTH($bits(flight_t)),
+    .DEPTH(FLIGHT_DEPTH)
+  ) u_flight_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(ver_sent),
+    .push_data(flight_entry),
+    .head_valid(flight_valid),
+    .head_data(flight_head),
+    .pop(answer_take),
+    .count(flight_count));
+
+  assign flight_room = (flight_count != FLIGHT_COUNT_W'(FLIGHT_DEPTH));
+  assign ver_rsp_ready = flight_valid;
+  assign answer_take = ver_rsp_valid && flight_valid;
+
+  // The answer is written into its pool entry one cycle later, from flops.
+  logic answer_valid;
+  logic [POOL_W-1:0] answer_index;
+  logic [6:0] answer_key_id;
+  logic [55:0] answer_version;
+  logic answer_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_index <= flight_head.index;
+    answer_key_id <= flight_head.key_id;
+    answer_version <= ver_rsp_version;
+    answer_error <= ver_rsp_error;
+  end
+
   // PENDING POOL
-  // Issued requests wait for their version request in one pool shared by the slices, as a
-  // linked list per slice in issue order. A slice takes contexts only as fast as it encrypts,
-  // so a backlog in one slice never holds up another's, and the pool only needs to hold the sum
-  // of the backlogs that a stream in address order leaves, not four times the largest one.
-  pending_t pool_data [POOL_DEPTH];
+  // Issued requests wait for their context in one pool shared by the slices, as a linked list
+  // per slice in issue order. A slice takes contexts only as fast as it encrypts, so a backlog in
+  // one slice never holds up another's, and the pool only needs to hold the sum of the backlogs
+  // that a stream in address order leaves, not four times the largest one.
+  logic [63:0] pool_answer [POOL_DEPTH];      // {key ID, error, version}
+  logic [POOL_DEPTH-1:0] pool_ready;        // the version has come back
+  logic [POOL_DEPTH-1:0] ready_now;         // including the version written this cycle
   logic [POOL_W-1:0] pool_next [POOL_DEPTH];
   logic [POOL_DEPTH-1:0] pool_free;
   logic [POOL_W-1:0] alloc_index;
   logic [3:0][POOL_W-1:0] list_head;
   logic [3:0][POOL_W-1:0] list_tail;
   logic [3:0][POOL_COUNT_W-1:0] list_count;
-  logic [3:0] pending_valid;
+  logic [3:0] head_ready;
   logic push;
   logic [3:0] ctx_credit_ok;
-  logic [3:0] ver_grant;
-  logic [1:0] ver_slice;
-  logic ver_room;
+  logic [3:0] ctx_grant;
+  logic [3:0] ctx_request;
+  logic [1:0] grant_slice;
   logic pop_valid;                          // a granted entry leaves the pool this cycle
   logic [1:0] pop_slice;
   logic [POOL_W-1:0] pop_index;
-  pending_t pop_entry;
   logic [POOL_W-1:0] pop_next;
 
-  assign push = issue && !head_beat;
+  // A request joins the pool with its last beat, so its key is never read before the slice holds
+  // the whole write and reports it to a rekey.
+  assign push = issue && head_last;
   assign pool_room = alloc_valid;
 
   // The two lowest free entries are found from flops, and the next entry to fill is picked
@@ -266,11 +356,15 @@ module mee_steer (
     end
   end
 
-  assign alloc_next = (push && (first_free == alloc_onehot)) ? second_free : first_free;
+  logic alloc_first;                        // the next push takes the lowest free entry
+
+  assign alloc_first = (first_free == alloc_onehot);
+  assign alloc_next = (push && alloc_first) ? second_free : first_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_free <= '1;
+      pool_ready <= '0;
       alloc_onehot <= POOL_DEPTH'(1);
       alloc_valid <= 1'b1;
       push_q <= 1'b0;
@@ -282,11 +376,22 @@ module mee_steer (
         end else if (free_q && (free_index_q == POOL_W'(i))) begin
           pool_free[i] <= 1'b1;
         end
+        if (push && alloc_onehot[i]) begin
+          pool_ready[i] <= 1'b0;
+        end else if (answer_valid && (answer_index == POOL_W'(i))) begin
+          pool_ready[i] <= 1'b1;
+        end
       end
       alloc_onehot <= alloc_next;
-      alloc_valid <= |alloc_next;
+      alloc_valid <= (push && alloc_first) ? (|second_free) : (|first_free);
       push_q <= push;
       free_q <= pop_valid;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < POOL_DEPTH; i++) begin
+      ready_now[i] = pool_ready[i] || (answer_valid && (answer_index == POOL_W'(i)));
     end
   end
 
@@ -305,25 +410,22 @@ module mee_steer (
     end
   end
 
-  // The free entry that the next push will take samples the head in every cycle.
+  // An entry takes its key ID and version when the answer for it comes.
   for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_pool
-    logic gated_clk;
-    pending_t value;
+    logic answer_clk;
+    logic [63:0] answer;
 
-    mee_clock_gate u_gate (
+    mee_clock_gate u_answer_gate (
       .clk(clk),
-      .enable(alloc_onehot[i]),
+      .enable(answer_valid && (answer_index == POOL_W'(i))),
       .test_enable(test_mode),
-      .gated_clk(gated_clk));
+      .gated_clk(answer_clk));
 
-    always_ff @(posedge gated_clk) begin
-      value.write <= head.write;
-      value.page_high <= head.addr[26:8];
-      value.line <= head.addr[5:0];
-      value.key_id <= head.key_id;
+    always_ff @(posedge answer_clk) begin
+      answer <= {answer_key_id, answer_error, answer_version};
     end
 
-    assign pool_data[i] = value;
+    assign pool_answer[i] = answer;
   end
 
   // Links
@@ -336,20 +438,37 @@ module mee_steer (
   end
 
   // An entry is granted in one cycle and read in the next, so the arbiter never drives the pool's
-  // read multiplexers. A list's count leaves out granted entries.
-  assign pop_index = list_head[pop_slice];
-  assign pop_entry = pool_data[pop_index];
+  // read multiplexers. A list's count leaves out granted entries, and a list is not granted again
+  // while its head is being read.
   assign pop_next = pool_next[pop_index];
 
   for (genvar s = 0; s < 4; s++) begin : g_list
     logic pushed;
-    logic granted;
     logic popping;
+    logic head_moved;
+    logic [POOL_COUNT_W-1:0] count_next;
+    logic waiting;                          // entries left to grant, kept as a flop
 
     assign pushed = push_q && (push_slice_q == 2'(s));
-    assign granted = ver_grant[s];
     assign popping = pop_valid && (pop_slice == 2'(s));
-    assign pending_valid[s] = (list_count[s] != '0);
+
+    // The head's version flag is taken into a flop, together with a version written in the same
+    // cycle, so a grant starts from flops alone. The flop is not used in the cycle after the head
+    // has moved, when it still belongs to the old head.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_ready[s] <= 1'b0;
+        head_moved <= 1'b0;
+      end else begin
+        head_ready[s] <= ready_now[list_head[s]];
+        head_moved <= (pushed && (list_count[s] == '0)) || popping;
+      end
+    end
+
+    assign ctx_request[s] = waiting && head_ready[s] && !head_moved && ctx_credit_ok[s]
+                            && !popping && !key_rd_block_ahead;
+
+    assign count_next = list_count[s] + POOL_COUNT_W'(pushed) - POOL_COUNT_W'(ctx_grant[s]);
 
     // A push onto a list with no entry left to grant starts it afresh, even while its last
     // granted entry is being read.
@@ -358,6 +477,7 @@ module mee_steer (
         list_head[s] <= '0;
         list_tail[s] <= '0;
         list_count[s] <= '0;
+        waiting <= 1'b0;
       end else begin
         if (pushed && (list_count[s] == '0)) begin
           list_head[s] <= push_index_q;
@@ -367,11 +487,12 @@ module mee_steer (
         if (pushed) begin
           list_tail[s] <= push_index_q;
         end
-        list_count[s] <= list_count[s] + POOL_COUNT_W'(pushed) - POOL_COUNT_W'(granted);
+        list_count[s] <= count_next;
+        waiting <= (count_next != '0);
       end
     end
 
-    // The context credit is spent when the version request leaves, so every answer finds room.
+    // The context credit is spent at the grant, so every context finds room.
     logic [3:0] credit_count;
 
     mee_link_credit #(
@@ -384,41 +505,27 @@ module mee_steer (
       .load(1'b0),
       .clear(1'b0),
       .credit(host_ctx_credit[s]),
-      .send(ver_grant[s]),
+      .send(ctx_grant[s]),
       .count(credit_count));
 
     assign ctx_credit_ok[s] = (credit_count != '0);
   end
 
-  // VERSION REQUEST
-  // Read entries wait in a two-entry queue whose head drives the tree, so a grant needs room
-  // counted from flops alone.
-  typedef struct packed {
-    logic         write;
-    logic [26:0]  addr;
-    logic [1:0]   slice;
-    logic [6:0]   key_id;
-  } version_t;
-
-  version_t stage_entry;
-  version_t stage_head;
-  logic [1:0] stage_count;
-  logic ver_sent;
-
+  // CONTEXT GRANT
   mee_rr_arbiter #(
     .N(4)
-  ) u_ver_arbiter (
+  ) u_ctx_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(pending_valid & ctx_credit_ok & {4{ver_room}}),
+    .request(ctx_request),
     .advance(1'b1),
-    .grant(ver_grant));
+    .grant(ctx_grant));
 
   always_comb begin
-    ver_slice = 2'd0;
+    grant_slice = 2'd0;
     for (int s = 0; s < 4; s++) begin
-      if (ver_grant[s]) begin
-        ver_slice = 2'(s);
+      if (ctx_grant[s]) begin
+        grant_slice = 2'(s);
       end
     end
   end
@@ -426,91 +533,52 @@ module mee_steer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_valid <= 1'b0;
-      pop_slice <= '0;
     end else begin
-      pop_valid <= |ver_grant;
-      pop_slice <= ver_slice;
+      pop_valid <= |ctx_grant;
     end
   end
 
-  assign stage_entry.write = pop_entry.write;
-  assign stage_entry.addr = {pop_entry.page_high, pop_slice, pop_entry.line};
-  assign stage_entry.slice = pop_slice;
-  assign stage_entry.key_id = pop_entry.key_id;
-
-  mee_shift_queue #(
-    .WIDTH($bits(version_t)),
-    .DEPTH(2)
-  ) u_stage_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(pop_valid),
-    .push_data(stage_entry),
-    .head_valid(ver_req_valid),
-    .head_data(stage_head),
-    .pop(ver_req_ready),
-    .count(stage_count));
-
-  assign ver_req_write = stage_head.write;
-  assign ver_req_addr = stage_head.addr;
-  assign ver_sent = ver_req_valid && ver_req_ready;
-
-  // VERSIONS IN FLIGHT
-  flight_t flight_entry;
-  flight_t flight_head;
-  logic flight_valid;
-  logic ctx_take;
-  logic [FLIGHT_COUNT_W-1:0] flight_count;
-
-  mee_shift_queue #(
-    .WIDTH($bits(flight_t)),
-    .DEPTH(FLIGHT_DEPTH)
-  ) u_flight_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(ver_sent),
-    .push_data(flight_entry),
-    .head_valid(flight_valid),
-    .head_data(flight_head),
-    .pop(ctx_take),
-    .count(flight_count));
-
-  assign flight_entry.slice = stage_head.slice;
-  assign flight_entry.key_id = stage_head.key_id;
-
-  // A grant is read in the next cycle, so the room in the staging queue counts the entry being
-  // read. Every version in the staging queue or in flight holds a context credit, so the
-  // flight queue, as deep as all context links together, never fills.
-  assign ver_room = (stage_count == '0) || ((stage_count == 2'd1) && !pop_valid);
+  always_ff @(posedge clk) begin
+    pop_slice <= grant_slice;
+    pop_index <= list_head[grant_slice];
+  end
 
   // KEY READ
-  // The version response is taken together with the key read, and the context flops follow
-  // one cycle later with the key.
+  // The pool entry is read into flops, the key is read from them in the next cycle, and the
+  // context flops follow one cycle later with the key. A grant is held off when the key table's
+  // macros may be written in the cycle of its key read.
   logic [3:0] ctx_send;
+  logic read_valid;
+  logic [1:0] read_slice;
+  logic [6:0] read_key_id;
+  logic [55:0] read_version;
+  logic read_error;
   logic stage_valid;
   logic [1:0] stage_slice;
   logic [55:0] stage_version;
   logic stage_error;
 
-  assign ver_rsp_ready = flight_valid && !key_rd_blocked;
-  assign ctx_take = ver_rsp_valid && ver_rsp_ready;
-  assign ctx_send = ctx_take ? (4'b0001 << flight_head.slice) : 4'b0000;
-  assign key_rd_en = ctx_take;
-  assign key_rd_id = flight_head.key_id;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= ctx_take;
+      read_valid <= pop_valid;
+      stage_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_slice <= flight_head.slice;
-    stage_version <= ver_rsp_version;
-    stage_error <= ver_rsp_error;
+    read_slice <= pop_slice;
+    {read_key_id, read_error, read_version} <= pool_answer[pop_index];
+    stage_slice <= read_slice;
+    stage_version <= read_version;
+    stage_error <= read_error;
   end
+
+  assign ctx_send = read_valid ? (4'b0001 << read_slice) : 4'b0000;
+  assign key_rd_en = read_valid;
+  assign key_rd_id = read_key_id;
 
   // CONTEXT OUT
   // The key flops are reset so that a test_mode entry clears them before any scan shift.
@@ -547,7 +615,7 @@ module mee_steer (
       issued_valid <= 1'b0;
       issued_slice <= '0;
     end else begin
-      issued_valid <= push;
+      issued_valid <= issue && !head_beat;
       issued_slice <= head_slice;
     end
   end

@@ -487,7 +487,7 @@ module mee_top (
   logic key_rd_en;
   logic [6:0] key_rd_id;
   logic [127:0] key_rd_key;
-  logic key_rd_blocked;
+  logic key_rd_block_ahead;
   logic rekey_drained;
 
   mee_steer u_steer (
@@ -529,7 +529,7 @@ module mee_top (
     .key_rd_en(key_rd_en),
     .key_rd_id(key_rd_id),
     .key_rd_key(key_rd_key),
-    .key_rd_blocked(key_rd_blocked),
+    .key_rd_block_ahead(key_rd_block_ahead),
     .rekey_hold(rekey_hold),
     .rekey_key_id(rekey_key_id),
     .rekey_drained(rekey_drained));
@@ -555,7 +555,7 @@ module mee_top (
     .rd_en(key_rd_en),
     .rd_id(key_rd_id),
     .rd_key(key_rd_key),
-    .rd_blocked(key_rd_blocked),
+    .rd_block_ahead(key_rd_block_ahead),
     .key_wr_valid(key_wr_valid),
     .key_wr_id(key_wr_id),
     .key_wr_key(key_wr_key),
