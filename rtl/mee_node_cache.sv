@@ -29,7 +29,8 @@ module mee_node_cache (
   logic [1:0][511:0] macro_wdata;
 
   // TAG SWEEP
-  // Every row is written to zero after a reset or wipe, which clears the valid bit of every node.
+  // Every row is written after a reset or wipe with its tag, state and child count cleared. Its
+  // counters are left as the write port carries them, because no one reads those of an invalid row.
   always_ff @(posedge clk) begin
     if (!rst_n || wipe) begin
       sweeping <= 1'b1;
@@ -50,7 +51,8 @@ module mee_node_cache (
       macro_ce[b] = sweeping ? rst_n : bank_ce[b];
       macro_we[b] = sweeping ? 1'b1 : bank_we[b];
       macro_row[b] = sweeping ? sweep_row : bank_row[b];
-      macro_wdata[b] = sweeping ? '0 : bank_wdata[b];
+      macro_wdata[b] = bank_wdata[b];
+      macro_wdata[b][511:448] = sweeping ? '0 : bank_wdata[b][511:448];
     end
   end
 

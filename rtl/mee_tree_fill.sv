@@ -9,6 +9,7 @@ module mee_tree_fill #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              clear,
+  input  logic              test_mode,
   input  logic              enable,
   input  logic              hold,              // take no new node, the walk or a bitmap operation waits
   output logic              idle,
@@ -40,6 +41,9 @@ module mee_tree_fill #(
   output logic [511:0]      install_data,
   input  logic              install_grant,
   input  logic [1:0][511:0] bank_rdata,
+  output logic              parent_load,       // a parent row is read into the shared row register
+  output logic              parent_bank,
+  input  logic [511:0]      parent_row,        // the shared row register
 
   // DRAM
   output logic              mem_valid,
@@ -158,10 +162,11 @@ module mee_tree_fill #(
   localparam logic [1:0] DEST_P = 2'd1;
   localparam logic [1:0] DEST_V = 2'd2;
 
-  localparam logic [1:0] SOURCE_PARENT = 2'd0;
-  localparam logic [1:0] SOURCE_VICTIM_PARENT = 2'd1;
-  localparam logic [1:0] SOURCE_NEW_NODE = 2'd2;
-  localparam logic [1:0] SOURCE_ZERO = 2'd3;
+  localparam logic [2:0] SOURCE_PARENT = 3'd0;       // the parent with one more child
+  localparam logic [2:0] SOURCE_RELEASE = 3'd1;      // the parent with one child less
+  localparam logic [2:0] SOURCE_VICTIM_PARENT = 3'd2;
+  localparam logic [2:0] SOURCE_NEW_NODE = 3'd3;
+  localparam logic [2:0] SOURCE_ZERO = 3'd4;
 
   issue_t      state;
 
@@ -213,11 +218,9 @@ module mee_tree_fill #(
   logic        main_q;
   logic        main_locked;                  // a read that must wait until the locked row is quiet
   logic [1:0]  main_dest;
-  logic [1:0]  main_source;                  // write data: a held row, a new zero node or zeros
+  logic [2:0]  main_source;                  // write data: a held row, a new zero node or zeros
   logic [15:0] main_tag;
-  logic        p_commit;
   logic        v_commit;
-  logic        fail_commit;
   logic        main_free;
   logic        read_pending;
   logic        read_bank;
@@ -226,7 +229,6 @@ module mee_tree_fill #(
   logic        p_have;
   logic        v_have;
   logic [21:0] x_meta;                       // row bits [469:448] of the candidate's set
-  logic [511:0] p_row;
   logic [511:0] v_row;
   logic [55:0] p_counter;
   logic [55:0] v_counter;
@@ -237,9 +239,9 @@ module mee_tree_fill #(
 
   // SLOTS
   slot_t [SLOTS-1:0]        slot_state;
-  logic [SLOTS-1:0][2:0]    slot_level;
-  logic [SLOTS-1:0][23:0]   slot_index;
-  logic [SLOTS-1:0][63:0]   slot_pad;
+  logic [2:0]               slot_level [SLOTS];
+  logic [23:0]              slot_index [SLOTS];
+  logic [63:0]              slot_pad [SLOTS];
   logic [SLOTS-1:0]         slot_pad_ok;
   logic                     slot_free_any;
   logic [SLOT_W-1:0]        slot_free_index;
@@ -257,7 +259,7 @@ module mee_tree_fill #(
   // BUFFERS
   buffer_t [BUFFERS-1:0]              buffer_state;
   logic [BUFFERS-1:0][SLOT_W-1:0]     buffer_owner;
-  logic [BUFFERS-1:0][511:0]          buffer_line;
+  logic [511:0]                       buffer_line [BUFFERS];
   logic                               buffer_free_any;
   logic [BUFFER_W-1:0]                buffer_free_index;
   logic                               buffer_good_any;
@@ -272,7 +274,7 @@ module mee_tree_fill #(
   logic                               install_q;
   logic [15:0]                        install_tag;
   logic                               verified;
-  logic [BUFFERS-1:0][63:0]           buffer_expect;  // pad and line MAC, taken when the hash starts
+  logic [63:0]                        buffer_expect [BUFFERS];  // pad and line MAC, taken when the hash starts
   logic [BUFFER_W-1:0]                result_buffer;
   logic                               result_valid;   // hash results are registered before use
   logic [63:0]                        result_hash;
@@ -282,15 +284,15 @@ module mee_tree_fill #(
   // Pads, hashes and DRAM writes all go in queue order, so a parent never reaches DRAM ahead of a
   // child evicted before it.
   logic [WRITE_BACKS-1:0]         wb_valid;
-  logic [WRITE_BACKS-1:0][2:0]   wb_level;
-  logic [WRITE_BACKS-1:0][23:0]   wb_index;
-  logic [WRITE_BACKS-1:0][55:0]   wb_counter;
-  logic [WRITE_BACKS-1:0][447:0]  wb_line;
-  logic [WRITE_BACKS-1:0][63:0]   wb_pad;
+  logic [2:0]                     wb_level [WRITE_BACKS];
+  logic [23:0]                    wb_index [WRITE_BACKS];
+  logic [55:0]                    wb_counter [WRITE_BACKS];
+  logic [447:0]                   wb_line [WRITE_BACKS];
+  logic [63:0]                    wb_pad [WRITE_BACKS];
   logic [WRITE_BACKS-1:0]         wb_pad_sent;
   logic [WRITE_BACKS-1:0]         wb_pad_ok;
   logic [WRITE_BACKS-1:0]         wb_hash_sent;
-  logic [WRITE_BACKS-1:0][63:0]   wb_hash;
+  logic [63:0]                    wb_hash [WRITE_BACKS];
   logic [WRITE_BACKS-1:0]         wb_hash_ok;
   logic [WB_W-1:0]    wb_head;                 // next to send to DRAM
   logic [WB_W-1:0]    wb_tail;                 // next to fill
@@ -416,11 +418,11 @@ module mee_tree_fill #(
 
   // ROW UPDATES
   always_comb begin
-    p_counter = p_row[56*cand_index[2:0] +: 56];
-    p_updated = p_row;
-    p_updated[ROW_CHILDREN +: 4] = p_row[ROW_CHILDREN +: 4] + 4'd1;
-    p_released = p_row;
-    p_released[ROW_CHILDREN +: 4] = p_row[ROW_CHILDREN +: 4] - 4'd1;
+    p_counter = parent_row[56*cand_index[2:0] +: 56];
+    p_updated = parent_row;
+    p_updated[ROW_CHILDREN +: 4] = parent_row[ROW_CHILDREN +: 4] + 4'd1;
+    p_released = parent_row;
+    p_released[ROW_CHILDREN +: 4] = parent_row[ROW_CHILDREN +: 4] - 4'd1;
   end
 
   always_comb begin
@@ -477,18 +479,16 @@ module mee_tree_fill #(
 
   always_comb begin
     case (main_source)
-      SOURCE_PARENT: main_data = p_row;
+      SOURCE_PARENT: main_data = p_updated;
+      SOURCE_RELEASE: main_data = p_released;
       SOURCE_VICTIM_PARENT: main_data = v_row;
       SOURCE_NEW_NODE: main_data = {46'b0, 1'b0, 1'b1, main_tag, 448'b0};
       default: main_data = '0;
     endcase
   end
 
-  // The parent rows are updated in place and written from there.
-  assign p_commit = (state == I_PARENT) && p_have && main_free && !cand_evict
-                 && row_holds(p_row, parent_level, parent_index);
+  // The victim's parent is updated in place and written from there.
   assign v_commit = (state == I_VPARENT) && victim && v_have && main_free;
-  assign fail_commit = (state == I_FAIL_WAIT) && p_have && main_free && row_holds(p_row, cand_level, cand_index);
   assign main_valid = main_q && !(main_locked && lock_busy);
   assign lock_valid = lock_q;
 
@@ -529,29 +529,198 @@ module mee_tree_fill #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending && (read_dest == DEST_X)) begin
-      x_meta <= bank_rdata[read_bank][469:448];
-      wb_line[wb_tail] <= bank_rdata[read_bank][447:0];
-    end
-    if (read_pending && (read_dest == DEST_P)) begin
-      p_row <= bank_rdata[read_bank];
-    end else if (p_commit) begin
-      p_row <= p_updated;
-    end else if (fail_commit) begin
-      p_row <= p_released;
-    end
+  // HELD LINES AND ROWS
+  // The wide registers load through clock gates, so their bits need no hold mux.
+  logic x_load;
+  logic v_load;
+  logic x_clk;
+  logic v_clk;
+
+  assign x_load = read_pending && (read_dest == DEST_X);
+  assign v_load = (read_pending && (read_dest == DEST_V)) || v_commit;
+
+  // The candidate's parent lands in the sequencer's row register, which the walk leaves alone while
+  // the fill engine runs, and is written from there with its child count changed.
+  assign parent_load = read_pending && (read_dest == DEST_P);
+  assign parent_bank = read_bank;
+
+  mee_clock_gate u_x_gate (.clk(clk), .enable(x_load), .test_enable(test_mode), .gated_clk(x_clk));
+  mee_clock_gate u_v_gate (.clk(clk), .enable(v_load), .test_enable(test_mode), .gated_clk(v_clk));
+
+  always_ff @(posedge x_clk) begin
+    x_meta <= bank_rdata[read_bank][469:448];
+  end
+
+  always_ff @(posedge v_clk) begin
     if (read_pending && (read_dest == DEST_V)) begin
       v_row <= bank_rdata[read_bank];
       v_slot <= bank_rdata[read_bank][56*victim_index[2:0] +: 56];
-    end else if (v_commit) begin
+    end else begin
       v_row <= v_updated;
     end
-    for (int b = 0; b < BUFFERS; b++) begin
-      if (arrive && buffer_free_any && (buffer_free_index == BUFFER_W'(b))) begin
-        buffer_line[b] <= mem_rsp_data;
+  end
+
+  for (genvar e = 0; e < WRITE_BACKS; e++) begin : g_wb_line
+    logic gated_clk;
+    logic [447:0] value;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(x_load && (wb_tail == WB_W'(e))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      value <= bank_rdata[read_bank][447:0];
+    end
+
+    assign wb_line[e] = value;
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_line
+    logic gated_clk;
+    logic [511:0] value;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(arrive && buffer_free_any && (buffer_free_index == BUFFER_W'(b))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      value <= mem_rsp_data;
+    end
+
+    assign buffer_line[b] = value;
+  end
+
+  // Pads are cleared by a reset or wipe, so the gate opens for those too.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_pad
+    logic gated_clk;
+    logic [63:0] value;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || clear || (pad_out_valid && (pad_out_tag[5:4] == KIND_LINE)
+                                  && (pad_out_tag[SLOT_W-1:0] == SLOT_W'(slot)))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n || clear) begin
+        value <= '0;
+      end else begin
+        value <= pad_out;
       end
     end
+
+    assign slot_pad[slot] = value;
+  end
+
+  // SLOT AND WRITE-BACK DESCRIPTORS
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_node
+    logic gated_clk;
+    logic [2:0] level;
+    logic [23:0] index;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc_now && (slot_free_index == SLOT_W'(slot))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      level <= cand_level;
+      index <= cand_index;
+    end
+
+    assign slot_level[slot] = level;
+    assign slot_index[slot] = index;
+  end
+
+  // Pads, hashes and expected MACs are cleared by a reset or wipe, so their gates open for those too.
+  for (genvar e = 0; e < WRITE_BACKS; e++) begin : g_wb_entry
+    logic node_clk;
+    logic pad_clk;
+    logic hash_clk;
+    logic pad_take;
+    logic hash_take;
+    logic [2:0] level;
+    logic [23:0] index;
+    logic [55:0] counter;
+    logic [63:0] pad;
+    logic [63:0] hash;
+
+    assign pad_take = pad_out_valid && (pad_out_tag[5:4] == KIND_WRITE_BACK) && (pad_out_tag[WB_W-1:0] == WB_W'(e));
+    assign hash_take = result_valid && (result_tag[5:4] == KIND_WRITE_BACK) && (result_tag[WB_W-1:0] == WB_W'(e));
+
+    mee_clock_gate u_node_gate (
+      .clk(clk),
+      .enable(wb_push && (wb_tail == WB_W'(e))),
+      .test_enable(test_mode),
+      .gated_clk(node_clk));
+
+    mee_clock_gate u_pad_gate (
+      .clk(clk),
+      .enable(!rst_n || clear || pad_take),
+      .test_enable(test_mode),
+      .gated_clk(pad_clk));
+
+    mee_clock_gate u_hash_gate (
+      .clk(clk),
+      .enable(!rst_n || clear || hash_take),
+      .test_enable(test_mode),
+      .gated_clk(hash_clk));
+
+    always_ff @(posedge node_clk) begin
+      level <= cand_level;
+      index <= victim_index;
+      counter <= v_counter;
+    end
+
+    always_ff @(posedge pad_clk) begin
+      if (!rst_n || clear) begin
+        pad <= '0;
+      end else begin
+        pad <= pad_out;
+      end
+    end
+
+    always_ff @(posedge hash_clk) begin
+      if (!rst_n || clear) begin
+        hash <= '0;
+      end else begin
+        hash <= result_hash;
+      end
+    end
+
+    assign wb_level[e] = level;
+    assign wb_index[e] = index;
+    assign wb_counter[e] = counter;
+    assign wb_pad[e] = pad;
+    assign wb_hash[e] = hash;
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_expect
+    logic gated_clk;
+    logic [63:0] value;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || clear || (!hash_q && hash_ready && !wb_hash_pick && buffer_hash_any
+                                  && (buffer_hash_index == BUFFER_W'(b)))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n || clear) begin
+        value <= '0;
+      end else begin
+        value <= slot_pad[buffer_owner[b]] ^ buffer_line[b][511:448];
+      end
+    end
+
+    assign buffer_expect[b] = value;
   end
 
   // ISSUE
@@ -786,7 +955,7 @@ module mee_tree_fill #(
           if (p_have && main_free) begin
             if (cand_evict) begin
               state <= I_VPARENT;
-            end else if (!row_holds(p_row, parent_level, parent_index)) begin
+            end else if (!row_holds(parent_row, parent_level, parent_index)) begin
               lock_q <= 1'b0;
               leaf_stop <= leaf_stop || cand_leaf;
               if ((cand_page || cand_raised || cand_miss) && (cand_level < 3'd3)) begin
@@ -896,11 +1065,11 @@ module mee_tree_fill #(
 
         I_FAIL_WAIT: begin
           if (p_have && main_free) begin
-            if (row_holds(p_row, cand_level, cand_index)) begin
+            if (row_holds(parent_row, cand_level, cand_index)) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= node_set(cand_level, cand_index);
-              main_source <= SOURCE_PARENT;
+              main_source <= SOURCE_RELEASE;
               main_unlock <= 1'b0;
             end
             state <= I_FAIL_WRITE;
@@ -981,21 +1150,13 @@ module mee_tree_fill #(
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       slot_state <= '{default: SLOT_FREE};
-      slot_level <= '0;
-      slot_index <= '0;
-      slot_pad <= '0;
       slot_pad_ok <= '0;
       buffer_state <= '{default: BUF_FREE};
       buffer_owner <= '0;
       wb_valid <= '0;
-      wb_level <= '0;
-      wb_index <= '0;
-      wb_counter <= '0;
-      wb_pad <= '0;
       wb_pad_sent <= '0;
       wb_pad_ok <= '0;
       wb_hash_sent <= '0;
-      wb_hash <= '0;
       wb_hash_ok <= '0;
       wb_head <= '0;
       wb_tail <= '0;
@@ -1016,7 +1177,6 @@ module mee_tree_fill #(
       hash_from_wb <= 1'b0;
       hash_wb_index <= '0;
       hash_buffer <= '0;
-      buffer_expect <= '0;
       result_valid <= 1'b0;
       result_hash <= '0;
       result_tag <= '0;
@@ -1055,8 +1215,6 @@ module mee_tree_fill #(
       // slots and write-back entries taken by the issue sequence
       if (alloc_now) begin
         slot_state[slot_free_index] <= SLOT_READ;
-        slot_level[slot_free_index] <= cand_level;
-        slot_index[slot_free_index] <= cand_index;
         slot_pad_ok[slot_free_index] <= 1'b0;
       end
       if (fail_free) begin
@@ -1064,9 +1222,6 @@ module mee_tree_fill #(
       end
       if (wb_push) begin
         wb_valid[wb_tail] <= 1'b1;
-        wb_level[wb_tail] <= cand_level;
-        wb_index[wb_tail] <= victim_index;
-        wb_counter[wb_tail] <= v_counter;
         wb_pad_sent[wb_tail] <= 1'b0;
         wb_pad_ok[wb_tail] <= 1'b0;
         wb_hash_sent[wb_tail] <= 1'b0;
@@ -1103,11 +1258,9 @@ module mee_tree_fill #(
         pad_tag <= {KIND_LINE, 4'(slot_free_index)};
       end
       if (pad_out_valid && (pad_out_tag[5:4] == KIND_LINE)) begin
-        slot_pad[pad_out_tag[SLOT_W-1:0]] <= pad_out;
         slot_pad_ok[pad_out_tag[SLOT_W-1:0]] <= 1'b1;
       end
       if (pad_out_valid && (pad_out_tag[5:4] == KIND_WRITE_BACK)) begin
-        wb_pad[pad_out_tag[WB_W-1:0]] <= pad_out;
         wb_pad_ok[pad_out_tag[WB_W-1:0]] <= 1'b1;
       end
 
@@ -1128,8 +1281,6 @@ module mee_tree_fill #(
           hash_tag <= {KIND_LINE, 2'b0, 2'(buffer_hash_index)};
           hash_from_wb <= 1'b0;
           hash_buffer <= buffer_hash_index;
-          buffer_expect[buffer_hash_index] <= slot_pad[buffer_owner[buffer_hash_index]]
-                                            ^ buffer_line[buffer_hash_index][511:448];
           buffer_state[buffer_hash_index] <= BUF_HASH;
         end
       end
@@ -1137,7 +1288,6 @@ module mee_tree_fill #(
       result_hash <= hash_out;
       result_tag <= hash_out_tag;
       if (result_valid && (result_tag[5:4] == KIND_WRITE_BACK)) begin
-        wb_hash[result_tag[WB_W-1:0]] <= result_hash;
         wb_hash_ok[result_tag[WB_W-1:0]] <= 1'b1;
       end
       if (result_valid && (result_tag[5:4] == KIND_LINE)) begin

@@ -262,14 +262,6 @@ module mee_tree_seq (
   logic [63:0] meta;
 
   logic        bm_pending;
-  logic        bm_line_hit;
-
-  // BITMAP LINE CACHE
-  // The last verified bitmap line is kept, and bitmap writes go through it to DRAM, so it always
-  // equals the DRAM line under the current counter. Consecutive pages share a line.
-  logic        kept_valid;
-  logic [17:0] kept_index;
-  logic [511:0] kept_line;
   logic [1:0]  bm_slice;
   logic        bm_write;
   logic [20:0] bm_page;
@@ -287,7 +279,6 @@ module mee_tree_seq (
   logic [27:0] mac_addr;
   logic        mac_rsp_valid;
   logic [63:0] mac_rsp;
-  logic [63:0] mac_q;
 
   // walk side of the node MAC
   logic        walk_mac_busy;
@@ -296,6 +287,9 @@ module mee_tree_seq (
   logic        walk_hash_ok;
   logic [63:0] walk_pad;
   logic [63:0] walk_hash;
+  logic        walk_pad_take;
+  logic        walk_hash_take;
+  logic        walk_mac_done;
   logic        walk_hash_valid;
 
   // node MAC ports
@@ -354,6 +348,8 @@ module mee_tree_seq (
   logic        fill_hash_valid;
   logic [5:0]  fill_hash_tag;
   logic [511:0] fill_hash_line;
+  logic        fill_parent_load;
+  logic        fill_parent_bank;
   logic        seen_valid;
   logic [23:0] seen_leaf;
 
@@ -366,7 +362,10 @@ module mee_tree_seq (
   logic [1:0]  sequencer_on;
   logic [1:0]  sequencer_write;
   logic [1:0][7:0] sequencer_row;
-  logic [1:0][511:0] sequencer_data;
+  logic [511:0] sequencer_data;
+  logic        main_ok;                           // may take a bank this cycle
+  logic        install_ok;
+  logic        walk_ok;
   logic        sequencer_first;                   // a sequencer access lost to a version read last cycle
   logic [1:0]  other_write;
   logic [1:0][7:0] other_write_row;
@@ -423,6 +422,7 @@ module mee_tree_seq (
   mee_tree_ver u_ver (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .enable(enable),
     .flush(clear),
     .ver_req_valid(ver_req_valid),
@@ -483,6 +483,7 @@ module mee_tree_seq (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
+    .test_mode(test_mode),
     .enable(enable),
     .hold(fill_hold),
     .idle(fill_idle),
@@ -508,6 +509,9 @@ module mee_tree_seq (
     .install_data(fill_install_data),
     .install_grant(fill_install_grant),
     .bank_rdata(bank_rdata),
+    .parent_load(fill_parent_load),
+    .parent_bank(fill_parent_bank),
+    .parent_row(row_q),
     .mem_valid(fill_mem_valid),
     .mem_ready(tree_mem_req_ready),
     .mem_write(fill_mem_write),
@@ -539,6 +543,12 @@ module mee_tree_seq (
   // A pipeline write was decided a cycle earlier and always goes. A version read comes next, unless
   // a sequencer access lost to one in the cycle before; then the fill engine's issue access, its
   // install and the walk, in that order. The walk and the fill engine never run together.
+  // The sequencers write at most one row per cycle, so both banks share one data mux for them, and
+  // a lower writer waits while a higher one has a write to make.
+  assign main_ok = fill_main_valid;
+  assign install_ok = fill_install_valid && !(fill_main_valid && fill_main_write);
+  assign walk_ok = access_valid && !(access_write && ((fill_main_valid && fill_main_write) || fill_install_valid));
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ver_write_on[b] = ver_write_valid && (ver_write_bank == b[0]);
@@ -549,11 +559,11 @@ module mee_tree_seq (
       if (!ver_write_on[b]) begin
         if (ver_read_req && (ver_read_bank == b[0]) && !sequencer_first) begin
           ver_read_on[b] = 1'b1;
-        end else if (fill_main_valid && (fill_main_set[0] == b[0])) begin
+        end else if (main_ok && (fill_main_set[0] == b[0])) begin
           main_on[b] = 1'b1;
-        end else if (fill_install_valid && (fill_install_set[0] == b[0])) begin
+        end else if (install_ok && (fill_install_set[0] == b[0])) begin
           install_on[b] = 1'b1;
-        end else if (access_valid && (access_set[0] == b[0])) begin
+        end else if (walk_ok && (access_set[0] == b[0])) begin
           walk_on[b] = 1'b1;
         end else if (ver_read_req && (ver_read_bank == b[0])) begin
           ver_read_on[b] = 1'b1;
@@ -581,19 +591,23 @@ module mee_tree_seq (
   // The sequencer's row and data are chosen among the sequencer alone, so the version read's late
   // grant only steers the row and enables.
   always_comb begin
+    if (fill_main_valid && fill_main_write) begin
+      sequencer_data = fill_main_data;
+    end else if (fill_install_valid) begin
+      sequencer_data = fill_install_data;
+    end else begin
+      sequencer_data = access_data;
+    end
     for (int b = 0; b < 2; b++) begin
-      if (fill_main_valid && (fill_main_set[0] == b[0])) begin
+      if (main_ok && (fill_main_set[0] == b[0])) begin
         sequencer_write[b] = fill_main_write;
         sequencer_row[b] = fill_main_set[8:1];
-        sequencer_data[b] = fill_main_data;
-      end else if (fill_install_valid && (fill_install_set[0] == b[0])) begin
+      end else if (install_ok && (fill_install_set[0] == b[0])) begin
         sequencer_write[b] = 1'b1;
         sequencer_row[b] = fill_install_set[8:1];
-        sequencer_data[b] = fill_install_data;
       end else begin
         sequencer_write[b] = access_write;
         sequencer_row[b] = access_set[8:1];
-        sequencer_data[b] = access_data;
       end
       sequencer_on[b] = main_on[b] || install_on[b] || walk_on[b];
       bank_ce[b] = ver_write_on[b] || ver_read_on[b] || sequencer_on[b];
@@ -605,7 +619,7 @@ module mee_tree_seq (
       end else begin
         bank_row[b] = sequencer_row[b];
       end
-      bank_wdata[b] = ver_write_on[b] ? ver_write_data : sequencer_data[b];
+      bank_wdata[b] = ver_write_on[b] ? ver_write_data : sequencer_data;
     end
   end
 
@@ -631,13 +645,17 @@ module mee_tree_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      row_q <= bank_rdata[read_bank];
-    end
-    if ((state == BM_USE) || (state == BM_MAC2)) begin
-      kept_line <= line;
-    end
+  // The fill engine reads its parent rows into row_q too, while the walk is idle.
+  logic row_clk;
+
+  mee_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(read_pending || fill_parent_load),
+    .test_enable(test_mode),
+    .gated_clk(row_clk));
+
+  always_ff @(posedge row_clk) begin
+    row_q <= bank_rdata[fill_parent_load ? fill_parent_bank : read_bank];
   end
 
   // NODE MAC
@@ -687,10 +705,7 @@ module mee_tree_seq (
       walk_hash_sent <= 1'b0;
       walk_pad_ok <= 1'b0;
       walk_hash_ok <= 1'b0;
-      walk_pad <= '0;
-      walk_hash <= '0;
       mac_rsp_valid <= 1'b0;
-      mac_rsp <= '0;
     end else begin
       mac_rsp_valid <= 1'b0;
       if (mac_valid && mac_ready) begin
@@ -702,20 +717,103 @@ module mee_tree_seq (
       if (walk_hash_valid && hash_ready) begin
         walk_hash_sent <= 1'b1;
       end
-      if (pad_out_valid && (pad_out_tag == 6'b110000)) begin
+      if (walk_pad_take) begin
         walk_pad_ok <= 1'b1;
-        walk_pad <= pad_out;
       end
-      if (hash_out_valid && (hash_out_tag == 6'b110000)) begin
+      if (walk_hash_take) begin
         walk_hash_ok <= 1'b1;
-        walk_hash <= hash_out;
       end
-      if (walk_mac_busy && walk_pad_ok && walk_hash_ok) begin
+      if (walk_mac_done) begin
         walk_mac_busy <= 1'b0;
         mac_rsp_valid <= 1'b1;
-        mac_rsp <= walk_pad ^ walk_hash;
       end
     end
+  end
+
+  // The walk's pad, hash and MAC are cleared by a reset or wipe, so their gates open for those too.
+  // The MAC holds until the next one and travels as the metadata of a bitmap line write.
+  logic walk_pad_clk;
+  logic walk_hash_clk;
+  logic mac_clk;
+
+  assign walk_pad_take = pad_out_valid && (pad_out_tag == 6'b110000);
+  assign walk_hash_take = hash_out_valid && (hash_out_tag == 6'b110000);
+  assign walk_mac_done = walk_mac_busy && walk_pad_ok && walk_hash_ok;
+
+  mee_clock_gate u_walk_pad_gate (
+    .clk(clk),
+    .enable(!rst_n || clear || walk_pad_take),
+    .test_enable(test_mode),
+    .gated_clk(walk_pad_clk));
+
+  mee_clock_gate u_walk_hash_gate (
+    .clk(clk),
+    .enable(!rst_n || clear || walk_hash_take),
+    .test_enable(test_mode),
+    .gated_clk(walk_hash_clk));
+
+  mee_clock_gate u_mac_gate (
+    .clk(clk),
+    .enable(!rst_n || clear || walk_mac_done),
+    .test_enable(test_mode),
+    .gated_clk(mac_clk));
+
+  always_ff @(posedge walk_pad_clk) begin
+    if (!rst_n || clear) begin
+      walk_pad <= '0;
+    end else begin
+      walk_pad <= pad_out;
+    end
+  end
+
+  always_ff @(posedge walk_hash_clk) begin
+    if (!rst_n || clear) begin
+      walk_hash <= '0;
+    end else begin
+      walk_hash <= hash_out;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    if (!rst_n || clear) begin
+      mac_rsp <= '0;
+    end else begin
+      mac_rsp <= walk_pad ^ walk_hash;
+    end
+  end
+
+  // BITMAP REQUEST AND LINE MAC
+  logic bm_clk;
+  logic meta_clk;
+
+  mee_clock_gate u_bm_gate (
+    .clk(clk),
+    .enable(!rst_n || clear || (bm_req_valid && bm_req_ready)),
+    .test_enable(test_mode),
+    .gated_clk(bm_clk));
+
+  mee_clock_gate u_meta_gate (
+    .clk(clk),
+    .enable((state == BM_MEM_WAIT) && !mem_valid && mem_rsp_match),
+    .test_enable(test_mode),
+    .gated_clk(meta_clk));
+
+  always_ff @(posedge bm_clk) begin
+    if (!rst_n || clear) begin
+      bm_slice <= '0;
+      bm_write <= 1'b0;
+      bm_page <= '0;
+      bm_word <= '0;
+    end else begin
+      bm_slice <= bm_req_slice;
+      bm_write <= bm_req_write;
+      bm_page <= bm_req_page;
+      bm_word <= bm_req_word;
+    end
+  end
+
+  always_ff @(posedge meta_clk) begin
+    meta <= tree_mem_rsp_meta;
   end
 
   // DRAM REQUESTS
@@ -724,7 +822,7 @@ module mee_tree_seq (
   assign tree_mem_req_addr = mem_valid ? mem_addr : fill_mem_addr;
   assign tree_mem_req_tag = mem_valid ? mem_tag : fill_mem_tag;
   assign tree_mem_req_data = line;
-  assign tree_mem_req_meta = mac_q;
+  assign tree_mem_req_meta = mac_rsp;
 
   walk_and_fill_apart : assert property (@(posedge clk) disable iff (!rst_n) !(mem_valid && fill_mem_valid));
 
@@ -732,7 +830,6 @@ module mee_tree_seq (
 
   // BITMAP REQUESTS
   assign bm_req_ready = enable && !bm_pending;
-  assign bm_line_hit = kept_valid && (kept_index == bm_page[20:3]);
 
   // NODE RELATIONS
   assign node_parent_level = node_level + 4'd1;
@@ -797,14 +894,7 @@ module mee_tree_seq (
       mac_line_valid <= 1'b0;
       mac_bitmap <= 1'b0;
       mac_addr <= '0;
-      mac_q <= '0;
       bm_pending <= 1'b0;
-      kept_valid <= 1'b0;
-      kept_index <= '0;
-      bm_slice <= '0;
-      bm_write <= 1'b0;
-      bm_page <= '0;
-      bm_word <= '0;
       bm_rsp_valid <= 1'b0;
       bm_rsp_slice <= '0;
       bm_rsp_word <= '0;
@@ -841,9 +931,6 @@ module mee_tree_seq (
       if (mac_valid && mac_ready) begin
         mac_valid <= 1'b0;
       end
-      if (mac_rsp_valid) begin
-        mac_q <= mac_rsp;
-      end
       if (bm_rsp_valid && bm_rsp_ready) begin
         bm_rsp_valid <= 1'b0;
       end
@@ -855,10 +942,6 @@ module mee_tree_seq (
 
       if (bm_req_valid && bm_req_ready) begin
         bm_pending <= 1'b1;
-        bm_slice <= bm_req_slice;
-        bm_write <= bm_req_write;
-        bm_page <= bm_req_page;
-        bm_word <= bm_req_word;
       end
 
       case (state)
@@ -870,13 +953,6 @@ module mee_tree_seq (
             node_level <= DATA_LEAF + 4'd1;
             node_idx <= {3'b0, miss_addr[26:6]};
             state <= PROBE_RD;
-          end else if (enable && bm_pending && !bm_write && bm_line_hit) begin
-            op <= OP_BM_FILL;
-            bm_rsp_valid <= 1'b1;
-            bm_rsp_slice <= bm_slice;
-            bm_rsp_word <= kept_line[64*bm_page[2:0] +: 64];
-            bm_rsp_error <= 1'b0;
-            state <= BM_RSP_WAIT;
           end else if (enable && bm_pending && !walk_pending && fill_idle) begin
             op <= bm_write ? OP_BM_WRITE : OP_BM_FILL;
             target_level <= BITMAP_LEAF;
@@ -1184,9 +1260,6 @@ module mee_tree_seq (
           if (counter == 56'd0) begin
             line <= '1;
             state <= BM_USE;
-          end else if (bm_line_hit) begin
-            line <= kept_line;
-            state <= BM_USE;
           end else begin
             mac_valid <= 1'b1;
             mac_line_valid <= 1'b0;
@@ -1202,7 +1275,6 @@ module mee_tree_seq (
         BM_MEM_WAIT: begin
           if (!mem_valid && mem_rsp_match) begin
             line <= tree_mem_rsp_data;
-            meta <= tree_mem_rsp_meta;
             mac_line_valid <= 1'b1;
             state <= BM_MAC_WAIT;
           end
@@ -1215,8 +1287,6 @@ module mee_tree_seq (
         end
 
         BM_USE: begin
-          kept_valid <= 1'b1;
-          kept_index <= bm_page[20:3];
           if (op == OP_BM_FILL) begin
             bm_rsp_valid <= 1'b1;
             bm_rsp_slice <= bm_slice;

@@ -2,6 +2,7 @@
 module mee_tree_ver (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             enable,
   input  logic             flush,
 
@@ -45,8 +46,8 @@ module mee_tree_ver (
 
   // REQUEST QUEUE
   // Entries stay queued until their version is known, so a miss can replay them in order.
-  logic [REQ_DEPTH-1:0]       req_write;
-  logic [REQ_DEPTH-1:0][26:0] req_addr;
+  logic                       req_write [REQ_DEPTH];
+  logic [26:0]                req_addr [REQ_DEPTH];
   logic [1:0] req_tail;
   logic [1:0] req_head;
   logic [2:0] req_count;
@@ -65,8 +66,8 @@ module mee_tree_ver (
   logic       pop_req;
 
   // RESPONSE QUEUE
-  logic [RSP_DEPTH-1:0][55:0] rsp_version;
-  logic [RSP_DEPTH-1:0]       rsp_error;
+  logic [55:0]                rsp_version [RSP_DEPTH];
+  logic                       rsp_error [RSP_DEPTH];
   logic [1:0] rsp_tail;
   logic [1:0] rsp_head;
   logic [2:0] rsp_count;
@@ -84,18 +85,16 @@ module mee_tree_ver (
   logic        s2_valid;
   logic        s2_write;
   logic [26:0] s2_addr;
-  logic [511:0] s2_row_q;
   logic        s3_valid;
   logic        s3_write;
   logic        s3_bank;
   logic [7:0]  s3_row_index;
   logic [7:0]  s3_slot;
   logic [55:0] s3_version;
-  logic [511:0] s3_row;
-  logic        last_valid;                          // the row below is the newest copy of its row
+  logic        last_valid;                          // last_data is the newest copy of its row
   logic        last_bank;
   logic [7:0]  last_row;
-  logic [511:0] last_data;
+  logic [511:0] last_data;                          // row of the request in s2 or s3
   logic        miss_pending;
   logic [2:0]  inflight;
 
@@ -176,13 +175,13 @@ module mee_tree_ver (
 
   // HIT AND INCREMENT
   // Both copies are selected and incremented side by side, so the forward mux comes last.
-  assign s2_row = s2_forward ? last_data : s2_row_q;
+  assign s2_row = last_data;
   assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
   assign s2_miss = s2_valid && !s2_hit;
 
   // The counter is selected a stage early, so s2 holds only the increment.
   assign s1_slot = 8'b1 << s1_addr[2:0];
-  assign s1_last_row = s3_valid ? (s3_write ? s3_row_next : s3_row) : last_data;
+  assign s1_last_row = (s3_valid && s3_write) ? s3_row_next : last_data;
 
   always_comb begin
     s1_counter_macro = '0;
@@ -199,7 +198,7 @@ module mee_tree_ver (
   // The incremented counter is put into its row in s3, off the increment's path, and the row goes
   // to the macro from there.
   always_comb begin
-    s3_row_next = s3_row;
+    s3_row_next = last_data;
     for (int j = 0; j < 8; j++) begin
       if (s3_slot[j]) begin
         s3_row_next[56*j +: 56] = s3_version;
@@ -282,8 +281,11 @@ module mee_tree_ver (
       end
 
       // newest row touched
-      if (s3_valid) begin
-        last_valid <= !(other_write[s3_bank] && (other_write_row[s3_bank] == s3_row_index));
+      // A row that missed is dropped, because the fill engine will write it without a lock.
+      if (s1_valid) begin
+        last_valid <= !(other_write[s1_addr[3]] && (other_write_row[s1_addr[3]] == {1'b0, s1_addr[10:4]}));
+      end else if (s2_miss) begin
+        last_valid <= 1'b0;
       end else if (other_write[last_bank] && (other_write_row[last_bank] == last_row)) begin
         last_valid <= 1'b0;
       end
@@ -313,16 +315,6 @@ module mee_tree_ver (
       issue_addr <= req_addr[issue_index_next];
     end
 
-    if (push_req) begin
-      req_write[req_tail] <= ver_req_write;
-      req_addr[req_tail] <= ver_req_addr;
-    end
-
-    if (push_rsp) begin
-      rsp_version[rsp_tail] <= push_version;
-      rsp_error[rsp_tail] <= push_error;
-    end
-
     if (issue_go) begin
       s1_skip <= issue_skip;
       s1_write <= issue_write;
@@ -334,18 +326,79 @@ module mee_tree_ver (
     s2_slot <= s1_slot;
     s2_counter_macro <= s1_counter_macro;
     s2_counter_last <= s1_counter_last;
-    s2_row_q <= bank_rdata[s1_addr[3]];
 
     s3_write <= s2_write;
     s3_bank <= s2_addr[3];
     s3_row_index <= {1'b0, s2_addr[10:4]};
     s3_slot <= s2_slot;
     s3_version <= s2_write ? s2_counter_next : s2_counter;
-    s3_row <= s2_row;
-    if (s3_valid) begin
-      last_bank <= s3_bank;
-      last_row <= s3_row_index;
-      last_data <= s3_write ? s3_row_next : s3_row;
+    if (s1_valid) begin
+      last_bank <= s1_addr[3];
+      last_row <= {1'b0, s1_addr[10:4]};
+    end
+  end
+
+  // QUEUE ENTRIES
+  // Entries load through clock gates, so their bits need no hold mux.
+  for (genvar i = 0; i < REQ_DEPTH; i++) begin : g_req_entry
+    logic gated_clk;
+    logic write;
+    logic [26:0] addr;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(push_req && (req_tail == 2'(i))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      write <= ver_req_write;
+      addr <= ver_req_addr;
+    end
+
+    assign req_write[i] = write;
+    assign req_addr[i] = addr;
+  end
+
+  for (genvar i = 0; i < RSP_DEPTH; i++) begin : g_rsp_entry
+    logic gated_clk;
+    logic [55:0] version;
+    logic error;
+
+    mee_clock_gate u_gate (
+      .clk(clk),
+      .enable(push_rsp && (rsp_tail == 2'(i))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk));
+
+    always_ff @(posedge gated_clk) begin
+      version <= push_version;
+      error <= push_error;
+    end
+
+    assign rsp_version[i] = version;
+    assign rsp_error[i] = error;
+  end
+
+  // ROW REGISTER
+  // A request loads its row at the end of s1, from the macro or forwarded, and s3 updates it in
+  // place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old one to
+  // the macro in the same cycle.
+  logic last_clk;
+
+  mee_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(s1_valid || (s3_valid && s3_write)),
+    .test_enable(test_mode),
+    .gated_clk(last_clk));
+
+  always_ff @(posedge last_clk) begin
+    if (!s1_valid) begin
+      last_data <= s3_row_next;
+    end else if (s1_forward) begin
+      last_data <= s1_last_row;
+    end else begin
+      last_data <= bank_rdata[s1_addr[3]];
     end
   end
 

@@ -15,6 +15,8 @@ $root/rtl/mee_aes_pipe.sv
 $root/rtl/mee_gf64_mul.sv
 $root/rtl/mee_line_mac.sv
 $models/fakeram_256x128.v
+$models/ICGx1_ASAP7_75t_R.v
+$root/rtl/mee_clock_gate.sv
 $root/rtl/mee_sram_256x128.sv
 $root/rtl/mee_node_cache.sv
 $root/rtl/mee_node_mac.sv

@@ -776,10 +776,7 @@ module tree_tb;
     bm(1'b1, 32'h777, 64'h5678);
     wait_idle(100000);
     saved = dram[BITMAP_REGION + 28'(32'h777 >> 3)];
-    // The tree keeps the last bitmap line on chip, so a fill of another line pushes it out first.
     dram[BITMAP_REGION + 28'(32'h777 >> 3)] = saved ^ (576'd1 << 530);
-    bm(1'b0, 32'h777, '0);
-    bm(1'b0, 32'h1000, '0);
     bm(1'b0, 32'h777, '0, 1'b1);
     wait_idle(100000);
     dram[BITMAP_REGION + 28'(32'h777 >> 3)] = saved_old;
