@@ -280,7 +280,7 @@ requests meet, the outcome is fixed as below. "Before" means accepted earlier on
    * - read with any key ID of a line last written all zeros, or never written
      - OK with zeros.
    * - rekey of key ID K while requests of K are in flight
-     - A request uses the key that the table holds when its key and version are read. A request
+     - A request uses the key that the table holds when its key is read, after its last beat. A request
        answered before the ``KEY_CMD`` write used the old key and one accepted after ``KEY_BUSY``
        falls uses the new key. Any other request may use either, and the outcome of a later read
        of its line follows from the key it used.
