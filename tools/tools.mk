@@ -20,10 +20,12 @@ synth_command = SYNTH_THREADS=$(NUM_CORES) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" S
 
 # PLACE AND ROUTE
 # The stock flow runs on the router's binary, and pnr_command runs one of our own scripts in it.
-# laypnr's own settings come from a hook of ours, which the flow's scripts source after the
-# constraints wherever it is named.
+# laypnr's own settings come from two hooks of ours, one up to placement and one from the clock
+# tree on, which the flow's scripts source after the constraints wherever they are named.
 export PNR_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/pnr_settings.tcl
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL)
+export PNR_TREE_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/pnr_tree_settings.tcl
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL) \
+  PNR_TREE_SETTINGS_TCL=$(PNR_TREE_SETTINGS_TCL)
 pnr_command = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # EQUIVALENCE
