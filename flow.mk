@@ -51,10 +51,8 @@ FORCE:
 # LAYOUT FLOW
 # level_results LEVEL
 level_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
-# The slice counts as placed after detailed placement and one round of timing repair. The top stops
-# at detailed placement: its logic overfills the spine, and repair there only spends hours on
-# paths that the next area cut must remove.
-placed_db = $(if $(filter mee_top,$(1)),3_5_place_dp.odb,3_6_place_repair_timing.odb)
+# A level counts as placed after detailed placement and one round of timing repair.
+placed_db = 3_6_place_repair_timing.odb
 PLACED_DB = $(call placed_db,mee_slice)
 
 # orfs_start LEVEL SDC
@@ -87,7 +85,8 @@ placed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/$(call p
   $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_placed_timing.tcl > $(FLOW_BUILD)/$(1)/placed_timing.txt 2>&1
 
 SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/tools/tools.mk
-LAYOUT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,dont_use.tcl pin_rows.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl write_def.tcl)
+LAYOUT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,dont_use.tcl pin_rows.tcl scan_swap.tcl scan_stitch.tcl post_cts.tcl write_def.tcl) \
+  $(FLOW_ROOT)/tools/pnr_settings.tcl $(FLOW_ROOT)/tools/pnr_tree_settings.tcl
 LAYOUT_SETTINGS = $(ORFS_TOOL_VARS) $(LAYOUT_DONT_USE) $(call placed_db,mee_slice) $(call placed_db,mee_top)
 
 .PHONY: synth-mee_slice floorplan-mee_slice place-mee_slice final-mee_slice views-mee_slice \
@@ -217,7 +216,7 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/floorplan.def
 floorplan-mee_top: $(TOP_BUILD)/floorplan.png
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.def
-	$(call orfs_make,mee_top,place)
+	$(call orfs_make,mee_top,place_repair_timing)
 	$(call write_def,mee_top,$(call placed_db,mee_top),$@)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def

@@ -71,8 +71,9 @@ set_output_delay {*}$outside -min 0 $bist_outputs
 
 # SCAN
 # The chains only shift with scan_en held at 1, which this mode excludes, so the scan ports carry no
-# functional path.
-set_false_path -from [get_ports scan_in*]
+# functional path. The scan inputs keep their hold check, so that the layout, which leaves scan_en
+# free, repairs it for the shift mode.
+set_false_path -setup -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 set scan_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$outside -max $budget $scan_inputs

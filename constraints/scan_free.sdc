@@ -3,6 +3,8 @@
 # paths their hold repair. The mode files hold both constant for sign-off.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Both only have to settle within a shift cycle, which the shift mode times at 100 MHz, so here they
-# get the whole core cycle.
+# Both only have to settle within a shift cycle, which the shift mode times at 100 MHz. Timed against
+# the 714 ps core cycle, the enable's tree to every scan flop was the worst path of the slice after
+# its clock tree, so here they get half a shift cycle.
 set_input_delay 0 -clock clk [get_ports {test_mode scan_en}]
+set_max_delay 5000 -from [get_ports {test_mode scan_en}]

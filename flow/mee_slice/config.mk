@@ -41,7 +41,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
-export PLACE_DENSITY = 0.68
+# Cells fill 55% of the free rows. At a target of 0.68 the logic under the host pins packed to it and
+# global route overflowed there, so the target stays near the mean.
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = {clk 8 0}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl

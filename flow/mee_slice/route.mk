@@ -8,7 +8,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 # REPAIR MARGINS
 # Hold inside a slice reads a few picoseconds worse in flat timing at the top than alone.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/groute_layers.tcl

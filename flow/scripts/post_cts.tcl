@@ -73,8 +73,8 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(PNR_SETTINGS_TCL)]} {
-  source $::env(PNR_SETTINGS_TCL)
+if {[info exists ::env(PNR_TREE_SETTINGS_TCL)]} {
+  source $::env(PNR_TREE_SETTINGS_TCL)
 }
 estimate_parasitics -placement
 repair_timing_helper
