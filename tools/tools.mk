@@ -5,7 +5,7 @@ EQUIV_EXE ?= eqcheck
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Every run is pinned to the same thread count, so results repeat exactly.
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # SYNTHESIS
 SYNTH_EFFORT ?= medium
