@@ -58,12 +58,13 @@ early-%:
 equiv: equiv-synth-mee_slice equiv-synth-mee_top
 
 # LANDING CHECK
-# The two function runs go in the background beside the layout run, four cores each. The layout
-# run stays serial because the stock flow's own make does not take a parallel parent.
+# The two function runs go in the background beside the layout run, three cores each beside the
+# layout's eight. The layout run stays serial because the stock flow's own make does not take a
+# parallel parent.
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) JOBS=4 mutants-mee_slice > $(BUILD)/ci_mee_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) JOBS=4 mutants-mee_top > $(BUILD)/ci_mee_top.log 2>&1 & top=$$!; \
+	$(MAKE) JOBS=3 mutants-mee_slice > $(BUILD)/ci_mee_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) JOBS=3 mutants-mee_top > $(BUILD)/ci_mee_top.log 2>&1 & top=$$!; \
 	layout=0; $(MAKE) ci-layout || layout=$$?; \
 	slice_rc=0; wait $$slice || slice_rc=$$?; \
 	top_rc=0; wait $$top || top_rc=$$?; \
