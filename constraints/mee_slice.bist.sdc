@@ -54,7 +54,7 @@ set_output_delay {*}$outside -max $budget $bitmap_outputs
 set_output_delay {*}$outside -min 0 $bitmap_outputs
 
 # CONFIGURATION, REKEY AND RESET
-set control_inputs [get_ports {rst_n cfg_enable cfg_hash_key* cfg_boot_nonce* rekey_hold rekey_key_id*}]
+set control_inputs [get_ports {rst_n cfg_hash_key* cfg_boot_nonce* rekey_hold rekey_key_id*}]
 set control_outputs [get_ports {slice_ready rekey_clear err_line_mac}]
 set_input_delay {*}$outside -max $budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

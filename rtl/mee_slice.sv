@@ -9,7 +9,6 @@ module mee_slice
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
 
-  input  logic         cfg_enable,
   input  logic [63:0]  cfg_hash_key,
   input  logic [31:0]  cfg_boot_nonce,
   output logic         slice_ready,

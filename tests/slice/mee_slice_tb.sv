@@ -160,7 +160,7 @@ module mee_slice_tb;
 
   mee_slice dut (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(8'b0), .scan_out(scan_out),
-    .cfg_enable(1'b1), .cfg_hash_key(HASH_KEY), .cfg_boot_nonce(NONCE), .slice_ready(slice_ready),
+    .cfg_hash_key(HASH_KEY), .cfg_boot_nonce(NONCE), .slice_ready(slice_ready),
     .host_req_valid(host_req_valid), .host_req_write(host_req_write), .host_req_last(host_req_last),
     .host_req_addr(host_req_addr), .host_req_key_id(host_req_key_id), .host_req_id(host_req_id),
     .host_req_data(host_req_data), .host_req_credit(host_req_credit),
