@@ -55,13 +55,13 @@ level_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 placed_db = 3_6_place_repair_timing.odb
 PLACED_DB = $(call placed_db,mee_slice)
 
-# orfs_start LEVEL SDC
+# orfs_start LEVEL SDC [LAYOUT_SDC]
 # The flow starts afresh from our netlist and constraints, handed in as its synthesis results.
 define orfs_start
 rm -rf $(FLOW_BUILD)/$(1)/orfs
 mkdir -p $(call level_results,$(1))
 cp $(FLOW_BUILD)/$(1)/synth.v $(call level_results,$(1))/1_2_yosys.v
-cat $(2) $(FLOW_ROOT)/constraints/scan_free.sdc > $(call level_results,$(1))/1_2_yosys.sdc
+cat $(firstword $(2)) $(FLOW_ROOT)/constraints/scan_free.sdc $(wordlist 2,9,$(2)) > $(call level_results,$(1))/1_2_yosys.sdc
 endef
 
 # orfs_make LEVEL TARGET
@@ -198,7 +198,7 @@ synth-mee_top: $(TOP_BUILD)/synth.v
 equiv-synth-mee_top: $(TOP_BUILD)/synth.v
 	$(call equiv_command,mee_top,$(RTL_SOURCES),$<,$(TOP_LIBS),$(TOP_BUILD)/equiv_synth,$(TOP_BUILD)/synth/stages,clk ring_clk tck,mee_slice)
 
-TOP_LAYOUT_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/flow/mee_top/config.mk \
+TOP_LAYOUT_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/constraints/mee_top.layout.sdc $(FLOW_ROOT)/flow/mee_top/config.mk \
   $(SLICE_VIEWS)/mee_slice.lef $(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib \
   $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_top_,pins.tcl macros.tcl pdn.tcl bumps.tcl scan.tcl) $(FLOW_ROOT)/flow/scripts/bump_sites.tcl
 $(eval $(call stamp_rule,layout-mee_top,$(TOP_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))
@@ -206,7 +206,7 @@ $(eval $(call stamp_rule,layout-mee_top,$(TOP_LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 $(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib: $(SLICE_VIEWS)/mee_slice.lef
 
 $(TOP_BUILD)/floorplan.def: $(call stamp,layout-mee_top)
-	$(call orfs_start,mee_top,$(TOP_SDC))
+	$(call orfs_start,mee_top,$(TOP_SDC) $(FLOW_ROOT)/constraints/mee_top.layout.sdc)
 	$(call orfs_make,mee_top,floorplan)
 	$(call write_def,mee_top,2_floorplan.odb,$@)
 
