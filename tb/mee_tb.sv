@@ -75,6 +75,7 @@ module mee_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic trst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic ring_in_valid = 1'b0;
   logic [31:0] ring_in_data = '0;
   logic ring_out_valid;
@@ -127,7 +128,7 @@ module mee_tb;
     .trst_n(trst_n),
     .tdo(tdo),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(40'h0),
     .scan_out(scan_out),
     .fab_req_valid(fab_req_valid),
@@ -1031,6 +1032,30 @@ module mee_tb;
     tap_step(0, 0, unused);
   endtask
 
+  // The same scan with a stop in Pause after bit split - 1
+  task automatic tap_scan_paused(input bit ir_scan, input int length, input int split, input bit [127:0] value_in,
+                                 output bit [127:0] value_out);
+    bit unused;
+    bit out_bit;
+    value_out = 0;
+    tap_step(1, 0, unused);
+    if (ir_scan)
+      tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, value_in[i], out_bit);
+      value_out[i] = out_bit;
+      if (i == split - 1) begin
+        repeat (3) tap_step(0, 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+      end
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
   task automatic tap_ir(input bit [3:0] instruction);
     bit [127:0] captured;
     tap_scan(1, 4, 128'(instruction), captured);
@@ -1133,6 +1158,46 @@ module mee_tb;
       $display("workload: %0d lines per 1000 cycles is below the goal of 500", figure);
   endtask
 
+  // PARTNER HOLDING ITS CREDITS
+  // Entries of a slice are handed out in request order from 0 after a reset. Slice 0 takes a read
+  // of a written line as its 26th request while the partner holds every dram_req credit, and
+  // known-zero reads then go once round the entries. The read's entry must not be handed out again
+  // before it is answered, and the engine must stay within its 16 credits.
+  task automatic run_credit_hold();
+    bit [26:0] line;
+    int waited;
+    phase("partner holds its dram_req credits while slice 0 goes round its entries");
+    line = line_of(128, 0);
+    fab_write(line, 0, random_line());
+    for (int i = 0; i < 16; i++)
+      fab_write(line_of(129, i), 0, random_line());
+    for (int j = 1; j < 64; j++)
+      fab_read(line_of(132, j), 0);
+    wait_fabric_idle();
+    wait_written(line);
+    for (int i = 0; i < 16; i++)
+      wait_written(line_of(129, i));
+    wait_cycles(50);
+
+    dram_req_credit_delay = 1500;
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(129, i), 0);
+    waited = 0;
+    while (dram_req_outstanding < 16 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (dram_req_outstanding < 16)
+      fail($sformatf("only %0d DRAM requests outstanding with 16 reads waiting", dram_req_outstanding));
+    for (int j = 0; j < 25; j++)
+      fab_read(line_of(132, j), 0);
+    fab_read(line, 0);
+    for (int j = 0; j < 64; j++)
+      fab_read(line_of(132, (j + 25) % 64), 0);
+    wait_fabric_idle();
+    dram_req_credit_delay = 2;
+  endtask
+
   // RUN: RANDOM
   task automatic run_random();
     bit [26:0] addr;
@@ -1141,6 +1206,7 @@ module mee_tb;
     int key_id;
     keys = '{0, 9, 77};
     bring_up('{0, 9, 77});
+    run_credit_hold();
     random_rsp_credit = 1;
     dram_random_credit = 1;
     dram_latency = 20 + $urandom % 100;
@@ -1243,6 +1309,24 @@ module mee_tb;
     fab_read(line_of(12, 1), 5);
     fab_read(line_of(12, 0), 5);
     wait_fabric_idle();
+
+    // A run of known-zero reads leaves every entry of a slice last used by one. The writes that
+    // follow go to new pages, so each waits for a bitmap fill while its context may already be in
+    // the slice, and the sequencer must still take it as a write.
+    phase("writes to new pages after a round of known-zero reads, in every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int j = 0; j < 64; j++)
+        fab_read(line_of(500 + slice, j), 0);
+      wait_fabric_idle();
+      wait_cycles(1500);
+      for (int j = 0; j < 64; j++)
+        fab_write(line_of(700 + 4 * (j % 16) + slice, j / 16), 0, random_line());
+      wait_fabric_idle();
+    end
+    for (int j = 0; j < 64; j++)
+      fab_read(line_of(700 + j, 0), 0);
+    wait_fabric_idle();
+
     $display("collisions: %0d requests, %0d data writes checked", requests_sent, data_writes_checked);
   endtask
 
@@ -1305,7 +1389,17 @@ module mee_tb;
 
   // RUN: REKEY
   task automatic run_rekey();
-    bring_up('{1, 2});
+    bring_up('{1, 2, 3});
+
+    // Each slice takes 85 writes of key 3, more than its 64 line-buffer entries, and the rekey of
+    // key 3 must still end once they have all reached DRAM.
+    phase("rekey after every slice entry has held a write of the key");
+    for (int i = 0; i < 85; i++)
+      for (int slice = 0; slice < 4; slice++)
+        fab_write(line_of(48 + 4 * (i % 8) + slice, i / 8), 3, random_line());
+    wait_fabric_idle();
+    load_key(3, make_key(3, 1));
+
     for (int line = 0; line < 32; line++)
       fab_write(line_of(40 + line % 4, line), 1, (line % 5 == 0) ? 0 : random_line());
     for (int line = 0; line < 16; line++)
@@ -1503,6 +1597,13 @@ module mee_tb;
     ring_expect(REG_CTRL, 32'h1, 32'h1);
     ring_expect(REG_STATUS, 32'h41, 32'h41);
 
+    // The writes and reads below are checked against the loaded H, tree key and nonce.
+    phase("secrets are not written while the engine is enabled");
+    ring_write(REG_HASH_KEY_LO, ~hash_key[31:0]);
+    ring_write(REG_HASH_KEY_HI, ~hash_key[63:32]);
+    ring_write(REG_TREE_KEY0, ~tree_key[31:0]);
+    ring_write(REG_BOOT_NONCE, ~nonce);
+
     phase("packets for nodes further on pass through with their hop count lowered");
     for (int hop = 1; hop < 4; hop++) begin
       @(negedge ring_clk);
@@ -1571,6 +1672,14 @@ module mee_tb;
     tap_dr(8, pattern, value);
     if (value[7:1] != pattern[6:0])
       fail("an unused instruction does not select BYPASS");
+
+    phase("scans that stop in Pause-IR and Pause-DR");
+    tap_scan_paused(1, 4, 2, 128'(IR_IDCODE), value);
+    if (value[1:0] != 2'b01)
+      fail($sformatf("IR capture %b in a paused scan", value[3:0]));
+    tap_scan_paused(0, 32, 13, 0, value);
+    if (value[31:0] != TAP_IDCODE)
+      fail($sformatf("IDCODE %h from a paused scan", value[31:0]));
 
     tap_ir(IR_MBIST_STATUS);
     tap_dr(38, 0, value);
@@ -1673,6 +1782,38 @@ module mee_tb;
     partners_ready();
     bring_up('{0});
     for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 4, i), 0);
+    for (int i = 0; i < 16; i++)
+      fab_write(line_of(i % 4, i), 0, random_line());
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i % 4, i), 0);
+    wait_fabric_idle();
+
+    phase("disable, then run BIST from the ring");
+    forbid_ready(200);
+    ring_write(REG_CTRL, 32'h0);
+    wait_cycles(100);
+    ring_write(REG_CTRL, 32'h2);
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      ring_read(REG_STATUS, reg_value);
+      polls++;
+    end while ((reg_value[2] || !reg_value[3]) && polls < 100);
+    $display("bist: STATUS %h after %0d polls", reg_value, polls);
+    if (reg_value[2] || !reg_value[3])
+      fail("BIST started from the ring did not finish");
+    if (reg_value[4] || reg_value[5] || reg_value[6] || reg_value[0])
+      fail($sformatf("STATUS %h after a ring BIST: expected no FAIL, no REFUSED, LOADED and ENABLED clear", reg_value));
+    ring_expect(REG_BIST_RESULT0, 0);
+    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    partners_reset();
+    drop_fabric();
+    clear_reference();
+    wait_cycles(4);
+    partners_ready();
+    bring_up('{0});
+    for (int i = 0; i < 16; i++)
       fab_read(line_of(i % 4, i), 0);
     for (int i = 0; i < 16; i++)
       fab_write(line_of(i % 4, i), 0, random_line());
@@ -1798,6 +1939,24 @@ module mee_tb;
       fab_read(line_of(i % 8, i % 64), 0);
     wait_fabric_idle();
     ring_expect(REG_STATUS, 32'h1, 32'h1);
+
+    phase("test mode holds the core in reset for 16 cycles and then lets it run");
+    partners_reset();
+    forbid_ready(4);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(40);
+    ring_expect(REG_ID, ENGINE_ID);
+    ring_expect(REG_STATUS, 32'h0, 32'h41);
+    @(negedge clk);
+    test_mode = 1'b0;
+    pulse_rst(RST_CYCLES);
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i % 64), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 8, i % 64), 0);
+    wait_fabric_idle();
   endtask
 
   // RUN: RESET_MIN
