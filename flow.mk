@@ -129,7 +129,7 @@ $(SLICE_BUILD)/placed.def: $(SLICE_BUILD)/floorplan.def
 $(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.def
 	$(call picture,mee_slice,placed,$(SLICE_LEFS))
 
-$(SLICE_BUILD)/placed_timing.txt: $(SLICE_BUILD)/placed.def
+$(SLICE_BUILD)/placed_timing.txt: $(SLICE_BUILD)/placed.def $(FLOW_ROOT)/flow/scripts/report_placed_timing.tcl
 	$(call placed_timing,mee_slice,$(SLICE_LIBS),$(SLICE_SDC))
 
 place-mee_slice: $(SLICE_BUILD)/placed.png $(SLICE_BUILD)/placed_timing.txt
@@ -154,10 +154,10 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def
 routed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/6_final.odb TIMING_SDC=$(3) \
   TIMING_SPEF=$(call level_results,$(1))/6_final.spef $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 
-$(SLICE_BUILD)/routed_slow.txt: $(SLICE_BUILD)/final.def
+$(SLICE_BUILD)/routed_slow.txt: $(SLICE_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 	$(call routed_timing,mee_slice,$(SLICE_LIBS),$(SLICE_SDC)) > $@ 2>&1
 
-$(SLICE_BUILD)/routed_fast.txt: $(SLICE_BUILD)/final.def
+$(SLICE_BUILD)/routed_fast.txt: $(SLICE_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 	$(call routed_timing,mee_slice,$(call std_libs,FF) $(SLICE_MACROS:%=$(ASAP7_LIBS)/%.lib),$(SLICE_SDC)) > $@ 2>&1
 
 final-mee_slice: $(SLICE_BUILD)/final.png $(SLICE_BUILD)/routed_slow.txt $(SLICE_BUILD)/routed_fast.txt
@@ -222,7 +222,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.def
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	$(call picture,mee_top,placed,$(TOP_LEFS))
 
-$(TOP_BUILD)/placed_timing.txt: $(TOP_BUILD)/placed.def
+$(TOP_BUILD)/placed_timing.txt: $(TOP_BUILD)/placed.def $(FLOW_ROOT)/flow/scripts/report_placed_timing.tcl
 	$(call placed_timing,mee_top,$(TOP_LIBS) $(SLICE_VIEWS)/mee_slice_slow.lib,$(TOP_SDC))
 
 place-mee_top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_timing.txt
@@ -242,10 +242,10 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
 	$(call picture,mee_top,final,$(TOP_LEFS))
 
 TOP_TIMING_LIBS = $(SLICE_VIEWS)/mee_slice_$(1).lib $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib)
-$(TOP_BUILD)/routed_slow.txt: $(TOP_BUILD)/final.def
+$(TOP_BUILD)/routed_slow.txt: $(TOP_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 	$(call routed_timing,mee_top,$(call std_libs,SS) $(call TOP_TIMING_LIBS,slow),$(TOP_SDC)) > $@ 2>&1
 
-$(TOP_BUILD)/routed_fast.txt: $(TOP_BUILD)/final.def
+$(TOP_BUILD)/routed_fast.txt: $(TOP_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 	$(call routed_timing,mee_top,$(call std_libs,FF) $(call TOP_TIMING_LIBS,fast),$(TOP_SDC)) > $@ 2>&1
 
 final-mee_top: $(TOP_BUILD)/final.png $(TOP_BUILD)/routed_slow.txt $(TOP_BUILD)/routed_fast.txt

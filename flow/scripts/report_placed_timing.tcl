@@ -6,6 +6,11 @@ foreach library $::env(TIMING_LIBS) {
 }
 read_db $::env(LAYOUT_DB)
 read_sdc $::env(TIMING_SDC)
+# The layout tool's settings from the tree on, so that placed slack reads on the same plain tables
+# as every later stage.
+if {[info exists ::env(PNR_TREE_SETTINGS_TCL)]} {
+  source $::env(PNR_TREE_SETTINGS_TCL)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
