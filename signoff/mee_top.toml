@@ -19,6 +19,27 @@ sdc = ["constraints/mee_top.shift.sdc"]
 name = "bist"
 sdc = ["constraints/mee_top.bist.sdc"]
 
+# PORT BUDGETS OUTSIDE THE LOCKED MODES
+# The scan inputs are inert in func and bist, behind the held-off scan muxes, and both links are
+# idle while the chains shift. Each port keeps the budget of its own mode, so that every port is
+# constrained in every mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["shift"]
+input_ns = [0.0, 0.464]
+output_ns = [0.0, 0.464]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
