@@ -155,6 +155,14 @@ Second review
        ``dram_rsp_ready`` last fell, and ``ready`` stays low for longer than the 140-cycle round
        trip after every reset. The generation bit stays as a second guard.
      - ``resets`` (DRAM model holding responses across two resets)
+   * - S7
+     - The key-leak simulation raised ``scan_en`` together with ``test_mode`` and read H, the tree
+       key, staged key words and the node cipher's first round key from the top's own chains. The
+       scan swap had tied every top flop's enable to the ``scan_en`` pin, so only the slices took
+       the gated enable of R8.
+     - high
+     - The top's scan flops take the gated enable that the slices take (``flow/scripts/scan_swap.tcl``).
+     - ``make scan-mee_top``, also with ``scan_en`` raised early
 
 Model findings
 --------------
