@@ -85,13 +85,14 @@ scan-mee_top: $(SCAN_BUILD)/mee_top/scan_sim.f $(SCAN_BUILD)/mee_top/chains.txt
 	  || { tail -20 scan_sim.log; exit 1; }
 	python3 -B $(SCAN_TESTS)/scan_check.py $(SCAN_BUILD)/mee_top/chains.txt $(SCAN_BUILD)/mee_top/stream.txt \
 	  --secrets $(SCAN_BUILD)/mee_top/secrets.txt | tee $(SCAN_BUILD)/mee_top/scan_check.txt
-	# A tester that raises scan_en with test_mode must still shift out no secret.
+	# A tester that raises scan_en with test_mode must still shift out no secret. The gate holds the
+	# shift back at first, so only the secrets are judged.
 	rm -f $(SCAN_BUILD)/mee_top/early_stream.txt $(SCAN_BUILD)/mee_top/early_secrets.txt
 	cd $(SCAN_BUILD)/mee_top && timeout $(SIM_TIME_LIMIT) $(call sim_command,top_scan_tb,scan_sim.f,$(SIM_NETLIST_OPTIONS) \
 	  +shifts=$(call shift_count,chains.txt) +early_scan_en +stream=early_stream.txt +secrets=early_secrets.txt) \
 	  > early_scan_sim.log 2>&1 || { tail -20 early_scan_sim.log; exit 1; }
 	python3 -B $(SCAN_TESTS)/scan_check.py $(SCAN_BUILD)/mee_top/chains.txt $(SCAN_BUILD)/mee_top/early_stream.txt \
-	  --secrets $(SCAN_BUILD)/mee_top/early_secrets.txt | tee $(SCAN_BUILD)/mee_top/early_scan_check.txt
+	  --secrets $(SCAN_BUILD)/mee_top/early_secrets.txt --secrets-only | tee $(SCAN_BUILD)/mee_top/early_scan_check.txt
 
 # RESET FROM AN UNKNOWN STATE
 # The RTL ties scan_out low, so it is checked in functional mode there. The netlist's scan_out is

@@ -5,8 +5,8 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_CELL = re.compile(r"^(BUF|HB[0-9]|INV)")
-INVERTER = re.compile(r"^INV")
+PASS_CELL = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|[(){},;.=:\[\]]|\S")
 

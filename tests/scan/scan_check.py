@@ -220,7 +220,11 @@ def main():
     parser.add_argument("description")
     parser.add_argument("stream")
     parser.add_argument("--secrets", help="list of loaded secrets to search for")
+    parser.add_argument("--secrets-only", action="store_true",
+                        help="judge the secrets alone, for a shift that the test-mode gate holds back at first")
     arguments = parser.parse_args()
+    if arguments.secrets_only and not arguments.secrets:
+        fail("--secrets-only needs --secrets")
 
     description = read_description(arguments.description)
     chains = max(description) + 1
@@ -228,12 +232,13 @@ def main():
         fail(f"{arguments.description}: chains missing")
     inputs, outputs = read_stream(arguments.stream, chains)
 
-    failures = check_shift(description, inputs, outputs)
+    failures = 0 if arguments.secrets_only else check_shift(description, inputs, outputs)
     leaks = check_secrets(description, outputs, read_secrets(arguments.secrets)) if arguments.secrets else 0
 
     if failures or leaks:
         fail(f"{failures} chains wrong, {leaks} places hold a secret")
-    print(f"scan_check: PASS: {chains} chains shifted{', no secret found' if arguments.secrets else ''}")
+    shifted = "secrets only" if arguments.secrets_only else f"{chains} chains shifted"
+    print(f"scan_check: PASS: {shifted}{', no secret found' if arguments.secrets else ''}")
 
 
 if __name__ == "__main__":
