@@ -1,9 +1,10 @@
 Runs
 ====
 
-Slack is at the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
-ps. Cells are from synthesis (the top without its slices). Overflow and DRC stay empty until a
-level is routed. Bench figures are lines per 1,000 cycles of the workload run.
+Slack is at the slow corner (SS, 0.63 V, 100 C) in ps: at placement with placement parasitics and
+ideal clocks, after routing with the router's extracted parasitics and the built clock tree.
+Cells are from synthesis (the top without its slices). Overflow is the global route's, in tracks,
+and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,50 @@ level is routed. Bench figures are lines per 1,000 cycles of the workload run.
      -
      - 132,786
      -
+   * - route-1
+     - ``be9df68``
+     - mee_slice
+     - routed, GDS, sign-off stopped in DRC
+     - -105.8
+     - -78,047
+     - +13.1
+     - 568
+     - 0
+     - 110,629
+     -
+   * - route-2
+     - layout inputs of ``1a15ca5``
+     - mee_slice
+     - routed, GDS, views
+     - -40.1
+     - -7,495
+     - +15.8
+     - 590
+     - 0
+     - 110,576
+     -
+   * - bench-3
+     - ``8d8ca14``
+     - mee_top
+     - RTL bench, own Verilator build
+     -
+     -
+     -
+     -
+     -
+     -
+     - 500 sustained, 474 end to end
+   * - ci-2
+     - ``2dc7985``
+     - mee_top
+     - placed, repaired
+     - -153.2
+     - -64,342
+     - +23.9
+     -
+     -
+     - 124,457
+     -
 
 Records
 -------
@@ -94,3 +139,5 @@ Records
   not start.
 - ``ci-1.rst``: both levels placed from a clean checkout after the area cut and the tree's fill
   engine.
+- ``route-1.rst``: the slice's first route and first sign-off run, and the fixes they led to.
+- ``route-2.rst``: the slice to GDS with the committed flow.
