@@ -141,3 +141,4 @@ Records
   engine.
 - ``route-1.rst``: the slice's first route and first sign-off run, and the fixes they led to.
 - ``route-2.rst``: the slice to GDS with the committed flow.
+- ``scan-1.rst``: scan flush, key leak and four-state reset on the layout netlists.
