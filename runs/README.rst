@@ -121,6 +121,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 500 sustained, 474 end to end
    * - ci-2
      - ``2dc7985``
+     - mee_slice
+     - routed, GDS, views (as route-2)
+     - -40.1
+     - -7,495
+     - +15.8
+     - 590
+     - 0
+     - 110,576
+     - 500 sustained
+   * - ci-2
+     - ``2dc7985``
      - mee_top
      - placed, repaired
      - -153.2
@@ -142,3 +153,4 @@ Records
 - ``route-1.rst``: the slice's first route and first sign-off run, and the fixes they led to.
 - ``route-2.rst``: the slice to GDS with the committed flow.
 - ``scan-1.rst``: scan flush, key leak and four-state reset on the layout netlists.
+- ``ci-2.rst``: the landing check with the slice routed, and the pending rows it settled.
