@@ -154,3 +154,4 @@ Records
 - ``route-2.rst``: the slice to GDS with the committed flow.
 - ``scan-1.rst``: scan flush, key leak and four-state reset on the layout netlists.
 - ``ci-2.rst``: the landing check with the slice routed, and the pending rows it settled.
+- ``top-1.rst``: the top's first clock tree, which ran out of room in the spine for hold repair.
