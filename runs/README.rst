@@ -87,7 +87,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 132,786
      -
    * - route-1
-     - ``be9df68``
+     - ``2d2c617``
      - mee_slice
      - routed, GDS, sign-off stopped in DRC
      - -105.8
@@ -98,7 +98,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 110,629
      -
    * - route-2
-     - layout inputs of ``1a15ca5``
+     - layout inputs of ``f3aa775``
      - mee_slice
      - routed, GDS, views
      - -40.1
@@ -109,7 +109,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 110,576
      -
    * - bench-3
-     - ``8d8ca14``
+     - ``97e17fb``
      - mee_top
      - RTL bench, own Verilator build
      -
@@ -120,7 +120,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 500 sustained, 474 end to end
    * - ci-2
-     - ``2dc7985``
+     - ``6ecdb7a``
      - mee_slice
      - routed, GDS, views (as route-2)
      - -40.1
@@ -131,7 +131,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 110,576
      - 500 sustained
    * - ci-2
-     - ``2dc7985``
+     - ``6ecdb7a``
      - mee_top
      - placed, repaired
      - -153.2

@@ -2,7 +2,7 @@ route-1: the slice's first route and first sign-off run
 ========================================================
 
 The slice was taken from placement through the clock tree, global and detailed routing, fill and
-GDS with the flow of ``be9df68``, then the sign-off command ran on it. The run decided the slice's
+GDS with the flow of ``2d2c617``, then the sign-off command ran on it. The run decided the slice's
 core size, the global-route reserve and the repair settings of route-2.
 
 Congestion
@@ -38,7 +38,7 @@ check        result  figure or item
 lock         pass
 design       pass    14 of 14
 size         pass
-structure    fail    unread input ``cfg_enable`` (dropped from the slice in ``1a15ca5``)
+structure    fail    unread input ``cfg_enable`` (dropped from the slice in ``f3aa775``)
 placement    pass
 grid         pass    7 of 7
 lvs          pass    metal and vias traced to the cells' pins, SRAMs as LEF black boxes

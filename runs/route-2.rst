@@ -1,7 +1,7 @@
 route-2: the slice to GDS with the committed flow
 =================================================
 
-``make final-mee_slice views-mee_slice`` ran from the layout inputs of ``1a15ca5`` (the flow of
+``make final-mee_slice views-mee_slice`` ran from the layout inputs of ``f3aa775`` (the flow of
 route-1 with the fixes listed there, and the slice without ``cfg_enable``), on eight threads. The
 whole chain from synthesis to the three timing views took 20.5 minutes. The landing check rebuilds
 the same layout and reads the same placed slack.
@@ -10,7 +10,7 @@ Results
 -------
 
 ========================  ==============================  ==============================
-figure                    route-1 (``be9df68``)           route-2
+figure                    route-1 (``2d2c617``)           route-2
 ========================  ==============================  ==============================
 utilization, final        62%                             64% (22,408 um2)
 standard cells, final     about 127,600                   130,480

@@ -1,7 +1,7 @@
 scan-1: scan flush, key leak and four-state reset on the layout netlists
 ========================================================================
 
-``make scan-mee_slice scan-mee_top xstate-mee_top`` ran at ``0cf22bc`` on the routed slice of
+``make scan-mee_slice scan-mee_top xstate-mee_top`` ran at ``773b114`` on the routed slice of
 route-2 and the placed top of ci-2, with the netlists written from those layouts and the kit's
 cell models in the simulator's four states. The three targets together take under two minutes.
 

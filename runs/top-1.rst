@@ -1,7 +1,7 @@
 top-1: the top's first clock tree
 =================================
 
-The top's clock tree and repair ran on the placement of ci-2 (``2dc7985``), with the flow's own
+The top's clock tree and repair ran on the placement of ci-2 (``6ecdb7a``), with the flow's own
 settings (``flow/mee_top/route.mk``), in a scratch copy of that build. The run was stopped after
 55 minutes in the repair after the tree.
 
