@@ -102,3 +102,8 @@ corner, the routed netlist, SPEF and the SDC of each mode (``func``, ``shift``, 
 pins are on the north edge (fabric), the south edge (DRAM partner) and the west edge (ring, TAP,
 scan, clock and reset). M8 and M9 carry power only. VDD and VSS are taken from bumps on a 50 um
 pitch over the whole outline, on M9.
+
+So far only the slice's views are built (``make final-mee_slice views-mee_slice``: GDS, LEF,
+Liberty for the slow, typical and fast corners, each written in a session of its own, routed
+netlist and SPEF). The top stops before routing, because its hold repair after the clock tree
+finds no room in the spine.
