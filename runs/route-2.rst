@@ -39,4 +39,27 @@ The placed slack of this layout reads -68.2 ps on the plain tables and -142.8 ps
 router's sign-off aim, which the flow uses up to placement. The aim is pessimistic here, by about
 100 ps at route-1's placement.
 
+Sign-off
+--------
+
+The sign-off command ran on this layout with every check but DRC and mutants (DRC needs many hours,
+see route-1; mutants run in the landing check). What had finished when this record was written:
+
+===========  ======  ==========================================================================
+check        result  figure or item
+===========  ======  ==========================================================================
+design       pass    14 of 14
+size         pass
+structure    pass    6 of 6, with ``cfg_enable`` gone
+placement    pass
+grid         pass    7 of 7
+equiv        pass    compared with ``scan_en`` = 0
+lvs          pass    metal and vias traced to the cells' pins, SRAMs as LEF black boxes
+crossings    pass    4 of 4
+timing      fail    func and bist SS setup -35.8 ps; hold +15.4 ps (SS), +5.7 ps (FF); shift hold
+                     +15.4 ps, where route-1 missed by 45.7 ps on the scan inputs
+===========  ======  ==========================================================================
+
+Sign-off read 4 ps better than our own report on the same layout.
+
 Not run: DRC (see route-1), mutants (in the landing check).
