@@ -9,18 +9,18 @@ the same layout and reads the same placed slack.
 Results
 -------
 
-========================  ==============================  ==============================
-figure                    route-1 (``2d2c617``)           route-2
-========================  ==============================  ==============================
-utilization, final        62%                             64% (22,408 um2)
-standard cells, final     about 127,600                   130,480
-SLVT share                8.1%                            25.8%
-clock tree (SS)           insertion 226-234 ps, skew 8    insertion 233-237 ps, skew 4.7
-global route overflow     568 tracks                      590 tracks
-router DRC, unrouted      0, 0                            0, 0
-setup WNS (SS, extracted) -105.8 ps, TNS -78.0 ns         -40.1 ps, TNS -7.5 ns
-hold WNS (SS / FF)        +13.1 / +2.2 (sign-off)         +15.8 / +5.9 ps
-========================  ==============================  ==============================
+=========================  ==============================  ==============================
+figure                     route-1 (``2d2c617``)           route-2
+=========================  ==============================  ==============================
+utilization, final         62%                             64% (22,408 um2)
+standard cells, final      about 127,600                   130,480
+SLVT share                 8.1%                            25.8%
+clock tree (SS)            insertion 226-234 ps, skew 8    insertion 233-237 ps, skew 4.7
+global route overflow      568 tracks                      590 tracks
+router DRC, unrouted       0, 0                            0, 0
+setup WNS (SS, extracted)  -105.8 ps, TNS -78.0 ns          -40.1 ps, TNS -7.5 ns
+hold WNS (SS / FF)         +13.1 / +2.2 (sign-off)         +15.8 / +5.9 ps
+=========================  ==============================  ==============================
 
 Slack is from ``flow/scripts/report_routed.tcl`` on the router's extracted parasitics. Sign-off
 read 13 ps better than this report at route-1.
@@ -56,7 +56,7 @@ grid         pass    7 of 7
 equiv        pass    compared with ``scan_en`` = 0
 lvs          pass    metal and vias traced to the cells' pins, SRAMs as LEF black boxes
 crossings    pass    4 of 4
-timing      fail    func and bist SS setup -35.8 ps; hold +15.4 ps (SS), +5.7 ps (FF); shift hold
+timing       fail    func and bist SS setup -35.8 ps; hold +15.4 ps (SS), +5.7 ps (FF); shift hold
                      +15.4 ps, where route-1 missed by 45.7 ps on the scan inputs
 ===========  ======  ==========================================================================
 
