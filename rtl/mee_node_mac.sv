@@ -17,7 +17,7 @@ module mee_node_mac (
   output logic [63:0]  pad_out,
   output logic [5:0]   pad_out_tag,
 
-  // hash, one line every four cycles
+  // hash, one line every five cycles
   input  logic         hash_valid,
   output logic         hash_ready,
   input  logic         hash_node,            // a tree node's MAC field takes part as a zero word
@@ -28,20 +28,50 @@ module mee_node_mac (
   output logic [5:0]   hash_out_tag
 );
 
+  // Row k of the squaring matrix has a 1 at column i when x^(2i) contributes to x^k.
+  function automatic logic [63:0] square_row(input logic [5:0] k);
+    logic [63:0] power;
+    logic [63:0] row;
+    power = 64'h1;
+    row = '0;
+    for (int i = 0; i < 64; i++) begin
+      row[i] = power[k];
+      power = {power[62:0], 1'b0} ^ (power[63] ? 64'h1b : 64'h0);
+      power = {power[62:0], 1'b0} ^ (power[63] ? 64'h1b : 64'h0);
+    end
+    return row;
+  endfunction
+
   logic [127:0] pad_block;
   logic [127:0] aes_out_block;
 
   logic         running;
-  logic [1:0]   pair;
-  logic [1:0]   take_pair;
+  logic [2:0]   step;
+  logic [2:0]   take_step;
   logic         node_line;
   logic         take_node;
   logic [5:0]   line_tag;
   logic         take;
-  logic [127:0] words;
-  logic         feed_valid;                  // word pairs are registered ahead of the multipliers
-  logic         feed_first;
-  logic [127:0] feed_words;
+  logic [511:0] line_words;
+  logic [127:0] window;
+
+  logic         feed_valid;
+  logic         feed_last;
+  logic [63:0]  feed_odd;                    // B(s-1), multiplied by H
+  logic [63:0]  feed_even;                   // A(s)
+  logic [63:0]  feed_start;                  // A(0), held while the line runs
+
+  logic [63:0]  key;                         // local copy of H
+  logic [63:0]  key_square;                  // H^2
+  logic [63:0]  square;
+  logic [63:0]  odd_product;
+  logic         term_valid;
+  logic         term_last;
+  logic         term_load;                   // the accumulator takes A(0) instead of the sum
+  logic [63:0]  term;
+  logic [63:0]  loop_product;
+  logic [63:0]  loop_sum;
+  logic [63:0]  accumulator;
 
   // PAD
   assign pad_block = mee_pkg::mac_pad_block(
@@ -69,42 +99,49 @@ module mee_node_mac (
   assign pad_out = mee_pkg::fold64(aes_out_block);
 
   // HASH FEED
+  // With A(s) = W(2s) and B(s) = W(2s+1), we keep Y = acc + A(s) in place of the Horner sum, so
+  // Y(s) = Y(s-1) x H^2 + (B(s-1) x H + A(s)) with Y(0) = A(0), A(4) = 0 and the tag Y(4). Step s
+  // takes the pair {A(s), B(s-1)}, and the loop holds one multiply and one XOR.
   assign hash_ready = !running;
   assign take = running || hash_valid;
-  assign take_pair = running ? pair : 2'd0;
+  assign take_step = running ? step : 3'd1;
   assign take_node = running ? node_line : hash_node;
 
   always_comb begin
-    words = hash_line[128*take_pair +: 128];
-    if (take_node && (take_pair == 2'd3)) begin
-      words[127:64] = '0;
+    line_words = hash_line;
+    if (take_node) begin
+      line_words[511:448] = '0;
     end
+    case (take_step)
+      3'd1: window = line_words[191:64];
+      3'd2: window = line_words[319:192];
+      3'd3: window = line_words[447:320];
+      default: window = {64'b0, line_words[511:448]};
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      pair <= '0;
+      step <= '0;
       node_line <= 1'b0;
       line_tag <= '0;
       hash_out_tag <= '0;
       feed_valid <= 1'b0;
-      feed_first <= 1'b0;
-      feed_words <= '0;
+      feed_last <= 1'b0;
     end else begin
       feed_valid <= take;
-      feed_first <= !running;
-      feed_words <= words;
+      feed_last <= running && (step == 3'd4);
       if (!running) begin
         if (hash_valid) begin
           running <= 1'b1;
-          pair <= 2'd1;
+          step <= 3'd2;
           node_line <= hash_node;
           line_tag <= hash_tag;
         end
       end else begin
-        pair <= pair + 2'd1;
-        if (pair == 2'd3) begin
+        step <= step + 3'd1;
+        if (step == 3'd4) begin
           running <= 1'b0;
           hash_out_tag <= line_tag;
         end
@@ -112,15 +149,70 @@ module mee_node_mac (
     end
   end
 
-  mee_line_mac u_hash (
-    .clk(clk),
-    .rst_n(rst_n),
-    .hash_key(hash_key),
-    .in_valid(feed_valid),
-    .in_first(feed_first),
-    .in_words(feed_words),
-    .out_valid(hash_out_valid),
-    .out_hash(hash_out)
-  );
+  always_ff @(posedge clk) begin
+    feed_odd <= window[63:0];
+    feed_even <= window[127:64];
+    if (!running) begin
+      feed_start <= hash_line[63:0];
+    end
+  end
+
+  // HASH KEY COPIES
+  // H and H^2 are registered here, a cycle after hash_key, so that neither multiplier starts from
+  // the register block. H is static while the engine is enabled.
+  for (genvar k = 0; k < 64; k++) begin : g_square
+    localparam logic [63:0] ROW = square_row(6'(k));
+    assign square[k] = ^(hash_key & ROW);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key <= '0;
+      key_square <= '0;
+    end else begin
+      key <= hash_key;
+      key_square <= square;
+    end
+  end
+
+  // ODD TERM
+  mee_gf64_mul u_odd (.a(feed_odd), .b(key), .product(odd_product));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_last <= 1'b0;
+      term_load <= 1'b1;
+    end else begin
+      term_valid <= feed_valid;
+      term_last <= feed_valid && feed_last;
+      term_load <= !feed_valid || feed_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term <= odd_product ^ feed_even;
+  end
+
+  // HORNER LOOP
+  // In the cycle of a line's last step, and while no line runs, the accumulator takes A(0) of the
+  // next line from feed_start and the tag goes to hash_out. The select sits after the XOR, so the
+  // multiplier starts from the accumulator alone.
+  mee_gf64_mul u_loop (.a(accumulator), .b(key_square), .product(loop_product));
+
+  assign loop_sum = loop_product ^ term;
+
+  always_ff @(posedge clk) begin
+    accumulator <= term_load ? feed_start : loop_sum;
+    hash_out <= loop_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_out_valid <= 1'b0;
+    end else begin
+      hash_out_valid <= term_valid && term_last;
+    end
+  end
 
 endmodule
