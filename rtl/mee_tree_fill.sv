@@ -232,7 +232,6 @@ module mee_tree_fill #(
   logic [511:0] v_row;
   logic [55:0] p_counter;
   logic [55:0] v_counter;
-  logic [55:0] v_slot;                       // the victim's counter, taken with its parent row
   logic [511:0] p_updated;
   logic [511:0] v_updated;
   logic [511:0] p_released;
@@ -425,8 +424,10 @@ module mee_tree_fill #(
     p_released[ROW_CHILDREN +: 4] = parent_row[ROW_CHILDREN +: 4] - 4'd1;
   end
 
+  // The victim's counter is taken from the held row, not from the macro's read data, which arrives
+  // too late in the cycle for a select and an increment.
   always_comb begin
-    v_counter = v_slot + 56'd1;
+    v_counter = v_row[56*victim_index[2:0] +: 56] + 56'd1;
     v_updated = v_row;
     if (victim_dirty) begin
       for (int slot = 0; slot < 8; slot++) begin
@@ -554,7 +555,6 @@ module mee_tree_fill #(
   always_ff @(posedge v_clk) begin
     if (read_pending && (read_dest == DEST_V)) begin
       v_row <= bank_rdata[read_bank];
-      v_slot <= bank_rdata[read_bank][56*victim_index[2:0] +: 56];
     end else begin
       v_row <= v_updated;
     end
