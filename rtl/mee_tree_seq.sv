@@ -196,6 +196,10 @@ module mee_tree_seq (
     FAIL
   } state_t;
 
+  localparam logic [1:0] WRITE_ZERO = 2'd0;
+  localparam logic [1:0] WRITE_ROW = 2'd1;         // the row read last, updated as row_change says
+  localparam logic [1:0] WRITE_NODE = 2'd2;        // a fetched node, from the line register
+
   localparam logic [1:0] CHANGE_COUNT = 2'd0;      // increment the slot and mark the row dirty
   localparam logic [1:0] CHANGE_EVICT = 2'd1;      // a child leaves, counted if it was dirty
   localparam logic [1:0] CHANGE_INSTALL = 2'd2;    // a child arrives
@@ -235,6 +239,7 @@ module mee_tree_seq (
   logic        access_valid;
   logic        access_write;
   logic [8:0]  access_set;
+  logic [1:0]  access_source;                       // what a walk write carries
   logic [511:0] access_data;
   logic        access_grant;
   logic        read_pending;
@@ -477,7 +482,7 @@ module mee_tree_seq (
     end
   end
 
-  assign fill_hold = walk_pending || (state != IDLE) || bm_pending;
+  assign fill_hold = walk_pending || (state != IDLE) || bm_pending || access_valid;
 
   mee_tree_fill u_fill (
     .clk(clk),
@@ -849,13 +854,15 @@ module mee_tree_seq (
 
   assign row_slot_next = row_slot_counter + 56'd1;
 
+  // The incremented counter is taken from the counter register, which the read-modify-write loads
+  // with it, so the increment stays off the write data's path.
   always_comb begin
     row_updated = row_q;
     case (row_change)
       CHANGE_EVICT: begin
         for (int j = 0; j < 8; j++) begin
           if (row_slot[j] && cur_dirty) begin
-            row_updated[56*j +: 56] = row_slot_next;
+            row_updated[56*j +: 56] = counter;
           end
         end
         row_updated[ROW_CHILDREN +: 4] = row_q[ROW_CHILDREN +: 4] - 4'd1;
@@ -867,11 +874,28 @@ module mee_tree_seq (
       default: begin
         for (int j = 0; j < 8; j++) begin
           if (row_slot[j]) begin
-            row_updated[56*j +: 56] = row_slot_next;
+            row_updated[56*j +: 56] = counter;
           end
         end
         row_updated[ROW_DIRTY] = 1'b1;
       end
+    endcase
+  end
+
+  // WALK WRITE DATA
+  // A walk write is formed from row_q, counter and line while it waits for its bank. None of them
+  // changes before the grant, because the walk issues nothing else meanwhile and the fill engine is
+  // held while a walk access is pending.
+  always_comb begin
+    access_data = '0;
+    case (access_source)
+      WRITE_ROW: access_data = row_updated;
+      WRITE_NODE: begin
+        access_data[447:0] = line[447:0];
+        access_data[ROW_TAG +: 16] = node_tag(node_level, node_idx);
+        access_data[ROW_VALID] = 1'b1;
+      end
+      default: access_data = '0;
     endcase
   end
 
@@ -883,6 +907,7 @@ module mee_tree_seq (
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_set <= '0;
+      access_source <= WRITE_ZERO;
       mem_valid <= 1'b0;
       mem_write <= 1'b0;
       mem_addr <= '0;
@@ -1099,7 +1124,7 @@ module mee_tree_seq (
             counter <= row_slot_next;
             access_valid <= 1'b1;
             access_write <= 1'b1;
-            access_data <= row_updated;
+            access_source <= WRITE_ROW;
             state <= cur_dirty ? EV_MAC : EV_INV;
           end
         end
@@ -1133,7 +1158,7 @@ module mee_tree_seq (
             access_valid <= 1'b1;
             access_write <= 1'b1;
             access_set <= node_set(cur_level, cur_idx);
-            access_data <= '0;
+            access_source <= WRITE_ZERO;
             state <= EV_NEXT;
           end
         end
@@ -1189,10 +1214,7 @@ module mee_tree_seq (
             access_valid <= 1'b1;
             access_write <= 1'b1;
             access_set <= node_set(node_level, node_idx);
-            access_data <= '0;
-            access_data[447:0] <= line[447:0];
-            access_data[ROW_TAG +: 16] <= node_tag(node_level, node_idx);
-            access_data[ROW_VALID] <= 1'b1;
+            access_source <= WRITE_NODE;
             state <= node_is_top(node_level) ? INS_NEXT : INS_PAR2_RD;
           end
         end
@@ -1211,19 +1233,22 @@ module mee_tree_seq (
           if (row_ready) begin
             access_valid <= 1'b1;
             access_write <= 1'b1;
-            access_data <= row_updated;
+            access_source <= WRITE_ROW;
             state <= INS_NEXT;
           end
         end
 
+        // The node's tag in a pending install write comes from node_level and node_idx.
         INS_NEXT: begin
-          if (node_level == target_level) begin
-            state <= TARGET_DONE;
-          end else begin
-            parent_counter <= row_counter(line, 3'(path_index(node_level - 4'd1, target_index)));
-            node_level <= node_level - 4'd1;
-            node_idx <= path_index(node_level - 4'd1, target_index);
-            state <= INS_OCC_RD;
+          if (!access_valid) begin
+            if (node_level == target_level) begin
+              state <= TARGET_DONE;
+            end else begin
+              parent_counter <= row_counter(line, 3'(path_index(node_level - 4'd1, target_index)));
+              node_level <= node_level - 4'd1;
+              node_idx <= path_index(node_level - 4'd1, target_index);
+              state <= INS_OCC_RD;
+            end
           end
         end
 
@@ -1321,7 +1346,7 @@ module mee_tree_seq (
             counter <= row_slot_next;
             access_valid <= 1'b1;
             access_write <= 1'b1;
-            access_data <= row_updated;
+            access_source <= WRITE_ROW;
             state <= BM_MAC2;
           end
         end
