@@ -274,6 +274,7 @@ module mee_tree_fill #(
   logic [15:0]                        install_tag;
   logic                               verified;
   logic [63:0]                        buffer_expect [BUFFERS];  // pad and line MAC, taken when the hash starts
+  logic [63:0]                        expect_next;
   logic [BUFFER_W-1:0]                result_buffer;
   logic                               result_valid;   // hash results are registered before use
   logic [63:0]                        result_hash;
@@ -701,6 +702,9 @@ module mee_tree_fill #(
     assign wb_hash[e] = hash;
   end
 
+  // One hash starts at a time, so a single pad select serves every buffer.
+  assign expect_next = slot_pad[buffer_owner[buffer_hash_index]] ^ buffer_line[buffer_hash_index][511:448];
+
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_expect
     logic gated_clk;
     logic [63:0] value;
@@ -716,7 +720,7 @@ module mee_tree_fill #(
       if (!rst_n || clear) begin
         value <= '0;
       end else begin
-        value <= slot_pad[buffer_owner[b]] ^ buffer_line[b][511:448];
+        value <= expect_next;
       end
     end
 
