@@ -18,7 +18,7 @@ include checks.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 lint:
 	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module mee_top rtl/mee_pkg.sv $(filter-out rtl/mee_pkg.sv,$(RTL))
+	  --top-module mee_top rtl/mee_pkg.sv $(filter-out rtl/mee_pkg.sv,$(RTL)) $(wildcard tb/models/*.v)
 
 # PROTOCOL MODELS (outside CI)
 model:
