@@ -44,29 +44,54 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the input of the nearest leaf
+# buffer of its root. A macro hung straight on a leaf net took a long unbuffered wire, which
+# clocked it 260 ps after the registers of that leaf and failed hold on every input.
+set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
-  lassign [inst_center [$iterm getInst]] x y
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance {}
   foreach leaf $leaf_nets {
     lassign $leaf net leaf_root sinks
     if {$leaf_root ne $root} continue
-    foreach sink $sinks {
-      lassign [inst_center $sink] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [inst_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
   if {$best eq {}} {
-    error "post_cts: no register leaf of $root for [[$iterm getInst] getName]"
+    error "post_cts: no register leaf of $root for [$macro getName]"
   }
-  $iterm connect $best
-  puts "post_cts: [[$iterm getInst] getName] on [$best getName]"
+  set feed [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $clock_buffer "sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "sram_clknet_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, just outside the macro's halo on the side that the pin faces
+  set box [$macro getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 4000}]
+  } else {
+    set x [expr {[$box xMax] + 3000}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: [$macro getName] on sram_clknet_$count from [$best getName], [expr {$best_distance / 1000.0}] um away"
+  incr count
 }
+global_connect
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints measure only
 # once the tree stands, so they are read again before the repair that the stock step would do.
