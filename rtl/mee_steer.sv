@@ -58,14 +58,14 @@ module mee_steer (
 
   import mee_pkg::*;
 
-  localparam int POOL_DEPTH = 96;           // pending requests of all slices, see the sizing notes
+  localparam int POOL_DEPTH = 96;           // answered versions of all slices, see the sizing notes
   localparam int POOL_W = $clog2(POOL_DEPTH);
   localparam int POOL_COUNT_W = $clog2(POOL_DEPTH + 1);
   localparam int VERSION_DEPTH = 8;         // version requests not yet taken by the tree
   localparam int VERSION_COUNT_W = $clog2(VERSION_DEPTH + 1);
   localparam int FLIGHT_DEPTH = 8;          // version requests in the tree
   localparam int FLIGHT_COUNT_W = $clog2(FLIGHT_DEPTH + 1);
-  localparam int UNREAD_W = $clog2(POOL_DEPTH + 1);
+  localparam int UNREAD_W = 7;              // issued requests of one slice without a context
   localparam int QUEUE_COUNT_W = $clog2(FAB_REQ_DEPTH + 1);
 
   typedef struct packed {
@@ -160,14 +160,13 @@ module mee_steer (
   logic head_beat;                          // second beat of a write is next
   logic head_last;
   logic head_blocked;
-  logic pool_room;
   logic issue;
 
   assign head_slice = head.addr[7:6];
   assign head_last = !head.write || head_beat;
   assign head_blocked = rekey_hold && (head.key_id == rekey_key_id) && !head_beat;
   assign issue = head_valid && req_credit_ok[head_slice] && slice_up[head_slice] && !head_blocked
-                 && ((pool_room && version_room) || !head_last);
+                 && (version_room || !head_last);
   assign head_done = issue && head_last;
   assign req_send = issue ? (4'b0001 << head_slice) : 4'b0000;
 
@@ -197,15 +196,14 @@ module mee_steer (
   // Versions are asked for in issue order over all slices, so that the tree sees the fabric's own
   // order. A stream in address order then stays one ascending run, which the tree fetches ahead.
   typedef struct packed {
-    logic              write;
-    logic [26:0]       addr;
-    logic [6:0]        key_id;
-    logic [POOL_W-1:0] index;
+    logic        write;
+    logic [26:0] addr;
+    logic [6:0]  key_id;
   } version_t;
 
   typedef struct packed {
-    logic [6:0]        key_id;
-    logic [POOL_W-1:0] index;
+    logic [6:0]  key_id;
+    logic [1:0]  slice;
   } flight_t;
 
   version_t version_entry;
@@ -215,11 +213,15 @@ module mee_steer (
   logic [VERSION_COUNT_W-1:0] version_count;
   logic ver_sent;
   logic flight_room;
+  logic push;
+
+  // A request asks for its version with its last beat, so its key is never read before the slice
+  // holds the whole write and reports it to a rekey.
+  assign push = issue && head_last;
 
   assign version_entry.write = head.write;
   assign version_entry.addr = head.addr;
   assign version_entry.key_id = head.key_id;
-  assign version_entry.index = alloc_index;
   assign version_room = (version_count != VERSION_COUNT_W'(VERSION_DEPTH));
 
   mee_queue #(
@@ -250,7 +252,7 @@ module mee_steer (
   logic answer_take;
 
   assign flight_entry.key_id = version_head.key_id;
-  assign flight_entry.index = version_head.index;
+  assign flight_entry.slice = version_head.addr[7:6];
 
   mee_shift_queue #(
     .WIDTH($bits(flight_t)),
@@ -266,12 +268,14 @@ module mee_steer (
     .count(flight_count));
 
   assign flight_room = (flight_count != FLIGHT_COUNT_W'(FLIGHT_DEPTH));
-  assign ver_rsp_ready = flight_valid;
-  assign answer_take = ver_rsp_valid && flight_valid;
+  assign ver_rsp_ready = flight_valid && alloc_valid;
+  assign answer_take = ver_rsp_valid && ver_rsp_ready;
 
-  // The answer is written into its pool entry one cycle later, from flops.
+  // An answer takes a free pool entry when it comes and is written there one cycle later, from
+  // flops, together with the link to its slice's list.
   logic answer_valid;
   logic [POOL_W-1:0] answer_index;
+  logic [1:0] answer_slice;
   logic [6:0] answer_key_id;
   logic [55:0] answer_version;
   logic answer_error;
@@ -285,28 +289,26 @@ module mee_steer (
   end
 
   always_ff @(posedge clk) begin
-    answer_index <= flight_head.index;
+    answer_index <= alloc_index;
+    answer_slice <= flight_head.slice;
     answer_key_id <= flight_head.key_id;
     answer_version <= ver_rsp_version;
     answer_error <= ver_rsp_error;
   end
 
   // PENDING POOL
-  // Issued requests wait for their context in one pool shared by the slices, as a linked list
+  // Answered versions wait for their slice in one pool shared by the slices, as a linked list
   // per slice in issue order. A slice takes contexts only as fast as it encrypts, so a backlog in
   // one slice never holds up another's, and the pool only needs to hold the sum of the backlogs
-  // that a stream in address order leaves, not four times the largest one.
+  // that a stream in address order leaves, not four times the largest one. While the pool is
+  // full the tree holds its answers and the version queue fills behind them.
   logic [63:0] pool_answer [POOL_DEPTH];      // {key ID, error, version}
-  logic [POOL_DEPTH-1:0] pool_ready;        // the version has come back
-  logic [POOL_DEPTH-1:0] ready_now;         // including the version written this cycle
   logic [POOL_W-1:0] pool_next [POOL_DEPTH];
   logic [POOL_DEPTH-1:0] pool_free;
   logic [POOL_W-1:0] alloc_index;
   logic [3:0][POOL_W-1:0] list_head;
   logic [3:0][POOL_W-1:0] list_tail;
   logic [3:0][POOL_COUNT_W-1:0] list_count;
-  logic [3:0] head_ready;
-  logic push;
   logic [3:0] ctx_credit_ok;
   logic [3:0] ctx_grant;
   logic [3:0] ctx_request;
@@ -316,23 +318,15 @@ module mee_steer (
   logic [POOL_W-1:0] pop_index;
   logic [POOL_W-1:0] pop_next;
 
-  // A request joins the pool with its last beat, so its key is never read before the slice holds
-  // the whole write and reports it to a rekey.
-  assign push = issue && head_last;
-  assign pool_room = alloc_valid;
-
   // The two lowest free entries are found from flops, and the next entry to fill is picked
-  // from them with the push alone, so the issue decision reaches only a small multiplexer.
+  // from them with the answer alone, so the tree's valid reaches only a small multiplexer.
   // The list links and the frees of read entries follow one cycle later from flops. An entry
-  // freed in the cycle of a push that takes the last one is found a cycle later.
+  // freed in the cycle of an answer that takes the last one is found a cycle later.
   logic [POOL_DEPTH-1:0] alloc_onehot;
   logic alloc_valid;
   logic [POOL_DEPTH-1:0] first_free;
   logic [POOL_DEPTH-1:0] second_free;
   logic [POOL_DEPTH-1:0] alloc_next;
-  logic push_q;
-  logic [1:0] push_slice_q;
-  logic [POOL_W-1:0] push_index_q;
   logic free_q;
   logic [POOL_W-1:0] free_index_q;
 
@@ -356,48 +350,32 @@ module mee_steer (
     end
   end
 
-  logic alloc_first;                        // the next push takes the lowest free entry
+  logic alloc_first;                        // the next answer takes the lowest free entry
 
   assign alloc_first = (first_free == alloc_onehot);
-  assign alloc_next = (push && alloc_first) ? second_free : first_free;
+  assign alloc_next = (answer_take && alloc_first) ? second_free : first_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_free <= '1;
-      pool_ready <= '0;
       alloc_onehot <= POOL_DEPTH'(1);
       alloc_valid <= 1'b1;
-      push_q <= 1'b0;
       free_q <= 1'b0;
     end else begin
       for (int i = 0; i < POOL_DEPTH; i++) begin
-        if (push && alloc_onehot[i]) begin
+        if (answer_take && alloc_onehot[i]) begin
           pool_free[i] <= 1'b0;
         end else if (free_q && (free_index_q == POOL_W'(i))) begin
           pool_free[i] <= 1'b1;
         end
-        if (push && alloc_onehot[i]) begin
-          pool_ready[i] <= 1'b0;
-        end else if (answer_valid && (answer_index == POOL_W'(i))) begin
-          pool_ready[i] <= 1'b1;
-        end
       end
       alloc_onehot <= alloc_next;
-      alloc_valid <= (push && alloc_first) ? (|second_free) : (|first_free);
-      push_q <= push;
+      alloc_valid <= (answer_take && alloc_first) ? (|second_free) : (|first_free);
       free_q <= pop_valid;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < POOL_DEPTH; i++) begin
-      ready_now[i] = pool_ready[i] || (answer_valid && (answer_index == POOL_W'(i)));
-    end
-  end
-
   always_ff @(posedge clk) begin
-    push_slice_q <= head_slice;
-    push_index_q <= alloc_index;
     free_index_q <= pop_index;
   end
 
@@ -410,7 +388,6 @@ module mee_steer (
     end
   end
 
-  // An entry takes its key ID and version when the answer for it comes.
   for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_pool
     logic answer_clk;
     logic [63:0] answer;
@@ -431,8 +408,8 @@ module mee_steer (
   // Links
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_DEPTH; i++) begin
-      if (push_q && (list_count[push_slice_q] != '0) && (list_tail[push_slice_q] == POOL_W'(i))) begin
-        pool_next[i] <= push_index_q;
+      if (answer_valid && (list_count[answer_slice] != '0) && (list_tail[answer_slice] == POOL_W'(i))) begin
+        pool_next[i] <= answer_index;
       end
     end
   end
@@ -445,28 +422,15 @@ module mee_steer (
   for (genvar s = 0; s < 4; s++) begin : g_list
     logic pushed;
     logic popping;
-    logic head_moved;
     logic [POOL_COUNT_W-1:0] count_next;
     logic waiting;                          // entries left to grant, kept as a flop
 
-    assign pushed = push_q && (push_slice_q == 2'(s));
+    // An entry joins its list in the cycle in which it is written, so every listed entry holds
+    // its answer by the time it can be granted.
+    assign pushed = answer_valid && (answer_slice == 2'(s));
     assign popping = pop_valid && (pop_slice == 2'(s));
 
-    // The head's version flag is taken into a flop, together with a version written in the same
-    // cycle, so a grant starts from flops alone. The flop is not used in the cycle after the head
-    // has moved, when it still belongs to the old head.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        head_ready[s] <= 1'b0;
-        head_moved <= 1'b0;
-      end else begin
-        head_ready[s] <= ready_now[list_head[s]];
-        head_moved <= (pushed && (list_count[s] == '0)) || popping;
-      end
-    end
-
-    assign ctx_request[s] = waiting && head_ready[s] && !head_moved && ctx_credit_ok[s]
-                            && !popping && !key_rd_block_ahead;
+    assign ctx_request[s] = waiting && ctx_credit_ok[s] && !popping && !key_rd_block_ahead;
 
     assign count_next = list_count[s] + POOL_COUNT_W'(pushed) - POOL_COUNT_W'(ctx_grant[s]);
 
@@ -480,12 +444,12 @@ module mee_steer (
         waiting <= 1'b0;
       end else begin
         if (pushed && (list_count[s] == '0)) begin
-          list_head[s] <= push_index_q;
+          list_head[s] <= answer_index;
         end else if (popping) begin
           list_head[s] <= pop_next;
         end
         if (pushed) begin
-          list_tail[s] <= push_index_q;
+          list_tail[s] <= answer_index;
         end
         list_count[s] <= count_next;
         waiting <= (count_next != '0);
@@ -544,19 +508,19 @@ module mee_steer (
   end
 
   // KEY READ
-  // The pool entry is read into flops, the key is read from them in the next cycle, and the
-  // context flops follow one cycle later with the key. A grant is held off when the key table's
-  // macros may be written in the cycle of its key read.
+  // The entry's key ID is read into flops, the key is read from them in the next cycle, and the
+  // context flops follow one cycle later with the key. The version goes from the entry straight
+  // into the context flops, since an entry is not written again until two cycles after that.
+  // A grant is held off when the key table's macros may be written in the cycle of its key read.
   logic [3:0] ctx_send;
   logic read_valid;
   logic [1:0] read_slice;
+  logic [POOL_W-1:0] read_index;
   logic [6:0] read_key_id;
-  logic [55:0] read_version;
-  logic read_error;
   logic stage_valid;
   logic [1:0] stage_slice;
-  logic [55:0] stage_version;
-  logic stage_error;
+  logic [POOL_W-1:0] stage_index;
+  logic [63:0] stage_answer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -570,11 +534,13 @@ module mee_steer (
 
   always_ff @(posedge clk) begin
     read_slice <= pop_slice;
-    {read_key_id, read_error, read_version} <= pool_answer[pop_index];
+    read_index <= pop_index;
+    read_key_id <= pool_answer[pop_index][63:57];
     stage_slice <= read_slice;
-    stage_version <= read_version;
-    stage_error <= read_error;
+    stage_index <= read_index;
   end
+
+  assign stage_answer = pool_answer[stage_index];
 
   assign ctx_send = read_valid ? (4'b0001 << read_slice) : 4'b0000;
   assign key_rd_en = read_valid;
@@ -595,8 +561,8 @@ module mee_steer (
   end
 
   always_ff @(posedge clk) begin
-    host_ctx_version <= stage_version;
-    host_ctx_error <= stage_error;
+    host_ctx_version <= stage_answer[55:0];
+    host_ctx_error <= stage_answer[56];
   end
 
   // REKEY DRAIN
