@@ -134,11 +134,17 @@ module mee_bitmap_mux (
     end
   end
 
+  // The word flops hold the inverted word, because the library's flops have only an inverted
+  // output, which then drives the slice pins without an inverter.
+  logic [63:0] word_inverted;
+
   always_ff @(posedge clk) begin
     if (bm_rsp_valid && bm_rsp_ready) begin
-      bitmap_rsp_word <= bm_rsp_word;
+      word_inverted <= ~bm_rsp_word;
       bitmap_rsp_error <= bm_rsp_error;
     end
   end
+
+  assign bitmap_rsp_word = ~word_inverted;
 
 endmodule

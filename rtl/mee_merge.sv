@@ -184,8 +184,11 @@ module mee_merge (
 
   // Fabric response flops
   // The payload flops load in every cycle from a one-hot selection, which gives zeros when
-  // nothing is granted and for responses without data.
+  // nothing is granted and for responses without data. The data flops hold the inverted line,
+  // because the library's flops have only an inverted output, which then drives the pins
+  // without an inverter. The other wide port flops of the merge do the same.
   logic [511:0] fab_data_next;
+  logic [511:0] fab_data_inverted;
   logic [7:0] fab_id_next;
   logic [1:0] fab_status_next;
 
@@ -215,8 +218,10 @@ module mee_merge (
   always_ff @(posedge clk) begin
     fab_rsp_id <= fab_id_next;
     fab_rsp_status <= fab_status_next;
-    fab_rsp_data <= fab_data_next;
+    fab_data_inverted <= ~fab_data_next;
   end
+
+  assign fab_rsp_data = ~fab_data_inverted;
 
   // SOUTH REQUESTS
 
@@ -305,6 +310,8 @@ module mee_merge (
   logic [8:0] dram_id_next;
   logic [511:0] dram_data_next;
   logic [63:0] dram_meta_next;
+  logic [511:0] dram_data_inverted;
+  logic [63:0] dram_meta_inverted;
 
   always_comb begin
     dram_write_next = south_grant[4] && tree_mem_req_write;
@@ -335,9 +342,12 @@ module mee_merge (
     dram_req_write <= dram_write_next;
     dram_req_addr <= dram_addr_next;
     dram_req_id <= {generation, dram_id_next};
-    dram_req_data <= dram_data_next;
-    dram_req_meta <= dram_meta_next;
+    dram_data_inverted <= ~dram_data_next;
+    dram_meta_inverted <= ~dram_meta_next;
   end
+
+  assign dram_req_data = ~dram_data_inverted;
+  assign dram_req_meta = ~dram_meta_inverted;
 
   // Rekey flush
   // Every line that a slice has handed over when the flush starts leaves ahead of later ones,
@@ -480,13 +490,14 @@ module mee_merge (
 
   // The response flops load the head in every cycle, and the beat flag picks the half that
   // the slices see. The tree takes the whole line from the same flops.
-  logic [511:0] south_data;
+  logic [511:0] south_inverted;
+  logic [63:0] meta_inverted;
   logic upper_beat;
 
   always_ff @(posedge clk) begin
-    south_data <= head.data;
+    south_inverted <= ~head.data;
     mem_rsp_tag <= head.id[5:0];
-    mem_rsp_meta <= head.meta;
+    meta_inverted <= ~head.meta;
   end
 
   always_ff @(posedge clk) begin
@@ -500,9 +511,10 @@ module mee_merge (
   end
 
   assign mem_rsp_last = upper_beat;
-  assign mem_rsp_data = upper_beat ? south_data[511:256] : south_data[255:0];
+  assign mem_rsp_data = ~(upper_beat ? south_inverted[511:256] : south_inverted[255:0]);
+  assign mem_rsp_meta = ~meta_inverted;
   assign tree_mem_rsp_tag = mem_rsp_tag;
-  assign tree_mem_rsp_data = south_data;
+  assign tree_mem_rsp_data = ~south_inverted;
   assign tree_mem_rsp_meta = mem_rsp_meta;
 
 endmodule

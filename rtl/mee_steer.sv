@@ -183,14 +183,20 @@ module mee_steer (
   end
 
   // The payload flops follow the head in every cycle, because host_req_valid alone marks a beat.
+  // The data flops hold the inverted beat, because the library's flops have only an inverted
+  // output, which then drives the slice pins without an inverter.
+  logic [255:0] req_data_inverted;
+
   always_ff @(posedge clk) begin
     host_req_write <= head.write;
     host_req_last <= head_last;
     host_req_addr <= head.addr;
     host_req_key_id <= head.key_id;
     host_req_id <= head.id;
-    host_req_data <= head_beat ? head.data[511:256] : head.data[255:0];
+    req_data_inverted <= ~(head_beat ? head.data[511:256] : head.data[255:0]);
   end
+
+  assign host_req_data = ~req_data_inverted;
 
   // VERSION REQUESTS
   // Versions are asked for in issue order over all slices, so that the tree sees the fabric's own
@@ -547,23 +553,30 @@ module mee_steer (
   assign key_rd_id = read_key_id;
 
   // CONTEXT OUT
-  // The key flops are reset so that a test_mode entry clears them before any scan shift.
+  // The key flops are reset so that a test_mode entry clears them before any scan shift. Key and
+  // version are held inverted, as the request data is.
+  logic [127:0] ctx_key_inverted;
+  logic [55:0] ctx_version_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_ctx_valid <= '0;
-      host_ctx_key <= '0;
+      ctx_key_inverted <= '1;
     end else begin
       host_ctx_valid <= stage_valid ? (4'b0001 << stage_slice) : 4'b0000;
       if (stage_valid) begin
-        host_ctx_key <= key_rd_key;
+        ctx_key_inverted <= ~key_rd_key;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    host_ctx_version <= stage_answer[55:0];
+    ctx_version_inverted <= ~stage_answer[55:0];
     host_ctx_error <= stage_answer[56];
   end
+
+  assign host_ctx_key = ~ctx_key_inverted;
+  assign host_ctx_version = ~ctx_version_inverted;
 
   // REKEY DRAIN
   // Requests issued before the hold still read the old key. Each slice's number of them is
