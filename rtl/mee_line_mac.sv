@@ -28,9 +28,11 @@ module mee_line_mac (
   logic [63:0] key_square;                  // H^2, valid one cycle after hash_key settles
   logic [63:0] accumulator;
   logic [1:0]  pair_count;
-  logic [63:0] folded;
+  logic [63:0] carried;
+  logic [63:0] carry_product;
   logic [63:0] even_product;
   logic [63:0] odd_product;
+  logic [63:0] word_terms;
   logic [63:0] square;
 
   // HASH KEY SQUARE
@@ -50,10 +52,16 @@ module mee_line_mac (
   end
 
   // HORNER STEP
-  assign folded = (in_first ? 64'b0 : accumulator) ^ in_words[63:0];
+  // The sum is multiplied by H^2 on its own, and both words' products are formed beside it from the
+  // input flops, so the loop holds one multiply and one XOR. That costs a third multiplier and keeps
+  // the one-cycle latency.
+  assign carried = in_first ? 64'b0 : accumulator;
 
-  mee_gf64_mul u_even (.a(folded), .b(key_square), .product(even_product));
+  mee_gf64_mul u_carry (.a(carried), .b(key_square), .product(carry_product));
+  mee_gf64_mul u_even (.a(in_words[63:0]), .b(key_square), .product(even_product));
   mee_gf64_mul u_odd (.a(in_words[127:64]), .b(hash_key), .product(odd_product));
+
+  assign word_terms = even_product ^ odd_product;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +71,7 @@ module mee_line_mac (
     end else begin
       out_valid <= in_valid && !in_first && (pair_count == 2'd3);
       if (in_valid) begin
-        accumulator <= even_product ^ odd_product;
+        accumulator <= carry_product ^ word_terms;
         pair_count <= in_first ? 2'd1 : pair_count + 2'd1;
       end
     end
