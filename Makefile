@@ -75,6 +75,7 @@ ci:
 ci-layout:
 	$(MAKE) placed-slack
 	$(MAKE) check-floorplan
+	$(MAKE) check-bumps
 	$(MAKE) routed-checks
 	$(MAKE) early
 	$(MAKE) equiv

@@ -105,9 +105,9 @@ set core [$block getCoreArea]
 set aspect [expr {[$die dx] / double([$die dy])}]
 lassign [dict get $target aspect] low high
 if {$aspect < $low || $aspect > $high} {
-  fail [format "aspect ratio %.3f outside %.2f to %.2f" $aspect $low $high]
+  fail_or_open floorplan_aspect_$level [format "aspect ratio %.3f outside %.2f to %.2f" $aspect $low $high]
 } else {
-  pass [format "die %.2f x %.2f um, aspect ratio %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect]
+  pass_or_stale floorplan_aspect_$level [format "die %.2f x %.2f um, aspect ratio %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect]
 }
 set cell_area 0.0
 set macro_area 0.0

@@ -1,4 +1,4 @@
-include = "signoff/mee_top.limits.toml"
+include = ["signoff/mee_top.limits.toml", "signoff/mee_top.bumps.toml"]
 design = "designs/mee_top.json"
 
 [files]
