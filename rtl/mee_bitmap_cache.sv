@@ -74,7 +74,8 @@ module mee_bitmap_cache (
   assign ready = !sweeping;
 
   // PIPELINE REGISTERS
-  // Stage A reads the set, stage B takes the macro outputs, stage C decides and holds a miss.
+  // Stage A reads the set, stage B takes the macro outputs and compares the tags, stage C decides
+  // and holds a miss.
   logic        b_valid;
   logic [26:0] b_addr;
   logic        b_write;
@@ -88,17 +89,14 @@ module mee_bitmap_cache (
   logic        c_zero;
   logic [5:0]  c_entry;
   logic [7:0]  c_id;
-  logic [1:0][33:0] c_tag;
+  logic [1:0][33:0] c_tag;                    // current view of the set, kept after the decision
   logic [1:0][63:0] c_word;
+  logic [1:0]  c_hit_way;
+  logic [1:0]  c_bit;                         // the line's bit in each way
   miss_state_t c_state;
   logic        c_victim;
   logic        c_changed;                     // the set was changed by this request's miss
-
-  // Last written set, forwarded to the next lookup whose read came before that write.
-  logic        last_valid;
-  logic [7:0]  last_index;
-  logic [1:0][33:0] last_tag;
-  logic [1:0][63:0] last_word;
+  logic        view_valid;                    // c_tag and c_word hold the last decided set
   logic        write_pending;
 
   // MACRO PORTS
@@ -120,7 +118,7 @@ module mee_bitmap_cache (
     tag_ce = '0;
     tag_we = '0;
     tag_addr = req_addr[15:8];
-    tag_wdata = last_tag;
+    tag_wdata = c_tag;
     if (sweeping) begin
       tag_ce = 2'b11;
       tag_we = 2'b11;
@@ -129,10 +127,10 @@ module mee_bitmap_cache (
     end else if (write_pending) begin
       word_ce = 2'b11;
       word_we = 2'b11;
-      word_addr = last_index;
+      word_addr = c_addr[15:8];
       tag_ce = 2'b11;
       tag_we = 2'b11;
-      tag_addr = last_index;
+      tag_addr = c_addr[15:8];
     end else if (lookup_fire) begin
       word_ce = 2'b11;
       tag_ce = 2'b11;
@@ -147,7 +145,7 @@ module mee_bitmap_cache (
       .ce(word_ce[w]),
       .we(word_we[w]),
       .addr(word_addr),
-      .wdata(last_word[w]),
+      .wdata(c_word[w]),
       .rdata(word_rdata[w]),
       .bist_en(bist_en),
       .bist_we(bist_we),
@@ -173,52 +171,47 @@ module mee_bitmap_cache (
       .bist_fail(bist_fail[2+w]));
   end
 
+  // TAG COMPARE
+  // A lookup that reads the set decided just before it takes that set from stage C, because the
+  // decision's write reaches the macros only in the cycle after. The compare is registered here
+  // so that the decision in C starts from flops.
+  logic             b_forward;
+  logic [1:0][33:0] b_tag;
+  logic [1:0][63:0] b_word;
+  logic [1:0]       b_hit_way;
+  logic [1:0]       b_bit;
+
+  assign b_forward = view_valid && (c_addr[15:8] == b_addr[15:8]);
+  assign b_tag = b_forward ? c_tag : tag_rdata;
+  assign b_word = b_forward ? c_word : word_rdata;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      b_hit_way[w] = b_tag[w][TAG_VALID] && (b_tag[w][10:0] == b_addr[26:16]);
+      b_bit[w] = b_word[w][b_addr[5:0]];
+    end
+  end
+
   // DECISION
-  logic [1:0][33:0] view_tag;
-  logic [1:0][63:0] view_word;
   logic [10:0] page_tag;
   logic [7:0]  page_set;
-  logic [1:0]  hit_way;
   logic        hit;
   logic        way;
-  logic [63:0] line_mask;
-  logic [63:0] hit_word;
-  logic [63:0] new_word;
   logic        known_zero;
+  logic        bit_changes;
   logic [1:0]  decide_kind;
   logic        decide_done;
   logic        error_done;
   logic        complete;
   logic        victim;
-  logic [1:0][33:0] updated_tag;
-  logic [1:0][63:0] updated_word;
   logic        set_changed;
 
   assign page_tag = c_addr[26:16];
   assign page_set = c_addr[15:8];
-
-  always_comb begin
-    if (last_valid && last_index == page_set) begin
-      view_tag = last_tag;
-      view_word = last_word;
-    end else begin
-      view_tag = c_tag;
-      view_word = c_word;
-    end
-  end
-
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      hit_way[w] = view_tag[w][TAG_VALID] && (view_tag[w][10:0] == page_tag);
-    end
-  end
-
-  assign hit = |hit_way;
-  assign way = hit_way[1];
-  assign line_mask = 64'b1 << c_addr[5:0];
-  assign hit_word = view_word[way];
-  assign known_zero = |(hit_word & line_mask);
-  assign new_word = !c_write ? hit_word : c_zero ? (hit_word | line_mask) : (hit_word & ~line_mask);
+  assign hit = |c_hit_way;
+  assign way = c_hit_way[1];
+  assign known_zero = way ? c_bit[1] : c_bit[0];
+  assign bit_changes = c_write && (known_zero != c_zero);
 
   always_comb begin
     if (c_write) begin
@@ -231,18 +224,7 @@ module mee_bitmap_cache (
   assign decide_done = c_valid && (c_state == DECIDE) && hit && (decide_kind != KIND_ZERO_READ || res_space);
   assign error_done = c_valid && (c_state == WAIT) && bm_rsp_valid && bm_rsp_error;
   assign complete = decide_done || error_done;
-
-  always_comb begin
-    updated_tag = view_tag;
-    updated_word = view_word;
-    updated_word[way] = new_word;
-    if (new_word != hit_word) begin
-      updated_tag[way][TAG_DIRTY] = 1'b1;
-    end
-    updated_tag[0][TAG_LRU] = !way;
-  end
-
-  assign set_changed = (updated_word[way] != hit_word) || (view_tag[0][TAG_LRU] != !way) || c_changed;
+  assign set_changed = bit_changes || (c_tag[0][TAG_LRU] != !way) || c_changed;
 
   assign res_valid = complete;
   assign res_kind = error_done ? KIND_ERROR : decide_kind;
@@ -279,18 +261,18 @@ module mee_bitmap_cache (
   logic [2:0] credits;
   logic       send;
 
-  assign victim = !view_tag[0][TAG_VALID] ? 1'b0 : !view_tag[1][TAG_VALID] ? 1'b1 : view_tag[0][TAG_LRU];
+  assign victim = !c_tag[0][TAG_VALID] ? 1'b0 : !c_tag[1][TAG_VALID] ? 1'b1 : c_tag[0][TAG_LRU];
 
   always_comb begin
     bm_req_valid = 1'b0;
     bm_req_write = 1'b0;
     bm_req_page = c_addr[26:6];
-    bm_req_word = view_word[c_victim];
+    bm_req_word = c_word[c_victim];
     if (c_valid && credits != 3'd0) begin
       if (c_state == WRITEBACK) begin
         bm_req_valid = 1'b1;
         bm_req_write = 1'b1;
-        bm_req_page = {view_tag[c_victim][10:0], page_set, c_addr[7:6]};
+        bm_req_page = {c_tag[c_victim][10:0], page_set, c_addr[7:6]};
       end else if (c_state == FILL) begin
         bm_req_valid = 1'b1;
       end
@@ -308,6 +290,9 @@ module mee_bitmap_cache (
     end
   end
 
+  // STAGE C
+  // The view of the set follows every change that the request makes, and the macros take it in
+  // the cycle after the decision.
   always_ff @(posedge clk) begin
     if (!rst_n || sweep_start) begin
       c_valid <= 1'b0;
@@ -318,9 +303,12 @@ module mee_bitmap_cache (
       c_id <= '0;
       c_tag <= '0;
       c_word <= '0;
+      c_hit_way <= '0;
+      c_bit <= '0;
       c_state <= DECIDE;
       c_victim <= 1'b0;
       c_changed <= 1'b0;
+      view_valid <= 1'b0;
     end else if (b_valid) begin
       c_valid <= 1'b1;
       c_addr <= b_addr;
@@ -328,24 +316,38 @@ module mee_bitmap_cache (
       c_zero <= b_zero;
       c_entry <= b_entry;
       c_id <= b_id;
-      c_tag <= tag_rdata;
-      c_word <= word_rdata;
+      c_tag <= b_tag;
+      c_word <= b_word;
+      c_hit_way <= b_hit_way;
+      c_bit <= b_bit;
       c_state <= DECIDE;
       c_changed <= 1'b0;
-    end else if (complete) begin
+      view_valid <= 1'b1;
+    end else if (decide_done) begin
+      c_valid <= 1'b0;
+      if (c_write) begin
+        c_word[way][c_addr[5:0]] <= c_zero;
+      end
+      if (bit_changes) begin
+        c_tag[way][TAG_DIRTY] <= 1'b1;
+      end
+      c_tag[0][TAG_LRU] <= !way;
+    end else if (error_done) begin
       c_valid <= 1'b0;
     end else if (c_valid) begin
       case (c_state)
         DECIDE: begin
           if (!hit) begin
             c_victim <= victim;
-            c_state <= (view_tag[victim][TAG_VALID] && view_tag[victim][TAG_DIRTY]) ? WRITEBACK : FILL;
+            c_state <= (c_tag[victim][TAG_VALID] && c_tag[victim][TAG_DIRTY]) ? WRITEBACK : FILL;
           end
         end
         WRITEBACK: begin
           if (send) begin
             c_state <= FILL;
             c_changed <= 1'b1;
+            c_tag[c_victim][TAG_VALID] <= 1'b0;
+            c_tag[c_victim][TAG_DIRTY] <= 1'b0;
           end
         end
         FILL: begin
@@ -357,47 +359,23 @@ module mee_bitmap_cache (
           if (bm_rsp_valid) begin
             c_state <= DECIDE;
             c_changed <= 1'b1;
+            c_tag[c_victim][10:0] <= page_tag;
+            c_tag[c_victim][TAG_VALID] <= 1'b1;
+            c_tag[c_victim][TAG_DIRTY] <= 1'b0;
+            c_word[c_victim] <= bm_rsp_word;
+            c_hit_way <= c_victim ? 2'b10 : 2'b01;
+            c_bit[c_victim] <= bm_rsp_word[c_addr[5:0]];
           end
         end
       endcase
     end
   end
 
-  // SET UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n || sweep_start) begin
-      last_valid <= 1'b0;
-      last_index <= '0;
-      last_tag <= '0;
-      last_word <= '0;
       write_pending <= 1'b0;
     end else begin
-      write_pending <= 1'b0;
-      if (decide_done) begin
-        last_valid <= 1'b1;
-        last_index <= page_set;
-        last_tag <= updated_tag;
-        last_word <= updated_word;
-        write_pending <= set_changed;
-      end else if (error_done) begin
-        write_pending <= c_changed;
-      end else if (c_valid && c_state == WRITEBACK && send) begin
-        last_valid <= 1'b1;
-        last_index <= page_set;
-        last_tag <= view_tag;
-        last_word <= view_word;
-        last_tag[c_victim][TAG_VALID] <= 1'b0;
-        last_tag[c_victim][TAG_DIRTY] <= 1'b0;
-      end else if (c_valid && c_state == WAIT && bm_rsp_valid) begin
-        last_valid <= 1'b1;
-        last_index <= page_set;
-        last_tag <= view_tag;
-        last_word <= view_word;
-        last_tag[c_victim][10:0] <= page_tag;
-        last_tag[c_victim][TAG_VALID] <= 1'b1;
-        last_tag[c_victim][TAG_DIRTY] <= 1'b0;
-        last_word[c_victim] <= bm_rsp_word;
-      end
+      write_pending <= decide_done ? set_changed : error_done && c_changed;
     end
   end
 
