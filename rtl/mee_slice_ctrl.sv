@@ -415,9 +415,12 @@ module mee_slice_ctrl
   logic [1:0]  cs_seq;
   logic [1:0]  cs_block;
   logic [5:0]  cs_entry;
-  logic        cs_has;
+  logic [5:0]  cs_load_entry;               // entry that the head registers take next
+  logic        cs_loaded;                   // head registers hold the entry at the crypto pointer
   logic [1:0]  cs_kind;
   logic        cs_write;
+  logic [7:0]  cs_id;
+  logic        cs_has;
   logic        cs_start;
   logic        cs_answer;                   // answered without AES work
   logic        cs_last_block;
@@ -434,9 +437,33 @@ module mee_slice_ctrl
   logic        answer_pop;
 
   assign cs_entry = crypto_ptr[5:0];
-  assign cs_has = (cs_state == CS_IDLE) && (crypto_ptr != decided_ptr) && (ctx_count != 4'd0);
-  assign cs_kind = header_kind[cs_entry];
-  assign cs_write = header_write[cs_entry];
+
+  // HEAD REGISTERS
+  // The kind, write flag and id of the head entry come from registers, so that the answer and
+  // order table updates start from flops. They load the next entry while a line's blocks go out,
+  // so only an answered request costs the sequencer an idle cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cs_load_entry <= '0;
+      cs_loaded <= 1'b0;
+      cs_kind <= KIND_NORMAL;
+      cs_write <= 1'b0;
+      cs_id <= '0;
+    end else begin
+      cs_loaded <= !free_cs;
+      if (free_cs || cs_start) begin
+        cs_load_entry <= cs_entry + 6'd1;
+      end
+      cs_kind <= header_kind[cs_load_entry];
+      if (bc_res_valid && bc_res_entry == cs_load_entry) begin
+        cs_kind <= bc_res_kind;
+      end
+      cs_write <= header_write[cs_load_entry];
+      cs_id <= header_id[cs_load_entry];
+    end
+  end
+
+  assign cs_has = cs_loaded && (cs_state == CS_IDLE) && (crypto_ptr != decided_ptr) && (ctx_count != 4'd0);
   assign cs_answer = cs_has && (cs_kind != KIND_ZERO_READ) && (cs_kind != KIND_NORMAL || head_error)
                      && (answer_count != 3'd4) && !send_answer;
   assign cs_start = cs_has && (cs_kind == KIND_NORMAL) && !head_error && lb_pad_available
@@ -449,7 +476,7 @@ module mee_slice_ctrl
   // A write is acknowledged when its last DRAM beat leaves, so that a slice whose requests are all
   // answered holds no work.
   assign answer_push = cs_answer || send_answer;
-  assign answer_push_id = send_answer ? line_id[retire_seq] : header_id[cs_entry];
+  assign answer_push_id = send_answer ? line_id[retire_seq] : cs_id;
   assign answer_push_status = (cs_answer && !(cs_kind == KIND_ZERO_WRITE && !head_error))
                               ? STATUS_INTEGRITY : STATUS_OK;
 
@@ -558,7 +585,7 @@ module mee_slice_ctrl
         line_entry[cs_seq] <= cs_entry;
         line_slot[cs_seq] <= lb_pad_free_slot;
         line_addr[cs_seq] <= header_addr[cs_entry];
-        line_id[cs_seq] <= header_id[cs_entry];
+        line_id[cs_seq] <= cs_id;
         line_taken[cs_seq] <= '0;
         line_stored[cs_seq] <= '0;
       end
