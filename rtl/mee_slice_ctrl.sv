@@ -163,7 +163,7 @@ module mee_slice_ctrl
   logic [5:0]  beat_entry;
   logic        request_done;
   logic [3:0]  withheld;
-  logic [7:0]  window_busy;
+  logic [63:0] window;                      // the eight entries from the allocation pointer on
   logic        credit_back;
 
   assign beat_zero = !(|req_data);
@@ -235,13 +235,16 @@ module mee_slice_ctrl
 
   // A credit goes back only while the eight entries ahead of the allocation pointer are free,
   // so that every beat the top can still send finds an entry and no request beat is ever held.
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      window_busy[k] = busy[6'(alloc_ptr[5:0] + 6'(k))];
+  // The window is a mask that turns with the pointer, to keep the check off the pointer's decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= 64'hFF;
+    end else if (beat_first) begin
+      window <= {window[62:0], window[63]};
     end
   end
 
-  assign credit_back = (withheld != 4'd0) && !(|window_busy);
+  assign credit_back = (withheld != 4'd0) && !(|(busy & window));
   assign req_credit = credit_back;
 
   always_ff @(posedge clk) begin
@@ -384,7 +387,11 @@ module mee_slice_ctrl
       if (ctx_pop) begin
         ctx_read <= ctx_read + 3'd1;
       end
-      ctx_count <= ctx_count + {3'b0, ctx_valid} - {3'b0, ctx_pop};
+      if (ctx_valid && !ctx_pop) begin
+        ctx_count <= ctx_count + 4'd1;
+      end else if (ctx_pop && !ctx_valid) begin
+        ctx_count <= ctx_count - 4'd1;
+      end
     end
   end
 
