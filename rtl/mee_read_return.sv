@@ -101,18 +101,24 @@ module mee_read_return (
         meta_data[i] <= '0;
       end
     end else begin
-      if (queue_push) begin
+      // A beat is written at the write pointer even when it bypasses the queue, so that the wide
+      // write enables depend on beat_valid alone. Credits keep that slot free.
+      if (beat_valid) begin
         queue_data[queue_write] <= beat_data;
         queue_tag[queue_write] <= beat_tag;
         queue_last[queue_write] <= beat_last;
+      end
+      if (queue_push) begin
         queue_write <= queue_write + 3'd1;
       end
       if (queue_pop && !bypass) begin
         queue_read <= queue_read + 3'd1;
       end
       queue_count <= queue_count + {3'b0, queue_push} - {3'b0, queue_pop && !bypass};
-      if (meta_push) begin
+      if (beat_valid && !beat_last) begin
         meta_data[meta_write[1:0]] <= beat_meta;
+      end
+      if (meta_push) begin
         meta_write <= meta_write + 3'd1;
       end
       if (meta_pop && (meta_write != meta_read)) begin
