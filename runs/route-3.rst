@@ -1,0 +1,45 @@
+route-3: the slice with its last RTL timing fixes
+=================================================
+
+``make final-mee_slice views-mee_slice`` ran from the layout inputs of ``dd06678`` on eight
+threads. Against route-2 the RTL has these changes:
+
+- the bitmap cache compares its tags in stage B, so the miss request to the top starts from a
+  register (``c6f66b4``);
+- the slice control loads the head entry's kind, write flag and id a cycle ahead, checks its
+  request credits with a turning mask and counts contexts by select (``f64224e``, ``899d1bf``);
+- the read return writes each DRAM beat at the queue's write pointer (``dd06678``);
+- the line MAC multiplies the running sum by H^2 on its own and forms both word products beside
+  the loop, with a third multiplier (``cd8f35b``).
+
+The flow changed only in the scan enable's input delays and the SRAM clock buffers
+(``a90347a``). Synthesis to the three timing views took 16 minutes.
+
+Results
+-------
+
+=========================  ==============================  ==============================
+figure                     route-2 (``f3aa775``)           route-3
+=========================  ==============================  ==============================
+cells at synthesis         110,576                         117,989
+standard cells, final      130,480                         140,216
+utilization, final         64%                             65.8%
+SLVT share                 25.8%                           15.6%
+clock tree (SS)            insertion 233-237 ps, skew 4.7  insertion 324-334 ps, skew 10.6
+hold buffers (tree, route) 903 and 1,280                   2,072 and 1,056
+global route overflow      590 tracks                      393 tracks
+router DRC, unrouted       0, 0                            0, 0
+setup WNS (SS, extracted)  -40.1 ps, TNS -7.5 ns           +18.0 ps, TNS 0
+hold WNS (SS / FF)         +15.8 / +5.9 ps                 +18.6 / +6.0 ps
+placed WNS (plain tables)  -68.2 ps                        +68.7 ps, hold +24.0 ps
+=========================  ==============================  ==============================
+
+Slack is from ``flow/scripts/report_routed.tcl`` on the router's extracted parasitics. The slice's
+two setup rows leave ``signoff/pending``.
+
+The third multiplier added 7,400 cells. The synthesis estimate's worst path now runs from the
+hash key register through the odd word's multiplier into the accumulator (-29 ps there), and
+the routed layout meets it.
+
+The global route still ends with an overflow of 393 tracks on 393 gcell edges, one track each,
+which detailed routing clears. The target of no overflow before detailed routing is not met.
