@@ -848,18 +848,12 @@ module mee_slice_tb;
 
     $display("requests answered %0d, DRAM writes %0d, DRAM reads %0d, bitmap fills %0d, write-backs %0d",
              answered, mem_writes, mem_reads, fills, writebacks);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL (%0d errors)", errors);
-    end
-    $finish;
-  end
-
-  final begin
+    // The simulator exits with status 0 after $finish, even if a final block calls $fatal.
     if (errors != 0) begin
-      $fatal(1, "slice smoke test failed");
+      $fatal(1, "FAIL (%0d errors)", errors);
     end
+    $display("PASS");
+    $finish;
   end
 
 endmodule
