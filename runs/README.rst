@@ -141,6 +141,50 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 124,457
      -
+   * - top-2
+     - ci-2 placement, flow of ``a90347a``
+     - mee_top
+     - tree and repair, global route stopped
+     -
+     -
+     - +0.8
+     - 1,719,895
+     -
+     - 124,457
+     -
+   * - top-2 B
+     - ``128cbcb``
+     - mee_top
+     - placed in a 160 um spine, global route
+     -
+     -
+     -
+     - 395,731
+     -
+     - 118,060
+     -
+   * - route-3
+     - layout inputs of ``dd06678``
+     - mee_slice
+     - routed, GDS, views
+     - +18.0
+     - 0
+     - +18.6
+     - 393
+     - 0
+     - 117,989
+     -
+   * - route-3
+     - ``26e4f6d``
+     - mee_top
+     - placed, repaired
+     - -124.6
+     - -44,604
+     - +21.8
+     -
+     -
+     - 118,060
+     -
 
 Records
 -------
@@ -155,3 +199,6 @@ Records
 - ``scan-1.rst``: scan flush, key leak and four-state reset on the layout netlists.
 - ``ci-2.rst``: the landing check with the slice routed, and the pending rows it settled.
 - ``top-1.rst``: the top's first clock tree, which ran out of room in the spine for hold repair.
+- ``top-2.rst``: the top's tree with hold repaired, and the global route that the node cache's
+  buses overflow, in the committed spine and in two taller ones.
+- ``route-3.rst``: the slice with its last RTL timing fixes, routed with no setup or hold miss.

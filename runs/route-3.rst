@@ -43,3 +43,21 @@ the routed layout meets it.
 
 The global route still ends with an overflow of 393 tracks on 393 gcell edges, one track each,
 which detailed routing clears. The target of no overflow before detailed routing is not met.
+
+Scan, key leak and reset
+------------------------
+
+``make scan-mee_slice scan-mee_top xstate-mee_top`` ran on the routed slice (``6_final``) and the
+placed top of this run:
+
+- every chain shifts a pattern through: the slice's eight chains of 1,812 and 1,813 flops (14,500
+  scan flops), and at the top chains 32 to 37 of 5,665 and 5,666, 38 of 139 and 39 of 94 (34,226
+  scan flops, 25 plain);
+- after a key load no key, round key, H, tree key or pad shows on ``scan_out``, also with
+  ``scan_en`` raised together with ``test_mode``::
+
+      searched 7 secrets (2460 runs of 32 bits) in 92226 captured bits, 2058 unknown
+      scan_check: PASS: 40 chains shifted, no secret found
+
+- the four-state reset run passes on the RTL and the netlist: no control output is unknown after
+  reset.
