@@ -163,6 +163,15 @@ Second review
      - high
      - The top's scan flops take the gated enable that the slices take (``flow/scripts/scan_swap.tcl``).
      - ``make scan-mee_top``, also with ``scan_en`` raised early
+   * - S8
+     - The plan puts the node cache at both ends of the spine and the tree beside the steering in
+       the middle. Each bank's 512-bit read and write data then cross 100 to 200 um of spine to
+       the tree, next to the slice links. The top's global route overflowed by 1.7 million tracks
+       at 92 um of spine, and by 396,000 at 160 um, with these buses at the head of the report.
+     - high
+     - Not fixed. The tree's row datapath has to sit with each bank, or both banks with the tree.
+       Either changes the RTL and the floorplan, and gets the same review.
+     - ``runs/top-2.rst``; the top's routed check in CI once it routes
 
 Model findings
 --------------
