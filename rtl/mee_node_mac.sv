@@ -28,18 +28,55 @@ module mee_node_mac (
   output logic [5:0]   hash_out_tag
 );
 
-  // Row k of the squaring matrix has a 1 at column i when x^(2i) contributes to x^k.
-  function automatic logic [63:0] square_row(input logic [5:0] k);
+  // Bit k of x^(row + stride * j) mod the field polynomial, for j = 0 to 63. Stride 1 gives a
+  // reduced row of H, stride 2 one of H^2, both as a mask over the bits of the hash key.
+  function automatic logic [63:0] term_mask(input int row, input int k, input int stride);
     logic [63:0] power;
-    logic [63:0] row;
+    logic [63:0] mask;
     power = 64'h1;
-    row = '0;
-    for (int i = 0; i < 64; i++) begin
-      row[i] = power[k];
-      power = {power[62:0], 1'b0} ^ (power[63] ? 64'h1b : 64'h0);
+    mask = '0;
+    for (int n = 0; n < row + stride * 63 + 1; n++) begin
+      if (n >= row && (n - row) % stride == 0) begin
+        mask[(n - row) / stride] = power[k];
+      end
       power = {power[62:0], 1'b0} ^ (power[63] ? 64'h1b : 64'h0);
     end
-    return row;
+    return mask;
+  endfunction
+
+  // A shift by x moves every bit up one place and makes three new bits (1, 3 and 4), so the 64
+  // rows x^i * b mod the polynomial hold only 64 + 63 x 3 = 253 distinct bits. Terms 0 to 63 are
+  // b itself, and the new bits of rows 1 to 63 follow in order.
+  function automatic int term_row(input int n);
+    return n < 64 ? 0 : (n - 64) / 3 + 1;
+  endfunction
+
+  function automatic int term_bit(input int n);
+    if (n < 64) begin
+      return n;
+    end
+    case ((n - 64) % 3)
+      0: return 1;
+      1: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // Term that holds bit k of x^row * b mod the polynomial.
+  function automatic int term_index(input int row, input int k);
+    logic [63:0][7:0] index;
+    logic [63:0][7:0] shifted;
+    for (int m = 0; m < 64; m++) begin
+      index[m] = 8'(m);
+    end
+    for (int i = 1; i <= row; i++) begin
+      shifted = {index[62:0], index[63]};
+      shifted[1] = 8'(64 + 3 * (i - 1));
+      shifted[3] = 8'(65 + 3 * (i - 1));
+      shifted[4] = 8'(66 + 3 * (i - 1));
+      index = shifted;
+    end
+    return int'(index[k]);
   endfunction
 
   logic [127:0] pad_block;
@@ -57,13 +94,17 @@ module mee_node_mac (
 
   logic         feed_valid;
   logic         feed_last;
-  logic [63:0]  feed_odd;                    // B(s-1), multiplied by H
+  logic [63:0]  feed_odd [4];                // B(s-1), four copies
   logic [63:0]  feed_even;                   // A(s)
   logic [63:0]  feed_start;                  // A(0), held while the line runs
 
-  logic [63:0]  key;                         // local copy of H
-  logic [63:0]  key_square;                  // H^2
-  logic [63:0]  square;
+  logic [252:0] key_term_next;
+  logic [252:0] square_term_next;
+  logic [252:0] key_term;                    // reduced rows of H
+  logic [252:0] square_term;                 // reduced rows of H^2
+  logic [63:0]  key_column [64];
+  logic [63:0]  square_column [64];
+
   logic [63:0]  odd_product;
   logic         term_valid;
   logic         term_last;
@@ -149,34 +190,50 @@ module mee_node_mac (
     end
   end
 
+  // B(s-1) is registered four times over, because a single copy drives all 4,096 AND gates of
+  // the odd product and its buffer tree took a fifth of the cycle.
   always_ff @(posedge clk) begin
-    feed_odd <= window[63:0];
+    for (int copy = 0; copy < 4; copy++) begin
+      feed_odd[copy] <= window[63:0];
+    end
     feed_even <= window[127:64];
     if (!running) begin
       feed_start <= hash_line[63:0];
     end
   end
 
-  // HASH KEY COPIES
-  // H and H^2 are registered here, a cycle after hash_key, so that neither multiplier starts from
-  // the register block. H is static while the engine is enabled.
-  for (genvar k = 0; k < 64; k++) begin : g_square
-    localparam logic [63:0] ROW = square_row(6'(k));
-    assign square[k] = ^(hash_key & ROW);
+  // KEY TERMS
+  // The reduced rows of H and H^2 are registered a cycle after hash_key, so that both multipliers
+  // are an AND array and one XOR tree from flops. H is static while the engine is enabled.
+  for (genvar n = 0; n < 253; n++) begin : g_term
+    localparam logic [63:0] KEY_MASK = term_mask(term_row(n), term_bit(n), 1);
+    localparam logic [63:0] SQUARE_MASK = term_mask(term_row(n), term_bit(n), 2);
+    assign key_term_next[n] = ^(hash_key & KEY_MASK);
+    assign square_term_next[n] = ^(hash_key & SQUARE_MASK);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key <= '0;
-      key_square <= '0;
+      key_term <= '0;
+      square_term <= '0;
     end else begin
-      key <= hash_key;
-      key_square <= square;
+      key_term <= key_term_next;
+      square_term <= square_term_next;
+    end
+  end
+
+  for (genvar k = 0; k < 64; k++) begin : g_column
+    for (genvar i = 0; i < 64; i++) begin : g_row
+      localparam int INDEX = term_index(i, k);
+      assign key_column[k][i] = key_term[INDEX];
+      assign square_column[k][i] = square_term[INDEX];
     end
   end
 
   // ODD TERM
-  mee_gf64_mul u_odd (.a(feed_odd), .b(key), .product(odd_product));
+  for (genvar k = 0; k < 64; k++) begin : g_odd
+    assign odd_product[k] = ^(feed_odd[k / 16] & key_column[k]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,7 +255,9 @@ module mee_node_mac (
   // In the cycle of a line's last step, and while no line runs, the accumulator takes A(0) of the
   // next line from feed_start and the tag goes to hash_out. The select sits after the XOR, so the
   // multiplier starts from the accumulator alone.
-  mee_gf64_mul u_loop (.a(accumulator), .b(key_square), .product(loop_product));
+  for (genvar k = 0; k < 64; k++) begin : g_loop
+    assign loop_product[k] = ^(accumulator & square_column[k]);
+  end
 
   assign loop_sum = loop_product ^ term;
 
