@@ -94,7 +94,7 @@ module mee_node_mac (
 
   logic         feed_valid;
   logic         feed_last;
-  logic [63:0]  feed_odd [4];                // B(s-1), four copies
+  logic [63:0]  feed_odd [2];                // B(s-1), two copies
   logic [63:0]  feed_even;                   // A(s)
   logic [63:0]  feed_start;                  // A(0), held while the line runs
 
@@ -190,10 +190,10 @@ module mee_node_mac (
     end
   end
 
-  // B(s-1) is registered four times over, because a single copy drives all 4,096 AND gates of
-  // the odd product and its buffer tree took a fifth of the cycle.
+  // B(s-1) is registered twice, because a single copy drives all 4,096 AND gates of the odd
+  // product and its buffer tree took a fifth of the cycle.
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 4; copy++) begin
+    for (int copy = 0; copy < 2; copy++) begin
       feed_odd[copy] <= window[63:0];
     end
     feed_even <= window[127:64];
@@ -232,7 +232,7 @@ module mee_node_mac (
 
   // ODD TERM
   for (genvar k = 0; k < 64; k++) begin : g_odd
-    assign odd_product[k] = ^(feed_odd[k / 16] & key_column[k]);
+    assign odd_product[k] = ^(feed_odd[k / 32] & key_column[k]);
   end
 
   always_ff @(posedge clk) begin
