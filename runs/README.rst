@@ -185,6 +185,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 118,060
      -
+   * - route-3
+     - ``11cf7ce``
+     - mee_top
+     - placed, repaired
+     - -108.7
+     - -50,962
+     - +23.7
+     -
+     -
+     - 117,693
+     -
 
 Records
 -------

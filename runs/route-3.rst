@@ -61,3 +61,26 @@ placed top of this run:
 
 - the four-state reset run passes on the RTL and the netlist: no control output is unknown after
   reset.
+
+The top on these views
+----------------------
+
+``make place-mee_top`` placed the top on the route-3 slice views, first at ``26e4f6d`` and then
+with the node MAC's registered key rows (``2f3b71c``, ``11cf7ce``):
+
+==========================  =========================  =========================
+figure                      ``26e4f6d``                ``11cf7ce``
+==========================  =========================  =========================
+cells at synthesis          118,060                    117,693
+spine fill                  94.8%                      96.3%
+placed WNS (plain tables)   -124.6 ps                  -108.7 ps
+placed TNS                  -44.6 ns                   -51.0 ns
+hold                        +21.8 ps                   +23.7 ps
+worst path                  ``u_tree.u_mac.key`` to    ``dram_rsp_data`` and
+                            ``u_tree.u_mac.term``      ``dram_rsp_meta`` into the
+                                                       merge's response queue
+==========================  =========================  =========================
+
+The node MAC's products now start from registered key rows and leave the worst paths. The south
+link's inputs are written straight into the response queue's entries across the spine, and their
+250 ps inside the top is not enough there. The top is not routed (``runs/top-2.rst``).
