@@ -84,3 +84,40 @@ worst path                  ``u_tree.u_mac.key`` to    ``dram_rsp_data`` and
 The node MAC's products now start from registered key rows and leave the worst paths. The south
 link's inputs are written straight into the response queue's entries across the spine, and their
 250 ps inside the top is not enough there. The top is not routed (``runs/top-2.rst``).
+
+Sign-off
+--------
+
+The sign-off command ran on this layout with every check but DRC (``--only`` without ``drc``,
+four cores), beside the landing checks. What had finished when this record was written:
+
+===========  ======  ==========================================================================
+check        result  figure or item
+===========  ======  ==========================================================================
+design       pass    14 of 14
+size         pass    2 of 2
+structure    pass    6 of 6
+placement    pass    4 of 4
+grid         pass    7 of 7
+crossings    pass    4 of 4
+lvs          pass    7 of 7, metal and vias traced to the cells' pins, SRAMs as LEF black boxes
+equiv        pass    6 of 6, compared with ``scan_en`` = 0
+timing       open    func: setup +18.6 ps at SS, hold +18.5 ps at SS and +5.9 ps at FF (reports
+                     written, check not finished); bist and shift still running
+===========  ======  ==========================================================================
+
+Our own checks on the command's netlist and SS parasitics:
+
+::
+
+    level         cells      RVT      LVT     SLVT  SLVT %
+    mee_slice    140210    70466    47922    21822    15.6
+    level      clock        sinks  macros    min ps   mean ps    max ps   skew ps
+    mee_slice  clk          14506       6     301.4     319.2     334.1      32.6
+    figure mee_slice die 231.822 x 155.250 um, aspect 1.493 (target 1.50)
+    figure mee_slice utilization 65.8% (cells 17854 um2, macros 5267 um2, core 35159 um2, target 62%)
+
+Flat timing across the hierarchy needs the routed top and was not run.
+
+Not finished: bench, coverage, mutants, gatesim, power, IR drop, routing, and the timing groups
+beyond func. Not run: DRC.
