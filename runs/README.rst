@@ -196,6 +196,28 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 117,693
      -
+   * - grt-1
+     - ``dd06678``
+     - mee_slice
+     - global route, smaller reserves
+     -
+     -
+     -
+     - 25
+     - 285
+     - 117,989
+     -
+   * - top-3
+     - ``11cf7ce``
+     - mee_top
+     - global route of the placement
+     -
+     -
+     -
+     - 1,323,283
+     -
+     - 117,693
+     -
 
 Records
 -------
@@ -213,3 +235,6 @@ Records
 - ``top-2.rst``: the top's tree with hold repaired, and the global route that the node cache's
   buses overflow, in the committed spine and in two taller ones.
 - ``route-3.rst``: the slice with its last RTL timing fixes, routed with no setup or hold miss.
+- ``grt-1.rst``: three attempts at the slice's global-route overflow; the reserves that clear it
+  leave the detailed router short.
+- ``top-3.rst``: where the top's wire goes, against what the spine's horizontal layers hold.
