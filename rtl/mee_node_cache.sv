@@ -8,6 +8,7 @@ module mee_node_cache (
 
   input  logic [1:0]       bank_ce,
   input  logic [1:0]       bank_we,
+  input  logic [1:0]       bank_top,            // the write goes to the top macro alone
   input  logic [1:0][7:0]  bank_row,
   input  logic [1:0][511:0] bank_wdata,
   output logic [1:0][511:0] bank_rdata,
@@ -23,7 +24,7 @@ module mee_node_cache (
   logic       sweeping;
   logic [7:0] sweep_row;
 
-  logic [1:0]       macro_ce;
+  logic [1:0][3:0]  macro_ce;
   logic [1:0]       macro_we;
   logic [1:0][7:0]  macro_row;
   logic [1:0][511:0] macro_wdata;
@@ -48,7 +49,9 @@ module mee_node_cache (
   // PORT MUX
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      macro_ce[b] = sweeping ? rst_n : bank_ce[b];
+      for (int m = 0; m < 4; m++) begin
+        macro_ce[b][m] = sweeping ? rst_n : bank_ce[b] && !(bank_we[b] && bank_top[b] && (m != 3));
+      end
       macro_we[b] = sweeping ? 1'b1 : bank_we[b];
       macro_row[b] = sweeping ? sweep_row : bank_row[b];
       macro_wdata[b] = bank_wdata[b];
@@ -64,7 +67,7 @@ module mee_node_cache (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .ce(macro_ce[b]),
+        .ce(macro_ce[b][m]),
         .we(macro_we[b]),
         .addr(macro_row[b]),
         .wdata(macro_wdata[b][128*m +: 128]),

@@ -1,7 +1,6 @@
 // Fill engine for leaves and their parents, with many fetches in flight ahead of an ascending run.
 module mee_tree_fill #(
   parameter int SLOTS = 12,                  // fetches in flight, one DRAM tag each
-  parameter int BUFFERS = 2,                 // fetched lines waiting for their hash or install
   parameter int LEAF_AHEAD = 24,             // leaves kept installed ahead of the run
   parameter int PAGE_AHEAD = 4,              // leaf parents kept installed ahead of the run
   parameter int WRITE_BACKS = 2              // evicted nodes waiting for their MAC and DRAM write
@@ -34,16 +33,27 @@ module mee_tree_fill #(
   output logic              main_valid,
   output logic              main_write,
   output logic [8:0]        main_set,
-  output logic [511:0]      main_data,
+  output logic [2:0]        main_kind,         // write data: the updated row, a new zero node or zeros
+  output logic [15:0]       main_tag,
+  output logic [85:0]       main_top,          // row bits [469:384] of a write of the top macro alone
   input  logic              main_grant,
   output logic              install_valid,
   output logic [8:0]        install_set,
-  output logic [511:0]      install_data,
+  output logic [15:0]       install_tag,
+  output logic              install_spare,     // the node is the spare line, else the line register
   input  logic              install_grant,
-  input  logic [1:0][511:0] bank_rdata,
-  output logic              parent_load,       // a parent row is read into the shared row register
-  output logic              parent_bank,
-  input  logic [511:0]      parent_row,        // the shared row register
+
+  // shared row and line registers of the sequencer
+  input  logic [469:0]      row_next,          // read data of the bank read a cycle ago
+  input  logic [469:0]      row,               // every row read of the fill engine lands here
+  output logic [2:0]        row_slot,          // counter slot that the row update and select use
+  output logic              row_dirty,         // the evicted child was dirty
+  output logic              row_count_load,    // the counter register takes the slot plus one
+  input  logic [55:0]       row_slot_counter,
+  input  logic [55:0]       row_slot_next,     // the same plus one
+  input  logic [511:0]      line,              // buffer 0 of the fetched lines
+  output logic              line_load,         // a fetch lands in the line register
+  output logic [511:0]      spare_line,        // buffer 1
 
   // DRAM
   output logic              mem_valid,
@@ -51,8 +61,7 @@ module mee_tree_fill #(
   output logic              mem_write,
   output logic [27:0]       mem_addr,
   output logic [5:0]        mem_tag,
-  output logic              mem_load,          // a write-back is taken, its line is mem_load_data
-  output logic [511:0]      mem_load_data,
+  output logic [511:0]      mem_data,
   input  logic              mem_rsp_valid,
   input  logic [5:0]        mem_rsp_tag,
   input  logic [511:0]      mem_rsp_data,
@@ -69,7 +78,9 @@ module mee_tree_fill #(
   output logic              hash_valid,
   input  logic              hash_ready,
   output logic [5:0]        hash_tag,
-  output logic [511:0]      hash_line,
+  output logic              hash_from_wb,      // hash a write-back line, else a fetched line
+  output logic              hash_spare,        // the fetched line is the spare line
+  output logic [447:0]      hash_wb_line,
   input  logic              hash_out_valid,
   input  logic [63:0]       hash_out,
   input  logic [5:0]        hash_out_tag
@@ -82,7 +93,6 @@ module mee_tree_fill #(
   localparam int ROW_CHILDREN = 466;
 
   localparam int SLOT_W = $clog2(SLOTS);
-  localparam int BUFFER_W = $clog2(BUFFERS);
   localparam int WB_W = $clog2(WRITE_BACKS);
 
   // Tag kinds on the DRAM and MAC ports. The walk uses 2'b10 on DRAM and 2'b11 on the MAC.
@@ -124,8 +134,8 @@ module mee_tree_fill #(
     endcase
   endfunction
 
-  function automatic logic row_holds(input logic [511:0] row, input logic [2:0] level, input logic [23:0] index);
-    row_holds = row[ROW_VALID] && (row[ROW_TAG +: 16] == node_tag(level, index));
+  function automatic logic row_holds(input logic [469:0] value, input logic [2:0] level, input logic [23:0] index);
+    row_holds = value[ROW_VALID] && (value[ROW_TAG +: 16] == node_tag(level, index));
   endfunction
 
   typedef enum logic [3:0] {
@@ -162,11 +172,11 @@ module mee_tree_fill #(
   localparam logic [1:0] DEST_P = 2'd1;
   localparam logic [1:0] DEST_V = 2'd2;
 
-  localparam logic [2:0] SOURCE_PARENT = 3'd0;       // the parent with one more child
-  localparam logic [2:0] SOURCE_RELEASE = 3'd1;      // the parent with one child less
-  localparam logic [2:0] SOURCE_VICTIM_PARENT = 3'd2;
-  localparam logic [2:0] SOURCE_NEW_NODE = 3'd3;
-  localparam logic [2:0] SOURCE_ZERO = 3'd4;
+  // Write kinds, as the sequencer decodes them.
+  localparam logic [2:0] WRITE_ZERO = 3'd0;
+  localparam logic [2:0] WRITE_ROW = 3'd1;           // the victim's parent, with a child evicted
+  localparam logic [2:0] WRITE_NEW = 3'd3;
+  localparam logic [2:0] WRITE_TOP = 3'd4;           // the parent, with its child count changed
 
   issue_t      state;
 
@@ -218,23 +228,19 @@ module mee_tree_fill #(
   logic        main_q;
   logic        main_locked;                  // a read that must wait until the locked row is quiet
   logic [1:0]  main_dest;
-  logic [2:0]  main_source;                  // write data: a held row, a new zero node or zeros
-  logic [15:0] main_tag;
-  logic        v_commit;
   logic        main_free;
   logic        read_pending;
-  logic        read_bank;
   logic [1:0]  read_dest;
+  logic        p_take;                       // the parent's row is in the row register
   logic        x_have;
   logic        p_have;
   logic        v_have;
   logic [21:0] x_meta;                       // row bits [469:448] of the candidate's set
-  logic [511:0] v_row;
-  logic [55:0] p_counter;
-  logic [55:0] v_counter;
-  logic [511:0] p_updated;
-  logic [511:0] v_updated;
-  logic [511:0] p_released;
+  logic [85:0] p_top;                        // row bits [469:384] of the parent
+  logic        p_match;                      // the parent row holds the parent
+  logic        p_ready;                      // the parent's row is known, in the row register or held
+  logic        p_match_now;
+  logic        top_release;                  // the parent's write takes a child away
 
   // SLOTS
   slot_t [SLOTS-1:0]        slot_state;
@@ -255,27 +261,27 @@ module mee_tree_fill #(
   logic                     parent_flight;
   logic                     write_back_pending;
 
-  // BUFFERS
-  buffer_t [BUFFERS-1:0]              buffer_state;
-  logic [BUFFERS-1:0][SLOT_W-1:0]     buffer_owner;
-  logic [511:0]                       buffer_line [BUFFERS];
+  // FETCHED LINES
+  // Buffer 0 is the sequencer's line register, which the walk leaves alone while the fill engine
+  // runs, and buffer 1 the spare register here. A fetch that finds both taken is read again.
+  buffer_t [1:0]                      buffer_state;
+  logic [1:0][SLOT_W-1:0]             buffer_owner;
+  logic [511:0]                       buffer_line [2];
   logic                               buffer_free_any;
-  logic [BUFFER_W-1:0]                buffer_free_index;
+  logic                               buffer_free_index;
   logic                               buffer_good_any;
-  logic [BUFFER_W-1:0]                buffer_good_index;
+  logic                               buffer_good_index;
   logic                               buffer_hash_any;
-  logic [BUFFER_W-1:0]                buffer_hash_index;
+  logic                               buffer_hash_index;
+  logic                               spare_load;
   logic [SLOT_W-1:0]                  arrive_slot;
   logic                               arrive;
-  logic [BUFFER_W-1:0]                hash_buffer;
-  logic [BUFFER_W-1:0]                install_buffer;
   logic [SLOT_W-1:0]                  install_slot;
   logic                               install_q;
-  logic [15:0]                        install_tag;
   logic                               verified;
-  logic [63:0]                        buffer_expect [BUFFERS];  // pad and line MAC, taken when the hash starts
+  logic [63:0]                        buffer_expect [2];  // pad and line MAC, taken when the hash starts
   logic [63:0]                        expect_next;
-  logic [BUFFER_W-1:0]                result_buffer;
+  logic                               result_buffer;
   logic                               result_valid;   // hash results are registered before use
   logic [63:0]                        result_hash;
   logic [5:0]                         result_tag;
@@ -305,12 +311,12 @@ module mee_tree_fill #(
 
   // PORT REGISTERS
   logic               mem_q;
+  logic               mem_load;                // the write-back at the head is ready to go
   logic               mem_from_wb;
   logic               mem_free;
   logic               pad_q;
   logic               pad_free;
   logic               hash_q;
-  logic               hash_from_wb;
   logic [WB_W-1:0]    hash_wb_index;
   logic               lock_q;
   logic               main_unlock;             // the access ends the lock when granted
@@ -376,25 +382,28 @@ module mee_tree_fill #(
   end
 
   // BUFFER SEARCH
+  assign buffer_line[0] = line;
+  assign buffer_line[1] = spare_line;
+
   always_comb begin
     buffer_free_any = 1'b0;
-    buffer_free_index = '0;
+    buffer_free_index = 1'b0;
     buffer_good_any = 1'b0;
-    buffer_good_index = '0;
+    buffer_good_index = 1'b0;
     buffer_hash_any = 1'b0;
-    buffer_hash_index = '0;
-    for (int b = BUFFERS - 1; b >= 0; b--) begin
+    buffer_hash_index = 1'b0;
+    for (int b = 1; b >= 0; b--) begin
       if (buffer_state[b] == BUF_FREE) begin
         buffer_free_any = 1'b1;
-        buffer_free_index = BUFFER_W'(b);
+        buffer_free_index = 1'(b);
       end
-      if ((buffer_state[b] == BUF_GOOD) && !(install_q && (install_buffer == BUFFER_W'(b)))) begin
+      if ((buffer_state[b] == BUF_GOOD) && !(install_q && (install_spare == 1'(b)))) begin
         buffer_good_any = 1'b1;
-        buffer_good_index = BUFFER_W'(b);
+        buffer_good_index = 1'(b);
       end
       if ((buffer_state[b] == BUF_FULL) && slot_pad_ok[buffer_owner[b]]) begin
         buffer_hash_any = 1'b1;
-        buffer_hash_index = BUFFER_W'(b);
+        buffer_hash_index = 1'(b);
       end
     end
   end
@@ -403,12 +412,14 @@ module mee_tree_fill #(
   assign arrive = mem_rsp_valid
                && (mem_rsp_tag[5:4] == KIND_FETCH)
                && (slot_state[arrive_slot] == SLOT_WAIT);
+  assign line_load = arrive && buffer_free_any && (buffer_free_index == 1'b0);
+  assign spare_load = arrive && buffer_free_any && (buffer_free_index == 1'b1);
 
   // A fetched line is good when its MAC matches the pad made under the parent counter read at issue.
   // That counter can't change before the install, because only an eviction of the node itself
   // increments it and the node is not cached while its fetch is in flight. The pad and the line's
   // MAC are combined when the hash starts, so the result is compared with one register.
-  assign result_buffer = result_tag[BUFFER_W-1:0];
+  assign result_buffer = result_tag[0];
   assign verified = (result_hash == buffer_expect[result_buffer]);
 
   // WRITE-BACK SEARCH
@@ -416,37 +427,26 @@ module mee_tree_fill #(
   assign wb_pad_pick = wb_valid[wb_pad_next] && !wb_pad_sent[wb_pad_next];
   assign wb_hash_pick = wb_valid[wb_hash_next] && !wb_hash_sent[wb_hash_next];
 
-  // ROW UPDATES
-  always_comb begin
-    p_counter = parent_row[56*cand_index[2:0] +: 56];
-    p_updated = parent_row;
-    p_updated[ROW_CHILDREN +: 4] = parent_row[ROW_CHILDREN +: 4] + 4'd1;
-    p_released = parent_row;
-    p_released[ROW_CHILDREN +: 4] = parent_row[ROW_CHILDREN +: 4] - 4'd1;
-  end
-
-  // The victim's counter is taken from the held row, not from the macro's read data, which arrives
-  // too late in the cycle for a select and an increment.
-  always_comb begin
-    v_counter = v_row[56*victim_index[2:0] +: 56] + 56'd1;
-    v_updated = v_row;
-    if (victim_dirty) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (victim_index[2:0] == 3'(slot)) begin
-          v_updated[56*slot +: 56] = v_counter;
-        end
-      end
-      v_updated[ROW_DIRTY] = 1'b1;
-    end
-    v_updated[ROW_CHILDREN +: 4] = v_row[ROW_CHILDREN +: 4] - 4'd1;
-  end
-
   // ISSUE EVENTS
   // Conditions shared by the issue sequence and the slot, write-back and frontier updates.
   assign x_cached = x_meta[ROW_VALID - ROW_TAG] && (x_meta[15:0] == node_tag(cand_level, cand_index));
   assign alloc_now = (state == I_ALLOC) && pad_free && !wb_pad_pick;
-  assign wb_push = (state == I_VPARENT) && victim && victim_dirty && v_have && main_free;
+  assign wb_push = (state == I_VPARENT) && v_have && victim_dirty && main_free;
   assign fail_free = (state == I_FAIL_WRITE) && main_free;
+
+  // The victim's incremented counter goes through the sequencer's counter register, so the write
+  // data holds no increment. The write is granted a cycle later at the earliest.
+  assign row_count_load = (state == I_VPARENT) && v_have && main_free;
+
+  // A parent's write changes its child count alone, which lies in the top macro with the tag.
+  always_comb begin
+    main_top = p_top;
+    if (top_release) begin
+      main_top[ROW_CHILDREN - 384 +: 4] = p_top[ROW_CHILDREN - 384 +: 4] - 4'd1;
+    end else begin
+      main_top[ROW_CHILDREN - 384 +: 4] = p_top[ROW_CHILDREN - 384 +: 4] + 4'd1;
+    end
+  end
 
   always_comb begin
     advance_leaf = 1'b0;
@@ -479,35 +479,24 @@ module mee_tree_fill #(
   // PORTS
   assign main_free = !main_q || main_grant;
 
-  always_comb begin
-    case (main_source)
-      SOURCE_PARENT: main_data = p_updated;
-      SOURCE_RELEASE: main_data = p_released;
-      SOURCE_VICTIM_PARENT: main_data = v_row;
-      SOURCE_NEW_NODE: main_data = {46'b0, 1'b0, 1'b1, main_tag, 448'b0};
-      default: main_data = '0;
-    endcase
-  end
-
-  // The victim's parent is updated in place and written from there.
-  assign v_commit = (state == I_VPARENT) && victim && v_have && main_free;
   assign main_valid = main_q && !(main_locked && lock_busy);
   assign lock_valid = lock_q;
 
   assign install_valid = install_q;
-  assign install_data = {46'b0, 1'b0, 1'b1, install_tag, buffer_line[install_buffer][447:0]};
 
   assign mem_valid = mem_q;
   assign mem_free = !mem_q || mem_ready;
-  // The pad and the hash of a write-back run side by side and meet here.
+  // The pad and the hash of a write-back run side by side and meet here. The entry at the head
+  // stays put until its write is accepted, so the data goes out from the entry itself.
   assign mem_load = mem_free && wb_valid[wb_head] && wb_pad_ok[wb_head] && wb_hash_ok[wb_head] && !wb_head_sent;
-  assign mem_load_data = {wb_hash[wb_head] ^ wb_pad[wb_head], wb_line[wb_head]};
+  assign mem_data = {wb_hash[wb_head] ^ wb_pad[wb_head], wb_line[wb_head]};
 
   assign pad_valid = pad_q;
   assign pad_free = !pad_q || pad_ready;
 
   assign hash_valid = hash_q;
-  assign hash_line = hash_from_wb ? {64'b0, wb_line[hash_wb_index]} : buffer_line[hash_buffer];
+  assign hash_wb_line = wb_line[hash_wb_index];
+  assign hash_spare = hash_tag[0];
 
   assign idle = (state == I_IDLE)
              && !busy_any
@@ -519,47 +508,47 @@ module mee_tree_fill #(
              && !hash_q;
 
   // ROW READ DATA
+  // Every read lands in the sequencer's row register a cycle after its grant. The candidate's own
+  // row is taken from the same read data, and the parent's from the row register in the cycle after
+  // it lands, because the read of the victim's parent may replace it in the next.
+  logic x_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_pending <= 1'b0;
-      read_bank <= 1'b0;
       read_dest <= DEST_X;
+      p_take <= 1'b0;
     end else begin
       read_pending <= main_grant && !main_write;
-      read_bank <= main_set[0];
       read_dest <= main_dest;
+      p_take <= read_pending && (read_dest == DEST_P);
     end
   end
-
-  // HELD LINES AND ROWS
-  // The wide registers load through clock gates, so their bits need no hold mux.
-  logic x_load;
-  logic v_load;
-  logic x_clk;
-  logic v_clk;
 
   assign x_load = read_pending && (read_dest == DEST_X);
-  assign v_load = (read_pending && (read_dest == DEST_V)) || v_commit;
 
-  // The candidate's parent lands in the sequencer's row register, which the walk leaves alone while
-  // the fill engine runs, and is written from there with its child count changed.
-  assign parent_load = read_pending && (read_dest == DEST_P);
-  assign parent_bank = read_bank;
+  // HELD ROWS
+  // The wide registers load through clock gates, so their bits need no hold mux.
+  logic x_clk;
+  logic p_clk;
 
   mee_clock_gate u_x_gate (.clk(clk), .enable(x_load), .test_enable(test_mode), .gated_clk(x_clk));
-  mee_clock_gate u_v_gate (.clk(clk), .enable(v_load), .test_enable(test_mode), .gated_clk(v_clk));
+  mee_clock_gate u_p_gate (.clk(clk), .enable(p_take), .test_enable(test_mode), .gated_clk(p_clk));
 
   always_ff @(posedge x_clk) begin
-    x_meta <= bank_rdata[read_bank][469:448];
+    x_meta <= row_next[469:448];
   end
 
-  always_ff @(posedge v_clk) begin
-    if (read_pending && (read_dest == DEST_V)) begin
-      v_row <= bank_rdata[read_bank];
-    end else begin
-      v_row <= v_updated;
-    end
+  always_ff @(posedge p_clk) begin
+    p_top <= row[469:384];
+    p_match <= p_match_now;
+    cand_counter <= row_slot_counter;
   end
+
+  // The parent is checked in the cycle that it is taken, and its write is granted a cycle later at
+  // the earliest, when the held copy is there.
+  assign p_ready = p_have || p_take;
+  assign p_match_now = p_take ? row_holds(row, parent_level, parent_index) : p_match;
 
   for (genvar e = 0; e < WRITE_BACKS; e++) begin : g_wb_line
     logic gated_clk;
@@ -572,27 +561,10 @@ module mee_tree_fill #(
       .gated_clk(gated_clk));
 
     always_ff @(posedge gated_clk) begin
-      value <= bank_rdata[read_bank][447:0];
+      value <= row_next[447:0];
     end
 
     assign wb_line[e] = value;
-  end
-
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_line
-    logic gated_clk;
-    logic [511:0] value;
-
-    mee_clock_gate u_gate (
-      .clk(clk),
-      .enable(arrive && buffer_free_any && (buffer_free_index == BUFFER_W'(b))),
-      .test_enable(test_mode),
-      .gated_clk(gated_clk));
-
-    always_ff @(posedge gated_clk) begin
-      value <= mem_rsp_data;
-    end
-
-    assign buffer_line[b] = value;
   end
 
   // Pads are cleared by a reset or wipe, so the gate opens for those too.
@@ -676,7 +648,7 @@ module mee_tree_fill #(
     always_ff @(posedge node_clk) begin
       level <= cand_level;
       index <= victim_index;
-      counter <= v_counter;
+      counter <= row_slot_next;
     end
 
     always_ff @(posedge pad_clk) begin
@@ -702,17 +674,26 @@ module mee_tree_fill #(
     assign wb_hash[e] = hash;
   end
 
-  // One hash starts at a time, so a single pad select serves every buffer.
+  logic spare_clk;
+
+  mee_clock_gate u_spare_gate (.clk(clk), .enable(spare_load), .test_enable(test_mode), .gated_clk(spare_clk));
+
+  always_ff @(posedge spare_clk) begin
+    spare_line <= mem_rsp_data;
+  end
+
+  // One hash starts at a time, so a single pad select serves both buffers. The expected MACs are
+  // cleared by a reset or wipe, so their gates open for those too.
   assign expect_next = slot_pad[buffer_owner[buffer_hash_index]] ^ buffer_line[buffer_hash_index][511:448];
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_expect
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_expect
     logic gated_clk;
     logic [63:0] value;
 
     mee_clock_gate u_gate (
       .clk(clk),
       .enable(!rst_n || clear || (!hash_q && hash_ready && !wb_hash_pick && buffer_hash_any
-                                  && (buffer_hash_index == BUFFER_W'(b)))),
+                                  && (buffer_hash_index == 1'(b)))),
       .test_enable(test_mode),
       .gated_clk(gated_clk));
 
@@ -747,7 +728,6 @@ module mee_tree_fill #(
       cand_set <= '0;
       parent_level <= '0;
       parent_index <= '0;
-      cand_counter <= '0;
       victim <= 1'b0;
       victim_dirty <= 1'b0;
       victim_index <= '0;
@@ -767,8 +747,11 @@ module mee_tree_fill #(
       page_stop <= 1'b0;
       main_dest <= DEST_X;
       main_set <= '0;
-      main_source <= SOURCE_ZERO;
+      main_kind <= WRITE_ZERO;
       main_tag <= '0;
+      row_slot <= '0;
+      row_dirty <= 1'b0;
+      top_release <= 1'b0;
       lock_q <= 1'b0;
       lock_bank <= 1'b0;
       lock_row <= '0;
@@ -796,10 +779,14 @@ module mee_tree_fill #(
           miss_done <= miss_valid && (miss_leaf == done_leaf);
         end
       end
-      if (read_pending) begin
-        x_have <= x_have || (read_dest == DEST_X);
-        p_have <= p_have || (read_dest == DEST_P);
-        v_have <= v_have || (read_dest == DEST_V);
+      if (x_load) begin
+        x_have <= 1'b1;
+      end
+      if (p_take) begin
+        p_have <= 1'b1;
+      end
+      if (read_pending && (read_dest == DEST_V)) begin
+        v_have <= 1'b1;
       end
 
       // an install ends a wait for its node
@@ -887,6 +874,7 @@ module mee_tree_fill #(
             main_dest <= DEST_P;
             main_locked <= 1'b0;
             main_unlock <= 1'b0;
+            row_slot <= cand_index[2:0];
             state <= I_READ_P;
           end
         end
@@ -956,10 +944,12 @@ module mee_tree_fill #(
         end
 
         I_PARENT: begin
-          if (p_have && main_free) begin
+          if (p_ready && main_free) begin
+            row_slot <= victim_index[2:0];
+            row_dirty <= victim_dirty;
             if (cand_evict) begin
               state <= I_VPARENT;
-            end else if (!row_holds(parent_row, parent_level, parent_index)) begin
+            end else if (!p_match_now) begin
               lock_q <= 1'b0;
               leaf_stop <= leaf_stop || cand_leaf;
               if ((cand_page || cand_raised || cand_miss) && (cand_level < 3'd3)) begin
@@ -983,29 +973,27 @@ module mee_tree_fill #(
                 state <= I_IDLE;
               end
             end else begin
-              cand_counter <= p_counter;
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= node_set(parent_level, parent_index);
-              main_source <= SOURCE_PARENT;
+              main_kind <= WRITE_TOP;
               main_unlock <= 1'b0;
-              state <= I_VPARENT;
+              top_release <= 1'b0;
+              state <= victim ? I_VPARENT : I_WRITE_X;
             end
           end
         end
 
-        // The parent of a cached node is cached, so the victim's parent is on chip.
+        // VICTIM'S PARENT
+        // The parent of a cached node is cached, so the victim's parent is on chip. It is never the
+        // candidate's parent, because siblings never share a set.
         I_VPARENT: begin
-          if (!victim) begin
-            if (main_free) begin
-              state <= I_WRITE_X;
-            end
-          end else if (v_have && main_free) begin
-            victim_parent_cached : assert (row_holds(v_row, parent_level, victim_index >> 3));
+          if (v_have && main_free) begin
+            victim_parent_cached : assert (row_holds(row, parent_level, victim_index >> 3));
             main_q <= 1'b1;
             main_write <= 1'b1;
             main_set <= node_set(parent_level, victim_index >> 3);
-            main_source <= SOURCE_VICTIM_PARENT;
+            main_kind <= WRITE_ROW;
             main_unlock <= 1'b0;
             state <= I_WRITE_X;
           end
@@ -1018,14 +1006,14 @@ module mee_tree_fill #(
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= cand_set;
-              main_source <= SOURCE_ZERO;
+              main_kind <= WRITE_ZERO;
               main_unlock <= 1'b1;
               state <= I_IDLE;
             end else if (cand_counter == 56'd0) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= cand_set;
-              main_source <= SOURCE_NEW_NODE;
+              main_kind <= WRITE_NEW;
               main_tag <= node_tag(cand_level, cand_index);
               main_unlock <= 1'b1;
               done_on_grant <= cand_miss;
@@ -1036,7 +1024,7 @@ module mee_tree_fill #(
                 main_q <= 1'b1;
                 main_write <= 1'b1;
                 main_set <= cand_set;
-                main_source <= SOURCE_ZERO;
+                main_kind <= WRITE_ZERO;
                 main_unlock <= 1'b1;
               end else begin
                 lock_q <= 1'b0;
@@ -1056,6 +1044,8 @@ module mee_tree_fill #(
         // The parent's child count taken at issue is given back and the miss, if any, fails.
         I_FAIL_READ: begin
           if (main_free) begin
+            parent_level <= cand_level;
+            parent_index <= cand_index;
             main_q <= 1'b1;
             main_write <= 1'b0;
             main_set <= node_set(cand_level, cand_index);
@@ -1068,13 +1058,14 @@ module mee_tree_fill #(
         end
 
         I_FAIL_WAIT: begin
-          if (p_have && main_free) begin
-            if (row_holds(parent_row, cand_level, cand_index)) begin
+          if (p_ready && main_free) begin
+            if (p_match_now) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= node_set(cand_level, cand_index);
-              main_source <= SOURCE_RELEASE;
+              main_kind <= WRITE_TOP;
               main_unlock <= 1'b0;
+              top_release <= 1'b1;
             end
             state <= I_FAIL_WRITE;
           end
@@ -1149,7 +1140,7 @@ module mee_tree_fill #(
     end
   end
 
-  // SLOTS, BUFFERS AND WRITE-BACKS
+  // SLOTS, FETCHED LINE AND WRITE-BACKS
   // The issue sequence above allocates slots and write-back entries, and all later steps are here.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -1180,14 +1171,13 @@ module mee_tree_fill #(
       hash_tag <= '0;
       hash_from_wb <= 1'b0;
       hash_wb_index <= '0;
-      hash_buffer <= '0;
       result_valid <= 1'b0;
       result_hash <= '0;
       result_tag <= '0;
       install_q <= 1'b0;
+      install_spare <= 1'b0;
       install_set <= '0;
       install_tag <= '0;
-      install_buffer <= '0;
       install_slot <= '0;
     end else begin
       // DRAM requests: write-backs in order first, then fetches
@@ -1282,9 +1272,8 @@ module mee_tree_fill #(
           wb_hash_next <= wb_hash_next + WB_W'(1);
         end else if (buffer_hash_any) begin
           hash_q <= 1'b1;
-          hash_tag <= {KIND_LINE, 2'b0, 2'(buffer_hash_index)};
+          hash_tag <= {KIND_LINE, 3'b0, buffer_hash_index};
           hash_from_wb <= 1'b0;
-          hash_buffer <= buffer_hash_index;
           buffer_state[buffer_hash_index] <= BUF_HASH;
         end
       end
@@ -1306,11 +1295,11 @@ module mee_tree_fill #(
       // installs
       if (install_q && install_grant) begin
         install_q <= 1'b0;
-        buffer_state[install_buffer] <= BUF_FREE;
+        buffer_state[install_spare] <= BUF_FREE;
         slot_state[install_slot] <= SLOT_FREE;
       end else if (!install_q && buffer_good_any) begin
         install_q <= 1'b1;
-        install_buffer <= buffer_good_index;
+        install_spare <= buffer_good_index;
         install_slot <= buffer_owner[buffer_good_index];
         install_set <= node_set(slot_level[buffer_owner[buffer_good_index]],
                                 slot_index[buffer_owner[buffer_good_index]]);

@@ -196,9 +196,11 @@ module mee_tree_seq (
     FAIL
   } state_t;
 
-  localparam logic [1:0] WRITE_ZERO = 2'd0;
-  localparam logic [1:0] WRITE_ROW = 2'd1;         // the row read last, updated as row_change says
-  localparam logic [1:0] WRITE_NODE = 2'd2;        // a fetched node, from the line register
+  localparam logic [2:0] WRITE_ZERO = 3'd0;
+  localparam logic [2:0] WRITE_ROW = 3'd1;         // the row read last, updated as row_change says
+  localparam logic [2:0] WRITE_NODE = 3'd2;        // a fetched node, from the line register
+  localparam logic [2:0] WRITE_NEW = 3'd3;         // a node of zero counters
+  localparam logic [2:0] WRITE_TOP = 3'd4;         // row bits [469:384] alone, into the top macro
 
   localparam logic [1:0] CHANGE_COUNT = 2'd0;      // increment the slot and mark the row dirty
   localparam logic [1:0] CHANGE_EVICT = 2'd1;      // a child leaves, counted if it was dirty
@@ -217,6 +219,7 @@ module mee_tree_seq (
   // NODE CACHE PORTS
   logic [1:0]        bank_ce;
   logic [1:0]        bank_we;
+  logic [1:0]        bank_top;                      // a write of the top macro alone
   logic [1:0][7:0]   bank_row;
   logic [1:0][511:0] bank_wdata;
   logic [1:0][511:0] bank_rdata;
@@ -239,13 +242,14 @@ module mee_tree_seq (
   logic        access_valid;
   logic        access_write;
   logic [8:0]  access_set;
-  logic [1:0]  access_source;                       // what a walk write carries
-  logic [511:0] access_data;
+  logic [2:0]  access_source;                       // what a walk write carries
   logic        access_grant;
   logic        read_pending;
-  logic        read_bank;
   logic        row_ready;
-  logic [511:0] row_q;
+  logic        row_load;                            // a sequencer read returns this cycle
+  logic        row_bank;
+  logic [469:0] row_next;                           // read data of the sequencer's read
+  logic [469:0] row_q;                              // every sequencer read lands here
 
   // SEQUENCER STATE
   state_t      state;
@@ -334,17 +338,26 @@ module mee_tree_seq (
   logic        fill_main_valid;
   logic        fill_main_write;
   logic [8:0]  fill_main_set;
-  logic [511:0] fill_main_data;
+  logic [2:0]  fill_main_kind;
+  logic [15:0] fill_main_tag;
+  logic [85:0] fill_main_top;
   logic        fill_main_grant;
   logic        fill_install_valid;
   logic [8:0]  fill_install_set;
-  logic [511:0] fill_install_data;
+  logic [15:0] fill_install_tag;
   logic        fill_install_grant;
+  logic [2:0]  fill_row_slot;
+  logic        fill_row_dirty;
+  logic        fill_row_count_load;
+  logic        fill_line_load;                    // a fetch of the fill engine lands in the line register
+  logic [511:0] fill_spare_line;
+  logic        fill_install_spare;
+  logic        fill_hash_spare;
+  logic        write_spare;                         // a fill engine install from its spare line
   logic        fill_mem_valid;
   logic        fill_mem_write;
   logic [27:0] fill_mem_addr;
   logic [5:0]  fill_mem_tag;
-  logic        fill_mem_load;                     // a write-back goes into the line register
   logic [511:0] fill_mem_data;
   logic        fill_pad_valid;
   logic [27:0] fill_pad_addr;
@@ -352,9 +365,8 @@ module mee_tree_seq (
   logic [5:0]  fill_pad_tag;
   logic        fill_hash_valid;
   logic [5:0]  fill_hash_tag;
-  logic [511:0] fill_hash_line;
-  logic        fill_parent_load;
-  logic        fill_parent_bank;
+  logic        fill_hash_from_wb;
+  logic [447:0] fill_hash_wb_line;
   logic        seen_valid;
   logic [23:0] seen_leaf;
 
@@ -367,6 +379,8 @@ module mee_tree_seq (
   logic [1:0]  sequencer_on;
   logic [1:0]  sequencer_write;
   logic [1:0][7:0] sequencer_row;
+  logic [2:0]  write_kind;                         // the sequencer's write data
+  logic [15:0] write_tag;
   logic [511:0] sequencer_data;
   logic        main_ok;                           // may take a bank this cycle
   logic        install_ok;
@@ -383,9 +397,13 @@ module mee_tree_seq (
   logic [23:0] cur_parent_idx;
   logic [3:0]  child_level;
   logic [23:0] child_idx;
-  logic [511:0] row_updated;
+  logic [469:0] row_updated;
   logic [7:0]  row_slot;                            // one-hot counter slot of the row being read
   logic [1:0]  row_change;                          // what the read-modify-write does to it
+  logic        walk_active;                         // the walk's row controls apply, else the fill engine's
+  logic [7:0]  use_slot;
+  logic [1:0]  use_change;
+  logic        use_dirty;
   logic [55:0] row_slot_counter;
   logic [55:0] row_slot_next;
 
@@ -412,6 +430,7 @@ module mee_tree_seq (
     .sweep_busy(sweep_busy),
     .bank_ce(bank_ce),
     .bank_we(bank_we),
+    .bank_top(bank_top),
     .bank_row(bank_row),
     .bank_wdata(bank_wdata),
     .bank_rdata(bank_rdata),
@@ -507,23 +526,31 @@ module mee_tree_seq (
     .main_valid(fill_main_valid),
     .main_write(fill_main_write),
     .main_set(fill_main_set),
-    .main_data(fill_main_data),
+    .main_kind(fill_main_kind),
+    .main_tag(fill_main_tag),
+    .main_top(fill_main_top),
     .main_grant(fill_main_grant),
     .install_valid(fill_install_valid),
     .install_set(fill_install_set),
-    .install_data(fill_install_data),
+    .install_tag(fill_install_tag),
+    .install_spare(fill_install_spare),
     .install_grant(fill_install_grant),
-    .bank_rdata(bank_rdata),
-    .parent_load(fill_parent_load),
-    .parent_bank(fill_parent_bank),
-    .parent_row(row_q),
+    .row_next(row_next),
+    .row(row_q),
+    .row_slot(fill_row_slot),
+    .row_dirty(fill_row_dirty),
+    .row_count_load(fill_row_count_load),
+    .row_slot_counter(row_slot_counter),
+    .row_slot_next(row_slot_next),
+    .line(line),
+    .line_load(fill_line_load),
+    .spare_line(fill_spare_line),
     .mem_valid(fill_mem_valid),
     .mem_ready(tree_mem_req_ready),
     .mem_write(fill_mem_write),
     .mem_addr(fill_mem_addr),
     .mem_tag(fill_mem_tag),
-    .mem_load(fill_mem_load),
-    .mem_load_data(fill_mem_data),
+    .mem_data(fill_mem_data),
     .mem_rsp_valid(tree_mem_rsp_valid),
     .mem_rsp_tag(tree_mem_rsp_tag),
     .mem_rsp_data(tree_mem_rsp_data),
@@ -538,7 +565,9 @@ module mee_tree_seq (
     .hash_valid(fill_hash_valid),
     .hash_ready(hash_ready),
     .hash_tag(fill_hash_tag),
-    .hash_line(fill_hash_line),
+    .hash_from_wb(fill_hash_from_wb),
+    .hash_spare(fill_hash_spare),
+    .hash_wb_line(fill_hash_wb_line),
     .hash_out_valid(hash_out_valid),
     .hash_out(hash_out),
     .hash_out_tag(hash_out_tag)
@@ -596,12 +625,17 @@ module mee_tree_seq (
   // The sequencer's row and data are chosen among the sequencer alone, so the version read's late
   // grant only steers the row and enables.
   always_comb begin
+    write_spare = 1'b0;
     if (fill_main_valid && fill_main_write) begin
-      sequencer_data = fill_main_data;
+      write_kind = fill_main_kind;
+      write_tag = fill_main_tag;
     end else if (fill_install_valid) begin
-      sequencer_data = fill_install_data;
+      write_kind = WRITE_NODE;
+      write_tag = fill_install_tag;
+      write_spare = fill_install_spare;
     end else begin
-      sequencer_data = access_data;
+      write_kind = access_source;
+      write_tag = node_tag(node_level, node_idx);
     end
     for (int b = 0; b < 2; b++) begin
       if (main_ok && (fill_main_set[0] == b[0])) begin
@@ -617,6 +651,7 @@ module mee_tree_seq (
       sequencer_on[b] = main_on[b] || install_on[b] || walk_on[b];
       bank_ce[b] = ver_write_on[b] || ver_read_on[b] || sequencer_on[b];
       bank_we[b] = ver_write_on[b] || (sequencer_on[b] && sequencer_write[b]);
+      bank_top[b] = !ver_write_on[b] && (write_kind == WRITE_TOP);
       if (ver_write_on[b]) begin
         bank_row[b] = ver_write_row;
       end else if (ver_read_on[b]) begin
@@ -638,30 +673,38 @@ module mee_tree_seq (
   end
 
   // SEQUENCER READ DATA
+  // The walk and the fill engine read one row at a time between them, and every read lands in
+  // row_q. Row bits above the child count are never used, so they are neither kept nor written.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_pending <= 1'b0;
-      read_bank <= 1'b0;
       row_ready <= 1'b0;
+      row_load <= 1'b0;
+      row_bank <= 1'b0;
     end else begin
       read_pending <= access_grant && !access_write;
-      read_bank <= access_set[0];
       row_ready <= read_pending;
+      row_load <= (access_grant && !access_write) || (fill_main_grant && !fill_main_write);
+      row_bank <= (fill_main_grant && !fill_main_write) ? fill_main_set[0] : access_set[0];
     end
   end
 
-  // The fill engine reads its parent rows into row_q too, while the walk is idle.
   logic row_clk;
 
   mee_clock_gate u_row_gate (
     .clk(clk),
-    .enable(read_pending || fill_parent_load),
+    .enable(row_load),
     .test_enable(test_mode),
     .gated_clk(row_clk));
 
+  assign row_next = bank_rdata[row_bank][469:0];
+
   always_ff @(posedge row_clk) begin
-    row_q <= bank_rdata[fill_parent_load ? fill_parent_bank : read_bank];
+    row_q <= row_next;
   end
+
+  one_sequencer_read : assert property (@(posedge clk) disable iff (!rst_n)
+      !(access_grant && !access_write && fill_main_grant && !fill_main_write));
 
   // NODE MAC
   // The walk's MAC is a pad and a hash under tag 6'b110000; the fill engine uses the other tags.
@@ -677,7 +720,18 @@ module mee_tree_seq (
   assign hash_valid = walk_mac_busy ? walk_hash_valid : fill_hash_valid;
   assign hash_node = !(walk_mac_busy && mac_bitmap);
   assign hash_tag = walk_mac_busy ? 6'b110000 : fill_hash_tag;
-  assign hash_line = walk_mac_busy ? line : fill_hash_line;
+
+  // Every fill engine hash is of a node, whose MAC word the node MAC takes as zero.
+  always_comb begin
+    hash_line[511:448] = line[511:448];
+    if (walk_mac_busy || !(fill_hash_from_wb || fill_hash_spare)) begin
+      hash_line[447:0] = line[447:0];
+    end else if (fill_hash_from_wb) begin
+      hash_line[447:0] = fill_hash_wb_line;
+    end else begin
+      hash_line[447:0] = fill_spare_line[447:0];
+    end
+  end
 
   mee_node_mac u_mac (
     .clk(clk),
@@ -826,7 +880,7 @@ module mee_tree_seq (
   assign tree_mem_req_write = mem_valid ? mem_write : fill_mem_write;
   assign tree_mem_req_addr = mem_valid ? mem_addr : fill_mem_addr;
   assign tree_mem_req_tag = mem_valid ? mem_tag : fill_mem_tag;
-  assign tree_mem_req_data = line;
+  assign tree_mem_req_data = fill_mem_valid ? fill_mem_data : line;
   assign tree_mem_req_meta = mac_rsp;
 
   walk_and_fill_apart : assert property (@(posedge clk) disable iff (!rst_n) !(mem_valid && fill_mem_valid));
@@ -845,10 +899,16 @@ module mee_tree_seq (
   assign child_idx = {cur_idx[20:0], child};
 
   // ROW UPDATES
+  // The walk and the fill engine never run together, and each drives the row update while it runs.
+  assign walk_active = (state != IDLE) || access_valid;
+  assign use_slot = walk_active ? row_slot : (8'b1 << fill_row_slot);
+  assign use_change = walk_active ? row_change : CHANGE_EVICT;
+  assign use_dirty = walk_active ? cur_dirty : fill_row_dirty;
+
   always_comb begin
     row_slot_counter = '0;
     for (int j = 0; j < 8; j++) begin
-      row_slot_counter = row_slot_counter | ({56{row_slot[j]}} & row_q[56*j +: 56]);
+      row_slot_counter = row_slot_counter | ({56{use_slot[j]}} & row_q[56*j +: 56]);
     end
   end
 
@@ -858,22 +918,22 @@ module mee_tree_seq (
   // with it, so the increment stays off the write data's path.
   always_comb begin
     row_updated = row_q;
-    case (row_change)
+    case (use_change)
       CHANGE_EVICT: begin
         for (int j = 0; j < 8; j++) begin
-          if (row_slot[j] && cur_dirty) begin
+          if (use_slot[j] && use_dirty) begin
             row_updated[56*j +: 56] = counter;
           end
         end
         row_updated[ROW_CHILDREN +: 4] = row_q[ROW_CHILDREN +: 4] - 4'd1;
-        row_updated[ROW_DIRTY] = row_q[ROW_DIRTY] || cur_dirty;
+        row_updated[ROW_DIRTY] = row_q[ROW_DIRTY] || use_dirty;
       end
       CHANGE_INSTALL: begin
         row_updated[ROW_CHILDREN +: 4] = row_q[ROW_CHILDREN +: 4] + 4'd1;
       end
       default: begin
         for (int j = 0; j < 8; j++) begin
-          if (row_slot[j]) begin
+          if (use_slot[j]) begin
             row_updated[56*j +: 56] = counter;
           end
         end
@@ -882,20 +942,25 @@ module mee_tree_seq (
     endcase
   end
 
-  // WALK WRITE DATA
-  // A walk write is formed from row_q, counter and line while it waits for its bank. None of them
-  // changes before the grant, because the walk issues nothing else meanwhile and the fill engine is
-  // held while a walk access is pending.
+  // WRITE DATA
+  // A write is formed from row_q, counter and line while it waits for its bank. None of them
+  // changes before the grant, because neither the walk nor the fill engine issues a read meanwhile,
+  // and a fetch lands in line only while no install from it is pending.
   always_comb begin
-    access_data = '0;
-    case (access_source)
-      WRITE_ROW: access_data = row_updated;
+    sequencer_data = '0;
+    case (write_kind)
+      WRITE_ROW: sequencer_data[469:0] = row_updated;
       WRITE_NODE: begin
-        access_data[447:0] = line[447:0];
-        access_data[ROW_TAG +: 16] = node_tag(node_level, node_idx);
-        access_data[ROW_VALID] = 1'b1;
+        sequencer_data[447:0] = write_spare ? fill_spare_line[447:0] : line[447:0];
+        sequencer_data[ROW_TAG +: 16] = write_tag;
+        sequencer_data[ROW_VALID] = 1'b1;
       end
-      default: access_data = '0;
+      WRITE_NEW: begin
+        sequencer_data[ROW_TAG +: 16] = write_tag;
+        sequencer_data[ROW_VALID] = 1'b1;
+      end
+      WRITE_TOP: sequencer_data[469:384] = fill_main_top;
+      default: sequencer_data = '0;
     endcase
   end
 
@@ -960,9 +1025,11 @@ module mee_tree_seq (
         bm_rsp_valid <= 1'b0;
       end
 
-      // The fill engine's write-backs leave through the line register too, while the walk is idle.
-      if (fill_mem_load) begin
-        line <= fill_mem_data;
+      if (fill_line_load) begin
+        line <= tree_mem_rsp_data;
+      end
+      if (!walk_active && fill_row_count_load) begin
+        counter <= row_slot_next;
       end
 
       if (bm_req_valid && bm_req_ready) begin
@@ -1101,7 +1168,7 @@ module mee_tree_seq (
         end
 
         EV_TAKE: begin
-          line <= row_q;
+          line <= {42'b0, row_q};
           cur_dirty <= row_q[ROW_DIRTY];
           forced <= 1'b0;
           state <= EV_PAR_RD;

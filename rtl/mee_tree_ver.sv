@@ -94,13 +94,13 @@ module mee_tree_ver (
   logic        last_valid;                          // last_data is the newest copy of its row
   logic        last_bank;
   logic [7:0]  last_row;
-  logic [511:0] last_data;                          // row of the request in s2 or s3
+  logic [469:0] last_data;                          // row of the request in s2 or s3
   logic        miss_pending;
   logic [2:0]  inflight;
 
   logic        s2_forward;                          // read the newest written row instead of the macro's
   logic        s1_forward;
-  logic [511:0] s2_row;
+  logic [469:0] s2_row;
   logic        s2_hit;
   logic        s2_miss;
   logic [7:0]  s2_slot;                             // one-hot counter slot, decoded in s1
@@ -109,10 +109,10 @@ module mee_tree_ver (
   logic [55:0] s2_counter_last;
   logic [55:0] s2_counter_next;
   logic [7:0]  s1_slot;
-  logic [511:0] s1_last_row;                        // last_data as it will be in s2
+  logic [469:0] s1_last_row;                        // last_data as it will be in s2
   logic [55:0] s1_counter_macro;
   logic [55:0] s1_counter_last;
-  logic [511:0] s3_row_next;
+  logic [469:0] s3_row_next;
 
   // INPUT
   assign ver_req_ready = enable && (req_count < 3'(REQ_DEPTH));
@@ -224,7 +224,8 @@ module mee_tree_ver (
   assign write_valid = s3_valid && s3_write;
   assign write_bank = s3_bank;
   assign write_row = s3_row_index;
-  assign write_data = s3_row_next;
+  // Row bits above the child count are never used, so they are neither kept nor written.
+  assign write_data = {42'b0, s3_row_next};
 
   assign miss_valid = miss_pending;
   assign miss_addr = req_addr[req_head];
@@ -398,7 +399,7 @@ module mee_tree_ver (
     end else if (s1_forward) begin
       last_data <= s1_last_row;
     end else begin
-      last_data <= bank_rdata[s1_addr[3]];
+      last_data <= bank_rdata[s1_addr[3]][469:0];
     end
   end
 
