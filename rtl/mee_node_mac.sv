@@ -28,55 +28,74 @@ module mee_node_mac (
   output logic [5:0]   hash_out_tag
 );
 
-  // Bit k of x^(row + stride * j) mod the field polynomial, for j = 0 to 63. Stride 1 gives a
-  // reduced row of H, stride 2 one of H^2, both as a mask over the bits of the hash key.
-  function automatic logic [63:0] term_mask(input int row, input int k, input int stride);
-    logic [63:0] power;
-    logic [63:0] mask;
-    power = 64'h1;
-    mask = '0;
-    for (int n = 0; n < row + stride * 63 + 1; n++) begin
-      if (n >= row && (n - row) % stride == 0) begin
-        mask[(n - row) / stride] = power[k];
-      end
-      power = {power[62:0], 1'b0} ^ (power[63] ? 64'h1b : 64'h0);
+  // CARRY-LESS PRODUCTS
+  // Two levels of Karatsuba: three 32-bit products make one of 64 bits, and three 16-bit
+  // products make each of 32. This takes 2,304 AND gates where the plain array takes 4,096.
+  // An operand enters as its nine 16-bit blocks: the low, high and summed halves of each of the
+  // low, high and summed halves of the 64-bit word.
+  function automatic logic [143:0] blocks(input logic [63:0] value);
+    logic [31:0] half [3];
+    logic [143:0] result;
+    half[0] = value[31:0];
+    half[1] = value[63:32];
+    half[2] = value[31:0] ^ value[63:32];
+    for (int h = 0; h < 3; h++) begin
+      result[48*h +: 16] = half[h][15:0];
+      result[48*h + 16 +: 16] = half[h][31:16];
+      result[48*h + 32 +: 16] = half[h][15:0] ^ half[h][31:16];
     end
-    return mask;
+    return result;
   endfunction
 
-  // A shift by x moves every bit up one place and makes three new bits (1, 3 and 4), so the 64
-  // rows x^i * b mod the polynomial hold only 64 + 63 x 3 = 253 distinct bits. Terms 0 to 63 are
-  // b itself, and the new bits of rows 1 to 63 follow in order.
-  function automatic int term_row(input int n);
-    return n < 64 ? 0 : (n - 64) / 3 + 1;
+  function automatic logic [30:0] clmul16(input logic [15:0] a, input logic [15:0] b);
+    logic [30:0] product;
+    product = '0;
+    for (int i = 0; i < 16; i++) begin
+      product = product ^ ({15'b0, a & {16{b[i]}}} << i);
+    end
+    return product;
   endfunction
 
-  function automatic int term_bit(input int n);
-    if (n < 64) begin
-      return n;
-    end
-    case ((n - 64) % 3)
-      0: return 1;
-      1: return 3;
-      default: return 4;
-    endcase
+  function automatic logic [62:0] clmul32(input logic [47:0] a, input logic [47:0] b);
+    logic [30:0] low;
+    logic [30:0] high;
+    logic [30:0] middle;
+    low = clmul16(a[15:0], b[15:0]);
+    high = clmul16(a[31:16], b[31:16]);
+    middle = clmul16(a[47:32], b[47:32]) ^ low ^ high;
+    return {32'b0, low} ^ ({32'b0, middle} << 16) ^ {high, 32'b0};
   endfunction
 
-  // Term that holds bit k of x^row * b mod the polynomial.
-  function automatic int term_index(input int row, input int k);
-    logic [63:0][7:0] index;
-    logic [63:0][7:0] shifted;
-    for (int m = 0; m < 64; m++) begin
-      index[m] = 8'(m);
+  function automatic logic [126:0] clmul64(input logic [143:0] a, input logic [143:0] b);
+    logic [62:0] low;
+    logic [62:0] high;
+    logic [62:0] middle;
+    low = clmul32(a[47:0], b[47:0]);
+    high = clmul32(a[95:48], b[95:48]);
+    middle = clmul32(a[143:96], b[143:96]) ^ low ^ high;
+    return {64'b0, low} ^ ({64'b0, middle} << 32) ^ {high, 64'b0};
+  endfunction
+
+  // Bits 64 and up fold down as x^4 + x^3 + x + 1 times themselves, and the three bits that this
+  // carries past bit 63 fold once more.
+  function automatic logic [63:0] reduce(input logic [126:0] product);
+    logic [66:0] high;
+    logic [66:0] fold;
+    logic [63:0] carry;
+    high = {4'b0, product[126:64]};
+    fold = high ^ (high << 1) ^ (high << 3) ^ (high << 4);
+    carry = {61'b0, fold[66:64]};
+    return product[63:0] ^ fold[63:0] ^ carry ^ (carry << 1) ^ (carry << 3) ^ (carry << 4);
+  endfunction
+
+  // A square over GF(2) has the bits of its root at the even places.
+  function automatic logic [126:0] spread(input logic [63:0] value);
+    logic [126:0] spread_bits;
+    spread_bits = '0;
+    for (int i = 0; i < 64; i++) begin
+      spread_bits[2 * i] = value[i];
     end
-    for (int i = 1; i <= row; i++) begin
-      shifted = {index[62:0], index[63]};
-      shifted[1] = 8'(64 + 3 * (i - 1));
-      shifted[3] = 8'(65 + 3 * (i - 1));
-      shifted[4] = 8'(66 + 3 * (i - 1));
-      index = shifted;
-    end
-    return int'(index[k]);
+    return spread_bits;
   endfunction
 
   logic [127:0] pad_block;
@@ -94,23 +113,19 @@ module mee_node_mac (
 
   logic         feed_valid;
   logic         feed_last;
-  logic [63:0]  feed_odd [2];                // B(s-1), two copies
+  logic [143:0] feed_odd;                    // B(s-1), as blocks
   logic [63:0]  feed_even;                   // A(s)
   logic [63:0]  feed_start;                  // A(0), held while the line runs
 
-  logic [252:0] key_term_next;
-  logic [252:0] square_term_next;
-  logic [252:0] key_term;                    // reduced rows of H
-  logic [252:0] square_term;                 // reduced rows of H^2
-  logic [63:0]  key_column [64];
-  logic [63:0]  square_column [64];
+  logic [143:0] key_power;                   // H, as blocks
+  logic [143:0] key_square;                  // H^2, as blocks
 
-  logic [63:0]  odd_product;
+  logic [126:0] odd_product;
   logic         term_valid;
   logic         term_last;
   logic         term_load;                   // the accumulator takes A(0) instead of the sum
-  logic [63:0]  term;
-  logic [63:0]  loop_product;
+  logic [126:0] term;                        // not yet reduced
+  logic [126:0] loop_product;
   logic [63:0]  loop_sum;
   logic [63:0]  accumulator;
 
@@ -190,50 +205,31 @@ module mee_node_mac (
     end
   end
 
-  // B(s-1) is registered twice, because a single copy drives all 4,096 AND gates of the odd
-  // product and its buffer tree took a fifth of the cycle.
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      feed_odd[copy] <= window[63:0];
-    end
+    feed_odd <= blocks(window[63:0]);
     feed_even <= window[127:64];
     if (!running) begin
       feed_start <= hash_line[63:0];
     end
   end
 
-  // KEY TERMS
-  // The reduced rows of H and H^2 are registered a cycle after hash_key, so that both multipliers
-  // are an AND array and one XOR tree from flops. H is static while the engine is enabled.
-  for (genvar n = 0; n < 253; n++) begin : g_term
-    localparam logic [63:0] KEY_MASK = term_mask(term_row(n), term_bit(n), 1);
-    localparam logic [63:0] SQUARE_MASK = term_mask(term_row(n), term_bit(n), 2);
-    assign key_term_next[n] = ^(hash_key & KEY_MASK);
-    assign square_term_next[n] = ^(hash_key & SQUARE_MASK);
-  end
-
+  // KEY POWERS
+  // The blocks of H and H^2 are registered a cycle after hash_key, so that both multipliers start
+  // from flops. H is static while the engine is enabled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_term <= '0;
-      square_term <= '0;
+      key_power <= '0;
+      key_square <= '0;
     end else begin
-      key_term <= key_term_next;
-      square_term <= square_term_next;
-    end
-  end
-
-  for (genvar k = 0; k < 64; k++) begin : g_column
-    for (genvar i = 0; i < 64; i++) begin : g_row
-      localparam int INDEX = term_index(i, k);
-      assign key_column[k][i] = key_term[INDEX];
-      assign square_column[k][i] = square_term[INDEX];
+      key_power <= blocks(hash_key);
+      key_square <= blocks(reduce(spread(hash_key)));
     end
   end
 
   // ODD TERM
-  for (genvar k = 0; k < 64; k++) begin : g_odd
-    assign odd_product[k] = ^(feed_odd[k / 32] & key_column[k]);
-  end
+  // The term is left unreduced and reduced in the loop together with the loop's own product,
+  // since the reduction is linear. This keeps the reduction off the odd product's path.
+  assign odd_product = clmul64(feed_odd, key_power);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,18 +244,16 @@ module mee_node_mac (
   end
 
   always_ff @(posedge clk) begin
-    term <= odd_product ^ feed_even;
+    term <= odd_product ^ {63'b0, feed_even};
   end
 
   // HORNER LOOP
   // In the cycle of a line's last step, and while no line runs, the accumulator takes A(0) of the
   // next line from feed_start and the tag goes to hash_out. The select sits after the XOR, so the
   // multiplier starts from the accumulator alone.
-  for (genvar k = 0; k < 64; k++) begin : g_loop
-    assign loop_product[k] = ^(accumulator & square_column[k]);
-  end
+  assign loop_product = clmul64(blocks(accumulator), key_square);
 
-  assign loop_sum = loop_product ^ term;
+  assign loop_sum = reduce(loop_product ^ term);
 
   always_ff @(posedge clk) begin
     accumulator <= term_load ? feed_start : loop_sum;
