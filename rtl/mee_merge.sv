@@ -382,24 +382,57 @@ module mee_merge (
     logic [63:0]  meta;
   } response_t;
 
+  // Response port
+  // The south inputs land in a port register at the pins and cross the spine in the next cycle.
+  // The port counts as one of the link's entries, so the queue behind it has one fewer. It loads
+  // the pins while it is empty or passes its line on, which it does whenever the queue has room.
+  // A line never arrives while it holds, because the port and the queue together hold every
+  // credit.
+  logic port_valid;
+  logic [9:0] port_id;
+  logic [511:0] port_data;
+  logic [63:0] port_meta;
+  logic port_clk;
+  logic queue_full;
+
+  mee_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(!(port_valid && queue_full)),
+    .test_enable(test_mode),
+    .gated_clk(port_clk));
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      port_valid <= 1'b0;
+    end else if (!(port_valid && queue_full)) begin
+      port_valid <= dram_rsp_valid && dram_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_id <= dram_rsp_id;
+    port_data <= dram_rsp_data;
+    port_meta <= dram_rsp_meta;
+  end
+
   // Response queue
-  // Responses are written from the pins straight into the queue entries. The valid counts only
-  // while the ready level that the partner saw in the same cycle is high.
+  // The queue holds the inverted line, which the port's flops give without an inverter.
   logic in_valid;
   response_t in_response;
   logic head_valid;
   response_t head;
   logic head_pop;
-  logic [$clog2(DRAM_RSP_DEPTH+1)-1:0] queue_count;
+  logic [$clog2(DRAM_RSP_DEPTH)-1:0] queue_count;
 
-  assign in_valid = dram_rsp_valid && dram_rsp_ready;
-  assign in_response.id = dram_rsp_id;
-  assign in_response.data = dram_rsp_data;
-  assign in_response.meta = dram_rsp_meta;
+  assign queue_full = (queue_count == ($clog2(DRAM_RSP_DEPTH))'(DRAM_RSP_DEPTH - 1));
+  assign in_valid = port_valid && !queue_full;
+  assign in_response.id = port_id;
+  assign in_response.data = ~port_data;
+  assign in_response.meta = ~port_meta;
 
   mee_queue #(
     .WIDTH($bits(response_t)),
-    .DEPTH(DRAM_RSP_DEPTH),
+    .DEPTH(DRAM_RSP_DEPTH - 1),
     .BYPASS(1'b0)
   ) u_response_queue (
     .clk(clk),
@@ -413,8 +446,9 @@ module mee_merge (
     .count(queue_count));
 
   // Routing by source
-  // A slice line keeps the head for two cycles, one for each beat, so the line is never copied
-  // out of the queue. The upper beat has the cycle to itself.
+  // A slice line leaves the queue with its lower beat, and the response flops keep the line
+  // for the upper beat, which has the next cycle to itself. The entry's credit then returns a
+  // cycle before the upper beat, so the port's cycle does not lengthen the credit loop.
   logic head_stale;
   logic [2:0] head_source;
   logic [1:0] head_slice;
@@ -432,18 +466,19 @@ module mee_merge (
   assign head_to_slice = !head_stale && !head_source[2];
   assign beat0_send = (head_valid && !upper_due && head_to_slice && slice_free[head_slice])
                       ? (4'b0001 << head_slice) : 4'b0000;
-  assign head_pop = upper_due || (head_valid && (head_stale || head_to_tree));
+  assign head_pop = head_valid && (head_stale || (!upper_due && head_to_tree) || (|beat0_send));
 
-  // Ready rises only with the queue empty, because the partner loads its full credit count then.
+  // Ready rises only with the port and the queue empty, because the partner loads its full
+  // credit count then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dram_rsp_ready <= 1'b0;
       dram_rsp_credit <= 1'b0;
       err_stale_rsp <= 1'b0;
     end else begin
-      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || (queue_count == '0));
+      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || (!port_valid && (queue_count == '0)));
       dram_rsp_credit <= head_pop && dram_rsp_ready;
-      err_stale_rsp <= head_pop && !upper_due && head_stale;
+      err_stale_rsp <= head_valid && head_stale;
     end
   end
 
@@ -488,16 +523,23 @@ module mee_merge (
     end
   end
 
-  // The response flops load the head in every cycle, and the beat flag picks the half that
-  // the slices see. The tree takes the whole line from the same flops.
+  // The response flops load the head in every cycle but the upper beat's, and the beat flag
+  // picks the half that the slices see. The tree takes the whole line from the same flops.
   logic [511:0] south_inverted;
   logic [63:0] meta_inverted;
   logic upper_beat;
+  logic south_clk;
 
-  always_ff @(posedge clk) begin
-    south_inverted <= ~head.data;
+  mee_clock_gate u_south_gate (
+    .clk(clk),
+    .enable(!upper_due),
+    .test_enable(test_mode),
+    .gated_clk(south_clk));
+
+  always_ff @(posedge south_clk) begin
+    south_inverted <= head.data;
     mem_rsp_tag <= head.id[5:0];
-    meta_inverted <= ~head.meta;
+    meta_inverted <= head.meta;
   end
 
   always_ff @(posedge clk) begin
