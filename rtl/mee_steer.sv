@@ -58,7 +58,7 @@ module mee_steer (
 
   import mee_pkg::*;
 
-  localparam int POOL_DEPTH = 96;           // answered versions of all slices, see the sizing notes
+  localparam int POOL_DEPTH = 84;           // answered versions of all slices, see the sizing notes
   localparam int POOL_W = $clog2(POOL_DEPTH);
   localparam int POOL_COUNT_W = $clog2(POOL_DEPTH + 1);
   localparam int VERSION_DEPTH = 8;         // version requests not yet taken by the tree
@@ -394,9 +394,34 @@ module mee_steer (
     end
   end
 
+  // Links
+  // An answer is linked behind its list's tail in the cycle in which it is written. The tail to
+  // link from is found a cycle earlier, when the answer is taken, so every link has a clock gate
+  // whose enable comes from flops.
+  logic link_valid;
+  logic [POOL_W-1:0] link_index;
+  logic [3:0][POOL_COUNT_W-1:0] list_count_next;
+  logic take_follows;                       // the answer taken joins the list of the one written
+
+  assign take_follows = answer_valid && (answer_slice == flight_head.slice);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= answer_take && (list_count_next[flight_head.slice] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_index <= take_follows ? answer_index : list_tail[flight_head.slice];
+  end
+
   for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_pool
     logic answer_clk;
+    logic link_clk;
     logic [63:0] answer;
+    logic [POOL_W-1:0] next;
 
     mee_clock_gate u_answer_gate (
       .clk(clk),
@@ -408,16 +433,18 @@ module mee_steer (
       answer <= {answer_key_id, answer_error, answer_version};
     end
 
-    assign pool_answer[i] = answer;
-  end
+    mee_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(link_valid && (link_index == POOL_W'(i))),
+      .test_enable(test_mode),
+      .gated_clk(link_clk));
 
-  // Links
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < POOL_DEPTH; i++) begin
-      if (answer_valid && (list_count[answer_slice] != '0) && (list_tail[answer_slice] == POOL_W'(i))) begin
-        pool_next[i] <= answer_index;
-      end
+    always_ff @(posedge link_clk) begin
+      next <= answer_index;
     end
+
+    assign pool_answer[i] = answer;
+    assign pool_next[i] = next;
   end
 
   // An entry is granted in one cycle and read in the next, so the arbiter never drives the pool's
@@ -439,6 +466,7 @@ module mee_steer (
     assign ctx_request[s] = waiting && ctx_credit_ok[s] && !popping && !key_rd_block_ahead;
 
     assign count_next = list_count[s] + POOL_COUNT_W'(pushed) - POOL_COUNT_W'(ctx_grant[s]);
+    assign list_count_next[s] = count_next;
 
     // A push onto a list with no entry left to grant starts it afresh, even while its last
     // granted entry is being read.
