@@ -54,12 +54,12 @@ module mee_key_table (
   logic staged_valid;
   logic [6:0] staged_id;
   logic [127:0] staged_key;
-  logic [127:0] active_key;
   logic rd_blocked;
 
   // KEY STAGING
-  // A load that comes while a rekey runs waits here. Key flops are reset so that a test_mode
-  // entry clears them.
+  // The staged key is written into the macros at the end of its rekey and then cleared. The
+  // registers take no load while the table is busy, so it stays in place for the whole rekey.
+  // Key flops are reset so that a test_mode entry clears them.
   always_ff @(posedge clk) begin
     if (!rst_n || wipe) begin
       staged_valid <= 1'b0;
@@ -69,8 +69,19 @@ module mee_key_table (
       staged_valid <= 1'b1;
       staged_id <= key_wr_id;
       staged_key <= key_wr_key;
-    end else if ((state == IDLE) && staged_valid) begin
-      staged_valid <= 1'b0;
+    end else begin
+      if ((state == IDLE) && staged_valid) begin
+        staged_valid <= 1'b0;
+      end
+      if (state == WRITE) begin
+        staged_key <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(key_wr_valid && key_busy));
     end
   end
 
@@ -81,7 +92,6 @@ module mee_key_table (
       sweep_id <= '0;
       settle_count <= '0;
       rekey_key_id <= '0;
-      active_key <= '0;
     end else begin
       case (state)
         SWEEP: begin
@@ -93,7 +103,6 @@ module mee_key_table (
         IDLE: begin
           if (staged_valid) begin
             rekey_key_id <= staged_id;
-            active_key <= staged_key;
             settle_count <= SETTLE_CYCLES;
             state <= SETTLE;
           end
@@ -119,7 +128,6 @@ module mee_key_table (
         end
         WRITE: begin
           settle_count <= SETTLE_CYCLES;
-          active_key <= '0;
           state <= RELEASE;
         end
         default: begin
@@ -153,7 +161,7 @@ module mee_key_table (
   assign macro_ce = rd_en || rd_blocked;
   assign macro_we = rd_blocked;
   assign macro_addr = (state == SWEEP) ? sweep_id : ((state == WRITE) ? rekey_key_id : rd_id);
-  assign macro_wdata = (state == WRITE) ? active_key : '0;
+  assign macro_wdata = staged_key;        // zero during the sweep
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     mee_sram_128x64 #(
