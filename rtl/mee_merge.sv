@@ -184,9 +184,9 @@ module mee_merge (
 
   // Fabric response flops
   // The payload flops load in every cycle from a one-hot selection, which gives zeros when
-  // nothing is granted and for responses without data. The data flops hold the inverted line,
+  // nothing is granted and for responses without data. The port flops hold the inverted value,
   // because the library's flops have only an inverted output, which then drives the pins
-  // without an inverter. The other wide port flops of the merge do the same.
+  // without an inverter. The other port flops of the merge do the same.
   logic [511:0] fab_data_next;
   logic [511:0] fab_data_inverted;
   logic [7:0] fab_id_next;
@@ -207,20 +207,27 @@ module mee_merge (
     end
   end
 
+  logic fab_valid_inverted;
+  logic [7:0] fab_id_inverted;
+  logic [1:0] fab_status_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_rsp_valid <= 1'b0;
+      fab_valid_inverted <= 1'b1;
     end else begin
-      fab_rsp_valid <= fab_send;
+      fab_valid_inverted <= !fab_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    fab_rsp_id <= fab_id_next;
-    fab_rsp_status <= fab_status_next;
+    fab_id_inverted <= ~fab_id_next;
+    fab_status_inverted <= ~fab_status_next;
     fab_data_inverted <= ~fab_data_next;
   end
 
+  assign fab_rsp_valid = !fab_valid_inverted;
+  assign fab_rsp_id = ~fab_id_inverted;
+  assign fab_rsp_status = ~fab_status_inverted;
   assign fab_rsp_data = ~fab_data_inverted;
 
   // SOUTH REQUESTS
@@ -310,6 +317,10 @@ module mee_merge (
   logic [8:0] dram_id_next;
   logic [511:0] dram_data_next;
   logic [63:0] dram_meta_next;
+  logic dram_valid_inverted;
+  logic dram_write_inverted;
+  logic [27:0] dram_addr_inverted;
+  logic [9:0] dram_id_inverted;
   logic [511:0] dram_data_inverted;
   logic [63:0] dram_meta_inverted;
 
@@ -332,20 +343,24 @@ module mee_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dram_req_valid <= 1'b0;
+      dram_valid_inverted <= 1'b1;
     end else begin
-      dram_req_valid <= south_send;
+      dram_valid_inverted <= !south_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    dram_req_write <= dram_write_next;
-    dram_req_addr <= dram_addr_next;
-    dram_req_id <= {generation, dram_id_next};
+    dram_write_inverted <= !dram_write_next;
+    dram_addr_inverted <= ~dram_addr_next;
+    dram_id_inverted <= ~{generation, dram_id_next};
     dram_data_inverted <= ~dram_data_next;
     dram_meta_inverted <= ~dram_meta_next;
   end
 
+  assign dram_req_valid = !dram_valid_inverted;
+  assign dram_req_write = !dram_write_inverted;
+  assign dram_req_addr = ~dram_addr_inverted;
+  assign dram_req_id = ~dram_id_inverted;
   assign dram_req_data = ~dram_data_inverted;
   assign dram_req_meta = ~dram_meta_inverted;
 
@@ -469,18 +484,25 @@ module mee_merge (
   assign head_pop = head_valid && (head_stale || (!upper_due && head_to_tree) || (|beat0_send));
 
   // Ready rises only with the port and the queue empty, because the partner loads its full
-  // credit count then.
+  // credit count then. Both pins are driven from flops that hold the inverted level, as the
+  // other port flops of the merge are.
+  logic rsp_ready_inverted;
+  logic rsp_credit_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dram_rsp_ready <= 1'b0;
-      dram_rsp_credit <= 1'b0;
+      rsp_ready_inverted <= 1'b1;
+      rsp_credit_inverted <= 1'b1;
       err_stale_rsp <= 1'b0;
     end else begin
-      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || (!port_valid && (queue_count == '0)));
-      dram_rsp_credit <= head_pop && dram_rsp_ready;
+      rsp_ready_inverted <= !(cfg_enable && !wipe_busy && (dram_rsp_ready || (!port_valid && (queue_count == '0))));
+      rsp_credit_inverted <= !(head_pop && dram_rsp_ready);
       err_stale_rsp <= head_valid && head_stale;
     end
   end
+
+  assign dram_rsp_ready = !rsp_ready_inverted;
+  assign dram_rsp_credit = !rsp_credit_inverted;
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin

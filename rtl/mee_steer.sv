@@ -110,15 +110,22 @@ module mee_steer (
 
   // FABRIC READY AND CREDITS
   // Ready rises only with the queue empty, because the fabric loads its full credit count then.
+  // The flops hold the inverted level, so that their inverted output drives the pins.
+  logic ready_inverted;
+  logic credit_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_req_ready <= 1'b0;
-      fab_req_credit <= 1'b0;
+      ready_inverted <= 1'b1;
+      credit_inverted <= 1'b1;
     end else begin
-      fab_req_ready <= cfg_enable && !wipe_busy && (&slice_up) && (fab_req_ready || (queue_count == '0));
-      fab_req_credit <= head_done && fab_req_ready;
+      ready_inverted <= !(cfg_enable && !wipe_busy && (&slice_up) && (fab_req_ready || (queue_count == '0)));
+      credit_inverted <= !(head_done && fab_req_ready);
     end
   end
+
+  assign fab_req_ready = !ready_inverted;
+  assign fab_req_credit = !credit_inverted;
 
   // Slice ready is a level from the slice pins, registered before it reaches the issue logic.
   logic [3:0] slice_up;
