@@ -58,8 +58,9 @@ module mee_key_table (
 
   // KEY STAGING
   // The staged key is written into the macros at the end of its rekey and then cleared. The
-  // registers take no load while the table is busy, so it stays in place for the whole rekey.
-  // Key flops are reset so that a test_mode entry clears them.
+  // registers take no load while a rekey runs, so it stays in place for the whole rekey. A load
+  // that meets a wipe waits here through the sweep. Key flops are reset so that a test_mode
+  // entry clears them.
   always_ff @(posedge clk) begin
     if (!rst_n || wipe) begin
       staged_valid <= 1'b0;
@@ -81,7 +82,7 @@ module mee_key_table (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(key_wr_valid && key_busy));
+      assert (!(key_wr_valid && (state != IDLE) && (state != SWEEP)));
     end
   end
 
@@ -161,7 +162,7 @@ module mee_key_table (
   assign macro_ce = rd_en || rd_blocked;
   assign macro_we = rd_blocked;
   assign macro_addr = (state == SWEEP) ? sweep_id : ((state == WRITE) ? rekey_key_id : rd_id);
-  assign macro_wdata = staged_key;        // zero during the sweep
+  assign macro_wdata = (state == WRITE) ? staged_key : '0;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     mee_sram_128x64 #(
