@@ -184,9 +184,9 @@ module mee_merge (
 
   // Fabric response flops
   // The payload flops load in every cycle from a one-hot selection, which gives zeros when
-  // nothing is granted and for responses without data. The data flops hold the inverted line,
+  // nothing is granted and for responses without data. The port flops hold the inverted value,
   // because the library's flops have only an inverted output, which then drives the pins
-  // without an inverter. The other wide port flops of the merge do the same.
+  // without an inverter. The other port flops of the merge do the same.
   logic [511:0] fab_data_next;
   logic [511:0] fab_data_inverted;
   logic [7:0] fab_id_next;
@@ -207,20 +207,27 @@ module mee_merge (
     end
   end
 
+  logic fab_valid_inverted;
+  logic [7:0] fab_id_inverted;
+  logic [1:0] fab_status_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_rsp_valid <= 1'b0;
+      fab_valid_inverted <= 1'b1;
     end else begin
-      fab_rsp_valid <= fab_send;
+      fab_valid_inverted <= !fab_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    fab_rsp_id <= fab_id_next;
-    fab_rsp_status <= fab_status_next;
+    fab_id_inverted <= ~fab_id_next;
+    fab_status_inverted <= ~fab_status_next;
     fab_data_inverted <= ~fab_data_next;
   end
 
+  assign fab_rsp_valid = !fab_valid_inverted;
+  assign fab_rsp_id = ~fab_id_inverted;
+  assign fab_rsp_status = ~fab_status_inverted;
   assign fab_rsp_data = ~fab_data_inverted;
 
   // SOUTH REQUESTS
@@ -310,6 +317,10 @@ module mee_merge (
   logic [8:0] dram_id_next;
   logic [511:0] dram_data_next;
   logic [63:0] dram_meta_next;
+  logic dram_valid_inverted;
+  logic dram_write_inverted;
+  logic [27:0] dram_addr_inverted;
+  logic [9:0] dram_id_inverted;
   logic [511:0] dram_data_inverted;
   logic [63:0] dram_meta_inverted;
 
@@ -332,20 +343,24 @@ module mee_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dram_req_valid <= 1'b0;
+      dram_valid_inverted <= 1'b1;
     end else begin
-      dram_req_valid <= south_send;
+      dram_valid_inverted <= !south_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    dram_req_write <= dram_write_next;
-    dram_req_addr <= dram_addr_next;
-    dram_req_id <= {generation, dram_id_next};
+    dram_write_inverted <= !dram_write_next;
+    dram_addr_inverted <= ~dram_addr_next;
+    dram_id_inverted <= ~{generation, dram_id_next};
     dram_data_inverted <= ~dram_data_next;
     dram_meta_inverted <= ~dram_meta_next;
   end
 
+  assign dram_req_valid = !dram_valid_inverted;
+  assign dram_req_write = !dram_write_inverted;
+  assign dram_req_addr = ~dram_addr_inverted;
+  assign dram_req_id = ~dram_id_inverted;
   assign dram_req_data = ~dram_data_inverted;
   assign dram_req_meta = ~dram_meta_inverted;
 
@@ -382,24 +397,57 @@ module mee_merge (
     logic [63:0]  meta;
   } response_t;
 
+  // Response port
+  // The south inputs land in a port register at the pins and cross the spine in the next cycle.
+  // The port counts as one of the link's entries, so the queue behind it has one fewer. It loads
+  // the pins while it is empty or passes its line on, which it does whenever the queue has room.
+  // A line never arrives while it holds, because the port and the queue together hold every
+  // credit.
+  logic port_valid;
+  logic [9:0] port_id;
+  logic [511:0] port_data;
+  logic [63:0] port_meta;
+  logic port_clk;
+  logic queue_full;
+
+  mee_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(!(port_valid && queue_full)),
+    .test_enable(test_mode),
+    .gated_clk(port_clk));
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      port_valid <= 1'b0;
+    end else if (!(port_valid && queue_full)) begin
+      port_valid <= dram_rsp_valid && dram_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_id <= dram_rsp_id;
+    port_data <= dram_rsp_data;
+    port_meta <= dram_rsp_meta;
+  end
+
   // Response queue
-  // Responses are written from the pins straight into the queue entries. The valid counts only
-  // while the ready level that the partner saw in the same cycle is high.
+  // The queue holds the inverted line, which the port's flops give without an inverter.
   logic in_valid;
   response_t in_response;
   logic head_valid;
   response_t head;
   logic head_pop;
-  logic [$clog2(DRAM_RSP_DEPTH+1)-1:0] queue_count;
+  logic [$clog2(DRAM_RSP_DEPTH)-1:0] queue_count;
 
-  assign in_valid = dram_rsp_valid && dram_rsp_ready;
-  assign in_response.id = dram_rsp_id;
-  assign in_response.data = dram_rsp_data;
-  assign in_response.meta = dram_rsp_meta;
+  assign queue_full = (queue_count == ($clog2(DRAM_RSP_DEPTH))'(DRAM_RSP_DEPTH - 1));
+  assign in_valid = port_valid && !queue_full;
+  assign in_response.id = port_id;
+  assign in_response.data = ~port_data;
+  assign in_response.meta = ~port_meta;
 
   mee_queue #(
     .WIDTH($bits(response_t)),
-    .DEPTH(DRAM_RSP_DEPTH),
+    .DEPTH(DRAM_RSP_DEPTH - 1),
     .BYPASS(1'b0)
   ) u_response_queue (
     .clk(clk),
@@ -413,8 +461,9 @@ module mee_merge (
     .count(queue_count));
 
   // Routing by source
-  // A slice line keeps the head for two cycles, one for each beat, so the line is never copied
-  // out of the queue. The upper beat has the cycle to itself.
+  // A slice line leaves the queue with its lower beat, and the response flops keep the line
+  // for the upper beat, which has the next cycle to itself. The entry's credit then returns a
+  // cycle before the upper beat, so the port's cycle does not lengthen the credit loop.
   logic head_stale;
   logic [2:0] head_source;
   logic [1:0] head_slice;
@@ -432,20 +481,28 @@ module mee_merge (
   assign head_to_slice = !head_stale && !head_source[2];
   assign beat0_send = (head_valid && !upper_due && head_to_slice && slice_free[head_slice])
                       ? (4'b0001 << head_slice) : 4'b0000;
-  assign head_pop = upper_due || (head_valid && (head_stale || head_to_tree));
+  assign head_pop = head_valid && (head_stale || (!upper_due && head_to_tree) || (|beat0_send));
 
-  // Ready rises only with the queue empty, because the partner loads its full credit count then.
+  // Ready rises only with the port and the queue empty, because the partner loads its full
+  // credit count then. Both pins are driven from flops that hold the inverted level, as the
+  // other port flops of the merge are.
+  logic rsp_ready_inverted;
+  logic rsp_credit_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dram_rsp_ready <= 1'b0;
-      dram_rsp_credit <= 1'b0;
+      rsp_ready_inverted <= 1'b1;
+      rsp_credit_inverted <= 1'b1;
       err_stale_rsp <= 1'b0;
     end else begin
-      dram_rsp_ready <= cfg_enable && !wipe_busy && (dram_rsp_ready || (queue_count == '0));
-      dram_rsp_credit <= head_pop && dram_rsp_ready;
-      err_stale_rsp <= head_pop && !upper_due && head_stale;
+      rsp_ready_inverted <= !(cfg_enable && !wipe_busy && (dram_rsp_ready || (!port_valid && (queue_count == '0))));
+      rsp_credit_inverted <= !(head_pop && dram_rsp_ready);
+      err_stale_rsp <= head_valid && head_stale;
     end
   end
+
+  assign dram_rsp_ready = !rsp_ready_inverted;
+  assign dram_rsp_credit = !rsp_credit_inverted;
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
@@ -488,16 +545,23 @@ module mee_merge (
     end
   end
 
-  // The response flops load the head in every cycle, and the beat flag picks the half that
-  // the slices see. The tree takes the whole line from the same flops.
+  // The response flops load the head in every cycle but the upper beat's, and the beat flag
+  // picks the half that the slices see. The tree takes the whole line from the same flops.
   logic [511:0] south_inverted;
   logic [63:0] meta_inverted;
   logic upper_beat;
+  logic south_clk;
 
-  always_ff @(posedge clk) begin
-    south_inverted <= ~head.data;
+  mee_clock_gate u_south_gate (
+    .clk(clk),
+    .enable(!upper_due),
+    .test_enable(test_mode),
+    .gated_clk(south_clk));
+
+  always_ff @(posedge south_clk) begin
+    south_inverted <= head.data;
     mem_rsp_tag <= head.id[5:0];
-    meta_inverted <= ~head.meta;
+    meta_inverted <= head.meta;
   end
 
   always_ff @(posedge clk) begin
