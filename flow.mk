@@ -32,7 +32,8 @@ TOP_MACROS = fakeram_256x128 fakeram7_128x64
 # CONTENT STAMPS
 # Each stage depends on a stamp that lists the sha256 of its inputs and the settings it runs with.
 # The stamp is rewritten only when that list changes, so a touched file or a fresh checkout of the
-# same content redoes nothing, and any change of content redoes the stage.
+# same content redoes nothing, and any change of content redoes the stage. Paths are kept relative
+# to the checkout and the build folder, settings included, so the checkout's place does not count.
 stamp = $(FLOW_BUILD)/stamps/$(1).sha256
 
 # stamp_rule NAME FILES SETTINGS
@@ -40,8 +41,8 @@ define stamp_rule
 $(call stamp,$(1)): $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
-	@sed -i -e 's|  $(FLOW_BUILD)/|  |' -e 's|  $(FLOW_ROOT)/|  |' $$@.new
 	@echo '$(strip $(3))' >> $$@.new
+	@sed -i -e 's|$(FLOW_BUILD)/||g' -e 's|$(FLOW_ROOT)/||g' $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
