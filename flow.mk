@@ -113,6 +113,7 @@ equiv-synth-mee_slice: $(SLICE_BUILD)/synth.v
 	$(call equiv_command,mee_slice,$(RTL_SOURCES),$<,$(SLICE_LIBS),$(SLICE_BUILD)/equiv_synth,$(SLICE_BUILD)/synth/stages,clk,)
 
 SLICE_LAYOUT_INPUTS = $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/flow/mee_slice/config.mk \
+  $(FLOW_ROOT)/flow/mee_slice/route.mk \
   $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_slice_,pins.tcl macros.tcl pdn.tcl)
 $(eval $(call stamp_rule,layout-mee_slice,$(SLICE_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))
 
@@ -201,6 +202,7 @@ equiv-synth-mee_top: $(TOP_BUILD)/synth.v
 	$(call equiv_command,mee_top,$(RTL_SOURCES),$<,$(TOP_LIBS),$(TOP_BUILD)/equiv_synth,$(TOP_BUILD)/synth/stages,clk ring_clk tck,mee_slice)
 
 TOP_LAYOUT_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/constraints/mee_top.layout.sdc $(FLOW_ROOT)/flow/mee_top/config.mk \
+  $(FLOW_ROOT)/flow/mee_top/route.mk \
   $(SLICE_VIEWS)/mee_slice.lef $(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib \
   $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_top_,pins.tcl macros.tcl pdn.tcl bumps.tcl scan.tcl) $(FLOW_ROOT)/flow/scripts/bump_sites.tcl
 $(eval $(call stamp_rule,layout-mee_top,$(TOP_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))

@@ -9,6 +9,8 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 # Hold inside a slice reads a few picoseconds worse in flat timing at the top than alone.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
+# Timing repair removed an input port's buffer in route-3, and sign-off wants one at every port.
+export SKIP_BUFFER_REMOVAL = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/groute_layers.tcl

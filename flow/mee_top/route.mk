@@ -9,6 +9,8 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 # REPAIR MARGINS
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Timing repair removed an input port's buffer in route-3, and sign-off wants one at every port.
+export SKIP_BUFFER_REMOVAL = 1
 
 # FINISH
 # The kit's SRAMs come as abstracts without layout. The slices' own GDS is merged in. M8 and M9 get

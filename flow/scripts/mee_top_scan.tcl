@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
       set net [odb::dbNet_create $block "u_slice${slice}_scan_out_$chain"]
       $slice_out connect $net
     }
-    $port connect $net
+    drive_port $block $port $net
   }
   puts "scan: slice $slice drives scan_out\[[expr {8 * $slice + 7}]:[expr {8 * $slice}]\]"
 }
+global_connect

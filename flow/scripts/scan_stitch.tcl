@@ -69,6 +69,20 @@ proc release_constant {net} {
   if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
 
+# A scan output reaches its port through a buffer of its own, placed at the pin, because the port
+# buffers were inserted before the chains existed and sign-off wants one at every port.
+proc drive_port {block port net} {
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  [$buffer findITerm A] connect $net
+  set pin_net [odb::dbNet_create $block "${name}_pin"]
+  [$buffer findITerm Y] connect $pin_net
+  $port connect $pin_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # flops by domain
 set by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -111,7 +125,8 @@ foreach chain_spec $::env(SCAN_CHAINS) {
     set old [$out getNet]
     $out disconnect
     release_constant $old
-    $out connect $previous
+    drive_port $block $out $previous
     puts "scan: chain $port_index on $clock with [llength $order] flops"
   }
 }
+global_connect
