@@ -168,10 +168,16 @@ Second review
        the middle. Each bank's 512-bit read and write data then cross 100 to 200 um of spine to
        the tree, next to the slice links. The top's global route overflowed by 1.7 million tracks
        at 92 um of spine, and by 396,000 at 160 um, with these buses at the head of the report.
+       Measured on the placed top, the top's own logic nets ask for more horizontal track than
+       the spine's logic rows hold, and the node cache's read data leads the nets in its hottest
+       gcells.
      - high
-     - Not fixed. The tree's row datapath has to sit with each bank, or both banks with the tree.
-       Either changes the RTL and the floorplan, and gets the same review.
-     - ``runs/top-2.rst``; the top's routed check in CI once it routes
+     - Not fixed. The top's logic was cut from 117,693 to 103,006 cells, which left the overflow
+       at 1.26 million tracks. The tree's row datapath has to sit with each bank (about 2,000
+       cells more, two 470-bit read buses and two 512-bit write buses fewer in the spine), and
+       the top needs to come down further, toward the 60,000 cells planned. Both change the RTL
+       and get the same review.
+     - ``runs/top-2.rst``, ``runs/top-3.rst``; the top's routed check in CI once it routes
 
 Model findings
 --------------

@@ -24,3 +24,33 @@ the clock tree, overflows by 1.32 million tracks, on M2 (107% of the reserved ca
 and M6 (120%). The node cache and slice buses add to it, but they are a sixth of the horizontal
 wire. The top's own logic is what fills the spine, so its cell count has to come down, as the size
 bar also asks.
+
+After the cuts
+--------------
+
+The tree's shared row registers and Karatsuba node MAC and the datapath's trims (``966dbd0``) took
+the top to 103,006 cells, and we placed it again in the same floorplan, from a clean build:
+
+=================================  ================  ================
+figure                             ``11cf7ce``       ``966dbd0``
+=================================  ================  ================
+cells at synthesis                 117,693           103,006
+registers                          34,693            32,542
+spine rows filled                  96.3%             89.0%
+placed WNS, TNS (ps)               -108.7, -50,962   -112.5, -35,151
+global route overflow (tracks)     1,323,283         1,255,302
+=================================  ================  ================
+
+A 12% cut moved the overflow by 5%. The worst gcells now lie 90 to 100 um in from the west node
+cache group (x 173 to 190 um), at 2.5 times their horizontal capacity. Tracing the first 1,500 nets
+of the worst 2,000 gcells to their ends gives node cache read data into the tree (261), the tree's
+registers (102), the steering's request beats into the slices (88), and slice responses and DRAM
+requests into the merge's collect and assembly slots (65 and 121). So in the hottest place the
+node cache buses do lead, which is review row S8: the tree's row datapath has to sit with each
+bank.
+
+The worst placed path is now the south link's data into its new port register
+(``u_merge.port_data``): 464 ps of input delay, 75 ps at the pin and about 230 ps of buffers over
+the 155 um from the south edge across the south slices to the spine. The estimate prices these
+nets at the average signal layer, while they will route on M7; this is judged again at global
+route.
