@@ -81,7 +81,7 @@
       "+test=reset_min +seed=2",
       "+test=ring",
       "+test=tap",
-      "+test=bist",
+      "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
       "+test=read_stream"
     ]
   },

@@ -1735,11 +1735,36 @@ module mee_tb;
   endtask
 
   // RUN: BIST
+  // The memory models take a stuck bit from plusargs named after the macro, and then every
+  // instance of that macro must fail. The bit lies in each macro's last word, which the few lines
+  // of this run never reach. Result bits: [7:0] node cache, [9:8] key table, and six a slice from
+  // bit 10 (line buffer, bitmap words, bitmap tags, two each).
+  function automatic bit [33:0] faulty_macros();
+    bit [33:0] result;
+    result = '0;
+    if ($test$plusargs("fault_fakeram_256x128"))
+      result[7:0] = '1;
+    if ($test$plusargs("fault_fakeram7_128x64"))
+      result[9:8] = '1;
+    for (int slice = 0; slice < 4; slice++) begin
+      if ($test$plusargs("fault_fakeram7_64x256"))
+        result[10 + 6 * slice +: 2] = '1;
+      if ($test$plusargs("fault_fakeram_256x64"))
+        result[12 + 6 * slice +: 2] = '1;
+      if ($test$plusargs("fault_fakeram7_256x34"))
+        result[14 + 6 * slice +: 2] = '1;
+    end
+    return result;
+  endfunction
+
   task automatic run_bist();
     bit [37:0] status;
     bit [127:0] value;
     bit [31:0] reg_value;
+    bit [33:0] expected;
     int polls;
+    expected = faulty_macros();
+    $display("bist: expected result %h", expected);
     tap_reset();
     bring_up('{0});
     for (int i = 0; i < 32; i++)
@@ -1778,15 +1803,15 @@ module mee_tb;
     $display("bist: MBIST_STATUS %h after %0d polls", status, polls);
     if (!status[35])
       fail("BIST did not finish");
-    if (status[36] || status[33:0] != 0)
-      fail($sformatf("BIST failed on fault-free memories: result %h", status[33:0]));
+    if (status[36] != (expected != 0) || status[33:0] != expected)
+      fail($sformatf("BIST from the TAP: fail %b, result %h, expected %h", status[36], status[33:0], expected));
     if (status[37])
       fail("BIST start with the engine disabled was refused");
-    ring_expect(REG_BIST_RESULT0, 0);
-    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    ring_expect(REG_BIST_RESULT0, expected[31:0]);
+    ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
     ring_read(REG_STATUS, reg_value);
-    if (!reg_value[3] || reg_value[4] || reg_value[6])
-      fail($sformatf("STATUS %h after BIST: expected DONE, no FAIL and LOADED clear", reg_value));
+    if (!reg_value[3] || reg_value[4] != (expected != 0) || reg_value[6])
+      fail($sformatf("STATUS %h after BIST: expected DONE, FAIL %b and LOADED clear", reg_value, expected != 0));
 
     phase("the enable needs every secret again");
     ring_write(REG_CTRL, 32'h1);
@@ -1822,10 +1847,11 @@ module mee_tb;
     $display("bist: STATUS %h after %0d polls", reg_value, polls);
     if (reg_value[2] || !reg_value[3])
       fail("BIST started from the ring did not finish");
-    if (reg_value[4] || reg_value[5] || reg_value[6] || reg_value[0])
-      fail($sformatf("STATUS %h after a ring BIST: expected no FAIL, no REFUSED, LOADED and ENABLED clear", reg_value));
-    ring_expect(REG_BIST_RESULT0, 0);
-    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    if (reg_value[4] != (expected != 0) || reg_value[5] || reg_value[6] || reg_value[0])
+      fail($sformatf("STATUS %h after a ring BIST: expected FAIL %b, no REFUSED, LOADED and ENABLED clear", reg_value,
+                     expected != 0));
+    ring_expect(REG_BIST_RESULT0, expected[31:0]);
+    ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
     partners_reset();
     drop_fabric();
     clear_reference();

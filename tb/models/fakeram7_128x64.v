@@ -8,6 +8,11 @@ module fakeram7_128x64 (
   output reg  [63:0] rd_out);
 
   reg [63:0] mem [0:127];
+  reg stuck;
+
+  // +fault_fakeram7_128x64 holds bit 0 of the last word at 1 in every instance, so that BIST has a
+  // failing macro to report. Without it the model is fault-free.
+  initial stuck = $test$plusargs("fault_fakeram7_128x64");
 
   always @(posedge clk) begin
     if (ce_in) begin
@@ -15,6 +20,9 @@ module fakeram7_128x64 (
         mem[addr_in] <= wd_in;
       end else begin
         rd_out <= mem[addr_in];
+        if (stuck && addr_in == 7'd127) begin
+          rd_out[0] <= 1'b1;
+        end
       end
     end
   end
