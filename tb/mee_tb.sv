@@ -255,6 +255,7 @@ module mee_tb;
   int meta_writes [bit [27:0]];
   longint data_writes_checked = 0;
   longint meta_writes_checked = 0;
+  bit [27:0] bitmap_writes [$];           // bitmap-line writes on dram_req, in order
 
   function automatic void clear_reference();
     model.wipe();
@@ -607,6 +608,7 @@ module mee_tb;
       return;
     end
     if (region == KIND_BITMAP) begin
+      bitmap_writes.push_back(addr);
       expected = meta_mac(PAD_BITMAP, data, tree_key, hash_key, nonce, addr, parent);
       if (expected != meta)
         fail($sformatf("bitmap line %h write %0d: MAC %h, expected %h", addr, parent, meta, expected));
@@ -759,6 +761,25 @@ module mee_tb;
       dram_meta[addr][bit_index - 512] = ~dram_meta[addr][bit_index - 512];
     else
       dram_data[addr][bit_index] = ~dram_data[addr][bit_index];
+  endtask
+
+  // Waits for the bitmap-line writes that a run of evictions must cause, then for any extra one,
+  // and compares their lines in order.
+  task automatic expect_bitmap_writes(input bit [27:0] lines [$], input string when);
+    int waited;
+    waited = 0;
+    while (bitmap_writes.size() < lines.size() && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+    if (bitmap_writes != lines) begin
+      fail($sformatf("%s: %0d bitmap-line writes, expected %0d", when, bitmap_writes.size(), lines.size()));
+      foreach (bitmap_writes[i])
+        $display("  written %h", bitmap_writes[i]);
+      foreach (lines[i])
+        $display("  expected %h", lines[i]);
+    end
   endtask
 
   // RING MASTER
@@ -1262,10 +1283,43 @@ module mee_tb;
   endtask
 
   // RUN: COLLISIONS
+  // A set that no request has used since the reset has both ways free. Every write below clears a
+  // bit, so each page it touches is dirty, each eviction shows on dram_req as one write of the
+  // page's bitmap line, and the line tells which page was handed back. A miss takes a free way
+  // before it evicts, and otherwise evicts the least recently used page.
+  task automatic check_bitmap_replacement();
+    int pages [3];
+    bit [27:0] written [$];
+    pages = '{400, 1424, 2448};
+    phase("bitmap replacement in a set of slice 0 that is still empty");
+    bitmap_writes.delete();
+    fab_write(line_of(pages[0], 1), 0, random_line());
+    wait_fabric_idle();
+    fab_write(line_of(pages[1], 1), 0, random_line());
+    wait_fabric_idle();
+    expect_bitmap_writes(written, "second page of an empty set");
+
+    fab_read(line_of(pages[0], 1), 0);
+    wait_fabric_idle();
+    fab_write(line_of(pages[2], 1), 0, random_line());
+    wait_fabric_idle();
+    written.push_back(bitmap_line_addr(21'(pages[1])));
+    expect_bitmap_writes(written, "third page after a hit on the first");
+
+    fab_read(line_of(pages[1], 1), 0);
+    wait_fabric_idle();
+    written.push_back(bitmap_line_addr(21'(pages[0])));
+    expect_bitmap_writes(written, "second page again");
+    for (int p = 0; p < 3; p++)
+      fab_read(line_of(pages[p], 1), 0);
+    wait_fabric_idle();
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
+    check_bitmap_replacement();
 
     phase("one line: write, then read on the next cycle (each request is taken in its own cycle)");
     line = line_of(4, 9);
