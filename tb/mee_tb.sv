@@ -544,6 +544,7 @@ module mee_tb;
   int dram_jitter = 8;
   bit dram_discard_on_ready_fall = 1;
   int dram_req_credit_delay = 2;
+  int dram_credit_spacing = 0;            // least cycles between two dram_req credits
   bit dram_random_credit = 0;
   longint dram_credit_due [$];
   int dram_req_outstanding = 0;
@@ -642,8 +643,8 @@ module mee_tb;
       if (dram_req_outstanding > 16)
         fail("engine sent more dram_req than its 16 credits");
       due = cycle + dram_req_credit_delay + (dram_random_credit ? $urandom % 24 : 0);
-      if (dram_credit_due.size() > 0 && dram_credit_due[$] > due)
-        due = dram_credit_due[$];
+      if (dram_credit_due.size() > 0 && dram_credit_due[$] + dram_credit_spacing > due)
+        due = dram_credit_due[$] + dram_credit_spacing;
       dram_credit_due.push_back(due);
       if (dram_req_write) begin
         dram_writes_total++;
@@ -1238,6 +1239,31 @@ module mee_tb;
     dram_req_credit_delay = 2;
   endtask
 
+  // SLOW PARTNER
+  // The partner takes one dram_req every 40 cycles. Slice 0 gets a read of a written line and
+  // then eight known-zero reads, over and over, so its allocation pointer waits eight entries
+  // short of the oldest read still waiting for DRAM. That read lies nine entries further on each
+  // time, and over 64 of them every entry of the ring has been the one in front of the pointer.
+  // A host_req credit given back while that entry is busy lets the top send a beat into it.
+  task automatic run_slow_partner();
+    phase("partner takes a dram_req every 40 cycles, slice 0 waits on one read in nine");
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(136, i), 0, random_line());
+    wait_fabric_idle();
+    for (int i = 0; i < 32; i++)
+      wait_written(line_of(136, i));
+    dram_credit_spacing = 40;
+    for (int block = 0; block < 88; block++) begin
+      fab_read(line_of(136, block % 32), 0);
+      for (int j = 0; j < 8; j++)
+        fab_read(line_of(140, (block * 8 + j) % 64), 0);
+      while (fab_queue.size() > 16)
+        @(negedge clk);
+    end
+    wait_fabric_idle(20000);
+    dram_credit_spacing = 0;
+  endtask
+
   // RUN: RANDOM
   task automatic run_random();
     bit [26:0] addr;
@@ -1276,6 +1302,7 @@ module mee_tb;
       for (int line = 0; line < 16; line++)
         fab_read(line_of(pages[p], line), keys[line % 3]);
     wait_fabric_idle();
+    run_slow_partner();
     $display("random: %0d requests, %0d data and %0d metadata writes checked", requests_sent,
              data_writes_checked, meta_writes_checked);
     if (data_writes_checked == 0 || meta_writes_checked == 0)
