@@ -1342,11 +1342,36 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // Pages in both ways of set 150 of slice 0 and of the eight sets that differ from it in one
+  // index bit each write their own line, so a page that reaches another set's word or tag reads
+  // its own line as known zero.
+  task automatic check_bitmap_sets();
+    int sets [9];
+    int page;
+    phase("both ways of nine bitmap sets of slice 0 that differ in one index bit");
+    sets[0] = 150;
+    for (int b = 0; b < 8; b++)
+      sets[b + 1] = 150 ^ (1 << b);
+    for (int s = 0; s < 9; s++)
+      for (int way = 0; way < 2; way++) begin
+        page = 4 * sets[s] + 1024 * way;
+        fab_write(line_of(page, 2 * s + way), 0, random_line());
+      end
+    wait_fabric_idle();
+    for (int s = 0; s < 9; s++)
+      for (int way = 0; way < 2; way++) begin
+        page = 4 * sets[s] + 1024 * way;
+        fab_read(line_of(page, 2 * s + way), 0);
+      end
+    wait_fabric_idle();
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
     check_bitmap_replacement();
+    check_bitmap_sets();
 
     phase("one line: write, then read on the next cycle (each request is taken in its own cycle)");
     line = line_of(4, 9);
