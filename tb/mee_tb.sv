@@ -255,6 +255,7 @@ module mee_tb;
   int meta_writes [bit [27:0]];
   longint data_writes_checked = 0;
   longint meta_writes_checked = 0;
+  bit [27:0] bitmap_writes [$];           // bitmap-line writes on dram_req, in order
 
   function automatic void clear_reference();
     model.wipe();
@@ -543,6 +544,7 @@ module mee_tb;
   int dram_jitter = 8;
   bit dram_discard_on_ready_fall = 1;
   int dram_req_credit_delay = 2;
+  int dram_credit_spacing = 0;            // least cycles between two dram_req credits
   bit dram_random_credit = 0;
   longint dram_credit_due [$];
   int dram_req_outstanding = 0;
@@ -607,6 +609,7 @@ module mee_tb;
       return;
     end
     if (region == KIND_BITMAP) begin
+      bitmap_writes.push_back(addr);
       expected = meta_mac(PAD_BITMAP, data, tree_key, hash_key, nonce, addr, parent);
       if (expected != meta)
         fail($sformatf("bitmap line %h write %0d: MAC %h, expected %h", addr, parent, meta, expected));
@@ -640,8 +643,8 @@ module mee_tb;
       if (dram_req_outstanding > 16)
         fail("engine sent more dram_req than its 16 credits");
       due = cycle + dram_req_credit_delay + (dram_random_credit ? $urandom % 24 : 0);
-      if (dram_credit_due.size() > 0 && dram_credit_due[$] > due)
-        due = dram_credit_due[$];
+      if (dram_credit_due.size() > 0 && dram_credit_due[$] + dram_credit_spacing > due)
+        due = dram_credit_due[$] + dram_credit_spacing;
       dram_credit_due.push_back(due);
       if (dram_req_write) begin
         dram_writes_total++;
@@ -759,6 +762,25 @@ module mee_tb;
       dram_meta[addr][bit_index - 512] = ~dram_meta[addr][bit_index - 512];
     else
       dram_data[addr][bit_index] = ~dram_data[addr][bit_index];
+  endtask
+
+  // Waits for the bitmap-line writes that a run of evictions must cause, then for any extra one,
+  // and compares their lines in order.
+  task automatic expect_bitmap_writes(input bit [27:0] lines [$], input string when);
+    int waited;
+    waited = 0;
+    while (bitmap_writes.size() < lines.size() && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+    if (bitmap_writes != lines) begin
+      fail($sformatf("%s: %0d bitmap-line writes, expected %0d", when, bitmap_writes.size(), lines.size()));
+      foreach (bitmap_writes[i])
+        $display("  written %h", bitmap_writes[i]);
+      foreach (lines[i])
+        $display("  expected %h", lines[i]);
+    end
   endtask
 
   // RING MASTER
@@ -1217,6 +1239,31 @@ module mee_tb;
     dram_req_credit_delay = 2;
   endtask
 
+  // SLOW PARTNER
+  // The partner takes one dram_req every 40 cycles. Slice 0 gets a read of a written line and
+  // then eight known-zero reads, over and over, so its allocation pointer waits eight entries
+  // short of the oldest read still waiting for DRAM. That read lies nine entries further on each
+  // time, and over 64 of them every entry of the ring has been the one in front of the pointer.
+  // A host_req credit given back while that entry is busy lets the top send a beat into it.
+  task automatic run_slow_partner();
+    phase("partner takes a dram_req every 40 cycles, slice 0 waits on one read in nine");
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(136, i), 0, random_line());
+    wait_fabric_idle();
+    for (int i = 0; i < 32; i++)
+      wait_written(line_of(136, i));
+    dram_credit_spacing = 40;
+    for (int block = 0; block < 88; block++) begin
+      fab_read(line_of(136, block % 32), 0);
+      for (int j = 0; j < 8; j++)
+        fab_read(line_of(140, (block * 8 + j) % 64), 0);
+      while (fab_queue.size() > 16)
+        @(negedge clk);
+    end
+    wait_fabric_idle(20000);
+    dram_credit_spacing = 0;
+  endtask
+
   // RUN: RANDOM
   task automatic run_random();
     bit [26:0] addr;
@@ -1255,6 +1302,7 @@ module mee_tb;
       for (int line = 0; line < 16; line++)
         fab_read(line_of(pages[p], line), keys[line % 3]);
     wait_fabric_idle();
+    run_slow_partner();
     $display("random: %0d requests, %0d data and %0d metadata writes checked", requests_sent,
              data_writes_checked, meta_writes_checked);
     if (data_writes_checked == 0 || meta_writes_checked == 0)
@@ -1262,10 +1310,68 @@ module mee_tb;
   endtask
 
   // RUN: COLLISIONS
+  // A set that no request has used since the reset has both ways free. Every write below clears a
+  // bit, so each page it touches is dirty, each eviction shows on dram_req as one write of the
+  // page's bitmap line, and the line tells which page was handed back. A miss takes a free way
+  // before it evicts, and otherwise evicts the least recently used page.
+  task automatic check_bitmap_replacement();
+    int pages [3];
+    bit [27:0] written [$];
+    pages = '{400, 1424, 2448};
+    phase("bitmap replacement in a set of slice 0 that is still empty");
+    bitmap_writes.delete();
+    fab_write(line_of(pages[0], 1), 0, random_line());
+    wait_fabric_idle();
+    fab_write(line_of(pages[1], 1), 0, random_line());
+    wait_fabric_idle();
+    expect_bitmap_writes(written, "second page of an empty set");
+
+    fab_read(line_of(pages[0], 1), 0);
+    wait_fabric_idle();
+    fab_write(line_of(pages[2], 1), 0, random_line());
+    wait_fabric_idle();
+    written.push_back(bitmap_line_addr(21'(pages[1])));
+    expect_bitmap_writes(written, "third page after a hit on the first");
+
+    fab_read(line_of(pages[1], 1), 0);
+    wait_fabric_idle();
+    written.push_back(bitmap_line_addr(21'(pages[0])));
+    expect_bitmap_writes(written, "second page again");
+    for (int p = 0; p < 3; p++)
+      fab_read(line_of(pages[p], 1), 0);
+    wait_fabric_idle();
+  endtask
+
+  // Pages in both ways of set 150 of slice 0 and of the eight sets that differ from it in one
+  // index bit each write their own line, so a page that reaches another set's word or tag reads
+  // its own line as known zero.
+  task automatic check_bitmap_sets();
+    int sets [9];
+    int page;
+    phase("both ways of nine bitmap sets of slice 0 that differ in one index bit");
+    sets[0] = 150;
+    for (int b = 0; b < 8; b++)
+      sets[b + 1] = 150 ^ (1 << b);
+    for (int s = 0; s < 9; s++)
+      for (int way = 0; way < 2; way++) begin
+        page = 4 * sets[s] + 1024 * way;
+        fab_write(line_of(page, 2 * s + way), 0, random_line());
+      end
+    wait_fabric_idle();
+    for (int s = 0; s < 9; s++)
+      for (int way = 0; way < 2; way++) begin
+        page = 4 * sets[s] + 1024 * way;
+        fab_read(line_of(page, 2 * s + way), 0);
+      end
+    wait_fabric_idle();
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
+    check_bitmap_replacement();
+    check_bitmap_sets();
 
     phase("one line: write, then read on the next cycle (each request is taken in its own cycle)");
     line = line_of(4, 9);
@@ -1735,11 +1841,36 @@ module mee_tb;
   endtask
 
   // RUN: BIST
+  // The memory models take a stuck bit from plusargs named after the macro, and then every
+  // instance of that macro must fail. The bit lies in each macro's last word, which the few lines
+  // of this run never reach. Result bits: [7:0] node cache, [9:8] key table, and six a slice from
+  // bit 10 (line buffer, bitmap words, bitmap tags, two each).
+  function automatic bit [33:0] faulty_macros();
+    bit [33:0] result;
+    result = '0;
+    if ($test$plusargs("fault_fakeram_256x128"))
+      result[7:0] = '1;
+    if ($test$plusargs("fault_fakeram7_128x64"))
+      result[9:8] = '1;
+    for (int slice = 0; slice < 4; slice++) begin
+      if ($test$plusargs("fault_fakeram7_64x256"))
+        result[10 + 6 * slice +: 2] = '1;
+      if ($test$plusargs("fault_fakeram_256x64"))
+        result[12 + 6 * slice +: 2] = '1;
+      if ($test$plusargs("fault_fakeram7_256x34"))
+        result[14 + 6 * slice +: 2] = '1;
+    end
+    return result;
+  endfunction
+
   task automatic run_bist();
     bit [37:0] status;
     bit [127:0] value;
     bit [31:0] reg_value;
+    bit [33:0] expected;
     int polls;
+    expected = faulty_macros();
+    $display("bist: expected result %h", expected);
     tap_reset();
     bring_up('{0});
     for (int i = 0; i < 32; i++)
@@ -1778,15 +1909,15 @@ module mee_tb;
     $display("bist: MBIST_STATUS %h after %0d polls", status, polls);
     if (!status[35])
       fail("BIST did not finish");
-    if (status[36] || status[33:0] != 0)
-      fail($sformatf("BIST failed on fault-free memories: result %h", status[33:0]));
+    if (status[36] != (expected != 0) || status[33:0] != expected)
+      fail($sformatf("BIST from the TAP: fail %b, result %h, expected %h", status[36], status[33:0], expected));
     if (status[37])
       fail("BIST start with the engine disabled was refused");
-    ring_expect(REG_BIST_RESULT0, 0);
-    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    ring_expect(REG_BIST_RESULT0, expected[31:0]);
+    ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
     ring_read(REG_STATUS, reg_value);
-    if (!reg_value[3] || reg_value[4] || reg_value[6])
-      fail($sformatf("STATUS %h after BIST: expected DONE, no FAIL and LOADED clear", reg_value));
+    if (!reg_value[3] || reg_value[4] != (expected != 0) || reg_value[6])
+      fail($sformatf("STATUS %h after BIST: expected DONE, FAIL %b and LOADED clear", reg_value, expected != 0));
 
     phase("the enable needs every secret again");
     ring_write(REG_CTRL, 32'h1);
@@ -1822,10 +1953,11 @@ module mee_tb;
     $display("bist: STATUS %h after %0d polls", reg_value, polls);
     if (reg_value[2] || !reg_value[3])
       fail("BIST started from the ring did not finish");
-    if (reg_value[4] || reg_value[5] || reg_value[6] || reg_value[0])
-      fail($sformatf("STATUS %h after a ring BIST: expected no FAIL, no REFUSED, LOADED and ENABLED clear", reg_value));
-    ring_expect(REG_BIST_RESULT0, 0);
-    ring_expect(REG_BIST_RESULT1, 0, 32'h3);
+    if (reg_value[4] != (expected != 0) || reg_value[5] || reg_value[6] || reg_value[0])
+      fail($sformatf("STATUS %h after a ring BIST: expected FAIL %b, no REFUSED, LOADED and ENABLED clear", reg_value,
+                     expected != 0));
+    ring_expect(REG_BIST_RESULT0, expected[31:0]);
+    ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
     partners_reset();
     drop_fabric();
     clear_reference();
