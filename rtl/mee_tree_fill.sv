@@ -27,6 +27,8 @@ module mee_tree_fill #(
   output logic              lock_valid,
   output logic              lock_bank,
   output logic [7:0]        lock_row,
+  output logic              busy_bank,         // the row to lock next, which lock_busy watches
+  output logic [7:0]        busy_row,
   input  logic              lock_busy,
 
   // node cache
@@ -479,8 +481,15 @@ module mee_tree_fill #(
   // PORTS
   assign main_free = !main_q || main_grant;
 
+  // lock_busy comes from a register, a cycle after the pipeline state it reports, so it watches
+  // the candidate's row from before the lock is taken. A locked read is always of that row.
   assign main_valid = main_q && !(main_locked && lock_busy);
   assign lock_valid = lock_q;
+  assign busy_bank = cand_set[0];
+  assign busy_row = cand_set[8:1];
+
+  locked_read_on_candidate : assert property (@(posedge clk) disable iff (!rst_n || clear)
+      main_locked |-> (lock_q && (lock_bank == cand_set[0]) && (lock_row == cand_set[8:1])));
 
   assign install_valid = install_q;
 

@@ -334,6 +334,8 @@ module mee_tree_seq (
   logic        lock_valid;
   logic        lock_bank;
   logic [7:0]  lock_row;
+  logic        busy_bank;
+  logic [7:0]  busy_row;
   logic        lock_busy;
   logic        fill_main_valid;
   logic        fill_main_write;
@@ -471,6 +473,8 @@ module mee_tree_seq (
     .lock_valid(lock_valid),
     .lock_bank(lock_bank),
     .lock_row(lock_row),
+    .busy_bank(busy_bank),
+    .busy_row(busy_row),
     .lock_busy(lock_busy),
     .miss_valid(miss_valid),
     .miss_addr(miss_addr),
@@ -522,6 +526,8 @@ module mee_tree_seq (
     .lock_valid(lock_valid),
     .lock_bank(lock_bank),
     .lock_row(lock_row),
+    .busy_bank(busy_bank),
+    .busy_row(busy_row),
     .lock_busy(lock_busy),
     .main_valid(fill_main_valid),
     .main_write(fill_main_write),

@@ -32,7 +32,9 @@ module mee_tree_ver (
   input  logic             lock_valid,
   input  logic             lock_bank,
   input  logic [7:0]       lock_row,
-  output logic             lock_busy,            // a request on the locked row is still in the pipeline
+  input  logic             busy_bank,            // the fill engine's candidate row, locked next
+  input  logic [7:0]       busy_row,
+  output logic             lock_busy,            // a request on that row may still be in the pipeline
 
   // leaf misses
   output logic             miss_valid,
@@ -62,6 +64,7 @@ module mee_tree_ver (
   logic       issue_locked;
   logic       issue_skip;                           // the row will be forwarded, so the macro is not read
   logic       issue_go;
+  logic       busy_next;
   logic       push_req;
   logic       pop_req;
 
@@ -156,20 +159,25 @@ module mee_tree_ver (
   assign read_row = issue_row;
   assign issue_go = can_issue && (issue_skip || read_grant);
 
-  assign lock_busy = (s1_valid && (s1_addr[3] == lock_bank) && ({1'b0, s1_addr[10:4]} == lock_row))
-                  || (s2_valid && (s2_addr[3] == lock_bank) && ({1'b0, s2_addr[10:4]} == lock_row))
-                  || (s3_valid && (s3_bank == lock_bank) && (s3_row_index == lock_row));
+  // ROW BUSY
+  // Registered, so the fill engine's grant stays off the compare. It is taken against the row that
+  // the fill engine locks next, and covers whatever s1, s2 and s3 will hold in the next cycle. A
+  // request that may issue now counts too, and none issues on a locked row, so the flag falls.
+  assign busy_next = (can_issue && (issue_bank == busy_bank) && (issue_row == busy_row))
+                  || (s1_valid && (s1_addr[3] == busy_bank) && ({1'b0, s1_addr[10:4]} == busy_row))
+                  || (s2_valid && (s2_addr[3] == busy_bank) && ({1'b0, s2_addr[10:4]} == busy_row));
 
   // FORWARD DECISION
   // Made a stage early: the row that s3 loads at the end of this cycle is the one s1 will use.
+  // A sequencer write in the same cycle is left out. The macro's read data was taken before it as
+  // well, so both copies agree, and last_valid drops the row a cycle later.
   always_comb begin
     if (s3_valid) begin
       s1_forward = (s3_bank == s1_addr[3]) && (s3_row_index == {1'b0, s1_addr[10:4]});
     end else begin
       s1_forward = last_valid
                 && (last_bank == s1_addr[3])
-                && (last_row == {1'b0, s1_addr[10:4]})
-                && !(other_write[last_bank] && (other_write_row[last_bank] == last_row));
+                && (last_row == {1'b0, s1_addr[10:4]});
     end
   end
 
@@ -245,6 +253,7 @@ module mee_tree_ver (
       s3_valid <= 1'b0;
       last_valid <= 1'b0;
       miss_pending <= 1'b0;
+      lock_busy <= 1'b0;
     end else begin
       // queue pointers
       if (push_req) begin
@@ -269,6 +278,8 @@ module mee_tree_ver (
         rsp_head <= rsp_head + 2'd1;
       end
       rsp_count <= rsp_count + {2'b0, push_rsp} - {2'b0, pop_rsp};
+
+      lock_busy <= busy_next;
 
       // stages
       s1_valid <= issue_go && !s2_miss;
