@@ -112,7 +112,7 @@ module mee_tree_ver (
   logic [55:0] s2_counter_last;
   logic [55:0] s2_counter_next;
   logic [7:0]  s1_slot;
-  logic [469:0] s1_last_row;                        // last_data as it will be in s2
+  logic        row_from_macro;                      // s1 replaces the row with the macro's
   logic [55:0] s1_counter_macro;
   logic [55:0] s1_counter_last;
   logic [469:0] s3_row_next;
@@ -187,16 +187,19 @@ module mee_tree_ver (
   assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
   assign s2_miss = s2_valid && !s2_hit;
 
-  // The counter is selected a stage early, so s2 holds only the increment.
+  // The counter is selected a stage early, so s2 holds only the increment. The forwarded copy is
+  // last_data as s3 leaves it, which differs only in s3's own slot.
   assign s1_slot = 8'b1 << s1_addr[2:0];
-  assign s1_last_row = (s3_valid && s3_write) ? s3_row_next : last_data;
 
   always_comb begin
     s1_counter_macro = '0;
     s1_counter_last = '0;
     for (int j = 0; j < 8; j++) begin
       s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & bank_rdata[s1_addr[3]][56*j +: 56]);
-      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s1_last_row[56*j +: 56]);
+      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & last_data[56*j +: 56]);
+    end
+    if (s3_valid && s3_write && (s3_slot == s1_slot)) begin
+      s1_counter_last = s3_version;
     end
   end
 
@@ -393,24 +396,24 @@ module mee_tree_ver (
   end
 
   // ROW REGISTER
-  // A request loads its row at the end of s1, from the macro or forwarded, and s3 updates it in
-  // place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old one to
-  // the macro in the same cycle.
+  // A request loads its row at the end of s1 from the macro, unless it is forwarded, and s3 updates
+  // it in place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old
+  // one to the macro in the same cycle. A forwarded row is kept as it is, or as s3 changes it.
   logic last_clk;
+
+  assign row_from_macro = s1_valid && !s1_forward;
 
   mee_clock_gate u_last_gate (
     .clk(clk),
-    .enable(s1_valid || (s3_valid && s3_write)),
+    .enable(row_from_macro || (s3_valid && s3_write)),
     .test_enable(test_mode),
     .gated_clk(last_clk));
 
   always_ff @(posedge last_clk) begin
-    if (!s1_valid) begin
-      last_data <= s3_row_next;
-    end else if (s1_forward) begin
-      last_data <= s1_last_row;
-    end else begin
+    if (row_from_macro) begin
       last_data <= bank_rdata[s1_addr[3]][469:0];
+    end else begin
+      last_data <= s3_row_next;
     end
   end
 
