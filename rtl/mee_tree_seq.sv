@@ -223,6 +223,8 @@ module mee_tree_seq (
   logic [1:0][7:0]   bank_row;
   logic [1:0][511:0] bank_wdata;
   logic [1:0][511:0] bank_rdata;
+  logic              read_bank;                    // the bank that the one read of the last cycle used
+  logic [469:0]      read_data;
 
   // version pipeline
   logic        ver_read_req;
@@ -247,7 +249,6 @@ module mee_tree_seq (
   logic        read_pending;
   logic        row_ready;
   logic        row_load;                            // a sequencer read returns this cycle
-  logic        row_bank;
   logic [469:0] row_next;                           // read data of the sequencer's read
   logic [469:0] row_q;                              // every sequencer read lands here
 
@@ -387,6 +388,8 @@ module mee_tree_seq (
   logic        main_ok;                           // may take a bank this cycle
   logic        install_ok;
   logic        walk_ok;
+  logic        read_early;                         // a version read that goes ahead of the sequencer
+  logic        sequencer_read_on;
   logic        sequencer_first;                   // a sequencer access lost to a version read last cycle
   logic [1:0]  other_write;
   logic [1:0][7:0] other_write_row;
@@ -463,7 +466,7 @@ module mee_tree_seq (
     .read_bank(ver_read_bank),
     .read_row(ver_read_row),
     .read_grant(ver_read_grant),
-    .bank_rdata(bank_rdata),
+    .read_data(read_data),
     .write_valid(ver_write_valid),
     .write_bank(ver_write_bank),
     .write_row(ver_write_row),
@@ -580,35 +583,44 @@ module mee_tree_seq (
   );
 
   // BANK ARBITER
-  // A pipeline write was decided a cycle earlier and always goes. A version read comes next, unless
-  // a sequencer access lost to one in the cycle before; then the fill engine's issue access, its
-  // install and the walk, in that order. The walk and the fill engine never run together.
+  // A pipeline write was decided a cycle earlier and always goes. The pipeline and the sequencer
+  // share one read data mux, so only one read goes in a cycle, in either bank. A version read comes
+  // next, unless a sequencer access lost to one in the cycle before; then the fill engine's issue
+  // access, its install and the walk, in that order. The walk and the fill engine never run
+  // together.
   // The sequencers write at most one row per cycle, so both banks share one data mux for them, and
   // a lower writer waits while a higher one has a write to make.
-  assign main_ok = fill_main_valid;
+  assign read_early = ver_read_req
+                   && !sequencer_first
+                   && !(ver_write_valid && (ver_write_bank == ver_read_bank));
+  assign main_ok = fill_main_valid && (fill_main_write || !read_early);
   assign install_ok = fill_install_valid && !(fill_main_valid && fill_main_write);
-  assign walk_ok = access_valid && !(access_write && ((fill_main_valid && fill_main_write) || fill_install_valid));
+  assign walk_ok = access_valid
+                && (access_write ? !((fill_main_valid && fill_main_write) || fill_install_valid)
+                                 : !read_early);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ver_write_on[b] = ver_write_valid && (ver_write_bank == b[0]);
-      ver_read_on[b] = 1'b0;
       main_on[b] = 1'b0;
       install_on[b] = 1'b0;
       walk_on[b] = 1'b0;
-      if (!ver_write_on[b]) begin
-        if (ver_read_req && (ver_read_bank == b[0]) && !sequencer_first) begin
-          ver_read_on[b] = 1'b1;
-        end else if (main_ok && (fill_main_set[0] == b[0])) begin
+      if (!ver_write_on[b] && !(read_early && (ver_read_bank == b[0]))) begin
+        if (main_ok && (fill_main_set[0] == b[0])) begin
           main_on[b] = 1'b1;
         end else if (install_ok && (fill_install_set[0] == b[0])) begin
           install_on[b] = 1'b1;
         end else if (walk_ok && (access_set[0] == b[0])) begin
           walk_on[b] = 1'b1;
-        end else if (ver_read_req && (ver_read_bank == b[0])) begin
-          ver_read_on[b] = 1'b1;
         end
       end
+    end
+    sequencer_read_on = ((|main_on) && !fill_main_write) || ((|walk_on) && !access_write);
+    for (int b = 0; b < 2; b++) begin
+      ver_read_on[b] = ver_read_req
+                    && (ver_read_bank == b[0])
+                    && (read_early
+                        || !(ver_write_on[b] || main_on[b] || install_on[b] || walk_on[b] || sequencer_read_on));
     end
   end
 
@@ -617,14 +629,15 @@ module mee_tree_seq (
   assign fill_install_grant = |install_on;
   assign access_grant = |walk_on;
 
+  // A sequencer read loses to a version read in either bank.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       sequencer_first <= 1'b0;
     end else begin
       sequencer_first <= ver_read_grant
-                      && ((fill_main_valid && (fill_main_set[0] == ver_read_bank))
+                      && ((fill_main_valid && ((fill_main_set[0] == ver_read_bank) || !fill_main_write))
                           || (fill_install_valid && (fill_install_set[0] == ver_read_bank))
-                          || (access_valid && (access_set[0] == ver_read_bank)));
+                          || (access_valid && ((access_set[0] == ver_read_bank) || !access_write)));
     end
   end
 
@@ -678,22 +691,32 @@ module mee_tree_seq (
     end
   end
 
-  // SEQUENCER READ DATA
-  // The walk and the fill engine read one row at a time between them, and every read lands in
-  // row_q. Row bits above the child count are never used, so they are neither kept nor written.
+  // READ DATA
+  // One read goes in a cycle, so the version pipeline and the sequencer take their rows from one
+  // bank mux. The walk and the fill engine read one row at a time between them, and every read of
+  // theirs lands in row_q. Row bits above the child count are never used, so they are neither kept
+  // nor written.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_pending <= 1'b0;
       row_ready <= 1'b0;
       row_load <= 1'b0;
-      row_bank <= 1'b0;
+      read_bank <= 1'b0;
     end else begin
       read_pending <= access_grant && !access_write;
       row_ready <= read_pending;
       row_load <= (access_grant && !access_write) || (fill_main_grant && !fill_main_write);
-      row_bank <= (fill_main_grant && !fill_main_write) ? fill_main_set[0] : access_set[0];
+      if (ver_read_grant) begin
+        read_bank <= ver_read_bank;
+      end else if (fill_main_grant && !fill_main_write) begin
+        read_bank <= fill_main_set[0];
+      end else begin
+        read_bank <= access_set[0];
+      end
     end
   end
+
+  assign read_data = bank_rdata[read_bank][469:0];
 
   logic row_clk;
 
@@ -703,14 +726,15 @@ module mee_tree_seq (
     .test_enable(test_mode),
     .gated_clk(row_clk));
 
-  assign row_next = bank_rdata[row_bank][469:0];
+  assign row_next = read_data;
 
   always_ff @(posedge row_clk) begin
     row_q <= row_next;
   end
 
-  one_sequencer_read : assert property (@(posedge clk) disable iff (!rst_n)
-      !(access_grant && !access_write && fill_main_grant && !fill_main_write));
+  one_read : assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({ver_read_grant, access_grant && !access_write, fill_main_grant && !fill_main_write}));
+
 
   // NODE MAC
   // The walk's MAC is a pad and a hash under tag 6'b110000; the fill engine uses the other tags.

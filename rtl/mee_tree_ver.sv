@@ -20,7 +20,7 @@ module mee_tree_ver (
   output logic             read_bank,
   output logic [7:0]       read_row,
   input  logic             read_grant,
-  input  logic [1:0][511:0] bank_rdata,
+  input  logic [469:0]     read_data,            // the row read a cycle ago
   output logic             write_valid,
   output logic             write_bank,
   output logic [7:0]       write_row,
@@ -92,7 +92,7 @@ module mee_tree_ver (
   logic        s3_write;
   logic        s3_bank;
   logic [7:0]  s3_row_index;
-  logic [7:0]  s3_slot;
+  logic [7:0]  s3_slot;                             // the slot that s3 writes, or none
   logic [55:0] s3_version;
   logic        last_valid;                          // last_data is the newest copy of its row
   logic        last_bank;
@@ -188,18 +188,15 @@ module mee_tree_ver (
   assign s2_miss = s2_valid && !s2_hit;
 
   // The counter is selected a stage early, so s2 holds only the increment. The forwarded copy is
-  // last_data as s3 leaves it, which differs only in s3's own slot.
+  // taken from s3_row_next, which is last_data itself unless s3 writes a slot.
   assign s1_slot = 8'b1 << s1_addr[2:0];
 
   always_comb begin
     s1_counter_macro = '0;
     s1_counter_last = '0;
     for (int j = 0; j < 8; j++) begin
-      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & bank_rdata[s1_addr[3]][56*j +: 56]);
-      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & last_data[56*j +: 56]);
-    end
-    if (s3_valid && s3_write && (s3_slot == s1_slot)) begin
-      s1_counter_last = s3_version;
+      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & read_data[56*j +: 56]);
+      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s3_row_next[56*j +: 56]);
     end
   end
 
@@ -345,7 +342,7 @@ module mee_tree_ver (
     s3_write <= s2_write;
     s3_bank <= s2_addr[3];
     s3_row_index <= {1'b0, s2_addr[10:4]};
-    s3_slot <= s2_slot;
+    s3_slot <= (pop_req && s2_write) ? s2_slot : '0;
     s3_version <= s2_write ? s2_counter_next : s2_counter;
     if (s1_valid) begin
       last_bank <= s1_addr[3];
@@ -411,7 +408,7 @@ module mee_tree_ver (
 
   always_ff @(posedge last_clk) begin
     if (row_from_macro) begin
-      last_data <= bank_rdata[s1_addr[3]][469:0];
+      last_data <= read_data;
     end else begin
       last_data <= s3_row_next;
     end
