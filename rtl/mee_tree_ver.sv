@@ -56,6 +56,13 @@ module mee_tree_ver (
   logic [1:0] req_issued;                           // entries past the head already in the pipeline
   logic [1:0] issue_index;                          // head plus req_issued, kept as a register
   logic [1:0] issue_index_next;
+  logic       issue_advance;                        // the entry at issue_index enters s1
+  logic [1:0] stay_index;                           // the next index if it does not
+  logic [1:0] advance_index;
+  logic       stay_write;
+  logic [26:0] stay_addr;
+  logic       advance_write;
+  logic [26:0] advance_addr;
   logic       issue_write;                          // the entry at issue_index, kept as a register
   logic [26:0] issue_addr;
   logic       issue_bank;
@@ -304,28 +311,46 @@ module mee_tree_ver (
     end
   end
 
+  // NEXT ENTRY
+  // Both candidates are read out before the grant is known, which then only picks one, so the
+  // bank arbiter stays off the entry select.
+  assign issue_advance = issue_go && !s2_miss;
+  assign advance_index = issue_index + 2'd1;
+
   always_comb begin
     if (s2_miss) begin
-      issue_index_next = req_head;
-    end else if (issue_go) begin
-      issue_index_next = issue_index + 2'd1;
+      stay_index = req_head;
     end else if (miss_error) begin
-      issue_index_next = req_head + 2'd1;
+      stay_index = req_head + 2'd1;
     end else begin
-      issue_index_next = issue_index;
+      stay_index = issue_index;
+    end
+  end
+
+  assign issue_index_next = issue_advance ? advance_index : stay_index;
+
+  always_comb begin
+    if (push_req && (req_tail == stay_index)) begin
+      stay_write = ver_req_write;
+      stay_addr = ver_req_addr;
+    end else begin
+      stay_write = req_write[stay_index];
+      stay_addr = req_addr[stay_index];
+    end
+    if (push_req && (req_tail == advance_index)) begin
+      advance_write = ver_req_write;
+      advance_addr = ver_req_addr;
+    end else begin
+      advance_write = req_write[advance_index];
+      advance_addr = req_addr[advance_index];
     end
   end
 
   // DATA
   // The entry to issue next is copied ahead, so the open-row check starts from flops.
   always_ff @(posedge clk) begin
-    if (push_req && (req_tail == issue_index_next)) begin
-      issue_write <= ver_req_write;
-      issue_addr <= ver_req_addr;
-    end else begin
-      issue_write <= req_write[issue_index_next];
-      issue_addr <= req_addr[issue_index_next];
-    end
+    issue_write <= issue_advance ? advance_write : stay_write;
+    issue_addr <= issue_advance ? advance_addr : stay_addr;
 
     if (issue_go) begin
       s1_skip <= issue_skip;
