@@ -336,6 +336,19 @@ module mee_tree_fill #(
   assign page_wanted = run_active && !page_stop && ({1'b0, page_next} <= ({1'b0, run_leaf[23:3]} + 22'(PAGE_AHEAD)));
 
   // SLOT SEARCH
+  // The search counts in I_CHECK alone, where cand_set is the set of the candidate. A node of the
+  // same level is in that set when the low index bits that pick the set agree.
+  logic [7:0] cand_set_mask;
+
+  always_comb begin
+    case (cand_level)
+      3'd0: cand_set_mask = 8'hff;
+      3'd1: cand_set_mask = 8'h3f;
+      3'd2: cand_set_mask = 8'h1f;
+      default: cand_set_mask = 8'h0f;
+    endcase
+  end
+
   always_comb begin
     slot_free_any = 1'b0;
     slot_free_index = '0;
@@ -353,7 +366,7 @@ module mee_tree_fill #(
         slot_free_index = SLOT_W'(s);
       end else begin
         busy_any = 1'b1;
-        if ((slot_level[s] == cand_level) && (node_set(slot_level[s], slot_index[s]) == cand_set)) begin
+        if ((slot_level[s] == cand_level) && (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0)) begin
           same_set = 1'b1;
           if (slot_index[s] == cand_index) begin
             same_node = 1'b1;
