@@ -27,6 +27,8 @@ module mee_tree_fill #(
   output logic              lock_valid,
   output logic              lock_bank,
   output logic [7:0]        lock_row,
+  output logic              busy_bank,         // the row to lock next, which lock_busy watches
+  output logic [7:0]        busy_row,
   input  logic              lock_busy,
 
   // node cache
@@ -334,6 +336,19 @@ module mee_tree_fill #(
   assign page_wanted = run_active && !page_stop && ({1'b0, page_next} <= ({1'b0, run_leaf[23:3]} + 22'(PAGE_AHEAD)));
 
   // SLOT SEARCH
+  // The search counts in I_CHECK alone, where cand_set is the set of the candidate. A node of the
+  // same level is in that set when the low index bits that pick the set agree.
+  logic [7:0] cand_set_mask;
+
+  always_comb begin
+    case (cand_level)
+      3'd0: cand_set_mask = 8'hff;
+      3'd1: cand_set_mask = 8'h3f;
+      3'd2: cand_set_mask = 8'h1f;
+      default: cand_set_mask = 8'h0f;
+    endcase
+  end
+
   always_comb begin
     slot_free_any = 1'b0;
     slot_free_index = '0;
@@ -351,7 +366,7 @@ module mee_tree_fill #(
         slot_free_index = SLOT_W'(s);
       end else begin
         busy_any = 1'b1;
-        if ((slot_level[s] == cand_level) && (node_set(slot_level[s], slot_index[s]) == cand_set)) begin
+        if ((slot_level[s] == cand_level) && (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0)) begin
           same_set = 1'b1;
           if (slot_index[s] == cand_index) begin
             same_node = 1'b1;
@@ -479,8 +494,15 @@ module mee_tree_fill #(
   // PORTS
   assign main_free = !main_q || main_grant;
 
+  // lock_busy comes from a register, a cycle after the pipeline state it reports, so it watches
+  // the candidate's row from before the lock is taken. A locked read is always of that row.
   assign main_valid = main_q && !(main_locked && lock_busy);
   assign lock_valid = lock_q;
+  assign busy_bank = cand_set[0];
+  assign busy_row = cand_set[8:1];
+
+  locked_read_on_candidate : assert property (@(posedge clk) disable iff (!rst_n || clear)
+      main_locked |-> (lock_q && (lock_bank == cand_set[0]) && (lock_row == cand_set[8:1])));
 
   assign install_valid = install_q;
 

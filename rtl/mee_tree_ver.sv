@@ -20,7 +20,7 @@ module mee_tree_ver (
   output logic             read_bank,
   output logic [7:0]       read_row,
   input  logic             read_grant,
-  input  logic [1:0][511:0] bank_rdata,
+  input  logic [469:0]     read_data,            // the row read a cycle ago
   output logic             write_valid,
   output logic             write_bank,
   output logic [7:0]       write_row,
@@ -32,7 +32,9 @@ module mee_tree_ver (
   input  logic             lock_valid,
   input  logic             lock_bank,
   input  logic [7:0]       lock_row,
-  output logic             lock_busy,            // a request on the locked row is still in the pipeline
+  input  logic             busy_bank,            // the fill engine's candidate row, locked next
+  input  logic [7:0]       busy_row,
+  output logic             lock_busy,            // a request on that row may still be in the pipeline
 
   // leaf misses
   output logic             miss_valid,
@@ -54,6 +56,13 @@ module mee_tree_ver (
   logic [1:0] req_issued;                           // entries past the head already in the pipeline
   logic [1:0] issue_index;                          // head plus req_issued, kept as a register
   logic [1:0] issue_index_next;
+  logic       issue_advance;                        // the entry at issue_index enters s1
+  logic [1:0] stay_index;                           // the next index if it does not
+  logic [1:0] advance_index;
+  logic       stay_write;
+  logic [26:0] stay_addr;
+  logic       advance_write;
+  logic [26:0] advance_addr;
   logic       issue_write;                          // the entry at issue_index, kept as a register
   logic [26:0] issue_addr;
   logic       issue_bank;
@@ -62,6 +71,7 @@ module mee_tree_ver (
   logic       issue_locked;
   logic       issue_skip;                           // the row will be forwarded, so the macro is not read
   logic       issue_go;
+  logic       busy_next;
   logic       push_req;
   logic       pop_req;
 
@@ -89,7 +99,7 @@ module mee_tree_ver (
   logic        s3_write;
   logic        s3_bank;
   logic [7:0]  s3_row_index;
-  logic [7:0]  s3_slot;
+  logic [7:0]  s3_slot;                             // the slot that s3 writes, or none
   logic [55:0] s3_version;
   logic        last_valid;                          // last_data is the newest copy of its row
   logic        last_bank;
@@ -109,7 +119,7 @@ module mee_tree_ver (
   logic [55:0] s2_counter_last;
   logic [55:0] s2_counter_next;
   logic [7:0]  s1_slot;
-  logic [469:0] s1_last_row;                        // last_data as it will be in s2
+  logic        row_from_macro;                      // s1 replaces the row with the macro's
   logic [55:0] s1_counter_macro;
   logic [55:0] s1_counter_last;
   logic [469:0] s3_row_next;
@@ -156,20 +166,25 @@ module mee_tree_ver (
   assign read_row = issue_row;
   assign issue_go = can_issue && (issue_skip || read_grant);
 
-  assign lock_busy = (s1_valid && (s1_addr[3] == lock_bank) && ({1'b0, s1_addr[10:4]} == lock_row))
-                  || (s2_valid && (s2_addr[3] == lock_bank) && ({1'b0, s2_addr[10:4]} == lock_row))
-                  || (s3_valid && (s3_bank == lock_bank) && (s3_row_index == lock_row));
+  // ROW BUSY
+  // Registered, so the fill engine's grant stays off the compare. It is taken against the row that
+  // the fill engine locks next, and covers whatever s1, s2 and s3 will hold in the next cycle. A
+  // request that may issue now counts too, and none issues on a locked row, so the flag falls.
+  assign busy_next = (can_issue && (issue_bank == busy_bank) && (issue_row == busy_row))
+                  || (s1_valid && (s1_addr[3] == busy_bank) && ({1'b0, s1_addr[10:4]} == busy_row))
+                  || (s2_valid && (s2_addr[3] == busy_bank) && ({1'b0, s2_addr[10:4]} == busy_row));
 
   // FORWARD DECISION
   // Made a stage early: the row that s3 loads at the end of this cycle is the one s1 will use.
+  // A sequencer write in the same cycle is left out. The macro's read data was taken before it as
+  // well, so both copies agree, and last_valid drops the row a cycle later.
   always_comb begin
     if (s3_valid) begin
       s1_forward = (s3_bank == s1_addr[3]) && (s3_row_index == {1'b0, s1_addr[10:4]});
     end else begin
       s1_forward = last_valid
                 && (last_bank == s1_addr[3])
-                && (last_row == {1'b0, s1_addr[10:4]})
-                && !(other_write[last_bank] && (other_write_row[last_bank] == last_row));
+                && (last_row == {1'b0, s1_addr[10:4]});
     end
   end
 
@@ -179,16 +194,16 @@ module mee_tree_ver (
   assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
   assign s2_miss = s2_valid && !s2_hit;
 
-  // The counter is selected a stage early, so s2 holds only the increment.
+  // The counter is selected a stage early, so s2 holds only the increment. The forwarded copy is
+  // taken from s3_row_next, which is last_data itself unless s3 writes a slot.
   assign s1_slot = 8'b1 << s1_addr[2:0];
-  assign s1_last_row = (s3_valid && s3_write) ? s3_row_next : last_data;
 
   always_comb begin
     s1_counter_macro = '0;
     s1_counter_last = '0;
     for (int j = 0; j < 8; j++) begin
-      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & bank_rdata[s1_addr[3]][56*j +: 56]);
-      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s1_last_row[56*j +: 56]);
+      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & read_data[56*j +: 56]);
+      s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s3_row_next[56*j +: 56]);
     end
   end
 
@@ -245,6 +260,7 @@ module mee_tree_ver (
       s3_valid <= 1'b0;
       last_valid <= 1'b0;
       miss_pending <= 1'b0;
+      lock_busy <= 1'b0;
     end else begin
       // queue pointers
       if (push_req) begin
@@ -270,6 +286,8 @@ module mee_tree_ver (
       end
       rsp_count <= rsp_count + {2'b0, push_rsp} - {2'b0, pop_rsp};
 
+      lock_busy <= busy_next;
+
       // stages
       s1_valid <= issue_go && !s2_miss;
       s2_valid <= s1_valid;
@@ -293,28 +311,46 @@ module mee_tree_ver (
     end
   end
 
+  // NEXT ENTRY
+  // Both candidates are read out before the grant is known, which then only picks one, so the
+  // bank arbiter stays off the entry select.
+  assign issue_advance = issue_go && !s2_miss;
+  assign advance_index = issue_index + 2'd1;
+
   always_comb begin
     if (s2_miss) begin
-      issue_index_next = req_head;
-    end else if (issue_go) begin
-      issue_index_next = issue_index + 2'd1;
+      stay_index = req_head;
     end else if (miss_error) begin
-      issue_index_next = req_head + 2'd1;
+      stay_index = req_head + 2'd1;
     end else begin
-      issue_index_next = issue_index;
+      stay_index = issue_index;
+    end
+  end
+
+  assign issue_index_next = issue_advance ? advance_index : stay_index;
+
+  always_comb begin
+    if (push_req && (req_tail == stay_index)) begin
+      stay_write = ver_req_write;
+      stay_addr = ver_req_addr;
+    end else begin
+      stay_write = req_write[stay_index];
+      stay_addr = req_addr[stay_index];
+    end
+    if (push_req && (req_tail == advance_index)) begin
+      advance_write = ver_req_write;
+      advance_addr = ver_req_addr;
+    end else begin
+      advance_write = req_write[advance_index];
+      advance_addr = req_addr[advance_index];
     end
   end
 
   // DATA
   // The entry to issue next is copied ahead, so the open-row check starts from flops.
   always_ff @(posedge clk) begin
-    if (push_req && (req_tail == issue_index_next)) begin
-      issue_write <= ver_req_write;
-      issue_addr <= ver_req_addr;
-    end else begin
-      issue_write <= req_write[issue_index_next];
-      issue_addr <= req_addr[issue_index_next];
-    end
+    issue_write <= issue_advance ? advance_write : stay_write;
+    issue_addr <= issue_advance ? advance_addr : stay_addr;
 
     if (issue_go) begin
       s1_skip <= issue_skip;
@@ -331,7 +367,7 @@ module mee_tree_ver (
     s3_write <= s2_write;
     s3_bank <= s2_addr[3];
     s3_row_index <= {1'b0, s2_addr[10:4]};
-    s3_slot <= s2_slot;
+    s3_slot <= (pop_req && s2_write) ? s2_slot : '0;
     s3_version <= s2_write ? s2_counter_next : s2_counter;
     if (s1_valid) begin
       last_bank <= s1_addr[3];
@@ -382,24 +418,24 @@ module mee_tree_ver (
   end
 
   // ROW REGISTER
-  // A request loads its row at the end of s1, from the macro or forwarded, and s3 updates it in
-  // place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old one to
-  // the macro in the same cycle.
+  // A request loads its row at the end of s1 from the macro, unless it is forwarded, and s3 updates
+  // it in place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old
+  // one to the macro in the same cycle. A forwarded row is kept as it is, or as s3 changes it.
   logic last_clk;
+
+  assign row_from_macro = s1_valid && !s1_forward;
 
   mee_clock_gate u_last_gate (
     .clk(clk),
-    .enable(s1_valid || (s3_valid && s3_write)),
+    .enable(row_from_macro || (s3_valid && s3_write)),
     .test_enable(test_mode),
     .gated_clk(last_clk));
 
   always_ff @(posedge last_clk) begin
-    if (!s1_valid) begin
-      last_data <= s3_row_next;
-    end else if (s1_forward) begin
-      last_data <= s1_last_row;
+    if (row_from_macro) begin
+      last_data <= read_data;
     end else begin
-      last_data <= bank_rdata[s1_addr[3]][469:0];
+      last_data <= s3_row_next;
     end
   end
 
