@@ -172,8 +172,8 @@ Second review
        the spine's logic rows hold, and the node cache's read data leads the nets in its hottest
        gcells.
      - high
-     - Not fixed. The top's logic was cut from 117,693 to 103,006 cells, which left the overflow
-       at 1.26 million tracks. The tree's row datapath has to sit with each bank (about 2,000
+     - Not fixed. The top's logic was cut from 117,693 to 101,678 cells, which left the overflow
+       at 1.12 million tracks. The tree's row datapath has to sit with each bank (about 2,000
        cells more, two 470-bit read buses and two 512-bit write buses fewer in the spine), and
        the top needs to come down further, toward the 60,000 cells planned. Both change the RTL
        and get the same review.

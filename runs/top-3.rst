@@ -29,27 +29,29 @@ After the cuts
 --------------
 
 The tree's shared row registers and Karatsuba node MAC and the datapath's trims (``966dbd0``) took
-the top to 103,006 cells, and we placed it again in the same floorplan, from a clean build:
+the top to 103,006 cells, and the tree's registered row lock and single bank read mux
+(``7a0343b``) to 101,678. We placed each again in the same floorplan, from a clean build:
 
-=================================  ================  ================
-figure                             ``11cf7ce``       ``966dbd0``
-=================================  ================  ================
-cells at synthesis                 117,693           103,006
-registers                          34,693            32,542
-spine rows filled                  96.3%             89.0%
-placed WNS, TNS (ps)               -108.7, -50,962   -112.5, -35,151
-global route overflow (tracks)     1,323,283         1,255,302
-=================================  ================  ================
+=================================  ================  ================  ================
+figure                             ``11cf7ce``       ``966dbd0``       ``7a0343b``
+=================================  ================  ================  ================
+cells at synthesis                 117,693           103,006           101,678
+registers                          34,693            32,542            32,543
+spine rows filled                  96.3%             89.0%             86.9%
+placed WNS, TNS (ps)               -108.7, -50,962   -112.5, -35,151   -90.6, -18,421
+global route overflow (tracks)     1,323,283         1,255,302         1,123,201
+=================================  ================  ================  ================
 
-A 12% cut moved the overflow by 5%. The worst gcells now lie 90 to 100 um in from the west node
-cache group (x 173 to 190 um), at 2.5 times their horizontal capacity. Tracing the first 1,500 nets
+Cutting 14% of the cells took 15% off the overflow, which stays above a million tracks. At
+``966dbd0`` the worst gcells lay 90 to 100 um in from the west node cache group (x 173 to 190 um),
+at 2.5 times their horizontal capacity. Tracing the first 1,500 nets
 of the worst 2,000 gcells to their ends gives node cache read data into the tree (261), the tree's
 registers (102), the steering's request beats into the slices (88), and slice responses and DRAM
 requests into the merge's collect and assembly slots (65 and 121). So in the hottest place the
 node cache buses do lead, which is review row S8: the tree's row datapath has to sit with each
 bank.
 
-The worst placed path is now the south link's data into its new port register
+At both commits the worst placed path is the south link's data into its new port register
 (``u_merge.port_data``): 464 ps of input delay, 75 ps at the pin and about 230 ps of buffers over
 the 155 um from the south edge across the south slices to the spine. The estimate prices these
 nets at the average signal layer, while they will route on M7; this is judged again at global
