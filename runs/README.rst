@@ -218,6 +218,39 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 117,693
      -
+   * - route-4
+     - ``17648d3``
+     - mee_slice
+     - routed
+     - +9.5
+     - 0
+     - +14.2 (FF +3.9)
+     - 529
+     - 0
+     - 117,989
+     -
+   * - top-3
+     - ``966dbd0``
+     - mee_top
+     - placed, repaired
+     - -112.5
+     - -35,151
+     - +23.5
+     - 1,255,302
+     -
+     - 103,006
+     - 500
+   * - top-3
+     - ``7a0343b``
+     - mee_top
+     - placed, repaired
+     - -90.6
+     - -18,421
+     - +21.7
+     - 1,123,201
+     -
+     - 101,678
+     - 500
 
 Records
 -------
@@ -237,4 +270,6 @@ Records
 - ``route-3.rst``: the slice with its last RTL timing fixes, routed with no setup or hold miss.
 - ``grt-1.rst``: three attempts at the slice's global-route overflow; the reserves that clear it
   leave the detailed router short.
-- ``top-3.rst``: where the top's wire goes, against what the spine's horizontal layers hold.
+- ``top-3.rst``: where the top's wire goes, against what the spine's horizontal layers hold, and
+  the top placed again after its logic was cut.
+- ``route-4.rst``: the slice routed with a buffer at every port, and its sign-off run without DRC.
