@@ -326,6 +326,8 @@ module mee_tb;
   int stray_valid_cycles = 0;
   longint credit_stall_cycles = 0;
   longint fab_rsp_cycle [256];
+  int fab_rsp_window = 0;                 // responses the engine may still send
+  bit fab_rsp_ready_seen = 0;
 
   initial
     for (int i = 0; i < 256; i++) begin
@@ -378,8 +380,17 @@ module mee_tb;
 
     // response
     // a valid while ready is low is not a transfer
+    if (!fab_rsp_ready)
+      fab_rsp_window = 0;
+    else if (!fab_rsp_ready_seen)
+      fab_rsp_window = 16;
+    fab_rsp_ready_seen = fab_rsp_ready;
     if (fab_rsp_valid === 1'b1 && fab_rsp_ready) begin
       id = fab_rsp_id;
+      if (fab_rsp_window == 0)
+        fail("fab_rsp response sent with no fabric credit left");
+      else
+        fab_rsp_window--;
       responses_seen++;
       last_response_cycle = cycle;
       if (first_response_cycle < 0)
@@ -412,6 +423,7 @@ module mee_tb;
     else if (rsp_credit_owed > 0 && fab_rsp_ready) begin
       fab_rsp_credit <= 1'b1;
       rsp_credit_owed--;
+      fab_rsp_window++;
       if (random_rsp_credit)
         rsp_credit_hold = ($urandom % 4 == 0) ? $urandom % 12 : 0;
     end
@@ -1366,12 +1378,31 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // Known-zero reads wait in every slice behind a full response path, so their contexts arrive
+  // before their bitmap decisions, in entries last used by non-zero writes. Each round moves every
+  // slice's request count on by 96, so the held reads fall at other places of its request order.
+  task automatic check_response_hold();
+    phase("fabric holds its response credits while known-zero reads queue in every slice");
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 64; i++)
+        for (int slice = 0; slice < 4; slice++)
+          fab_write(line_of(800 + 4 * (i % 4) + slice, 16 * round + i / 4), 0, random_line());
+      wait_fabric_idle();
+      rsp_credit_hold = 1500;
+      for (int i = 0; i < 32; i++)
+        for (int slice = 0; slice < 4; slice++)
+          fab_read(line_of(900 + 4 * round + slice, i), 0);
+      wait_fabric_idle();
+    end
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
     check_bitmap_replacement();
     check_bitmap_sets();
+    check_response_hold();
 
     phase("one line: write, then read on the next cycle (each request is taken in its own cycle)");
     line = line_of(4, 9);
