@@ -1202,6 +1202,12 @@ module mee_tb;
              lines, stop - start, int'((longint'(lines) * 1000) / (stop - start)), credit_stall_cycles);
     $display("workload: %0d data and %0d metadata writes checked", data_writes_checked, meta_writes_checked);
 
+    // The stream covered twice the node cache's reach, so the leaves of its first lines are in
+    // DRAM now, and reading those lines in address order has the tree fetch leaves ahead of them.
+    for (int i = 0; i < 1024; i++)
+      fab_read(27'(i), 0);
+    wait_fabric_idle();
+
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
     wait_fabric_idle();
