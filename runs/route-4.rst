@@ -60,3 +60,31 @@ router DRC, unrouted nets        0, 0                 0, 0
 Setup lost 8.5 ps, because the buffers that repair used to remove now stay on their paths. The
 build repeats exactly: the route-3 slice built again from its own inputs at 8 threads gave the same
 DEF and LEF, byte for byte.
+
+Sign-off on route-4
+-------------------
+
+Every check but DRC and mutants (which the landing check measures) ran on route-4 from a clean
+build of ``17648d3`` with the bench of ``4622652``. At the time of writing:
+
+===========  ======  ===================================================================
+check        result  figure
+===========  ======  ===================================================================
+design       pass
+size         pass
+structure    pass
+placement    pass
+grid         pass
+lvs          pass
+equiv        pass
+crossings    pass
+parasitics   pass
+electrical   pass    19 of 19 items; every port has its buffer
+slack        pass    func and bist: setup +8.9 ps at SS, hold +13.9 ps at SS, +3.7 ps at FF;
+                     shift: setup +3.46 ns, hold as func
+corners      pass
+coverage     pass
+===========  ======  ===================================================================
+
+Our clock-tree check on the sign-off parasitics at SS gives insertion of 313.5 to 362.2 ps at
+14,506 sinks, six SRAMs included, and 48.7 ps of skew. ROUTE4REST
