@@ -87,4 +87,7 @@ coverage     pass
 ===========  ======  ===================================================================
 
 Our clock-tree check on the sign-off parasitics at SS gives insertion of 313.5 to 362.2 ps at
-14,506 sinks, six SRAMs included, and 48.7 ps of skew. ROUTE4REST
+14,506 sinks, six SRAMs included, and 48.7 ps of skew.
+
+rtl, bench, gatesim, macros, routing, power, IR drop and the clock and constraint checks had not
+finished when this was written.
