@@ -65,7 +65,7 @@ Sign-off on route-4
 -------------------
 
 Every check but DRC and mutants (which the landing check measures) ran on route-4 from a clean
-build of ``17648d3`` with the bench of ``4622652``. At the time of writing:
+build of ``17648d3`` with the RTL and bench of ``c627f6c``. At the time of writing:
 
 ===========  ======  ===================================================================
 check        result  figure
