@@ -1402,10 +1402,64 @@ module mee_tb;
     end
   endtask
 
+  // FLUSHED LEAF
+  // A run of reads brings in leaf parents four pages ahead of it, and the set of the fourth holds
+  // page base with all eight leaves cached and dirty, so the read-ahead flushes them one by one
+  // and the last leaf goes a hundred cycles or more after the run ends. A read of that leaf falls
+  // inside the flush, and the write after it must find the leaf gone. The page and the leaf then
+  // leave the node cache and the line is read again. A leaf that stayed on chip without its
+  // parent is written back under a wrong counter and reads as INTEGRITY.
+  task automatic check_flushed_leaf();
+    int base;
+    bit [26:0] line;
+    bit [26:0] other;
+    int delays [2];
+    delays = '{40, 70};
+    phase("a leaf flushed by the read-ahead just after a read of it");
+    foreach (delays[round]) begin
+      base = 2384 + 128 * round;
+      line = line_of(base, 56);
+      other = line + 27'(2048);
+
+      // the last leaf has been written back once, so its counter in the page is not zero
+      fab_write(line, 0, random_line());
+      wait_fabric_idle();
+      fab_write(other, 0, random_line());
+      wait_fabric_idle();
+      for (int leaf = 0; leaf < 8; leaf++)
+        fab_write(line_of(base, 8 * leaf), 0, random_line());
+      wait_fabric_idle();
+
+      // leaves of the run cached first, in falling order, so the run itself never misses
+      for (int leaf = 8 * (base + 60); leaf >= 8 * (base + 58); leaf--)
+        fab_read(27'(8 * leaf), 0);
+      wait_fabric_idle();
+      wait_cycles(300);
+      for (int leaf = 8 * (base + 58); leaf <= 8 * (base + 60); leaf++)
+        fab_read(27'(8 * leaf), 0);
+      while (fab_queue.size() > 0)
+        @(negedge clk);
+      wait_cycles(delays[round]);
+      fab_read(line, 0);
+      wait_fabric_idle();
+      wait_cycles(300);
+      fab_write(line, 0, random_line());
+      wait_fabric_idle();
+
+      fab_read(line_of(base + 64, 0), 0);
+      wait_fabric_idle();
+      fab_read(other, 0);
+      wait_fabric_idle();
+      fab_read(line, 0);
+      wait_fabric_idle();
+    end
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
+    check_flushed_leaf();
     check_bitmap_replacement();
     check_bitmap_sets();
     check_response_hold();
