@@ -1211,9 +1211,12 @@ module mee_tb;
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
     wait_fabric_idle();
-    // The rate is the goal bench_lines_per_kcycle of the sign-off, judged there, so a slow stream
-    // does not fail the run and mutants are still judged on its function.
-    if (figure < 500)
+    // The goal of 500 is the sign-off's bench_lines_per_kcycle and is judged there. A stream more
+    // than 5% short of it fails here, because a fault in the steer's pool or the tree can cost rate
+    // alone and still leave every line correct.
+    if (figure < 475)
+      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 475", figure));
+    else if (figure < 500)
       $display("workload: %0d lines per 1000 cycles is below the goal of 500", figure);
   endtask
 
