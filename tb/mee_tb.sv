@@ -1166,6 +1166,8 @@ module mee_tb;
     longint stop;
     int lines;
     int figure;
+    longint fetch_start;
+    int fetch_cycles;
     bring_up('{0});
     check_ciphertext = 1;
     dram_latency = 60;
@@ -1207,6 +1209,22 @@ module mee_tb;
     for (int i = 0; i < 1024; i++)
       fab_read(27'(i), 0);
     wait_fabric_idle();
+
+    // Pages 84 and 85 still have their leaf parents cached while their leaves are in DRAM. While
+    // the first misses of a run wait for their leaves, the read-ahead must go on fetching the
+    // leaves after them, or every leaf of the run costs a round trip of its own.
+    dram_latency = 140;
+    dram_jitter = 0;
+    fetch_start = cycle;
+    for (int i = 64 * 84; i < 64 * 86; i++)
+      fab_read(27'(i), 0);
+    wait_fabric_idle();
+    fetch_cycles = int'(last_response_cycle - fetch_start);
+    $display("FIGURE fetched_run_cycles %0d", fetch_cycles);
+    if (fetch_cycles > 1400)
+      fail($sformatf("128 reads on leaves in DRAM took %0d cycles, more than 1400", fetch_cycles));
+    dram_latency = 60;
+    dram_jitter = 16;
 
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
