@@ -1166,6 +1166,8 @@ module mee_tb;
     longint stop;
     int lines;
     int figure;
+    longint fetch_start;
+    int fetch_cycles;
     bring_up('{0});
     check_ciphertext = 1;
     dram_latency = 60;
@@ -1208,12 +1210,31 @@ module mee_tb;
       fab_read(27'(i), 0);
     wait_fabric_idle();
 
+    // Pages 84 and 85 still have their leaf parents cached while their leaves are in DRAM. While
+    // the first misses of a run wait for their leaves, the read-ahead must go on fetching the
+    // leaves after them, or every leaf of the run costs a round trip of its own.
+    dram_latency = 140;
+    dram_jitter = 0;
+    fetch_start = cycle;
+    for (int i = 64 * 84; i < 64 * 86; i++)
+      fab_read(27'(i), 0);
+    wait_fabric_idle();
+    fetch_cycles = int'(last_response_cycle - fetch_start);
+    $display("FIGURE fetched_run_cycles %0d", fetch_cycles);
+    if (fetch_cycles > 1400)
+      fail($sformatf("128 reads on leaves in DRAM took %0d cycles, more than 1400", fetch_cycles));
+    dram_latency = 60;
+    dram_jitter = 16;
+
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
     wait_fabric_idle();
-    // The rate is the goal bench_lines_per_kcycle of the sign-off, judged there, so a slow stream
-    // does not fail the run and mutants are still judged on its function.
-    if (figure < 500)
+    // The goal of 500 is the sign-off's bench_lines_per_kcycle and is judged there. A stream more
+    // than 5% short of it fails here, because a fault in the steer's pool or the tree can cost rate
+    // alone and still leave every line correct.
+    if (figure < 475)
+      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 475", figure));
+    else if (figure < 500)
       $display("workload: %0d lines per 1000 cycles is below the goal of 500", figure);
   endtask
 
@@ -1402,10 +1423,64 @@ module mee_tb;
     end
   endtask
 
+  // FLUSHED LEAF
+  // A run of reads brings in leaf parents four pages ahead of it, and the set of the fourth holds
+  // page base with all eight leaves cached and dirty, so the read-ahead flushes them one by one
+  // and the last leaf goes a hundred cycles or more after the run ends. A read of that leaf falls
+  // inside the flush, and the write after it must find the leaf gone. The page and the leaf then
+  // leave the node cache and the line is read again. A leaf that stayed on chip without its
+  // parent is written back under a wrong counter and reads as INTEGRITY.
+  task automatic check_flushed_leaf();
+    int base;
+    bit [26:0] line;
+    bit [26:0] other;
+    int delays [2];
+    delays = '{40, 70};
+    phase("a leaf flushed by the read-ahead just after a read of it");
+    foreach (delays[round]) begin
+      base = 2384 + 128 * round;
+      line = line_of(base, 56);
+      other = line + 27'(2048);
+
+      // the last leaf has been written back once, so its counter in the page is not zero
+      fab_write(line, 0, random_line());
+      wait_fabric_idle();
+      fab_write(other, 0, random_line());
+      wait_fabric_idle();
+      for (int leaf = 0; leaf < 8; leaf++)
+        fab_write(line_of(base, 8 * leaf), 0, random_line());
+      wait_fabric_idle();
+
+      // leaves of the run cached first, in falling order, so the run itself never misses
+      for (int leaf = 8 * (base + 60); leaf >= 8 * (base + 58); leaf--)
+        fab_read(27'(8 * leaf), 0);
+      wait_fabric_idle();
+      wait_cycles(300);
+      for (int leaf = 8 * (base + 58); leaf <= 8 * (base + 60); leaf++)
+        fab_read(27'(8 * leaf), 0);
+      while (fab_queue.size() > 0)
+        @(negedge clk);
+      wait_cycles(delays[round]);
+      fab_read(line, 0);
+      wait_fabric_idle();
+      wait_cycles(300);
+      fab_write(line, 0, random_line());
+      wait_fabric_idle();
+
+      fab_read(line_of(base + 64, 0), 0);
+      wait_fabric_idle();
+      fab_read(other, 0);
+      wait_fabric_idle();
+      fab_read(line, 0);
+      wait_fabric_idle();
+    end
+  endtask
+
   task automatic run_collisions();
     bit [26:0] line;
     bit [511:0] data;
     bring_up('{0, 3, 5});
+    check_flushed_leaf();
     check_bitmap_replacement();
     check_bitmap_sets();
     check_response_hold();
