@@ -134,13 +134,14 @@ if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
 }
 
-# Free row area, after hard blockages and macros with their halos
+# Free row area, after hard blockages and macros with their halos. A partial blockage (a density
+# cap) still takes cells, so it counts as free.
 set row_area 0.0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
   set covers {}
   foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
     set box [$blockage getBBox]
     if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} { lappend covers [list [$box xMin] [$box xMax]] }
   }
@@ -236,10 +237,11 @@ foreach master_name [dict get $target macros] {
 }
 
 # KEEP-OUTS
-# No standard cell lies on a macro or on a hard placement blockage.
+# No standard cell lies on a macro or on a hard placement blockage. Partial blockages only cap the
+# density, and are left out.
 set blocked {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
     lappend blocked [[$blockage getBBox] xMin] [[$blockage getBBox] yMin] [[$blockage getBBox] xMax] [[$blockage getBBox] yMax]
   }
 }

@@ -1,5 +1,8 @@
 include = "signoff/mee_slice.limits.toml"
 design = "designs/mee_slice.json"
+# Each tool time-out is six times the default. The bench compiles for activity and gate-level runs
+# took over an hour while layout runs shared the machine.
+patience = 6
 
 [files]
 synth = "build/mee_slice/synth.v"

@@ -1,5 +1,8 @@
 include = ["signoff/mee_top.limits.toml", "signoff/mee_top.bumps.toml"]
 design = "designs/mee_top.json"
+# Each tool time-out is six times the default. The bench compiles for activity and gate-level runs
+# took over an hour while layout runs shared the machine.
+patience = 6
 
 [files]
 synth = "build/mee_top/synth.v"

@@ -21,10 +21,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/m
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mee_slice_fast.lib
 
 # FLOORPLAN
-# Slices of 231.822 x 155.25 um with 2.16 um edges, an 11.952 um channel and a 92.07 um spine, on whole
-# sites and rows, give a die of 479.952 x 406.89 um (1.180:1).
-export DIE_AREA = 0 0 479.952 406.89
-export CORE_AREA = 2.16 2.16 477.792 404.73
+# Slices of 231.822 x 155.25 um with 2.16 um edges, an 11.952 um channel and a 178.47 um spine give a
+# die of 549.072 x 493.29 um (1.113:1), with 34.56 um of empty die beside each row of slices. The
+# spine is 86 um taller than the node cache needs, because its horizontal layers carry the links of
+# all four slices and the node cache buses toward the middle (runs/top-4.rst).
+export DIE_AREA = 0 0 549.072 493.29
+export CORE_AREA = 2.16 2.16 546.912 491.13
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
@@ -42,6 +44,8 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+# Two sites of room beside every cell spread the middle of the spine, where the links meet.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl

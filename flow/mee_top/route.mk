@@ -12,6 +12,9 @@ export HOLD_SLACK_MARGIN = 10
 # Timing repair removed an input port's buffer in route-3, and sign-off wants one at every port.
 export SKIP_BUFFER_REMOVAL = 1
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_groute.tcl
+
 # FINISH
 # The kit's SRAMs come as abstracts without layout. The slices' own GDS is merged in. M8 and M9 get
 # the extraction rules' resistance, which the platform leaves out, before the final report.

@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# LINK MOUTHS
+# The density caps that the floorplan puts over the link mouths serve global placement only. The
+# detailed placer takes them for blockages over the tap cells, so they are removed here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # SLICE CHAINS
 # Slice s owns scan ports 8s to 8s+7. Its chains are stitched inside it, so here its scan outputs only
 # replace the constants that the netlist gave the top's ports.
