@@ -1013,6 +1013,10 @@ module mee_tb;
     partners_ready();
   endtask
 
+  // The design's assertions wait for the power-on reset, because its reset pipelines power up in
+  // any state and can let an assertion sample garbage on the first clock edges.
+  initial $assertoff;
+
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1026,6 +1030,7 @@ module mee_tb;
     ring_rst_n = 1'b1;
     @(negedge tck);
     trst_n = 1'b1;
+    $asserton;
     wait_cycles(8);
     partners_ready();
     wait_cycles(300);
