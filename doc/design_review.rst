@@ -172,12 +172,13 @@ Second review
        the spine's logic rows hold, and the node cache's read data leads the nets in its hottest
        gcells.
      - high
-     - Not fixed. The top's logic was cut from 117,693 to 101,678 cells, which left the overflow
-       at 1.12 million tracks. The tree's row datapath has to sit with each bank (about 2,000
-       cells more, two 470-bit read buses and two 512-bit write buses fewer in the spine), and
-       the top needs to come down further, toward the 60,000 cells planned. Both change the RTL
-       and get the same review.
-     - ``runs/top-2.rst``, ``runs/top-3.rst``; the top's routed check in CI once it routes
+     - Partly fixed in the floorplan. The top's logic was cut from 117,693 to 101,678 cells,
+       which left the overflow at 1.12 million tracks. The spine is now 178 um tall, in a die
+       widened to 1.11:1, the key table has left the middle of the spine for the west group,
+       and cells are held back where the links enter the spine. The global route at placement
+       overflows by about 3,000 tracks. The tree's row datapath still sits in the middle, and
+       the top is still 1.7 times the 60,000 cells planned.
+     - ``runs/top-2.rst``, ``runs/top-3.rst``, ``runs/top-4.rst``
 
 Model findings
 --------------

@@ -251,6 +251,39 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 101,678
      - 500
+   * - top-4 B
+     - scratch build of ``7a0343b``
+     - mee_top
+     - placed in a 144 um spine, global route
+     - -95.5
+     - -33,460
+     - +23.5
+     - 142,042
+     -
+     - 101,678
+     -
+   * - top-4 G
+     - scratch build of ``7a0343b``
+     - mee_top
+     - placed in a 161 um spine, global route
+     - -100.3
+     - -24,946
+     - +24.0
+     - 24,135
+     -
+     - 101,678
+     -
+   * - top-4
+     - ``5447662``
+     - mee_top
+     - placed in a 178 um spine, global route
+     - -129.2
+     - -28,132
+     - +24.3
+     - 2,908
+     -
+     - 101,678
+     - 500
 
 Records
 -------
@@ -273,3 +306,5 @@ Records
 - ``top-3.rst``: where the top's wire goes, against what the spine's horizontal layers hold, and
   the top placed again after its logic was cut.
 - ``route-4.rst``: the slice routed with a buffer at every port, and its sign-off run without DRC.
+- ``top-4.rst``: the top placed in taller spines, with the key table moved and the link mouths
+  kept thin, until its global route nearly clears.
