@@ -82,9 +82,55 @@ Placed timing moves with the outline (-90 to -129 ps), as the links and the node
 longer. The worst paths stay the south link
 into its port register and the node MAC's hash (top-3).
 
+The committed run
+-----------------
+
+We placed the top again from the committed files (``5447662``, build of the route-4 slice), which
+gave K's placement exactly, and let the flow go on through the clock tree and global route:
+
+===================================  ==============================================
+step                                 result
+===================================  ==============================================
+placement                            WNS -129.2 ps, TNS -28.1 ns, hold +24.3 ps
+clock tree (``clk``)                 32,302 sinks, 3,026 buffers, latency 334.9 to 664.2 ps
+repair after the tree                12,660 hold buffers; setup -208.8 ps, 1,869 endpoints
+global route, 30 passes              21,849 tracks over, 4 gcell edges short of tracks
+repair after global route            9,837 more hold buffers; setup -260.6 ps, 6,601 endpoints
+global route after that repair       95,401 tracks over
+===================================  ==============================================
+
+The worst path after the global route runs from ``dram_rsp_data[214]`` into
+``u_merge.port_data[214]``. The first 400 of the ``u_merge.port_data`` registers stand at a median
+of 26 um above the spine's south edge (8 um at ``7a0343b`` in the 92 um spine), because the density
+cap over the south mouth keeps cells back from it. A probe (M) kept the 587 ``u_merge.port_*``
+registers in the south mouth by a region of their own: placed setup then read -119.7 ps, on
+``dram_rsp_meta`` into ``u_merge.port_meta``, against -129.2 ps. So the register's place explains
+about 10 ps. Most of the miss is the wire from the south pins across the south slice (155 um) in
+the 250 ps that the south link leaves, as at 92 um (-90.6 ps).
+
+The region also took the global route at placement from 2,908 to 755 tracks.
+
+The repairs then added 22,500 hold buffers, which undid most of the routing room that the
+floorplan had won. The first hold pass after the tree found 8,577 endpoints short, led by scan
+inputs (``SI``) of the merge's assembly slots at -50.1 ps: the chains are stitched by location
+before the tree, so neighbours in a chain can hang on different branches of it (not measured
+here). We stopped the run before detailed routing, because neither the overflow nor
+setup was near closing.
+
+Next
+----
+
+- Give the south link's inputs a faster way across the south slices than the placement estimate
+  assumes (M7 for the whole crossing, with sized repeaters over the channel), and keep the port
+  registers in the mouth as probe M did.
+- Stitch the top's chains again after the tree, neighbours on the same leaf or its siblings, so
+  that shift paths need few hold buffers. Only the first pass's endpoints were read here.
+- Cut the top's logic toward the 60,000 cells planned, or put the tree's row datapath beside each
+  bank (review row S8), so that the spine need not grow further.
+
 Not run
 -------
 
-The top's clock tree, detailed route and sign-off were not run on these floorplans. The figures are
-from placement, with the router's own reserves and five passes, so they rank the floorplans but do
-not promise a clean detailed route.
+The probes' figures are from placement, with the router's own reserves, so they rank the
+floorplans but do not promise a clean detailed route. The top's detailed route, GDS and sign-off
+were not run.
