@@ -284,6 +284,28 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 101,678
      - 500
+   * - signoff-1
+     - layout of ``17648d3``, bench of ``f11ab90``
+     - mee_slice
+     - whole sign-off: 23 pass, 5 fail
+     - +8.9
+     - 0
+     - +3.7 (FF)
+     -
+     - 0 (sign-off DRC)
+     - 117,989
+     - 500
+   * - top-4 M
+     - scratch build of ``5447662``
+     - mee_top
+     - placed, port registers in the south mouth, global route
+     - -119.7
+     - -40,253
+     - +24.5
+     - 755
+     -
+     - 101,678
+     -
 
 Records
 -------
@@ -306,5 +328,6 @@ Records
 - ``top-3.rst``: where the top's wire goes, against what the spine's horizontal layers hold, and
   the top placed again after its logic was cut.
 - ``route-4.rst``: the slice routed with a buffer at every port, and its sign-off run without DRC.
+- ``signoff-1.rst``: the slice's first whole sign-off run, with DRC to its end.
 - ``top-4.rst``: the top placed in taller spines, with the key table moved and the link mouths
   kept thin, until its global route nearly clears.
