@@ -108,7 +108,12 @@ registers in the south mouth by a region of their own: placed setup then read -1
 about 10 ps. Most of the miss is the wire from the south pins across the south slice (155 um) in
 the 250 ps that the south link leaves, as at 92 um (-90.6 ps).
 
-The region also took the global route at placement from 2,908 to 755 tracks.
+The region also took the global route at placement from 2,908 to 755 tracks. Taken on through the
+tree, M's global route ended 8,069 tracks over (21,849 without the region). Its repairs added
+13,503 hold buffers after the tree and 19,237 after the global route, setup ended at -290.4 ps
+(the merge's assembly header queue into ``dram_data_inverted``), and the overflow rose to 20,670.
+The router's global route does not stop on overflow, so the flow went on into detailed routing; we
+stopped it in the first pass, at 509,193 violations.
 
 The repairs then added 22,500 hold buffers, which undid most of the routing room that the
 floorplan had won. The first hold pass after the tree found 8,577 endpoints short, led by scan
@@ -132,5 +137,6 @@ Not run
 -------
 
 The probes' figures are from placement, with the router's own reserves, so they rank the
-floorplans but do not promise a clean detailed route. The top's detailed route, GDS and sign-off
+floorplans but do not promise a clean detailed route. The placed top is pictured in
+``runs/mee_top_placed.png``. The top's detailed route, GDS and sign-off
 were not run.
