@@ -110,7 +110,7 @@ the 250 ps that the south link leaves, as at 92 um (-90.6 ps).
 
 The region also took the global route at placement from 2,908 to 755 tracks. Taken on through the
 tree, M's global route ended 8,069 tracks over (21,849 without the region). Its repairs added
-13,503 hold buffers after the tree and 19,237 after the global route, setup ended at -290.4 ps
+13,506 hold buffers after the tree and 19,237 after the global route, setup ended at -290.4 ps
 (the merge's assembly header queue into ``dram_data_inverted``), and the overflow rose to 20,670.
 The router's global route does not stop on overflow, so the flow went on into detailed routing; we
 stopped it in the first pass, at 509,193 violations.
