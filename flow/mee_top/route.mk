@@ -5,15 +5,24 @@
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+# Only the root nets get the wider rule. The tree's upper levels cross the middle of the spine on M4
+# and M6, where the global route runs short of horizontal tracks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only
 
 # REPAIR MARGINS
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Every scan input at the top missed hold by a few picoseconds after the tree, so a 10 ps margin
+# bought a buffer on nearly every chain link (12,660 after the tree in top-4, against about 4,200 at
+# 3 ps on the same tree). The remaining misses are left to the routed ECO stage.
+export HOLD_SLACK_MARGIN = 4
 # Timing repair removed an input port's buffer in route-3, and sign-off wants one at every port.
 export SKIP_BUFFER_REMOVAL = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_groute.tcl
+# Repair on global routes is left out at the top. In top-4 it added 9,837 hold buffers and took the
+# overflow from 21,849 to 95,401 tracks, so timing is repaired on the routed layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The kit's SRAMs come as abstracts without layout. The slices' own GDS is merged in. M8 and M9 get

@@ -108,3 +108,20 @@ foreach row [$block getRows] {
 set middle_x [expr {$die_width / 2}]
 create_blockage -region [list [expr {$middle_x - 110}] $spine_bottom [expr {$middle_x + 110}] [expr {$spine_bottom + 20}]] -max_density 30
 create_blockage -region [list [expr {$middle_x - 110}] [expr {$spine_top - 20}] [expr {$middle_x + 110}] $spine_top] -max_density 30
+
+# SOUTH PORT REGISTERS
+# The DRAM response's port registers are kept in the south mouth, so that the south inputs reach a
+# flop soon after crossing the south slices. The density cap above keeps them back from the edge
+# otherwise.
+set region [odb::dbRegion_create $block port_south]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($middle_x - 110) * $dbu)}] [expr {round($spine_bottom * $dbu)}] [expr {round(($middle_x + 110) * $dbu)}] [expr {round(($spine_bottom + 20) * $dbu)}]
+set group [odb::dbGroup_create $region port_south]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_merge.port_*} [string map {\\ {}} [$inst getName]]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "port_south: $members registers"
