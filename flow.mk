@@ -247,7 +247,8 @@ $(TOP_BUILD)/placed_timing.txt: $(TOP_BUILD)/placed.def $(FLOW_ROOT)/flow/script
 place-mee_top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_timing.txt
 
 TOP_FINAL_INPUTS = $(TOP_BUILD)/placed.def $(FLOW_ROOT)/flow/mee_top/route.mk $(SLICE_BUILD)/final.gds \
-  $(addprefix $(FLOW_ROOT)/flow/scripts/,pre_cts.tcl post_cts.tcl upper_layer_rc.tcl mee_top_groute.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/scripts/,pre_cts.tcl post_cts.tcl upper_layer_rc.tcl mee_top_groute.tcl mee_top_groute_repair.tcl) \
+  $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 $(eval $(call stamp_rule,final-mee_top,$(TOP_FINAL_INPUTS),$(LAYOUT_SETTINGS)))
 
 $(TOP_BUILD)/final.def: $(call stamp,final-mee_top)

@@ -20,9 +20,11 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_groute.tcl
-# Repair on global routes is left out at the top. In top-4 it added 9,837 hold buffers and took the
-# overflow from 21,849 to 95,401 tracks, so timing is repaired on the routed layout instead.
+# Timing repair on global routes is left out at the top. In top-4 it added 9,837 hold buffers and
+# took the overflow from 21,849 to 95,401 tracks. Slew and load are still repaired there.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_groute_repair.tcl
+export PNR_ROUTE_SETTINGS_TCL = $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 
 # FINISH
 # The kit's SRAMs come as abstracts without layout. The slices' own GDS is merged in. M8 and M9 get
