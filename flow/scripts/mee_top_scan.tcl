@@ -34,3 +34,14 @@ foreach inst [$block getInsts] {
   puts "scan: slice $slice drives scan_out\[[expr {8 * $slice + 7}]:[expr {8 * $slice}]\]"
 }
 global_connect
+
+# PORT NAMES
+# A constant that the netlist shared between a scan output and other logic keeps the port's name
+# once the port has moved to its chain, and a netlist written from the layout would then drive the
+# port twice. Such nets are renamed.
+foreach port [$block getBTerms] {
+  set stale [$block findNet [$port getName]]
+  if {$stale eq "NULL" || $stale eq [$port getNet]} continue
+  $stale rename "[string map {[ _ ] {}} [$port getName]]_constant"
+  puts "scan: net [$port getName] renamed, the port has left it"
+}
