@@ -43,11 +43,12 @@ placed-slack: place-mee_slice place-mee_top
 
 # ROUTED CHECKS
 # Routed slack at both corners, unrouted nets and the router's DRC count, held to the pending list.
-# The top joins once it routes.
 router_drc = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
-routed-checks: final-mee_slice
+routed-checks: final-mee_slice final-mee_top
 	python3 scripts/check_stage.py routed mee_slice $(BUILD)/mee_slice/routed_slow.txt signoff/pending $(call router_drc,mee_slice)
 	python3 scripts/check_stage.py routed_fast mee_slice $(BUILD)/mee_slice/routed_fast.txt signoff/pending
+	python3 scripts/check_stage.py routed mee_top $(BUILD)/mee_top/routed_slow.txt signoff/pending $(call router_drc,mee_top)
+	python3 scripts/check_stage.py routed_fast mee_top $(BUILD)/mee_top/routed_fast.txt signoff/pending
 
 early: $(addprefix early-,$(LEVELS))
 early-mee_slice: place-mee_slice

@@ -179,6 +179,20 @@ Second review
        overflows by about 3,000 tracks. The tree's row datapath still sits in the middle, and
        the top is still 1.7 times the 60,000 cells planned.
      - ``runs/top-2.rst``, ``runs/top-3.rst``, ``runs/top-4.rst``
+   * - S9
+     - The plan gives the south link's inputs 250 ps inside the top and a minimum input delay of 0,
+       both against the mean clock arrival. The top's tree waits for the slices' 330 ps of
+       insertion delay, so the top's registers are clocked about 630 ps after the clock pin at SS
+       and 430 ps at FF. The 5% derates on the part of the tree that the reference register and a
+       port register do not share take about 63 ps of the setup budget at SS and add 43 ps to the
+       hold need at FF. The inputs cross a south slice on M7, where no repeater can stand, and the
+       hold buffers that FF asks for cost twice their delay at SS. Routed, the DRAM response
+       misses setup by 246 ps and hold by 36 ps on the same paths.
+     - high
+     - Open. The south inputs need a register before they cross the slice, or the top a shorter
+       tree, with the slices' clock pins reached first and the top's registers balanced against
+       them.
+     - ``runs/top-5.rst``
 
 Model findings
 --------------

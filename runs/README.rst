@@ -306,6 +306,28 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 101,678
      -
+   * - top-5 a
+     - ``58e3936``
+     - mee_top
+     - routed, GDS (no repair on global routes)
+     - -246.2
+     - -204,061
+     - -35.7 (FF)
+     - 3,760
+     - 0
+     - 101,678
+     -
+   * - top-5 b
+     - ``49d0875``
+     - mee_top
+     - routed, GDS (slew repaired on global routes)
+     - -393.0
+     - -284,709
+     - -37.4 (FF)
+     - 3,739
+     - 0
+     - 101,678
+     -
 
 Records
 -------
@@ -331,3 +353,4 @@ Records
 - ``signoff-1.rst``: the slice's first whole sign-off run, with DRC to its end.
 - ``top-4.rst``: the top placed in taller spines, with the key table moved and the link mouths
   kept thin, until its global route nearly clears.
+- ``top-5.rst``: where the top's hold misses come from, and the top routed to GDS.
