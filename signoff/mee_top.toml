@@ -70,6 +70,49 @@ lef = "build/mee_slice/views/mee_slice.lef"
 gds = "build/mee_slice/final.gds"
 lib = { slow = "build/mee_slice/views/mee_slice_slow.lib", fast = "build/mee_slice/views/mee_slice_fast.lib", typical = "build/mee_slice/views/mee_slice_typical.lib" }
 
+# CLOCK DOMAIN CROSSINGS
+# The register ring and the TAP reach the core clock through four-phase handshakes with held data
+# (mee_handshake_sync).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_crossing.request", "u_ring_node.u_crossing.acknowledge", "u_ring_node.u_crossing.dst_alive", "u_tap.u_crossing.request", "u_tap.u_crossing.acknowledge", "u_tap.u_crossing.dst_alive"]
+reason = "request, acknowledge and the answering side's alive flag of each handshake, each through a two-stage synchroniser without reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.request_data", "u_tap.u_crossing.request_data", "u_ring_node.u_crossing.answer_data", "u_tap.u_crossing.answer_data"]
+reason = "held words of the handshakes, loaded before the request or acknowledge rises and kept until it falls; the receiving side takes them only while the synchronised request or acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_reset_sync.first_stage", "u_reset_ctrl.u_reset_sync.sync"]
+modes = ["func", "bist"]
+reason = "the core reset asserts asynchronously and is released through the clk domain's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.first_stage", "u_ring_node.u_ring_reset_sync.sync"]
+modes = ["func", "bist"]
+reason = "the ring reset asserts asynchronously and is released through the ring_clk domain's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_tck_reset_sync.first_stage", "u_tap.u_tck_reset_sync.sync"]
+modes = ["func", "bist"]
+reason = "the TAP reset asserts asynchronously and is released through the tck domain's synchroniser"
+
+# In shift mode test_mode bypasses the reset synchronisers, so the reset pins reach the registers
+# directly, and the reset control's hold counter holds the ring and TAP domains in reset. The
+# chains only shift there, with the resets held off by the tester.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n", "u_reset_ctrl.hold_count"]
+modes = ["shift"]
+reason = "test-mode reset bypass: the tester holds every reset pin inactive while the chains shift, and the hold counter is static once test_mode has settled"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
