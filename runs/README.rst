@@ -328,6 +328,39 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 101,678
      -
+   * - top-5 b
+     - ``564dd80``
+     - mee_top
+     - routed again with the scan port rename: same figures
+     - -393.0
+     - -284,709
+     - -37.4 (FF)
+     - 3,739
+     - 0
+     - 101,678
+     -
+   * - top-5 sign-off
+     - layout of ``49d0875``
+     - mee_top
+     - partial sign-off (no DRC, LVS, benches, power, IR)
+     - -388.5
+     - -215,200
+     - -38.0 (FF)
+     -
+     -
+     - 101,440
+     -
+   * - signoff-2
+     - layout of ``17648d3``, bench of ``69179a6``
+     - mee_slice
+     - whole sign-off, killed for want of memory after 12 checks
+     -
+     -
+     -
+     -
+     -
+     - 117,989
+     - 500
 
 Records
 -------
@@ -353,4 +386,6 @@ Records
 - ``signoff-1.rst``: the slice's first whole sign-off run, with DRC to its end.
 - ``top-4.rst``: the top placed in taller spines, with the key table moved and the link mouths
   kept thin, until its global route nearly clears.
-- ``top-5.rst``: where the top's hold misses come from, and the top routed to GDS.
+- ``top-5.rst``: where the top's hold misses come from, the top routed to GDS, and its first
+  sign-off checks.
+- ``signoff-2.rst``: the slice's second whole run, which the machine's memory ended.

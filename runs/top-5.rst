@@ -112,6 +112,33 @@ A repair of routed timing (three rounds) was tried on run a's database. Its firs
 were put back, and the round ended at -234.8 ps setup and -44.3 ps hold on its own extraction. A
 later round was still routing, with 1,518 violations left, when we stopped it after 20 minutes.
 
+Sign-off checks on the routed top
+---------------------------------
+
+A partial sign-off run (``--only``, without DRC, LVS, the benches, power and IR drop) read run b's
+layout (``49d0875``):
+
+============  ==========  ======================================================================
+check         result      note
+============  ==========  ======================================================================
+size          open        101,440 cells against at most 90,000, on the pending list
+placement     pass        4 of 4
+grid          pass        7 of 7
+macros        pass        15 of 15
+parasitics    pass        3 of 3
+corners       pass        14 of 14
+structure     fail        5 of 6: ``scan_out[0]`` driven twice, mended in ``564dd80``
+crossings     fail        3 of 6: no crossing was listed for the top; with the entries of
+                          ``08fb194`` the check passes 12 of 12 on the same layout
+electrical    fail        9 of 19: 169 pins over the 320 ps slew limit at SS (worst 493.7 ps),
+                          and 71 south input ports with no buffer before their port register
+slack         fail        44 of 63: func setup -388.5 ps at SS (3,741 of 70,608 endpoints),
+                          hold -56.8 ps at SS and -38.0 ps at FF, all on the south link's
+                          inputs; output setup -68.1 ps at SS on ``dram_req_data``
+============  ==========  ======================================================================
+
+The early check (sdc, constrained, exceptions, placement) passes on the placement of ``564dd80``.
+
 Not run
 -------
 
