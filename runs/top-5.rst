@@ -139,6 +139,32 @@ slack         fail        44 of 63: func setup -388.5 ps at SS (3,741 of 70,608 
 
 The early check (sdc, constrained, exceptions, placement) passes on the placement of ``564dd80``.
 
+Own checks
+----------
+
+``make check-flat`` read the top's netlist and parasitics from that partial run and the slice's
+from signoff-2, each slice copy with ``read_spef -path``, one session a mode and corner:
+
+=========  ===============  ===============  ===============
+mode       setup, SS (ps)   hold, SS (ps)    hold, FF (ps)
+=========  ===============  ===============  ===============
+func       -1,098.1         -66.8            -47.0
+shift      +123.2           -66.8            -47.0
+bist       -1,098.1         -66.8            -47.0
+=========  ===============  ===============  ===============
+
+The hold misses are the south link's, 10 ps worse than the top alone reads them. The setup miss
+in func and bist is one that the top alone does not see: ``scan_in`` into the slices' first scan
+flops, through 13 buffers across the spine (2,380 ps of arrival against 1,282 ps required). Those
+flops take the slices' gated scan enable, a register, so the case analysis on ``scan_en`` does not
+reach their scan muxes in flat timing, while the slice's timing view leaves the path out. All
+eight misses are pending rows.
+
+``make check-slvt check-outline`` on the routed layouts: SLVT 23.3% of the top's 150,379 cells
+(15.8% in the slice, limit 32%), the top's die 549.072 x 493.290 um (1.113:1), both channels
+11.964 um. ``make check-clock`` failed on the top's netlist of ``49d0875``, on the doubly driven
+``scan_out[0]`` that ``564dd80`` mends.
+
 Not run
 -------
 
