@@ -157,8 +157,8 @@ The hold misses are the south link's, 10 ps worse than the top alone reads them.
 in func and bist is one that the top alone does not see: ``scan_in`` into the slices' first scan
 flops, through 13 buffers across the spine (2,380 ps of arrival against 1,282 ps required). Those
 flops take the slices' gated scan enable, a register, so the case analysis on ``scan_en`` does not
-reach their scan muxes in flat timing, while the slice's timing view leaves the path out. All
-eight misses are pending rows.
+reach their scan muxes in flat timing. The top alone, timed through the slice's view, does not
+report the path. All eight misses are pending rows.
 
 ``make check-slvt check-outline`` on the routed layouts: SLVT 23.3% of the top's 150,379 cells
 (15.8% in the slice, limit 32%), the top's die 549.072 x 493.290 um (1.113:1), both channels
