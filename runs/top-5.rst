@@ -127,7 +127,7 @@ grid          pass        7 of 7
 macros        pass        15 of 15
 parasitics    pass        3 of 3
 corners       pass        14 of 14
-structure     fail        5 of 6: ``scan_out[0]`` driven twice, mended in ``564dd80``
+structure     fail        5 of 6: ``scan_out[0]`` driven twice; passes 6 of 6 on ``564dd80``
 crossings     fail        3 of 6: no crossing was listed for the top; with the entries of
                           ``08fb194`` the check passes 12 of 12 on the same layout
 electrical    fail        9 of 19: 169 pins over the 320 ps slew limit at SS (worst 493.7 ps),
