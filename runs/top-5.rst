@@ -163,7 +163,21 @@ report the path. All eight misses are pending rows.
 ``make check-slvt check-outline`` on the routed layouts: SLVT 23.3% of the top's 150,379 cells
 (15.8% in the slice, limit 32%), the top's die 549.072 x 493.290 um (1.113:1), both channels
 11.964 um. ``make check-clock`` failed on the top's netlist of ``49d0875``, on the doubly driven
-``scan_out[0]`` that ``564dd80`` mends.
+``scan_out[0]`` that ``564dd80`` mends. On the netlist and parasitics of ``564dd80`` (a sign-off run
+of structure and parasitics alone) it gives, at SS in functional mode:
+
+=========  =========  ========  =========  =========  =========  =========
+level      clock      sinks     min (ps)   mean (ps)  max (ps)   skew (ps)
+=========  =========  ========  =========  =========  =========  =========
+mee_slice  clk        14,506    313.5      335.7      362.2      48.7
+mee_top    clk        32,312    348.4      690.3      727.1      378.6
+mee_top    ring_clk   145       108.1      108.8      109.6      1.5
+mee_top    tck        100       138.7      139.5      140.2      1.4
+=========  =========  ========  =========  =========  =========  =========
+
+The top's clk sinks include the four slices' clock pins, which the tree reaches about 330 ps
+before the top's registers so that the slices' own registers line up with them. That is most of
+the 378.6 ps of skew in the table.
 
 Not run
 -------
