@@ -36,4 +36,10 @@ Not reached before the run was killed: gatesim, power, ir, mutants, drc, routing
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and record. The slice's
 pending rows for gate-level simulation, power, IR drop and the record stay.
 
+Gate-level simulation, power and IR drop were then run alone (``--only``, eight cores, from the
+same checkout). Gate-level simulation passed: all 24 runs of the bench on the synthesized and the
+final netlist, from three random starts and from all ones, ended with ``BENCH PASS`` (24 of 25
+items, the last being the stale pending row ``mee_slice:gatesim``, which was taken out). Each
+netlist took 5 to 6 minutes to build in Verilator.
+
 From now on, a whole run has the machine to itself, and partial runs of another level wait for it.
