@@ -353,7 +353,8 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
    * - signoff-2
      - layout of ``17648d3``, bench of ``69179a6``
      - mee_slice
-     - whole sign-off, killed for want of memory after 12 checks
+     - whole sign-off, killed for want of memory after 12 checks; gate-level simulation passed
+       when run alone
      -
      -
      -
