@@ -39,6 +39,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# SLICE EXCEPTIONS
+# Outside shift mode the slice's own constraints hold the setup of its scan inputs off, because its
+# scan muxes then select the functional input. Each copy gets the same exception, which the top
+# alone takes from the slice's view.
+if {$mode ne "shift"} {
+  foreach slice $slices {
+    set_false_path -setup -through [get_pins [get_full_name $slice]/scan_in*]
+  }
+}
+
 # SLACK
 # Setup is judged at the slow corner only, hold at both.
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
