@@ -192,8 +192,10 @@ Second review
      - high
      - Open. The south inputs need a register before they cross the slice, or the top a shorter
        tree, with the slices' clock pins reached first and the top's registers balanced against
-       them.
-     - ``runs/top-5.rst``
+       them. Registers in a strip of rows at the pins met the input paths on the placement
+       estimate, but the tree clocked them through up to three crossings of the slice and the
+       strip did not route. That strip needs its own clock buffers, crossing once.
+     - ``runs/top-5.rst``, ``runs/top-6.rst``
 
 Model findings
 --------------

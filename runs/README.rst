@@ -362,6 +362,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 117,989
      - 500
+   * - top-6
+     - working copy of ``c33a962``
+     - mee_top
+     - port registers at the south pins; global route stopped (not kept)
+     - -1,167.0 (placed)
+     -
+     - -521.7 (tree)
+     - 123,916
+     -
+     - 101,678
+     -
 
 Records
 -------
@@ -390,3 +401,5 @@ Records
 - ``top-5.rst``: where the top's hold misses come from, the top routed to GDS, and its first
   sign-off checks.
 - ``signoff-2.rst``: the slice's second whole run, which the machine's memory ended.
+- ``top-6.rst``: the south link registered at its pins, which met the input paths but did not
+  route, so the floorplan was not changed.
