@@ -365,7 +365,7 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
    * - top-6
      - working copy of ``c33a962``
      - mee_top
-     - port registers at the south pins; global route stopped (not kept)
+     - port registers at the south pins, two attempts; global route stopped (not kept)
      - -1,167.0 (placed)
      -
      - -521.7 (tree)

@@ -52,10 +52,37 @@ arrived 120 ps before its setup at SS on the placement estimate. Three other thi
   then 660 ps apart. Hold repair filled the strip's rows, and the global route overflowed by 54,252
   tracks in the strip's horizontal layers alone.
 
+Second attempt
+--------------
+
+On a working copy of ``f1af6be`` the strip was made 12.96 um tall (48 rows, 400 um wide, die
+549.072 x 506.25 um), and the port
+registers' clock gate (``u_merge.u_port_gate``) joined them in it. The strip then held its cells
+at 19% of its area, and 506 of the 512 data registers stood within 10 um of their pins.
+
+===============================================  ===================
+step                                             second attempt
+===============================================  ===================
+placed WNS, plain tables (ps)                    -1,284.3
+clock latency at the port registers (ps, SS)     984 to 1,167
+clock latency at a response queue entry (ps)     536 to 614
+hold buffers after the tree                      29,899
+global route after the tree's repair (tracks)    14,773 alone, 39,690 in the flow, stopped
+===============================================  ===================
+
+- The clock gate still hung on a leaf of the main tree, at 745 ps, and the gated tree along the
+  strip added up to 420 ps behind its single drive (ICGx1, 307 ps of slew on its output). The
+  port registers were clocked about 400 ps after the mean, so every south input needed about
+  15 hold buffers.
+- The repair put the buffers of the output registers' long data nets at the strip's east end,
+  near x = 395 um, and the nets then ran up to 250 um along the strip to their registers. Such
+  two-pin nets made 151,000 of the 187,000 um of horizontal global route in the strip.
+
 Next
 ----
 
 The strip needs its own clock, as its scan enable got: a clock buffer at the spine's edge and one
-in the strip, crossing once, with the port registers' clock gate placed in the strip, before the
-tree is built. The strip's rows should also leave room for the hold buffers that the link's
-minimum input delay of 0 asks for. Until then S9 stays open.
+in the strip, crossing once, with the port registers' clock gate driven from high in the tree and
+given a stronger drive. The long nets into the output registers need their buffers above their
+registers, so that each crosses the slice once, straight. The south pins may also be ordered so
+that the request's outputs face the send logic. Until then S9 stays open.
