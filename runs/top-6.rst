@@ -56,8 +56,8 @@ Second attempt
 --------------
 
 On a working copy of ``f1af6be`` the strip was made 12.96 um tall (48 rows, 400 um wide, die
-549.072 x 506.25 um), and the port
-registers' clock gate (``u_merge.u_port_gate``) joined them in it. The strip then held its cells
+549.072 x 506.25 um), and the port registers' clock gate (``u_merge.u_port_gate``) joined them in
+it. The strip then held its cells
 at 19% of its area, and 506 of the 512 data registers stood within 10 um of their pins.
 
 ===============================================  ===================
