@@ -49,6 +49,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_port_buffers.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE, ROUTING AND FINISH
