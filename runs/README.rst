@@ -373,6 +373,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 101,678
      -
+   * - top-7
+     - ``a70ebb4``
+     - mee_top
+     - routed, GDS, a buffer at every port
+     - -331.2
+     - -234,936
+     - -17.7 (FF)
+     - 4,012
+     - 0
+     - 101,678
+     -
 
 Records
 -------
@@ -403,3 +414,4 @@ Records
 - ``signoff-2.rst``: the slice's second whole run, which the machine's memory ended.
 - ``top-6.rst``: the south link registered at its pins, which met the input paths but did not
   route, so the floorplan was not changed.
+- ``top-7.rst``: a buffer at every port of the routed top, and the routed figures with it.
