@@ -384,6 +384,29 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 101,678
      -
+   * - signoff-3
+     - layout of ``17648d3``, checkout of ``f6ac559``
+     - mee_slice
+     - whole sign-off with ``--record``: every check that ended passed, power and IR drop among
+       them; clock audits still running at the landing
+     -
+     -
+     -
+     -
+     -
+     - 117,989
+     - 500
+   * - signoff-3
+     - layouts of ``49d0875`` and ``a70ebb4``
+     - mee_top
+     - DRC stopped after 75 of 550 windows; electrical and slack of top-7
+     - -344.9
+     - -191,500
+     - -28.0 (FF)
+     -
+     -
+     - 101,678
+     -
 
 Records
 -------
@@ -415,3 +438,5 @@ Records
 - ``top-6.rst``: the south link registered at its pins, which met the input paths but did not
   route, so the floorplan was not changed.
 - ``top-7.rst``: a buffer at every port of the routed top, and the routed figures with it.
+- ``signoff-3.rst``: the slice's third whole run, with power and IR drop passing, and the top's first
+  DRC.
