@@ -387,11 +387,11 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
    * - signoff-3
      - layout of ``17648d3``, checkout of ``f6ac559``
      - mee_slice
-     - whole sign-off with ``--record``: every check that ended passed, power and IR drop among
-       them; clock audits still running at the landing
-     -
-     -
-     -
+     - whole sign-off with ``--record``: every check passed, power and IR drop among them;
+       FAIL only for three stale pending rows
+     - +8.9
+     - 0
+     - +3.7
      -
      -
      - 117,989
@@ -440,3 +440,5 @@ Records
 - ``top-7.rst``: a buffer at every port of the routed top, and the routed figures with it.
 - ``signoff-3.rst``: the slice's third whole run, with power and IR drop passing, and the top's first
   DRC.
+- ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
+  command writes them.

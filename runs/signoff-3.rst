@@ -6,8 +6,8 @@ Slice
 
 The slice's whole run was started again with ``--record`` on the route-4 layout (``17648d3``) from a
 checkout of ``f6ac559``, on six cores. The top's DRC and LVS below shared the machine with it
-for a while, and were stopped when memory ran short. After five hours it had passed every check
-that ended, and its clock audits were still running at the landing:
+for a while, and were stopped when memory ran short. It ran to its end in 5 hours 13 minutes and
+wrote the slice's first record to ``runs/signoff.csv``:
 
 ============  ==========  ======================================================================
 check         result      note
@@ -34,15 +34,29 @@ ir            pass        2 of 3: only the pending row ``mee_slice:ir`` failed, 
 macros        pass        15 of 15
 routing       pass        6 of 6
 gatesim       pass        24 of 24
-drc           pass        3 of 3, all 77 windows
-mutants       pass        2 of 2
+drc           pass        3 of 3, on the 77 of 384 windows that it draws
+mutants       pass        2 of 2, with five survivors noted
+exceptions    pass        3 of 3
+clocks        pass        15 of 15
+constrained   pass        26 of 26
+sdc           pass        29 of 29
+record        fail        0 of 1: only the pending row ``mee_slice:record`` failed, with nothing
+                          left under it
 ============  ==========  ======================================================================
 
-Power and IR drop passed for the first time, so their pending rows are out of ``signoff/pending``.
+The verdict line::
+
+    SIGNOFF FAIL mee_slice (not signed off): 25 passed; failed: power, ir, record; not applicable:
+    frozen, antenna, rebuilt, levels, goals, faults
+
+Every check of the slice passed. The verdict is FAIL only because three pending rows had nothing
+left under them, so ``mee_slice:power``, ``mee_slice:ir`` and ``mee_slice:record`` are out of
+``signoff/pending``. A whole run on the same layout should now end in SIGNOFF PASS, which has not
+been run yet. The record gives 98.6 mW for the slice's workload power, setup +8.9 ps and hold
++3.7 ps, and 117,983 cells at synthesis.
+
 The slice's IR drop is 0.26% on VDD and 0.25% on VSS against its 0.6% share, from the bench's
-workload activity on the final netlist. Not ended at the landing: clocks, sdc, constrained,
-exceptions, goals and record, which wait for the clock audits of each mode. The row
-``mee_slice:record`` stays until a whole run writes its record.
+workload activity on the final netlist.
 
 Top
 ---
@@ -70,7 +84,7 @@ electrical    open        10 of 19: 179 pins over the 320 ps slew limit at SS (w
 slack         open        42 of 63: func setup -344.9 ps at SS (3,200 of 70,608 endpoints), hold
                           -32.3 ps at SS and -28.0 ps at FF, all on the south link's inputs;
                           output setup -97.3 ps at SS on ``dram_req_data``
-clocks        not ended   its clock audits were still running at the landing
+clocks        not ended   stopped in its clock audits, to leave the machine to the early check
 ============  ==========  ======================================================================
 
 Not run
