@@ -34,7 +34,8 @@ Link partners
 - DRAM partner (scheduler and data path):
 
   - perform requests to one line in acceptance order, others in any order;
-  - answer every read within 140 ``clk`` cycles of its acceptance;
+  - answer every read within 140 ``clk`` cycles of its acceptance, counting only cycles in which
+    it holds a ``dram_rsp`` credit;
   - store the 64-bit ``meta`` with every written line and return it with the line;
   - discard every response to a request accepted before ``dram_rsp_ready`` last fell, and
     perform writes accepted before it fell ahead of later writes to the line, or not at all;
@@ -72,15 +73,15 @@ TAP chaining
 ``tdo`` is launched on the rising edge of ``tck``. When the block's TAP is chained with others, a
 flop clocked on the falling edge of ``tck`` must be placed outside the block between ``tdo`` and the
 next TAP's ``tdi``. Without it the next TAP fails hold with 1 ns of ``tck`` skew and 0.5 ns from
-``tdo`` to ``tdi``. The flop adds one bit to the chain's length in every data and instruction
-register scan, which the tester's chain description must include. The testbench runs two TAPs in
-series through such a flop.
+``tdo`` to ``tdi``. With the flop the chain has the standard timing and no extra bit. The testbench
+runs two TAPs in series through such a flop.
 
 Scan
 ----
 
 - 40 chains: ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` for slice s, bits [39:32] for the top.
-  Each chain is in one clock domain and is shifted at 100 MHz with ``scan_en`` and ``test_mode`` 1.
+  Each chain is in one clock domain and is shifted with ``scan_en`` and ``test_mode`` 1, chains 0
+  to 38 at 100 MHz and chain 39 (the TAP's) at the 25 MHz of ``tck``.
 - Raise ``test_mode`` at least 18 ``clk`` cycles (two synchroniser edges and a 16-cycle hold)
   before the first shift. ``scan_en`` has no effect earlier. The keys, H, pads and line-buffer data
   cannot be shifted out, because the hold clears them and reads of the key table and line buffer
@@ -103,7 +104,6 @@ pins are on the north edge (fabric), the south edge (DRAM partner) and the west 
 scan, clock and reset). M8 and M9 carry power only. VDD and VSS are taken from bumps on a 50 um
 pitch over the whole outline, on M9.
 
-So far only the slice's views are built (``make final-mee_slice views-mee_slice``: GDS, LEF,
-Liberty for the slow, typical and fast corners, each written in a session of its own, routed
-netlist and SPEF). The top stops before routing, because its hold repair after the clock tree
-finds no room in the spine.
+The slice's views are built by ``make final-mee_slice views-mee_slice`` (Liberty for each corner
+written in a session of its own). The top is routed to GDS by ``make final-mee_top``. Its timing
+at the south link's port registers is not yet closed (see the README).

@@ -81,7 +81,7 @@ All ports except the ring, TAP and the asynchronous reset pins belong to ``clk``
    * - ``fab_req_id``
      - in
      - 8
-     - returned on ``fab_rsp_id``
+     - returned on ``fab_rsp_id``. Ids need not differ.
    * - ``fab_req_data``
      - in
      - 512
@@ -211,8 +211,8 @@ from the start of a wipe, until ``CTRL.ENABLE`` is set and the tag sweeps are do
 when firmware clears ``ENABLE``. The sweeps take at least 256 cycles, so ``dram_rsp_ready`` is
 always low for longer than the partner's 140-cycle round trip.
 
-DRAM ids carry a reset generation in bit 9. It flips in the first cycle after every ``rst_n`` and
-at every wipe. A response whose generation differs from the current one is dropped, its credit is
+DRAM ids carry a reset generation in bit 9. It flips in the first cycle after every ``rst_n`` or
+``test_mode`` hold and at every wipe. A response whose generation differs from the current one is dropped, its credit is
 returned and ``ERR_STALE_RSP`` counts it.
 
 Requests and responses
@@ -248,6 +248,10 @@ comes first, in which case it gets none.
      - clears the bit, one DRAM write
      - OK
      - zeros
+   * - write whose bitmap fill or counter chain fails
+     - not performed; a later read of the line returns its earlier content or INTEGRITY
+     - INTEGRITY
+     - zeros
 
 A line that was never written since the last ``rst_n`` or wipe reads as zeros.
 
@@ -275,7 +279,8 @@ requests meet, the outcome is fixed as below. "Before" means accepted earlier on
      - Later reads return W's data.
    * - writes to different lines of one page, any key IDs
      - Each line keeps its own bit. The page has one bitmap entry, so no bit is lost.
-   * - read with key ID B of a line last written non-zero with key ID A
+   * - read with key ID B of a line last written non-zero with key ID A (A and B holding different
+       keys)
      - INTEGRITY.
    * - read with any key ID of a line last written all zeros, or never written
      - OK with zeros.
@@ -302,7 +307,8 @@ DRAM partner obligations
   returns the data of the last write accepted before it. Requests to different lines may be
   performed and answered in any order.
 - A read is answered on ``dram_rsp`` within 140 ``clk`` cycles of its acceptance on ``dram_req``
-  under any load. The pad store is sized for this bound.
+  under any load. The bound counts only cycles in which the partner holds a ``dram_rsp`` credit.
+  The pad store is sized for this bound.
 - Every response to a request accepted before ``dram_rsp_ready`` last fell is discarded and never
   sent. Writes accepted before it fell are performed before any later write to the same line,
   or not at all.
@@ -317,19 +323,23 @@ Firmware obligations
   while ``WIPE_BUSY`` or ``BIST_BUSY`` is 1, is ignored. Poll ``STATUS.ENABLED``.
 - ``BOOT_NONCE`` must never repeat for the same H, tree key and data keys, across resets and BIST
   runs alike. A counter kept in non-volatile storage or a hardware random value serves.
-- H, the tree key and the nonce can only be written while ``ENABLE`` is 0.
+- H, the tree key and the nonce can only be written while ``ENABLE`` is 0. H must be a random
+  value. With H = 0 the line MAC does not depend on the data.
 - A data key is loaded by writing ``KEY_DATA0..3`` and then ``KEY_CMD``. Poll ``KEY_BUSY``
-  before the next ``KEY_CMD``; a command that finds the table busy is dropped.
+  before the next ``KEY_CMD``; a command that finds the table busy is dropped. A rekey finishes
+  only while the fabric takes responses. Do not wait on ``KEY_BUSY`` while holding them.
 - Clear ``ENABLE`` only with no fabric request outstanding. Clearing it lowers the ``ready``
   levels and the engine takes no DRAM response after that.
-- Start BIST only with ``ENABLE`` clear. A BIST run ends the protected memory's contents.
+- Start BIST only with ``ENABLE`` clear and ``test_mode`` 0. A BIST run ends the protected
+  memory's contents.
 - After a ``ring_rst_n``, a command without a response is sent again. A register write in flight
   across the reset may or may not have taken effect.
 
 Registers
 ---------
 
-32-bit registers at word addresses, in the ``clk`` domain. WO registers read as zero.
+32-bit registers at word addresses, in the ``clk`` domain. WO registers read as zero. ``rst_n``
+clears the error counters, a wipe leaves them.
 
 .. list-table::
    :header-rows: 1
@@ -347,13 +357,15 @@ Registers
      - ``CTRL``
      - RW
      - [0] ``ENABLE``, a write of 1 is ignored unless ``LOADED`` and no wipe or BIST is busy.
-       [1] ``BIST_START``, write 1 to start, self-clearing, refused while ``ENABLE``
+       [1] ``BIST_START``, write 1 to start, self-clearing, refused while ``ENABLE``. A write with
+       both bits enables, and the start is refused.
    * - 0x02
      - ``STATUS``
      - RO
      - [0] ``ENABLED``, [1] ``WIPE_BUSY``, [2] ``BIST_BUSY``, [3] ``BIST_DONE``, [4] ``BIST_FAIL``,
        [5] ``BIST_REFUSED`` (sticky until the next ``CTRL`` write), [6] ``LOADED`` (H, tree key
-       and nonce written since the last wipe)
+       and nonce written since the last wipe). ``BIST_DONE`` and ``BIST_FAIL`` stay set until the
+       next BIST start or ``rst_n``.
    * - 0x04, 0x05
      - ``HASH_KEY_LO``, ``HASH_KEY_HI``
      - WO
@@ -385,7 +397,8 @@ Registers
    * - 0x19
      - ``ERR_NODE_MAC``
      - RO
-     - failed node and bitmap-line MACs, saturating
+     - failed node and bitmap-line MACs, saturating. Counts every node or bitmap-line fetch that
+       fails its MAC, so one read can add several.
    * - 0x1A
      - ``ERR_STALE_RSP``
      - RO
@@ -422,7 +435,8 @@ The ring carries 32-bit words, one per ``ring_clk`` cycle while ``ring_in_valid`
 
 A node takes a command whose hop is 0. Otherwise it decrements hop and forwards the packet, one
 ``ring_clk`` cycle per word. The taken command is answered by a response header and one data word.
-The ring master sends the next command only after the response. A command that reaches the node
+The ring master sends the next command only after the response. Responses pass unchanged. An
+address without a register reads as zero and ignores writes. A command that reaches the node
 while the ``clk`` domain is in reset waits for the end of that reset. A command already handed
 to the ``clk`` domain when ``rst_n`` comes is dropped without a response.
 
