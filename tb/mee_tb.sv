@@ -1234,13 +1234,10 @@ module mee_tb;
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
     wait_fabric_idle();
-    // The goal of 500 is the sign-off's bench_lines_per_kcycle and is judged there. A stream more
-    // than 5% short of it fails here, because a fault in the steer's pool or the tree can cost rate
-    // alone and still leave every line correct.
-    if (figure < 475)
-      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 475", figure));
-    else if (figure < 500)
-      $display("workload: %0d lines per 1000 cycles is below the goal of 500", figure);
+    // A fault in the steer's pool or the tree can cost rate alone and still leave every line
+    // correct, so the channel's 0.5 line per cycle is checked here as well as in sign-off.
+    if (figure < 500)
+      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 500", figure));
   endtask
 
   // PARTNER HOLDING ITS CREDITS
@@ -1798,12 +1795,13 @@ module mee_tb;
     $display("read_stream: %0d lines in %0d cycles, %0d of them waiting for fab_req credits", lines,
              last_response_cycle - start, credit_stall_cycles);
 
-    // The rate is taken between the first and the last response, past the 140-cycle fill. It must
-    // stay within 5% of the channel's 500 lines per 1000 cycles.
+    // The rate is taken between the first and the last response, past the 140-cycle fill, and must
+    // reach the channel's 500 lines per 1000 cycles.
     figure = int'((longint'(lines - 1) * 1000) / (last_response_cycle - first_response_cycle));
     $display("FIGURE read_lines_per_kcycle %0d", figure);
-    if (figure < 475)
-      fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles", figure));
+    if (figure < 500)
+      fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles, below 500",
+                     figure));
   endtask
 
   // RUN: RING
