@@ -1769,15 +1769,16 @@ module mee_tb;
   endtask
 
   // RUN: READ_STREAM
-  // Consecutive reads go to the four slices in turn, 16 pages deep.
+  // Lines in address order, so each page of 64 goes to one slice before the next slice's page.
   function automatic bit [26:0] stream_line(input int i);
-    return line_of(i % 16, (i / 16) % 64);
+    return 27'(i);
   endfunction
 
   task automatic run_read_stream();
     longint start;
     int lines;
     int figure;
+    int sustained;
     bring_up('{0});
     lines = 1024;
     for (int i = 0; i < lines; i++)
@@ -1789,11 +1790,22 @@ module mee_tb;
     credit_stall_cycles = 0;
     first_response_cycle = -1;
     start = cycle;
+    window_base = responses_seen;
+    fork
+      begin
+        wait (responses_seen >= window_base + 128);
+        window_start = cycle;
+        wait (responses_seen >= window_base + 896);
+        window_stop = cycle;
+      end
+    join_none
     for (int i = 0; i < lines; i++)
       fab_read(stream_line(i), 0);
     wait_fabric_idle();
+    sustained = int'((longint'(896 - 128) * 1000) / (window_stop - window_start));
     $display("read_stream: %0d lines in %0d cycles, %0d of them waiting for fab_req credits", lines,
              last_response_cycle - start, credit_stall_cycles);
+    $display("read_stream: %0d lines per 1000 cycles between the 128th and the 896th response", sustained);
 
     // The rate is taken between the first and the last response, past the 140-cycle fill, and must
     // reach the channel's 500 lines per 1000 cycles.
