@@ -1816,6 +1816,159 @@ module mee_tb;
                      figure));
   endtask
 
+  // TREE FAILURES, ENABLE AND ERROR COUNTS
+  // Every DRAM read must lie in the address map, like every write (checked with the write's MAC).
+  always @(negedge clk)
+    if (dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write && region_of(dram_req_addr) == KIND_NONE)
+      fail($sformatf("DRAM read of %h, outside the memory map", dram_req_addr));
+
+  // A node written back holds, for each child, the child's write-backs since the last reset or
+  // wipe, and a leaf no more than its line's writes.
+  bit check_node_counters = 0;
+
+  function automatic bit node_place(input bit [27:0] addr, output bit bitmap_tree, output int level,
+                                    output bit [23:0] index);
+    bitmap_tree = (region_of(addr) == KIND_BNODE);
+    for (int k = 0; k < 8; k++) begin
+      bit [27:0] base;
+      bit [27:0] next;
+      base = bitmap_tree ? BNODE_REGION + bnode_base(k) : NODE_REGION + node_base(k);
+      next = bitmap_tree ? BNODE_REGION + bnode_base(k + 1) : NODE_REGION + node_base(k + 1);
+      if (addr >= base && addr < next) begin
+        level = k;
+        index = 24'(addr - base);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_node_write(input bit [27:0] addr, input bit [511:0] data);
+    bit bitmap_tree;
+    int level;
+    bit [23:0] index;
+    bit [27:0] child;
+    bit [26:0] line;
+    bit [55:0] counter;
+    longint expected;
+    if (!node_place(addr, bitmap_tree, level, index))
+      return;
+    for (int j = 0; j < 8; j++) begin
+      counter = node_counter(data, j);
+      if (!bitmap_tree && level == 0) begin
+        line = 27'({index, 3'b0} + j);
+        expected = model.writes.exists(line) ? model.writes[line] : 0;
+        if (counter > expected)
+          fail($sformatf("leaf %h written back with counter %0d = %0d, but line %h has had %0d writes", addr, j,
+                         counter, line, expected));
+      end
+      else begin
+        if (level == 0)
+          child = BITMAP_REGION + 28'({index, 3'b0} + j);
+        else if (bitmap_tree)
+          child = bitmap_node_addr(level - 1, 15'({index, 3'b0} + j));
+        else
+          child = data_node_addr(level - 1, {index[20:0], 3'b0} + 24'(j));
+        expected = meta_writes.exists(child) ? meta_writes[child] : 0;
+        if (counter != expected)
+          fail($sformatf("node %h written back with counter %0d = %0d, but %h has been written back %0d times",
+                         addr, j, counter, child, expected));
+      end
+    end
+  endfunction
+
+  // The engine takes no DRAM response while dram_rsp_ready is low, so it sends no read then.
+  bit check_reads_ready = 0;
+
+  always @(negedge clk)
+    if (check_reads_ready && dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write && dram_rsp_ready !== 1'b1)
+      fail($sformatf("DRAM read of %h sent while dram_rsp_ready is low", dram_req_addr));
+
+  // Tree reads still waiting in the partner, counted while dram_rsp_ready is high
+  int tree_reads_waiting = 0;
+  bit log_dram_requests = 0;
+  longint dram_request_cycles [$];
+  bit [27:0] dram_request_addrs [$];
+
+  always @(negedge clk) begin
+    if (dram_req_valid === 1'b1 && dram_req_ready) begin
+      if (check_node_counters && dram_req_write
+          && (region_of(dram_req_addr) == KIND_NODE || region_of(dram_req_addr) == KIND_BNODE))
+        check_node_write(dram_req_addr, dram_req_data);
+      if (log_dram_requests) begin
+        dram_request_cycles.push_back(cycle);
+        dram_request_addrs.push_back(dram_req_addr);
+      end
+    end
+    if (dram_rsp_ready === 1'b1) begin
+      tree_reads_waiting = 0;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] == 3'd4)
+          tree_reads_waiting++;
+    end
+  end
+
+  // RUN: ERROR_COUNT
+  // Eight lines, two in each slice, are written under key 0 and read under key 1, in the mac_fail
+  // run. Their DRAM
+  // responses are moved to within 8 cycles of each other, so several slices find a failed line MAC
+  // in one cycle, and every failure must be counted.
+  task automatic run_error_count();
+    bit [26:0] lines [8];
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    longint earliest;
+    longint release_cycle;
+    int waiting;
+    int waited;
+    load_key(1, make_key(1, 0));
+    check_node_counters = 1;
+    dram_jitter = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 8; k++)
+        lines[k] = line_of(300 + 4 * round + k % 4, k < 4 ? 2 * round : 2 * round + 33);
+      dram_latency = 40;
+      foreach (lines[k])
+        fab_write(lines[k], 0, random_line());
+      wait_fabric_idle();
+      foreach (lines[k])
+        wait_written(lines[k]);
+      wait_cycles(50);
+      ring_read(REG_ERR_LINE_MAC, count_before);
+
+      dram_latency = 130;
+      foreach (lines[k])
+        fab_read(lines[k], 1);
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        waiting = 0;
+        foreach (dram_pending[i])
+          if (dram_pending[i].id[8:6] < 3'd4)
+            waiting++;
+      end while (waiting < 8 && waited < 120);
+      if (waiting < 8) begin
+        fail($sformatf("round %0d: only %0d of 8 reads reached DRAM within 120 cycles", round, waiting));
+        finish_run();
+      end
+      earliest = -1;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] < 3'd4 && (earliest < 0 || dram_pending[i].due < earliest))
+          earliest = dram_pending[i].due;
+      release_cycle = earliest + 1;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] < 3'd4)
+          dram_pending[i].due = release_cycle + $urandom % 9;
+      wait_fabric_idle();
+      wait_cycles(50);
+      ring_read(REG_ERR_LINE_MAC, count_after);
+      $display("error_count: round %0d, ERR_LINE_MAC rose by %0d", round, count_after - count_before);
+      if (count_after - count_before != 8)
+        fail($sformatf("round %0d: ERR_LINE_MAC rose by %0d for 8 failed line MACs", round, count_after - count_before));
+    end
+  endtask
+
   // RUN: RING
   task automatic run_ring();
     bit [31:0] words [$];
@@ -2379,7 +2532,17 @@ module mee_tb;
       "tap": run_tap();
       "bist": run_bist();
       "read_stream": run_read_stream();
+      "error_count": begin
+        bring_up('{0});
+        run_error_count();
+      end
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Parts that go on in a run above, within the bench's twelve runs
+    case (test_name)
+      "mac_fail": run_error_count();
+      default: ;
     endcase
     wait_cycles(20);
     report_first_access();
