@@ -1908,6 +1908,156 @@ module mee_tb;
     end
   end
 
+  function automatic int dram_read_count(input bit [27:0] addr);
+    return dram_reads.exists(addr) ? dram_reads[addr] : 0;
+  endfunction
+
+  task automatic wait_node_written(input bit [27:0] addr, input int level);
+    int waited;
+    waited = 0;
+    while (!dram_data.exists(addr) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!dram_data.exists(addr)) begin
+      fail($sformatf("level-%0d node %h was never written back, so its failure can't be tested", level, addr));
+      finish_run();
+    end
+  endtask
+
+  task automatic write_stream(input int lines);
+    bring_up('{0});
+    dram_latency = 60;
+    dram_jitter = 16;
+    for (int i = 0; i < lines; i++)
+      fab_write(27'(i), 0, random_line());
+    wait_fabric_idle(100000);
+  endtask
+
+  // RUN: NODE_FAIL
+  // A stream of writes in address order over 34 level-2 nodes evicts and writes back the leaves,
+  // the level-1 nodes up to page 208 and the level-2 nodes 0 and 1. The workload run goes on with
+  // it from its own stream. One written-back node of each
+  // level is then damaged in DRAM and the lines under it read, among reads and writes elsewhere.
+  // A read that needs the node must be answered INTEGRITY, however often the tree fetches it.
+  task automatic read_under_failed_node(input bit [27:0] node, input int level, input bit [26:0] lines [$],
+                                        input int healthy_page);
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    int fetches;
+    ring_read(REG_ERR_NODE_MAC, errors_before);
+    fetches = dram_read_count(node);
+    foreach (lines[i]) begin
+      fab_read(lines[i], 0);
+      if (i % 4 == 0) begin
+        fab_read(line_of(healthy_page, i % 64), 0);
+        fab_write(line_of(healthy_page + 1, i % 64), 0, random_line());
+      end
+    end
+    wait_fabric_idle(30000);
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(healthy_page + 1, i), 0);
+    wait_fabric_idle(30000);
+    ring_read(REG_ERR_NODE_MAC, errors_after);
+    fetches = dram_read_count(node) - fetches;
+    $display("node_fail: level-%0d node %h fetched %0d times, ERR_NODE_MAC %0d to %0d", level, node, fetches,
+             errors_before, errors_after);
+    if (fetches == 0)
+      fail($sformatf("the damaged level-%0d node %h was never fetched", level, node));
+    if (errors_after == errors_before || errors_after - errors_before > 32'(fetches))
+      fail($sformatf("ERR_NODE_MAC rose by %0d over %0d fetches of the damaged level-%0d node", errors_after - errors_before,
+                     fetches, level));
+  endtask
+
+  task automatic run_node_fail(input int first_line);
+    bit [27:0] node;
+    bit [26:0] lines [$];
+    check_node_counters = 1;
+    dram_latency = 60;
+    dram_jitter = 16;
+    for (int i = first_line; i < 34 * 512; i++)
+      fab_write(27'(i), 0, random_line());
+    wait_fabric_idle(100000);
+
+    phase("level-1 node of page 200 damaged in DRAM");
+    node = data_node_addr(1, 24'(200));
+    wait_node_written(node, 1);
+    dram_corrupt(node, 100);
+    for (int i = 0; i < 64; i++) begin
+      model.poison(line_of(200, i));
+      lines.push_back(line_of(200, i));
+    end
+    read_under_failed_node(node, 1, lines, 120);
+
+    phase("level-2 node of pages 8 to 15 damaged in DRAM");
+    node = data_node_addr(2, 24'(1));
+    wait_node_written(node, 2);
+    dram_corrupt(node, 300);
+    lines.delete();
+    for (int page = 8; page < 16; page++)
+      for (int i = 0; i < 64; i++)
+        model.poison(line_of(page, i));
+    for (int page = 8; page < 16; page++) begin
+      lines.push_back(line_of(page, 3 * page % 64));
+      lines.push_back(line_of(page, 63));
+    end
+    read_under_failed_node(node, 2, lines, 140);
+
+    phase("lines under the damaged nodes stay INTEGRITY, others go on");
+    lines.delete();
+    for (int i = 0; i < 8; i++) begin
+      fab_read(line_of(200, 8 * i + 5), 0);
+      fab_read(line_of(9 + i % 6, 8 * i), 0);
+      fab_read(line_of(40 + i, i), 0);
+    end
+    wait_fabric_idle(30000);
+  endtask
+
+  // RUN: ENABLE_TOGGLE
+  // After a stream of 8,192 writes in address order, such as the workload's, reads in address
+  // order over leaves in DRAM leave the read-ahead fetching leaves after them.
+  // ENABLE is cleared 0 to 20 cycles after the last answer, mostly while some of those reads wait
+  // in the partner, which then discards them. ENABLE is set again after a varied gap, and the
+  // next lines of the run must be answered with their data. The gap starts at 30 cycles, because
+  // dram_rsp_ready must stay low for longer than the 140-cycle round trip.
+  task automatic run_enable_toggle();
+    int next;
+    int gap;
+    int discarded;
+    int rounds_with_discard;
+    check_node_counters = 1;
+    check_reads_ready = 1;
+    dram_latency = 120;
+    dram_jitter = 20;
+    rounds_with_discard = 0;
+    for (int round = 0; round < 6; round++) begin
+      next = 1024 + 832 * round;
+      phase($sformatf("round %0d: 24 reads in address order from line %0d, then ENABLE cleared", round, next));
+      for (int i = 0; i < 24; i++)
+        fab_read(27'(next++), 0);
+      wait_fabric_idle(30000);
+      wait_cycles($urandom % 21);
+      forbid_ready(200);
+      ring_write(REG_CTRL, 32'h0);
+      discarded = tree_reads_waiting;
+      gap = 30 + $urandom % 171;
+      wait_cycles(gap);
+      $display("enable_toggle: round %0d, %0d tree reads discarded, enable set again after %0d cycles", round,
+               discarded, gap);
+      if (discarded > 0)
+        rounds_with_discard++;
+      enable_engine();
+      for (int i = 0; i < 8; i++)
+        fab_read(27'(next + i), 0);
+      wait_fabric_idle(30000);
+    end
+    if (rounds_with_discard == 0)
+      fail("no tree read was in flight when ENABLE was cleared");
+    for (int i = 0; i < 64; i++)
+      fab_read(27'(1024 + $urandom % 4096), 0);
+    wait_fabric_idle(30000);
+  endtask
+
   // RUN: ERROR_COUNT
   // Eight lines, two in each slice, are written under key 0 and read under key 1, in the mac_fail
   // run. Their DRAM
@@ -2532,6 +2682,14 @@ module mee_tb;
       "tap": run_tap();
       "bist": run_bist();
       "read_stream": run_read_stream();
+      "node_fail": begin
+        bring_up('{0});
+        run_node_fail(0);
+      end
+      "enable_toggle": begin
+        write_stream(8192);
+        run_enable_toggle();
+      end
       "error_count": begin
         bring_up('{0});
         run_error_count();
@@ -2541,6 +2699,11 @@ module mee_tb;
 
     // Parts that go on in a run above, within the bench's twelve runs
     case (test_name)
+      "workload": begin
+        watchdog_cycles = cycle + 100000;
+        run_enable_toggle();
+        run_node_fail(8192);
+      end
       "mac_fail": run_error_count();
       default: ;
     endcase
