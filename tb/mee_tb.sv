@@ -2058,6 +2058,151 @@ module mee_tb;
     wait_fabric_idle(30000);
   endtask
 
+  // RUN: BIST_DRAIN
+  // Random traffic leaves the tree with walks, fetches and write-backs to finish when BIST is
+  // started at its last answer, by CTRL = 0 and then 2, or by CTRL = 2 alone. While
+  // STATUS.ENABLED is still 1 the start must be refused and nothing run. Firmware then clears
+  // ENABLE, polls ENABLED until it is 0 and starts the BIST again. From the first sign that the
+  // tree has stopped (ENABLED read as 0, or a start taken) to the next enable, no DRAM request
+  // may be sent.
+  longint quiet_since = -1;
+
+  task automatic bist_start_checked(output longint taken);
+    bit [31:0] status;
+    longint quiet_from;
+    int polls;
+    taken = -1;
+    ring_write(REG_CTRL, 32'h2);
+    quiet_from = cycle;
+    ring_read(REG_STATUS, status);
+    if (status[5]) begin
+      ring_write(REG_CTRL, 32'h0);
+      ring_read(REG_STATUS, status);
+      polls = 0;
+      while (status[0] && polls < 400) begin
+        if (status[2])
+          fail($sformatf("BIST runs after a refused start: STATUS %h", status));
+        ring_read(REG_STATUS, status);
+        polls++;
+      end
+      if (status[0]) begin
+        fail($sformatf("STATUS.ENABLED still 1 after %0d polls with ENABLE clear", polls));
+        finish_run();
+      end
+      quiet_from = cycle;
+      $display("bist_drain: start refused, ENABLED fell after %0d polls (cycle %0d)", polls, cycle);
+      ring_write(REG_CTRL, 32'h2);
+      ring_read(REG_STATUS, status);
+      if (status[5]) begin
+        fail($sformatf("BIST start refused with ENABLED read as 0: STATUS %h", status));
+        finish_run();
+      end
+    end
+    taken = cycle;
+    quiet_since = quiet_from;
+  endtask
+
+  // Random lines off bitmap set 255, whose words hold the stuck bit of a faulty macro
+  function automatic bit [26:0] bist_safe_line();
+    bit [26:0] line;
+    line = 27'({$urandom} % (1 << 27));
+    if (line[15:8] == 8'hFF)
+      line[8] = 1'b0;
+    return line;
+  endfunction
+
+  task automatic run_bist_drain();
+    bit [31:0] status;
+    bit [31:0] count;
+    bit [33:0] expected;
+    longint taken;
+    int polls;
+    int during;
+    expected = faulty_macros();
+    check_reads_ready = 1;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        partners_reset();
+        drop_fabric();
+        clear_reference();
+        wait_cycles(4);
+        partners_ready();
+      end
+      log_dram_requests = 0;
+      if (fab_req_ready !== 1'b1)
+        bring_up('{0});
+      check_node_counters = 1;
+      phase($sformatf("round %0d: traffic, then %s at its last answer", round,
+                      round % 2 == 0 ? "CTRL = 0 and 2" : "CTRL = 2"));
+      for (int i = 0; i < 10; i++)
+        fab_write(bist_safe_line(), 0, random_line());
+      for (int i = 0; i < 10; i++)
+        fab_read(bist_safe_line(), 0);
+      wait_fabric_idle();
+      dram_request_cycles.delete();
+      dram_request_addrs.delete();
+      log_dram_requests = 1;
+      forbid_ready(200);
+      if (round % 2 == 0)
+        ring_write(REG_CTRL, 32'h0);
+      bist_start_checked(taken);
+
+      polls = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while ((status[2] || !status[3]) && polls < 400);
+      $display("bist_drain: round %0d, start taken at cycle %0d, STATUS %h %0d cycles later", round, taken,
+               status, cycle - taken);
+      if (status[2] || !status[3]) begin
+        fail($sformatf("BIST started after ENABLE was cleared did not finish (STATUS %h)", status));
+        finish_run();
+      end
+      if (status[4] != (expected != 0))
+        fail($sformatf("STATUS %h after BIST, expected FAIL %b", status, expected != 0));
+      ring_expect(REG_BIST_RESULT0, expected[31:0]);
+      ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
+      wait_cycles(300);
+      log_dram_requests = 0;
+      during = 0;
+      foreach (dram_request_cycles[i])
+        if (dram_request_cycles[i] >= quiet_since) begin
+          if (during < 4)
+            $display("  DRAM request to %h at cycle %0d", dram_request_addrs[i], dram_request_cycles[i]);
+          during++;
+        end
+      $display("bist_drain: %0d DRAM requests after ENABLE was cleared, %0d of them after cycle %0d", dram_request_cycles.size(),
+               during, quiet_since);
+      if (during > 0)
+        fail($sformatf("%0d DRAM requests after the tree stopped, through the BIST and the wipe", during));
+    end
+
+    phase("traffic after the last wipe writes back nodes with counters from after it");
+    partners_reset();
+    drop_fabric();
+    clear_reference();
+    wait_cycles(4);
+    partners_ready();
+    bring_up('{0});
+    for (int i = 0; i < 16; i++) begin
+      fab_write(bist_safe_line(), 0, random_line());
+      fab_write(line_of(i, i), 0, random_line());
+    end
+    wait_fabric_idle();
+    for (int i = 0; i < 16; i++)
+      evict_nodes(line_of(i, i), 4);
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i, i), 0);
+    wait_fabric_idle();
+    wait_cycles(500);
+    ring_read(REG_ERR_STALE_RSP, count);
+    if (count != 0)
+      fail($sformatf("ERR_STALE_RSP counted %0d responses to the engine's own requests", count));
+    ring_read(REG_ERR_NODE_MAC, count);
+    if (count != 0)
+      fail($sformatf("ERR_NODE_MAC counted %0d failures after the wipe", count));
+  endtask
+
   // RUN: ERROR_COUNT
   // Eight lines, two in each slice, are written under key 0 and read under key 1, in the mac_fail
   // run. Their DRAM
@@ -2690,6 +2835,7 @@ module mee_tb;
         write_stream(8192);
         run_enable_toggle();
       end
+      "bist_drain": run_bist_drain();
       "error_count": begin
         bring_up('{0});
         run_error_count();
@@ -2705,6 +2851,7 @@ module mee_tb;
         run_node_fail(8192);
       end
       "mac_fail": run_error_count();
+      "bist": run_bist_drain();
       default: ;
     endcase
     wait_cycles(20);
