@@ -1881,7 +1881,8 @@ module mee_tb;
   bit check_reads_ready = 0;
 
   always @(negedge clk)
-    if (check_reads_ready && dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write && dram_rsp_ready !== 1'b1)
+    if (check_reads_ready && dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write
+        && dram_rsp_ready !== 1'b1)
       fail($sformatf("DRAM read of %h sent while dram_rsp_ready is low", dram_req_addr));
 
   // Tree reads still waiting in the partner, counted while dram_rsp_ready is high
@@ -1937,9 +1938,9 @@ module mee_tb;
   // RUN: NODE_FAIL
   // A stream of writes in address order over 34 level-2 nodes evicts and writes back the leaves,
   // the level-1 nodes up to page 208 and the level-2 nodes 0 and 1. The workload run goes on with
-  // it from its own stream. One written-back node of each
-  // level is then damaged in DRAM and the lines under it read, among reads and writes elsewhere.
-  // A read that needs the node must be answered INTEGRITY, however often the tree fetches it.
+  // it from its own stream. One written-back node of each level is then damaged in DRAM and the
+  // lines under it read, among reads and writes elsewhere. A read that needs the node must be
+  // answered INTEGRITY, however often the tree fetches it.
   task automatic read_under_failed_node(input bit [27:0] node, input int level, input bit [26:0] lines [$],
                                         input int healthy_page);
     bit [31:0] errors_before;
@@ -1965,8 +1966,8 @@ module mee_tb;
     if (fetches == 0)
       fail($sformatf("the damaged level-%0d node %h was never fetched", level, node));
     if (errors_after == errors_before || errors_after - errors_before > 32'(fetches))
-      fail($sformatf("ERR_NODE_MAC rose by %0d over %0d fetches of the damaged level-%0d node", errors_after - errors_before,
-                     fetches, level));
+      fail($sformatf("ERR_NODE_MAC rose by %0d over %0d fetches of the damaged level-%0d node",
+                     errors_after - errors_before, fetches, level));
   endtask
 
   task automatic run_node_fail(input int first_line);
@@ -2004,7 +2005,6 @@ module mee_tb;
     read_under_failed_node(node, 2, lines, 140);
 
     phase("lines under the damaged nodes stay INTEGRITY, others go on");
-    lines.delete();
     for (int i = 0; i < 8; i++) begin
       fab_read(line_of(200, 8 * i + 5), 0);
       fab_read(line_of(9 + i % 6, 8 * i), 0);
@@ -2158,8 +2158,8 @@ module mee_tb;
         fail($sformatf("BIST started after ENABLE was cleared did not finish (STATUS %h)", status));
         finish_run();
       end
-      if (status[4] != (expected != 0))
-        fail($sformatf("STATUS %h after BIST, expected FAIL %b", status, expected != 0));
+      if (status[4] != (expected != 0) || status[6])
+        fail($sformatf("STATUS %h after BIST, expected FAIL %b and LOADED clear", status, expected != 0));
       ring_expect(REG_BIST_RESULT0, expected[31:0]);
       ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
       wait_cycles(300);
@@ -2171,8 +2171,8 @@ module mee_tb;
             $display("  DRAM request to %h at cycle %0d", dram_request_addrs[i], dram_request_cycles[i]);
           during++;
         end
-      $display("bist_drain: %0d DRAM requests after ENABLE was cleared, %0d of them after cycle %0d", dram_request_cycles.size(),
-               during, quiet_since);
+      $display("bist_drain: %0d DRAM requests after ENABLE was cleared, %0d of them after cycle %0d",
+               dram_request_cycles.size(), during, quiet_since);
       if (during > 0)
         fail($sformatf("%0d DRAM requests after the tree stopped, through the BIST and the wipe", during));
     end
@@ -2204,10 +2204,9 @@ module mee_tb;
   endtask
 
   // RUN: ERROR_COUNT
-  // Eight lines, two in each slice, are written under key 0 and read under key 1, in the mac_fail
-  // run. Their DRAM
+  // Eight lines, two in each slice, are written under key 0 and read under key 1. Their DRAM
   // responses are moved to within 8 cycles of each other, so several slices find a failed line MAC
-  // in one cycle, and every failure must be counted.
+  // in one cycle, and every failure must be counted. The mac_fail run goes on with it.
   task automatic run_error_count();
     bit [26:0] lines [8];
     bit [31:0] count_before;
@@ -2251,6 +2250,7 @@ module mee_tb;
       foreach (dram_pending[i])
         if (dram_pending[i].id[8:6] < 3'd4 && (earliest < 0 || dram_pending[i].due < earliest))
           earliest = dram_pending[i].due;
+      // 131 to 139 cycles after the first request, so every response stays within 140 cycles
       release_cycle = earliest + 1;
       foreach (dram_pending[i])
         if (dram_pending[i].id[8:6] < 3'd4)
@@ -2260,7 +2260,8 @@ module mee_tb;
       ring_read(REG_ERR_LINE_MAC, count_after);
       $display("error_count: round %0d, ERR_LINE_MAC rose by %0d", round, count_after - count_before);
       if (count_after - count_before != 8)
-        fail($sformatf("round %0d: ERR_LINE_MAC rose by %0d for 8 failed line MACs", round, count_after - count_before));
+        fail($sformatf("round %0d: ERR_LINE_MAC rose by %0d for 8 failed line MACs", round,
+                       count_after - count_before));
     end
   endtask
 
