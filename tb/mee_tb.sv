@@ -2017,9 +2017,10 @@ module mee_tb;
   // After a stream of 8,192 writes in address order, such as the workload's, reads in address
   // order over leaves in DRAM leave the read-ahead fetching leaves after them.
   // ENABLE is cleared 0 to 20 cycles after the last answer, mostly while some of those reads wait
-  // in the partner, which then discards them. ENABLE is set again after a varied gap, and the
-  // next lines of the run must be answered with their data. The gap starts at 30 cycles, because
-  // dram_rsp_ready must stay low for longer than the 140-cycle round trip.
+  // in the partner, which then discards them. ENABLE is set again after a varied gap, and a line
+  // of each of the next 32 leaves, whose nodes the read-ahead was fetching, must be answered with
+  // its data. The gap starts at 30 cycles, because dram_rsp_ready must stay low for longer than
+  // the 140-cycle round trip.
   task automatic run_enable_toggle();
     int next;
     int gap;
@@ -2047,8 +2048,8 @@ module mee_tb;
       if (discarded > 0)
         rounds_with_discard++;
       enable_engine();
-      for (int i = 0; i < 8; i++)
-        fab_read(27'(next + i), 0);
+      for (int i = 0; i < 32; i++)
+        fab_read(27'(next + 8 * i), 0);
       wait_fabric_idle(30000);
     end
     if (rounds_with_discard == 0)
