@@ -2068,6 +2068,23 @@ module mee_tb;
   // may be sent.
   longint quiet_since = -1;
 
+  // After ENABLE is cleared, STATUS.ENABLED stays 1 until the tree has finished its work, and no
+  // BIST may run before.
+  task automatic wait_enabled_clear(output int polls);
+    bit [31:0] status;
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      if (status[2])
+        fail($sformatf("BIST runs while ENABLED is 1: STATUS %h", status));
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) begin
+      fail($sformatf("STATUS.ENABLED still 1 after %0d polls with ENABLE clear", polls));
+      finish_run();
+    end
+  endtask
+
   task automatic bist_start_checked(output longint taken);
     bit [31:0] status;
     longint quiet_from;
@@ -2078,18 +2095,7 @@ module mee_tb;
     ring_read(REG_STATUS, status);
     if (status[5]) begin
       ring_write(REG_CTRL, 32'h0);
-      ring_read(REG_STATUS, status);
-      polls = 0;
-      while (status[0] && polls < 400) begin
-        if (status[2])
-          fail($sformatf("BIST runs after a refused start: STATUS %h", status));
-        ring_read(REG_STATUS, status);
-        polls++;
-      end
-      if (status[0]) begin
-        fail($sformatf("STATUS.ENABLED still 1 after %0d polls with ENABLE clear", polls));
-        finish_run();
-      end
+      wait_enabled_clear(polls);
       quiet_from = cycle;
       $display("bist_drain: start refused, ENABLED fell after %0d polls (cycle %0d)", polls, cycle);
       ring_write(REG_CTRL, 32'h2);
@@ -2474,6 +2480,7 @@ module mee_tb;
     phase("disable, then run BIST from the TAP");
     forbid_ready(200);
     ring_write(REG_CTRL, 32'h0);
+    wait_enabled_clear(polls);
     wait_cycles(100);
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 1, value);
@@ -2519,6 +2526,7 @@ module mee_tb;
     phase("disable, then run BIST from the ring");
     forbid_ready(200);
     ring_write(REG_CTRL, 32'h0);
+    wait_enabled_clear(polls);
     wait_cycles(100);
     ring_write(REG_CTRL, 32'h2);
     polls = 0;
