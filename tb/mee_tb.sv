@@ -1234,13 +1234,10 @@ module mee_tb;
     for (int i = 0; i < 64; i++)
       fab_read(27'($urandom % lines), 0);
     wait_fabric_idle();
-    // The goal of 500 is the sign-off's bench_lines_per_kcycle and is judged there. A stream more
-    // than 5% short of it fails here, because a fault in the steer's pool or the tree can cost rate
-    // alone and still leave every line correct.
-    if (figure < 475)
-      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 475", figure));
-    else if (figure < 500)
-      $display("workload: %0d lines per 1000 cycles is below the goal of 500", figure);
+    // A fault in the steer's pool or the tree can cost rate alone and still leave every line
+    // correct, so the channel's 0.5 line per cycle is checked here as well as in sign-off.
+    if (figure < 500)
+      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 500", figure));
   endtask
 
   // PARTNER HOLDING ITS CREDITS
@@ -1772,15 +1769,16 @@ module mee_tb;
   endtask
 
   // RUN: READ_STREAM
-  // Consecutive reads go to the four slices in turn, 16 pages deep.
+  // Lines in address order, so each page of 64 goes to one slice before the next slice's page.
   function automatic bit [26:0] stream_line(input int i);
-    return line_of(i % 16, (i / 16) % 64);
+    return 27'(i);
   endfunction
 
   task automatic run_read_stream();
     longint start;
     int lines;
     int figure;
+    int sustained;
     bring_up('{0});
     lines = 1024;
     for (int i = 0; i < lines; i++)
@@ -1792,18 +1790,486 @@ module mee_tb;
     credit_stall_cycles = 0;
     first_response_cycle = -1;
     start = cycle;
+    window_base = responses_seen;
+    fork
+      begin
+        wait (responses_seen >= window_base + 128);
+        window_start = cycle;
+        wait (responses_seen >= window_base + 896);
+        window_stop = cycle;
+      end
+    join_none
     for (int i = 0; i < lines; i++)
       fab_read(stream_line(i), 0);
     wait_fabric_idle();
+    sustained = int'((longint'(896 - 128) * 1000) / (window_stop - window_start));
     $display("read_stream: %0d lines in %0d cycles, %0d of them waiting for fab_req credits", lines,
              last_response_cycle - start, credit_stall_cycles);
+    $display("read_stream: %0d lines per 1000 cycles between the 128th and the 896th response", sustained);
 
-    // The rate is taken between the first and the last response, past the 140-cycle fill. It must
-    // stay within 5% of the channel's 500 lines per 1000 cycles.
+    // The rate is taken between the first and the last response, past the 140-cycle fill, and must
+    // reach the channel's 500 lines per 1000 cycles.
     figure = int'((longint'(lines - 1) * 1000) / (last_response_cycle - first_response_cycle));
     $display("FIGURE read_lines_per_kcycle %0d", figure);
-    if (figure < 475)
-      fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles", figure));
+    if (figure < 500)
+      fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles, below 500",
+                     figure));
+  endtask
+
+  // TREE FAILURES, ENABLE AND ERROR COUNTS
+  // Every DRAM read must lie in the address map, like every write (checked with the write's MAC).
+  always @(negedge clk)
+    if (dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write && region_of(dram_req_addr) == KIND_NONE)
+      fail($sformatf("DRAM read of %h, outside the memory map", dram_req_addr));
+
+  // A node written back holds, for each child, the child's write-backs since the last reset or
+  // wipe, and a leaf no more than its line's writes.
+  bit check_node_counters = 0;
+
+  function automatic bit node_place(input bit [27:0] addr, output bit bitmap_tree, output int level,
+                                    output bit [23:0] index);
+    bitmap_tree = (region_of(addr) == KIND_BNODE);
+    for (int k = 0; k < 8; k++) begin
+      bit [27:0] base;
+      bit [27:0] next;
+      base = bitmap_tree ? BNODE_REGION + bnode_base(k) : NODE_REGION + node_base(k);
+      next = bitmap_tree ? BNODE_REGION + bnode_base(k + 1) : NODE_REGION + node_base(k + 1);
+      if (addr >= base && addr < next) begin
+        level = k;
+        index = 24'(addr - base);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_node_write(input bit [27:0] addr, input bit [511:0] data);
+    bit bitmap_tree;
+    int level;
+    bit [23:0] index;
+    bit [27:0] child;
+    bit [26:0] line;
+    bit [55:0] counter;
+    longint expected;
+    if (!node_place(addr, bitmap_tree, level, index))
+      return;
+    for (int j = 0; j < 8; j++) begin
+      counter = node_counter(data, j);
+      if (!bitmap_tree && level == 0) begin
+        line = 27'({index, 3'b0} + j);
+        expected = model.writes.exists(line) ? model.writes[line] : 0;
+        if (counter > expected)
+          fail($sformatf("leaf %h written back with counter %0d = %0d, but line %h has had %0d writes", addr, j,
+                         counter, line, expected));
+      end
+      else begin
+        if (level == 0)
+          child = BITMAP_REGION + 28'({index, 3'b0} + j);
+        else if (bitmap_tree)
+          child = bitmap_node_addr(level - 1, 15'({index, 3'b0} + j));
+        else
+          child = data_node_addr(level - 1, {index[20:0], 3'b0} + 24'(j));
+        expected = meta_writes.exists(child) ? meta_writes[child] : 0;
+        if (counter != expected)
+          fail($sformatf("node %h written back with counter %0d = %0d, but %h has been written back %0d times",
+                         addr, j, counter, child, expected));
+      end
+    end
+  endfunction
+
+  // The engine takes no DRAM response while dram_rsp_ready is low, so it sends no read then.
+  bit check_reads_ready = 0;
+
+  always @(negedge clk)
+    if (check_reads_ready && dram_req_valid === 1'b1 && dram_req_ready && !dram_req_write
+        && dram_rsp_ready !== 1'b1)
+      fail($sformatf("DRAM read of %h sent while dram_rsp_ready is low", dram_req_addr));
+
+  // Tree reads still waiting in the partner, counted while dram_rsp_ready is high
+  int tree_reads_waiting = 0;
+  bit log_dram_requests = 0;
+  longint dram_request_cycles [$];
+  bit [27:0] dram_request_addrs [$];
+
+  always @(negedge clk) begin
+    if (dram_req_valid === 1'b1 && dram_req_ready) begin
+      if (check_node_counters && dram_req_write
+          && (region_of(dram_req_addr) == KIND_NODE || region_of(dram_req_addr) == KIND_BNODE))
+        check_node_write(dram_req_addr, dram_req_data);
+      if (log_dram_requests) begin
+        dram_request_cycles.push_back(cycle);
+        dram_request_addrs.push_back(dram_req_addr);
+      end
+    end
+    if (dram_rsp_ready === 1'b1) begin
+      tree_reads_waiting = 0;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] == 3'd4)
+          tree_reads_waiting++;
+    end
+  end
+
+  function automatic int dram_read_count(input bit [27:0] addr);
+    return dram_reads.exists(addr) ? dram_reads[addr] : 0;
+  endfunction
+
+  task automatic wait_node_written(input bit [27:0] addr, input int level);
+    int waited;
+    waited = 0;
+    while (!dram_data.exists(addr) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!dram_data.exists(addr)) begin
+      fail($sformatf("level-%0d node %h was never written back, so its failure can't be tested", level, addr));
+      finish_run();
+    end
+  endtask
+
+  task automatic write_stream(input int lines);
+    bring_up('{0});
+    dram_latency = 60;
+    dram_jitter = 16;
+    for (int i = 0; i < lines; i++)
+      fab_write(27'(i), 0, random_line());
+    wait_fabric_idle(100000);
+  endtask
+
+  // RUN: NODE_FAIL
+  // A stream of writes in address order over 34 level-2 nodes evicts and writes back the leaves,
+  // the level-1 nodes up to page 208 and the level-2 nodes 0 and 1. The workload run goes on with
+  // it from its own stream. One written-back node of each level is then damaged in DRAM and the
+  // lines under it read, among reads and writes elsewhere. A read that needs the node must be
+  // answered INTEGRITY, however often the tree fetches it.
+  task automatic read_under_failed_node(input bit [27:0] node, input int level, input bit [26:0] lines [$],
+                                        input int healthy_page);
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    int fetches;
+    ring_read(REG_ERR_NODE_MAC, errors_before);
+    fetches = dram_read_count(node);
+    foreach (lines[i]) begin
+      fab_read(lines[i], 0);
+      if (i % 4 == 0) begin
+        fab_read(line_of(healthy_page, i % 64), 0);
+        fab_write(line_of(healthy_page + 1, i % 64), 0, random_line());
+      end
+    end
+    wait_fabric_idle(30000);
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(healthy_page + 1, i), 0);
+    wait_fabric_idle(30000);
+    ring_read(REG_ERR_NODE_MAC, errors_after);
+    fetches = dram_read_count(node) - fetches;
+    $display("node_fail: level-%0d node %h fetched %0d times, ERR_NODE_MAC %0d to %0d", level, node, fetches,
+             errors_before, errors_after);
+    if (fetches == 0)
+      fail($sformatf("the damaged level-%0d node %h was never fetched", level, node));
+    if (errors_after == errors_before || errors_after - errors_before > 32'(fetches))
+      fail($sformatf("ERR_NODE_MAC rose by %0d over %0d fetches of the damaged level-%0d node",
+                     errors_after - errors_before, fetches, level));
+  endtask
+
+  task automatic run_node_fail(input int first_line);
+    bit [27:0] node;
+    bit [26:0] lines [$];
+    check_node_counters = 1;
+    dram_latency = 60;
+    dram_jitter = 16;
+    for (int i = first_line; i < 34 * 512; i++)
+      fab_write(27'(i), 0, random_line());
+    wait_fabric_idle(100000);
+
+    phase("level-1 node of page 200 damaged in DRAM");
+    node = data_node_addr(1, 24'(200));
+    wait_node_written(node, 1);
+    dram_corrupt(node, 100);
+    for (int i = 0; i < 64; i++) begin
+      model.poison(line_of(200, i));
+      lines.push_back(line_of(200, i));
+    end
+    read_under_failed_node(node, 1, lines, 120);
+
+    phase("level-2 node of pages 8 to 15 damaged in DRAM");
+    node = data_node_addr(2, 24'(1));
+    wait_node_written(node, 2);
+    dram_corrupt(node, 300);
+    lines.delete();
+    for (int page = 8; page < 16; page++)
+      for (int i = 0; i < 64; i++)
+        model.poison(line_of(page, i));
+    for (int page = 8; page < 16; page++) begin
+      lines.push_back(line_of(page, 3 * page % 64));
+      lines.push_back(line_of(page, 63));
+    end
+    read_under_failed_node(node, 2, lines, 140);
+
+    phase("lines under the damaged nodes stay INTEGRITY, others go on");
+    for (int i = 0; i < 8; i++) begin
+      fab_read(line_of(200, 8 * i + 5), 0);
+      fab_read(line_of(9 + i % 6, 8 * i), 0);
+      fab_read(line_of(40 + i, i), 0);
+    end
+    wait_fabric_idle(30000);
+  endtask
+
+  // RUN: ENABLE_TOGGLE
+  // After a stream of 8,192 writes in address order, such as the workload's, reads in address
+  // order over leaves in DRAM leave the read-ahead fetching leaves after them.
+  // ENABLE is cleared 0 to 20 cycles after the last answer, mostly while some of those reads wait
+  // in the partner, which then discards them. ENABLE is set again after a varied gap, and a line
+  // of each of the next 32 leaves, whose nodes the read-ahead was fetching, must be answered with
+  // its data. The gap starts at 30 cycles, because dram_rsp_ready must stay low for longer than
+  // the 140-cycle round trip.
+  task automatic run_enable_toggle();
+    int next;
+    int gap;
+    int discarded;
+    int rounds_with_discard;
+    check_node_counters = 1;
+    check_reads_ready = 1;
+    dram_latency = 120;
+    dram_jitter = 20;
+    rounds_with_discard = 0;
+    for (int round = 0; round < 6; round++) begin
+      next = 1024 + 832 * round;
+      phase($sformatf("round %0d: 24 reads in address order from line %0d, then ENABLE cleared", round, next));
+      for (int i = 0; i < 24; i++)
+        fab_read(27'(next++), 0);
+      wait_fabric_idle(30000);
+      wait_cycles($urandom % 21);
+      forbid_ready(200);
+      ring_write(REG_CTRL, 32'h0);
+      discarded = tree_reads_waiting;
+      gap = 30 + $urandom % 171;
+      wait_cycles(gap);
+      $display("enable_toggle: round %0d, %0d tree reads discarded, enable set again after %0d cycles", round,
+               discarded, gap);
+      if (discarded > 0)
+        rounds_with_discard++;
+      enable_engine();
+      for (int i = 0; i < 32; i++)
+        fab_read(27'(next + 8 * i), 0);
+      wait_fabric_idle(30000);
+    end
+    if (rounds_with_discard == 0)
+      fail("no tree read was in flight when ENABLE was cleared");
+    for (int i = 0; i < 64; i++)
+      fab_read(27'(1024 + $urandom % 4096), 0);
+    wait_fabric_idle(30000);
+  endtask
+
+  // RUN: BIST_DRAIN
+  // Random traffic leaves the tree with walks, fetches and write-backs to finish when BIST is
+  // started at its last answer, by CTRL = 0 and then 2, or by CTRL = 2 alone. While
+  // STATUS.ENABLED is still 1 the start must be refused and nothing run. Firmware then clears
+  // ENABLE, polls ENABLED until it is 0 and starts the BIST again. From the first sign that the
+  // tree has stopped (ENABLED read as 0, or a start taken) to the next enable, no DRAM request
+  // may be sent.
+  longint quiet_since = -1;
+
+  // After ENABLE is cleared, STATUS.ENABLED stays 1 until the tree has finished its work, and no
+  // BIST may run before.
+  task automatic wait_enabled_clear(output int polls);
+    bit [31:0] status;
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      if (status[2])
+        fail($sformatf("BIST runs while ENABLED is 1: STATUS %h", status));
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) begin
+      fail($sformatf("STATUS.ENABLED still 1 after %0d polls with ENABLE clear", polls));
+      finish_run();
+    end
+  endtask
+
+  task automatic bist_start_checked(output longint taken);
+    bit [31:0] status;
+    longint quiet_from;
+    int polls;
+    taken = -1;
+    ring_write(REG_CTRL, 32'h2);
+    quiet_from = cycle;
+    ring_read(REG_STATUS, status);
+    if (status[5]) begin
+      ring_write(REG_CTRL, 32'h0);
+      wait_enabled_clear(polls);
+      quiet_from = cycle;
+      $display("bist_drain: start refused, ENABLED fell after %0d polls (cycle %0d)", polls, cycle);
+      ring_write(REG_CTRL, 32'h2);
+      ring_read(REG_STATUS, status);
+      if (status[5]) begin
+        fail($sformatf("BIST start refused with ENABLED read as 0: STATUS %h", status));
+        finish_run();
+      end
+    end
+    taken = cycle;
+    quiet_since = quiet_from;
+  endtask
+
+  // Random lines off bitmap set 255, whose words hold the stuck bit of a faulty macro
+  function automatic bit [26:0] bist_safe_line();
+    bit [26:0] line;
+    line = 27'({$urandom} % (1 << 27));
+    if (line[15:8] == 8'hFF)
+      line[8] = 1'b0;
+    return line;
+  endfunction
+
+  task automatic run_bist_drain();
+    bit [31:0] status;
+    bit [31:0] count;
+    bit [33:0] expected;
+    longint taken;
+    int polls;
+    int during;
+    expected = faulty_macros();
+    check_reads_ready = 1;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        partners_reset();
+        drop_fabric();
+        clear_reference();
+        wait_cycles(4);
+        partners_ready();
+      end
+      log_dram_requests = 0;
+      if (fab_req_ready !== 1'b1)
+        bring_up('{0});
+      check_node_counters = 1;
+      phase($sformatf("round %0d: traffic, then %s at its last answer", round,
+                      round % 2 == 0 ? "CTRL = 0 and 2" : "CTRL = 2"));
+      for (int i = 0; i < 10; i++)
+        fab_write(bist_safe_line(), 0, random_line());
+      for (int i = 0; i < 10; i++)
+        fab_read(bist_safe_line(), 0);
+      wait_fabric_idle();
+      dram_request_cycles.delete();
+      dram_request_addrs.delete();
+      log_dram_requests = 1;
+      forbid_ready(200);
+      if (round % 2 == 0)
+        ring_write(REG_CTRL, 32'h0);
+      bist_start_checked(taken);
+
+      polls = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while ((status[2] || !status[3]) && polls < 400);
+      $display("bist_drain: round %0d, start taken at cycle %0d, STATUS %h %0d cycles later", round, taken,
+               status, cycle - taken);
+      if (status[2] || !status[3]) begin
+        fail($sformatf("BIST started after ENABLE was cleared did not finish (STATUS %h)", status));
+        finish_run();
+      end
+      if (status[4] != (expected != 0) || status[6])
+        fail($sformatf("STATUS %h after BIST, expected FAIL %b and LOADED clear", status, expected != 0));
+      ring_expect(REG_BIST_RESULT0, expected[31:0]);
+      ring_expect(REG_BIST_RESULT1, 32'(expected[33:32]), 32'h3);
+      wait_cycles(300);
+      log_dram_requests = 0;
+      during = 0;
+      foreach (dram_request_cycles[i])
+        if (dram_request_cycles[i] >= quiet_since) begin
+          if (during < 4)
+            $display("  DRAM request to %h at cycle %0d", dram_request_addrs[i], dram_request_cycles[i]);
+          during++;
+        end
+      $display("bist_drain: %0d DRAM requests after ENABLE was cleared, %0d of them after cycle %0d",
+               dram_request_cycles.size(), during, quiet_since);
+      if (during > 0)
+        fail($sformatf("%0d DRAM requests after the tree stopped, through the BIST and the wipe", during));
+    end
+
+    phase("traffic after the last wipe writes back nodes with counters from after it");
+    partners_reset();
+    drop_fabric();
+    clear_reference();
+    wait_cycles(4);
+    partners_ready();
+    bring_up('{0});
+    for (int i = 0; i < 16; i++) begin
+      fab_write(bist_safe_line(), 0, random_line());
+      fab_write(line_of(i, i), 0, random_line());
+    end
+    wait_fabric_idle();
+    for (int i = 0; i < 16; i++)
+      evict_nodes(line_of(i, i), 4);
+    for (int i = 0; i < 16; i++)
+      fab_read(line_of(i, i), 0);
+    wait_fabric_idle();
+    wait_cycles(500);
+    ring_read(REG_ERR_STALE_RSP, count);
+    if (count != 0)
+      fail($sformatf("ERR_STALE_RSP counted %0d responses to the engine's own requests", count));
+    ring_read(REG_ERR_NODE_MAC, count);
+    if (count != 0)
+      fail($sformatf("ERR_NODE_MAC counted %0d failures after the wipe", count));
+  endtask
+
+  // RUN: ERROR_COUNT
+  // Eight lines, two in each slice, are written under key 0 and read under key 1. Their DRAM
+  // responses are moved to within 8 cycles of each other, so several slices find a failed line MAC
+  // in one cycle, and every failure must be counted. The mac_fail run goes on with it.
+  task automatic run_error_count();
+    bit [26:0] lines [8];
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    longint earliest;
+    longint release_cycle;
+    int waiting;
+    int waited;
+    load_key(1, make_key(1, 0));
+    check_node_counters = 1;
+    dram_jitter = 0;
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 8; k++)
+        lines[k] = line_of(300 + 4 * round + k % 4, k < 4 ? 2 * round : 2 * round + 33);
+      dram_latency = 40;
+      foreach (lines[k])
+        fab_write(lines[k], 0, random_line());
+      wait_fabric_idle();
+      foreach (lines[k])
+        wait_written(lines[k]);
+      wait_cycles(50);
+      ring_read(REG_ERR_LINE_MAC, count_before);
+
+      dram_latency = 130;
+      foreach (lines[k])
+        fab_read(lines[k], 1);
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        waiting = 0;
+        foreach (dram_pending[i])
+          if (dram_pending[i].id[8:6] < 3'd4)
+            waiting++;
+      end while (waiting < 8 && waited < 120);
+      if (waiting < 8) begin
+        fail($sformatf("round %0d: only %0d of 8 reads reached DRAM within 120 cycles", round, waiting));
+        finish_run();
+      end
+      earliest = -1;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] < 3'd4 && (earliest < 0 || dram_pending[i].due < earliest))
+          earliest = dram_pending[i].due;
+      // 131 to 139 cycles after the first request, so every response stays within 140 cycles
+      release_cycle = earliest + 1;
+      foreach (dram_pending[i])
+        if (dram_pending[i].id[8:6] < 3'd4)
+          dram_pending[i].due = release_cycle + $urandom % 9;
+      wait_fabric_idle();
+      wait_cycles(50);
+      ring_read(REG_ERR_LINE_MAC, count_after);
+      $display("error_count: round %0d, ERR_LINE_MAC rose by %0d", round, count_after - count_before);
+      if (count_after - count_before != 8)
+        fail($sformatf("round %0d: ERR_LINE_MAC rose by %0d for 8 failed line MACs", round,
+                       count_after - count_before));
+    end
   endtask
 
   // RUN: RING
@@ -2014,6 +2480,7 @@ module mee_tb;
     phase("disable, then run BIST from the TAP");
     forbid_ready(200);
     ring_write(REG_CTRL, 32'h0);
+    wait_enabled_clear(polls);
     wait_cycles(100);
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 1, value);
@@ -2059,6 +2526,7 @@ module mee_tb;
     phase("disable, then run BIST from the ring");
     forbid_ready(200);
     ring_write(REG_CTRL, 32'h0);
+    wait_enabled_clear(polls);
     wait_cycles(100);
     ring_write(REG_CTRL, 32'h2);
     polls = 0;
@@ -2369,7 +2837,32 @@ module mee_tb;
       "tap": run_tap();
       "bist": run_bist();
       "read_stream": run_read_stream();
+      "node_fail": begin
+        bring_up('{0});
+        run_node_fail(0);
+      end
+      "enable_toggle": begin
+        write_stream(8192);
+        run_enable_toggle();
+      end
+      "bist_drain": run_bist_drain();
+      "error_count": begin
+        bring_up('{0});
+        run_error_count();
+      end
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Parts that go on in a run above, within the bench's twelve runs
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = cycle + 100000;
+        run_enable_toggle();
+        run_node_fail(8192);
+      end
+      "mac_fail": run_error_count();
+      "bist": run_bist_drain();
+      default: ;
     endcase
     wait_cycles(20);
     report_first_access();
