@@ -82,7 +82,8 @@
       "+test=ring",
       "+test=tap",
       "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
-      "+test=read_stream"
+      "+test=read_stream",
+      "+test=ready_at_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2227,6 +2227,104 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // RESET INTERLOCK RUNS
+  // RUN: READY_AT_RESET
+  // rst_n falls at the given fraction of the clk period. Both ready levels are sampled 5 ps before
+  // every rising edge of the reset, and must be low from the first edge on.
+  task automatic reset_at_phase(input real fraction);
+    int fab_high;
+    int dram_high;
+    int fab_first;
+    int dram_first;
+    fab_high = 0;
+    dram_high = 0;
+    fab_first = 0;
+    dram_first = 0;
+    @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    forbid_ready(RST_CYCLES + 4);
+    #((1.0 - fraction) * period_ns - 0.005);
+    for (int edge_index = 1; edge_index <= RST_CYCLES; edge_index++) begin
+      if (fab_req_ready !== 1'b0) begin
+        if (fab_high == 0)
+          fab_first = edge_index;
+        fab_high++;
+      end
+      if (dram_rsp_ready !== 1'b0) begin
+        if (dram_high == 0)
+          dram_first = edge_index;
+        dram_high++;
+      end
+      #(period_ns);
+    end
+    if (fab_high > 0)
+      fail($sformatf("fab_req_ready not low at %0d clk edges after rst_n fell %0.2f into the period, the first is edge %0d",
+                     fab_high, fraction, fab_first));
+    if (dram_high > 0)
+      fail($sformatf("dram_rsp_ready not low at %0d clk edges after rst_n fell %0.2f into the period, the first is edge %0d",
+                     dram_high, fraction, dram_first));
+
+    partners_reset();
+    drop_fabric();
+    @(negedge clk);
+    rst_n = 1'b1;
+    stray_valid_cycles = 3;
+    stray_dram_rsp_cycles = 3;
+    clear_reference();
+    wait_cycles(8);
+    partners_ready();
+  endtask
+
+  function automatic bit dram_response_due();
+    foreach (dram_pending[i])
+      if (dram_pending[i].due <= cycle + 2)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_ready_at_reset();
+    real fractions [6];
+    real fraction;
+    int waited;
+    fractions = '{0.07, 0.23, 0.41, 0.59, 0.77, 0.93};
+    dram_latency = 30;
+    dram_jitter = 8;
+    foreach (fractions[round]) begin
+      bring_up('{0});
+      for (int i = 0; i < 32; i++)
+        fab_write(line_of(i % 8, i), 0, random_line());
+      wait_fabric_idle();
+      for (int i = 0; i < 32; i++)
+        wait_written(line_of(i % 8, i));
+
+      // reads of written lines with a write now and then, sent at every credit
+      for (int i = 0; i < 160; i++)
+        if (i % 4 == 3)
+          fab_write(line_of(i % 8, 32 + i % 32), 0, random_line());
+        else
+          fab_read(line_of(i % 8, i % 32), 0);
+      waited = 0;
+      while (!(fab_req_ready === 1'b1 && dram_rsp_ready === 1'b1 && fab_queue.size() > 0 && dram_response_due())
+             && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("no DRAM response came due while the fabric was sending");
+      fraction = fractions[round] + real'($urandom % 50) / 1000.0 - 0.025;
+      phase($sformatf("rst_n falls %0.2f into the clk period, fabric sending and DRAM responses due", fraction));
+      reset_at_phase(fraction);
+    end
+
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 8, i), 0);
+    wait_fabric_idle();
+  endtask
+
   // RUN: RESET_MIN
   task automatic run_reset_min();
     bit [31:0] data;
@@ -2369,6 +2467,7 @@ module mee_tb;
       "tap": run_tap();
       "bist": run_bist();
       "read_stream": run_read_stream();
+      "ready_at_reset": run_ready_at_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
