@@ -83,7 +83,8 @@
       "+test=tap",
       "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
       "+test=read_stream",
-      "+test=ready_at_reset"
+      "+test=ready_at_reset",
+      "+test=reset_credits"
     ]
   },
   "spec": "doc/spec.rst",

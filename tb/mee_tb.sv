@@ -2325,6 +2325,113 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // RUN: RESET_CREDITS
+  localparam int HOLD_FOREVER = 1000000000;
+
+  // The core alone is reset. The fabric and the partner keep their ready levels, the entries they
+  // hold and the credits they still owe.
+  task automatic reset_core_alone(input int cycles);
+    int owed;
+    @(negedge clk);
+    rst_n = 1'b0;
+    forbid_ready(4);
+    repeat (cycles) @(negedge clk);
+    owed = rsp_credit_owed;
+    drop_fabric();
+    rsp_credit_owed = owed;
+    @(negedge clk);
+    rst_n = 1'b1;
+    stray_valid_cycles = 3;
+    stray_dram_rsp_cycles = 3;
+    clear_reference();
+  endtask
+
+  // The fabric frees one held fab_rsp entry every spacing cycles, then returns credits at once.
+  bit response_entries_freed = 0;
+
+  task automatic free_response_entries(input int entries, input int spacing);
+    response_entries_freed = 0;
+    for (int i = 0; i < entries; i++) begin
+      wait_cycles(spacing);
+      rsp_credit_hold = 0;
+      @(posedge fab_rsp_credit);
+      rsp_credit_hold = HOLD_FOREVER;
+    end
+    rsp_credit_hold = 0;
+    response_entries_freed = 1;
+  endtask
+
+  task automatic resume_traffic(input int base_page, input int limit);
+    for (int i = 0; i < 48; i++)
+      fab_write(line_of(base_page + i % 8, i), 0, random_line());
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(base_page + i % 8, i), 0);
+    wait_fabric_idle(limit);
+  endtask
+
+  task automatic hold_fabric_over_reset(input int spacing, input int base_page);
+    int waited;
+    phase($sformatf("core reset while the fabric holds all 16 fab_rsp entries, freed one every %0d cycles after it",
+                    spacing));
+    wait_cycles(20);
+    rsp_credit_hold = HOLD_FOREVER;
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(base_page + i % 8, i), 0);
+    waited = 0;
+    while (fab_rsp_window > 0 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fab_rsp_window > 0)
+      fail($sformatf("the fabric still has %0d free fab_rsp entries after 5000 cycles", fab_rsp_window));
+    wait_cycles(100);
+    reset_core_alone(RST_CYCLES);
+    fork
+      free_response_entries(16, spacing);
+    join_none
+    bring_up('{0});
+    resume_traffic(base_page, 16 * spacing + 20000);
+    wait (response_entries_freed);
+  endtask
+
+  task automatic hold_partner_over_reset(input int spacing, input int base_page);
+    int waited;
+    phase($sformatf("core reset while the partner holds all 16 dram_req entries, freed one every %0d cycles after it",
+                    spacing));
+    wait_cycles(200);
+    dram_req_credit_delay = HOLD_FOREVER;
+    for (int i = 0; i < 40; i++)
+      fab_write(line_of(base_page + i % 8, i), 0, random_line());
+    waited = 0;
+    while (dram_req_outstanding < 16 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (dram_req_outstanding < 16)
+      fail($sformatf("the partner holds only %0d dram_req entries after 5000 cycles", dram_req_outstanding));
+    wait_cycles(100);
+    reset_core_alone(RST_CYCLES);
+    dram_req_credit_delay = 2;
+    foreach (dram_credit_due[i])
+      dram_credit_due[i] = cycle + longint'(spacing) * (i + 1);
+    bring_up('{0});
+    resume_traffic(base_page, 16 * spacing + 20000);
+  endtask
+
+  // The entries come free either within the firmware sequence or well into the traffic after it.
+  task automatic run_reset_credits();
+    int spacings [2];
+    spacings = '{80 + $urandom % 40, 300 + $urandom % 150};
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    wait_fabric_idle();
+    foreach (spacings[round]) begin
+      hold_fabric_over_reset(spacings[round], 16 * round);
+      hold_partner_over_reset(spacings[round], 16 * round + 8);
+    end
+  endtask
+
   // RUN: RESET_MIN
   task automatic run_reset_min();
     bit [31:0] data;
@@ -2468,6 +2575,7 @@ module mee_tb;
       "bist": run_bist();
       "read_stream": run_read_stream();
       "ready_at_reset": run_ready_at_reset();
+      "reset_credits": run_reset_credits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
