@@ -875,18 +875,20 @@ module mee_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
   endtask
 
-  // ACCESSES IN THE FIRST CYCLE AFTER A RESET
-  // Called in the falling edge where the reset pin rises. A domain's reset ends two rising edges
-  // later, when its synchroniser releases, so the access meets the third edge. A miss is counted
-  // and the access repeated.
-  localparam int RELEASE_EDGES = 2;
+  // ACCESSES RIGHT AFTER A RESET
+  // Called in the falling edge where the reset pin rises. The ring master waits two ring_clk
+  // cycles before its first word, and the tester holds tms at 1 for two tck cycles, while the
+  // synchronisers release. The access starts right at the end of that wait. A miss is counted and
+  // the access repeated.
+  localparam int RING_MASTER_WAIT = 2;      // ring_clk cycles
+  localparam int TAP_RESET_WAIT = 2;        // tck cycles
   int ring_first_misses = 0;
   int tap_first_misses = 0;
 
   task automatic ring_first_access();
     bit [31:0] data;
     bit ok;
-    repeat (RELEASE_EDGES) @(negedge ring_clk);
+    repeat (RING_MASTER_WAIT) @(negedge ring_clk);
     ring_try(0, REG_ID, 0, data, ok, 100, 1);
     if (!ok || data != ENGINE_ID) begin
       ring_first_misses++;
@@ -896,7 +898,8 @@ module mee_tb;
 
   task automatic tap_first_access();
     bit [127:0] value;
-    repeat (RELEASE_EDGES) @(negedge tck);
+    tms <= 1'b1;
+    repeat (TAP_RESET_WAIT) @(negedge tck);
     tms <= 1'b0;
     tdi <= 1'b0;
     @(posedge tck);
@@ -910,10 +913,11 @@ module mee_tb;
 
   function automatic void report_first_access();
     if (ring_first_misses > 0)
-      fail($sformatf("%0d ring commands sent in the first ring_clk cycle after ring_rst_n were lost",
-                     ring_first_misses));
+      fail($sformatf("%0d ring commands sent right after the master's %0d-cycle wait behind ring_rst_n were lost",
+                     ring_first_misses, RING_MASTER_WAIT));
     if (tap_first_misses > 0)
-      fail($sformatf("%0d TAP scans begun in the first tck cycle after trst_n went wrong", tap_first_misses));
+      fail($sformatf("%0d TAP scans begun right after the %0d tck cycles of tms at 1 behind trst_n went wrong",
+                     tap_first_misses, TAP_RESET_WAIT));
   endfunction
 
   // ENGINE BRING-UP
