@@ -84,7 +84,8 @@
       "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
       "+test=read_stream",
       "+test=ready_at_reset",
-      "+test=reset_credits"
+      "+test=reset_credits",
+      "+test=ring_cut"
     ]
   },
   "spec": "doc/spec.rst",

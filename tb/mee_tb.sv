@@ -2436,6 +2436,151 @@ module mee_tb;
     end
   endtask
 
+  // RUN: RING_CUT
+  // Asserts ring_rst_n for low_cycles ring_clk cycles and sends words from the falling edge that
+  // lies start cycles after the one where the pin rises (-1 is the last cycle of the reset).
+  // Returns in the falling edge after the last word.
+  task automatic ring_cut_send(input int low_cycles, input int start, input bit [31:0] words [$]);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    for (int slot = 1 - low_cycles; slot <= start + words.size(); slot++) begin
+      @(negedge ring_clk);
+      if (slot == 0)
+        ring_rst_n = 1'b1;
+      if (slot >= start && slot < start + words.size()) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= words[slot - start];
+      end
+      else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  endtask
+
+  task automatic expect_ring_words(input bit [31:0] words [$], input int cycles, input string what);
+    repeat (cycles) @(negedge ring_clk);
+    if (ring_rx != words) begin
+      fail($sformatf("%s: %0d words left the node, expected %0d", what, ring_rx.size(), words.size()));
+      foreach (ring_rx[i])
+        $display("  out %h", ring_rx[i]);
+      foreach (words[i])
+        $display("  expected %h", words[i]);
+    end
+    ring_rx.delete();
+  endtask
+
+  task automatic expect_engine_enabled(input string what);
+    bit [31:0] status;
+    ring_read(REG_STATUS, status);
+    if (!status[0]) begin
+      fail($sformatf("STATUS %h after %s: CTRL was written", status, what));
+      wait_cycles(300);
+      enable_engine();
+    end
+  endtask
+
+  // The staged key is loaded after the cut. A word of the cut packet taken as a command would
+  // have changed it, and the line written under it would not match its reference ciphertext.
+  task automatic ring_cut_write(input int case_index, input bit [31:0] data_word);
+    bit [127:0] staged;
+    bit [31:0] words [$];
+    bit [31:0] none [$];
+    bit [31:0] data;
+    bit ok;
+    int low;
+    int key_id;
+    int polls;
+    bit [26:0] line;
+    string what;
+    key_id = 100 + case_index;
+    staged = make_key(key_id, 1);
+    for (int w = 0; w < 4; w++)
+      ring_write(REG_KEY_DATA0 + 16'(w), staged[32 * w +: 32]);
+
+    low = RING_RST_CYCLES + $urandom % 3;
+    what = $sformatf("write of KEY_DATA1 with data %h in the first ring_clk cycle after a ring reset of %0d cycles",
+                     data_word, low);
+    phase(what);
+    words = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, data_word};
+    ring_cut_send(low, 1, words);
+    expect_ring_words(none, 38, what);
+    ring_try(0, REG_ID, 0, data, ok, 100, 1);
+    if (!ok || data != ENGINE_ID)
+      fail($sformatf("read of ID 40 cycles after the %s: not answered with the ID", what));
+    expect_engine_enabled(what);
+
+    ring_write(REG_KEY_CMD, 32'(key_id));
+    polls = 0;
+    do begin
+      ring_read(REG_KEY_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0])
+      fail($sformatf("KEY_BUSY still set after loading key %0d", key_id));
+    model.set_key(key_id, staged);
+    line = line_of(200 + case_index, 3);
+    fab_write(line, key_id, random_line());
+    wait_fabric_idle();
+    wait_written(line);
+    fab_read(line, key_id);
+    wait_fabric_idle();
+  endtask
+
+  // Own write, write for the next node and read for the node after it, each with a data word that
+  // would pass for a header. The header falls in the last cycle of the reset, in each cycle of the
+  // master's wait, and right at its end, where the packet is served.
+  task automatic ring_cut_packet(input int kind, input int start);
+    bit [31:0] words [$];
+    bit [31:0] served [$];
+    bit [31:0] none [$];
+    int low;
+    string what;
+    case (kind)
+      0: begin
+        words = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, {1'b1, 1'b0, 6'd0, 8'd0, REG_ID}};
+        served = '{{1'b0, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, {1'b1, 1'b0, 6'd0, 8'd0, REG_ID}};
+      end
+      1: begin
+        words = '{{1'b1, 1'b1, 6'd1, 8'd0, REG_CTRL}, {1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+        served = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_CTRL}, {1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+      end
+      default: begin
+        words = '{{1'b1, 1'b0, 6'd2, 8'd0, REG_ID}};
+        served = '{{1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+      end
+    endcase
+    low = RING_RST_CYCLES + $urandom % 3;
+    what = $sformatf("packet %h with its header in ring_clk cycle %0d from the end of a ring reset of %0d cycles",
+                     words[0], start, low);
+    ring_cut_send(low, start, words);
+    if (start < RING_MASTER_WAIT)
+      expect_ring_words(none, 20, what);
+    else
+      expect_ring_words(served, 20, what);
+    ring_expect(REG_ID, ENGINE_ID);
+    expect_engine_enabled(what);
+  endtask
+
+  task automatic run_ring_cut();
+    bring_up('{0});
+    ring_cut_write(0, 32'hC000_0012);
+    ring_cut_write(1, 32'hC000_0001);
+
+    phase("packets with their header in each cycle from the last of a ring reset to the end of the wait");
+    for (int kind = 0; kind < 3; kind++)
+      for (int start = -1; start <= RING_MASTER_WAIT; start++)
+        ring_cut_packet(kind, start);
+
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 8, i), 0);
+    wait_fabric_idle();
+  endtask
+
   // RUN: RESET_MIN
   task automatic run_reset_min();
     bit [31:0] data;
@@ -2580,6 +2725,7 @@ module mee_tb;
       "read_stream": run_read_stream();
       "ready_at_reset": run_ready_at_reset();
       "reset_credits": run_reset_credits();
+      "ring_cut": run_ring_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
