@@ -2586,7 +2586,9 @@ module mee_tb;
     bit [31:0] data;
     bit ok;
     bit [127:0] value;
+    bit [31:0] cut_words [2];
     int offset;
+    cut_words = '{32'hC000_0012, 32'hC000_0001};
     bring_up('{0});
 
     phase("ring reset at its minimum length in each ring cycle of a register access");
@@ -2603,6 +2605,15 @@ module mee_tb;
       ring_rst_n = 1'b1;
       ring_first_access();
       wait_cycles($urandom % 20);
+    end
+
+    phase("ring write with its header in the first ring_clk cycle after a minimum ring reset, a read right behind it");
+    foreach (cut_words[k]) begin
+      ring_cut_send(RING_RST_CYCLES, 1, '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, cut_words[k]});
+      ring_try(0, REG_ID, 0, data, ok, 100, 1);
+      if (!ok || data != ENGINE_ID)
+        fail($sformatf("read of ID right behind a cut write with data %h: not answered with the ID", cut_words[k]));
+      expect_engine_enabled($sformatf("a cut write with data %h", cut_words[k]));
     end
 
     phase("TAP reset at its minimum length in each tck cycle of a status scan");
