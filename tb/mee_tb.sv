@@ -875,18 +875,20 @@ module mee_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
   endtask
 
-  // ACCESSES IN THE FIRST CYCLE AFTER A RESET
-  // Called in the falling edge where the reset pin rises. A domain's reset ends two rising edges
-  // later, when its synchroniser releases, so the access meets the third edge. A miss is counted
-  // and the access repeated.
-  localparam int RELEASE_EDGES = 2;
+  // ACCESSES RIGHT AFTER A RESET
+  // Called in the falling edge where the reset pin rises. The ring master waits two ring_clk
+  // cycles before its first word, and the tester holds tms at 1 for two tck cycles, while the
+  // synchronisers release. The access starts right at the end of that wait. A miss is counted and
+  // the access repeated.
+  localparam int RING_MASTER_WAIT = 2;      // ring_clk cycles
+  localparam int TAP_RESET_WAIT = 2;        // tck cycles
   int ring_first_misses = 0;
   int tap_first_misses = 0;
 
   task automatic ring_first_access();
     bit [31:0] data;
     bit ok;
-    repeat (RELEASE_EDGES) @(negedge ring_clk);
+    repeat (RING_MASTER_WAIT) @(negedge ring_clk);
     ring_try(0, REG_ID, 0, data, ok, 100, 1);
     if (!ok || data != ENGINE_ID) begin
       ring_first_misses++;
@@ -896,7 +898,8 @@ module mee_tb;
 
   task automatic tap_first_access();
     bit [127:0] value;
-    repeat (RELEASE_EDGES) @(negedge tck);
+    tms <= 1'b1;
+    repeat (TAP_RESET_WAIT) @(negedge tck);
     tms <= 1'b0;
     tdi <= 1'b0;
     @(posedge tck);
@@ -910,10 +913,11 @@ module mee_tb;
 
   function automatic void report_first_access();
     if (ring_first_misses > 0)
-      fail($sformatf("%0d ring commands sent in the first ring_clk cycle after ring_rst_n were lost",
-                     ring_first_misses));
+      fail($sformatf("%0d ring commands sent right after the master's %0d-cycle wait behind ring_rst_n were lost",
+                     ring_first_misses, RING_MASTER_WAIT));
     if (tap_first_misses > 0)
-      fail($sformatf("%0d TAP scans begun in the first tck cycle after trst_n went wrong", tap_first_misses));
+      fail($sformatf("%0d TAP scans begun right after the %0d tck cycles of tms at 1 behind trst_n went wrong",
+                     tap_first_misses, TAP_RESET_WAIT));
   endfunction
 
   // ENGINE BRING-UP
@@ -2695,12 +2699,379 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // RESET INTERLOCK RUNS
+  // RUN: READY_AT_RESET
+  // rst_n falls at the given fraction of the clk period. Both ready levels are sampled 5 ps before
+  // every rising edge of the reset, and must be low from the first edge on.
+  task automatic reset_at_phase(input real fraction);
+    int fab_high;
+    int dram_high;
+    int fab_first;
+    int dram_first;
+    fab_high = 0;
+    dram_high = 0;
+    fab_first = 0;
+    dram_first = 0;
+    @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    forbid_ready(RST_CYCLES + 4);
+    #((1.0 - fraction) * period_ns - 0.005);
+    for (int edge_index = 1; edge_index <= RST_CYCLES; edge_index++) begin
+      if (fab_req_ready !== 1'b0) begin
+        if (fab_high == 0)
+          fab_first = edge_index;
+        fab_high++;
+      end
+      if (dram_rsp_ready !== 1'b0) begin
+        if (dram_high == 0)
+          dram_first = edge_index;
+        dram_high++;
+      end
+      #(period_ns);
+    end
+    if (fab_high > 0)
+      fail($sformatf("fab_req_ready not low at %0d clk edges after rst_n fell %0.2f into the period, the first is edge %0d",
+                     fab_high, fraction, fab_first));
+    if (dram_high > 0)
+      fail($sformatf("dram_rsp_ready not low at %0d clk edges after rst_n fell %0.2f into the period, the first is edge %0d",
+                     dram_high, fraction, dram_first));
+
+    partners_reset();
+    drop_fabric();
+    @(negedge clk);
+    rst_n = 1'b1;
+    stray_valid_cycles = 3;
+    stray_dram_rsp_cycles = 3;
+    clear_reference();
+    wait_cycles(8);
+    partners_ready();
+  endtask
+
+  function automatic bit dram_response_due();
+    foreach (dram_pending[i])
+      if (dram_pending[i].due <= cycle + 2)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_ready_at_reset();
+    real fractions [6];
+    real fraction;
+    int waited;
+    fractions = '{0.07, 0.23, 0.41, 0.59, 0.77, 0.93};
+    dram_latency = 30;
+    dram_jitter = 8;
+    foreach (fractions[round]) begin
+      bring_up('{0});
+      for (int i = 0; i < 32; i++)
+        fab_write(line_of(i % 8, i), 0, random_line());
+      wait_fabric_idle();
+      for (int i = 0; i < 32; i++)
+        wait_written(line_of(i % 8, i));
+
+      // reads of written lines with a write now and then, sent at every credit
+      for (int i = 0; i < 160; i++)
+        if (i % 4 == 3)
+          fab_write(line_of(i % 8, 32 + i % 32), 0, random_line());
+        else
+          fab_read(line_of(i % 8, i % 32), 0);
+      waited = 0;
+      while (!(fab_req_ready === 1'b1 && dram_rsp_ready === 1'b1 && fab_queue.size() > 0 && dram_response_due())
+             && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("no DRAM response came due while the fabric was sending");
+      fraction = fractions[round] + real'($urandom % 50) / 1000.0 - 0.025;
+      phase($sformatf("rst_n falls %0.2f into the clk period, fabric sending and DRAM responses due", fraction));
+      reset_at_phase(fraction);
+    end
+
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 8, i), 0);
+    wait_fabric_idle();
+  endtask
+
+  // RUN: RESET_CREDITS
+  localparam int HOLD_FOREVER = 1000000000;
+
+  // The core alone is reset. The fabric and the partner keep their ready levels, the entries they
+  // hold and the credits they still owe.
+  task automatic reset_core_alone(input int cycles);
+    int owed;
+    @(negedge clk);
+    rst_n = 1'b0;
+    forbid_ready(4);
+    repeat (cycles) @(negedge clk);
+    owed = rsp_credit_owed;
+    drop_fabric();
+    rsp_credit_owed = owed;
+    @(negedge clk);
+    rst_n = 1'b1;
+    stray_valid_cycles = 3;
+    stray_dram_rsp_cycles = 3;
+    clear_reference();
+  endtask
+
+  // The fabric frees one held fab_rsp entry every spacing cycles, then returns credits at once.
+  bit response_entries_freed = 0;
+
+  task automatic free_response_entries(input int entries, input int spacing);
+    response_entries_freed = 0;
+    for (int i = 0; i < entries; i++) begin
+      wait_cycles(spacing);
+      rsp_credit_hold = 0;
+      @(posedge fab_rsp_credit);
+      rsp_credit_hold = HOLD_FOREVER;
+    end
+    rsp_credit_hold = 0;
+    response_entries_freed = 1;
+  endtask
+
+  task automatic resume_traffic(input int base_page, input int limit);
+    for (int i = 0; i < 48; i++)
+      fab_write(line_of(base_page + i % 8, i), 0, random_line());
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(base_page + i % 8, i), 0);
+    wait_fabric_idle(limit);
+  endtask
+
+  // The held entries come free one every spacing cycles, from the assertion of rst_n when in_reset
+  // is set and from its release otherwise.
+  task automatic hold_fabric_over_reset(input int spacing, input bit in_reset, input int base_page);
+    int waited;
+    phase($sformatf("core reset while the fabric holds all 16 fab_rsp entries, freed one every %0d cycles from its %s",
+                    spacing, in_reset ? "assertion" : "release"));
+    wait_cycles(20);
+    rsp_credit_hold = HOLD_FOREVER;
+    for (int i = 0; i < 48; i++)
+      fab_read(line_of(base_page + i % 8, i), 0);
+    waited = 0;
+    while (fab_rsp_window > 0 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fab_rsp_window > 0)
+      fail($sformatf("the fabric still has %0d free fab_rsp entries after 5000 cycles", fab_rsp_window));
+    wait_cycles(100);
+    if (in_reset)
+      fork
+        free_response_entries(16, spacing);
+      join_none
+    reset_core_alone(RST_CYCLES);
+    if (!in_reset)
+      fork
+        free_response_entries(16, spacing);
+      join_none
+    bring_up('{0});
+    resume_traffic(base_page, 16 * spacing + 20000);
+    wait (response_entries_freed);
+  endtask
+
+  task automatic free_partner_entries(input int spacing);
+    dram_req_credit_delay = 2;
+    foreach (dram_credit_due[i])
+      dram_credit_due[i] = cycle + longint'(spacing) * (i + 1);
+  endtask
+
+  task automatic hold_partner_over_reset(input int spacing, input bit in_reset, input int base_page);
+    int waited;
+    phase($sformatf("core reset while the partner holds all 16 dram_req entries, freed one every %0d cycles from its %s",
+                    spacing, in_reset ? "assertion" : "release"));
+    wait_cycles(200);
+    dram_req_credit_delay = HOLD_FOREVER;
+    for (int i = 0; i < 40; i++)
+      fab_write(line_of(base_page + i % 8, i), 0, random_line());
+    waited = 0;
+    while (dram_req_outstanding < 16 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (dram_req_outstanding < 16)
+      fail($sformatf("the partner holds only %0d dram_req entries after 5000 cycles", dram_req_outstanding));
+    wait_cycles(100);
+    if (in_reset)
+      free_partner_entries(spacing);
+    reset_core_alone(RST_CYCLES);
+    if (!in_reset)
+      free_partner_entries(spacing);
+    bring_up('{0});
+    resume_traffic(base_page, 16 * spacing + 20000);
+  endtask
+
+  // The entries come free within the reset, within the firmware sequence after it, or well into
+  // the traffic that follows.
+  task automatic run_reset_credits();
+    int spacings [3];
+    spacings = '{10 + $urandom % 4, 80 + $urandom % 40, 300 + $urandom % 150};
+    bring_up('{0});
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    wait_fabric_idle();
+    foreach (spacings[round]) begin
+      hold_fabric_over_reset(spacings[round], round == 0, 16 * round);
+      hold_partner_over_reset(spacings[round], round == 0, 16 * round + 8);
+    end
+  endtask
+
+  // RUN: RING_CUT
+  // Asserts ring_rst_n for low_cycles ring_clk cycles and sends words from the falling edge that
+  // lies start cycles after the one where the pin rises (-1 is the last cycle of the reset).
+  // Returns in the falling edge after the last word.
+  task automatic ring_cut_send(input int low_cycles, input int start, input bit [31:0] words [$]);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    for (int slot = 1 - low_cycles; slot <= start + words.size(); slot++) begin
+      @(negedge ring_clk);
+      if (slot == 0)
+        ring_rst_n = 1'b1;
+      if (slot >= start && slot < start + words.size()) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= words[slot - start];
+      end
+      else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  endtask
+
+  task automatic expect_ring_words(input bit [31:0] words [$], input int cycles, input string what);
+    repeat (cycles) @(negedge ring_clk);
+    if (ring_rx != words) begin
+      fail($sformatf("%s: %0d words left the node, expected %0d", what, ring_rx.size(), words.size()));
+      foreach (ring_rx[i])
+        $display("  out %h", ring_rx[i]);
+      foreach (words[i])
+        $display("  expected %h", words[i]);
+    end
+    ring_rx.delete();
+  endtask
+
+  task automatic expect_engine_enabled(input string what);
+    bit [31:0] status;
+    ring_read(REG_STATUS, status);
+    if (!status[0]) begin
+      fail($sformatf("STATUS %h after %s: CTRL was written", status, what));
+      wait_cycles(300);
+      enable_engine();
+    end
+  endtask
+
+  // The staged key is loaded after the cut. A word of the cut packet taken as a command would
+  // have changed it, and the line written under it would not match its reference ciphertext.
+  task automatic ring_cut_write(input int case_index, input bit [31:0] data_word);
+    bit [127:0] staged;
+    bit [31:0] words [$];
+    bit [31:0] none [$];
+    bit [31:0] data;
+    bit ok;
+    int low;
+    int key_id;
+    int polls;
+    bit [26:0] line;
+    string what;
+    key_id = 100 + case_index;
+    staged = make_key(key_id, 1);
+    for (int w = 0; w < 4; w++)
+      ring_write(REG_KEY_DATA0 + 16'(w), staged[32 * w +: 32]);
+
+    low = RING_RST_CYCLES + $urandom % 3;
+    what = $sformatf("write of KEY_DATA1 with data %h in the first ring_clk cycle after a ring reset of %0d cycles",
+                     data_word, low);
+    phase(what);
+    words = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, data_word};
+    ring_cut_send(low, 1, words);
+    expect_ring_words(none, 38, what);
+    ring_try(0, REG_ID, 0, data, ok, 100, 1);
+    if (!ok || data != ENGINE_ID)
+      fail($sformatf("read of ID 40 cycles after the %s: not answered with the ID", what));
+    expect_engine_enabled(what);
+
+    ring_write(REG_KEY_CMD, 32'(key_id));
+    polls = 0;
+    do begin
+      ring_read(REG_KEY_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0])
+      fail($sformatf("KEY_BUSY still set after loading key %0d", key_id));
+    model.set_key(key_id, staged);
+    line = line_of(200 + case_index, 3);
+    fab_write(line, key_id, random_line());
+    wait_fabric_idle();
+    wait_written(line);
+    fab_read(line, key_id);
+    wait_fabric_idle();
+  endtask
+
+  // Own write, write for the next node and read for the node after it, each with a data word that
+  // would pass for a header. The header falls in the last cycle of the reset, in each cycle of the
+  // master's wait, and right at its end, where the packet is served.
+  task automatic ring_cut_packet(input int kind, input int start);
+    bit [31:0] words [$];
+    bit [31:0] served [$];
+    bit [31:0] none [$];
+    int low;
+    string what;
+    case (kind)
+      0: begin
+        words = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, {1'b1, 1'b0, 6'd0, 8'd0, REG_ID}};
+        served = '{{1'b0, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, {1'b1, 1'b0, 6'd0, 8'd0, REG_ID}};
+      end
+      1: begin
+        words = '{{1'b1, 1'b1, 6'd1, 8'd0, REG_CTRL}, {1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+        served = '{{1'b1, 1'b1, 6'd0, 8'd0, REG_CTRL}, {1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+      end
+      default: begin
+        words = '{{1'b1, 1'b0, 6'd2, 8'd0, REG_ID}};
+        served = '{{1'b1, 1'b0, 6'd1, 8'd0, REG_ID}};
+      end
+    endcase
+    low = RING_RST_CYCLES + $urandom % 3;
+    what = $sformatf("packet %h with its header in ring_clk cycle %0d from the end of a ring reset of %0d cycles",
+                     words[0], start, low);
+    ring_cut_send(low, start, words);
+    if (start < RING_MASTER_WAIT)
+      expect_ring_words(none, 20, what);
+    else
+      expect_ring_words(served, 20, what);
+    ring_expect(REG_ID, ENGINE_ID);
+    expect_engine_enabled(what);
+  endtask
+
+  task automatic run_ring_cut();
+    bring_up('{0});
+    ring_cut_write(0, 32'hC000_0012);
+    ring_cut_write(1, 32'hC000_0001);
+
+    phase("packets with their header in each cycle from the last of a ring reset to the end of the wait");
+    for (int kind = 0; kind < 3; kind++)
+      for (int start = -1; start <= RING_MASTER_WAIT; start++)
+        ring_cut_packet(kind, start);
+
+    for (int i = 0; i < 32; i++)
+      fab_write(line_of(i % 8, i), 0, random_line());
+    for (int i = 0; i < 32; i++)
+      fab_read(line_of(i % 8, i), 0);
+    wait_fabric_idle();
+  endtask
+
   // RUN: RESET_MIN
   task automatic run_reset_min();
     bit [31:0] data;
     bit ok;
     bit [127:0] value;
+    bit [31:0] cut_words [2];
     int offset;
+    cut_words = '{32'hC000_0012, 32'hC000_0001};
     bring_up('{0});
 
     phase("ring reset at its minimum length in each ring cycle of a register access");
@@ -2717,6 +3088,15 @@ module mee_tb;
       ring_rst_n = 1'b1;
       ring_first_access();
       wait_cycles($urandom % 20);
+    end
+
+    phase("ring write with its header in the first ring_clk cycle after a minimum ring reset, a read right behind it");
+    foreach (cut_words[k]) begin
+      ring_cut_send(RING_RST_CYCLES, 1, '{{1'b1, 1'b1, 6'd0, 8'd0, REG_KEY_DATA0 + 16'd1}, cut_words[k]});
+      ring_try(0, REG_ID, 0, data, ok, 100, 1);
+      if (!ok || data != ENGINE_ID)
+        fail($sformatf("read of ID right behind a cut write with data %h: not answered with the ID", cut_words[k]));
+      expect_engine_enabled($sformatf("a cut write with data %h", cut_words[k]));
     end
 
     phase("TAP reset at its minimum length in each tck cycle of a status scan");
@@ -2850,6 +3230,9 @@ module mee_tb;
         bring_up('{0});
         run_error_count();
       end
+      "ready_at_reset": run_ready_at_reset();
+      "reset_credits": run_reset_credits();
+      "ring_cut": run_ring_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
