@@ -136,6 +136,16 @@ module mee_tree_fill #(
     endcase
   endfunction
 
+  // The leaf lies under the node, or is the node itself.
+  function automatic logic leaf_under(input logic [2:0] level, input logic [23:0] index, input logic [23:0] leaf);
+    case (level)
+      3'd0: leaf_under = (leaf == index);
+      3'd1: leaf_under = (leaf[23:3] == index[20:0]) && (index[23:21] == 3'd0);
+      3'd2: leaf_under = (leaf[23:6] == index[17:0]) && (index[23:18] == 6'd0);
+      default: leaf_under = (leaf[23:9] == index[14:0]) && (index[23:15] == 9'd0);
+    endcase
+  endfunction
+
   function automatic logic row_holds(input logic [469:0] value, input logic [2:0] level, input logic [23:0] index);
     row_holds = value[ROW_VALID] && (value[ROW_TAG +: 16] == node_tag(level, index));
   endfunction
@@ -257,6 +267,8 @@ module mee_tree_fill #(
   logic                     slot_failed_any;
   logic [SLOT_W-1:0]        slot_failed_index;
   logic [SLOT_W-1:0]        fail_slot;
+  logic [2:0]               fail_level;
+  logic [23:0]              fail_index;
   logic                     busy_any;
   logic                     same_node;
   logic                     same_set;
@@ -781,6 +793,8 @@ module mee_tree_fill #(
       p_have <= 1'b0;
       v_have <= 1'b0;
       fail_slot <= '0;
+      fail_level <= '0;
+      fail_index <= '0;
       miss_done <= 1'b0;
       miss_error <= 1'b0;
       walk_request <= 1'b0;
@@ -823,6 +837,8 @@ module mee_tree_fill #(
         I_IDLE: begin
           if (slot_failed_any) begin
             fail_slot <= slot_failed_index;
+            fail_level <= slot_level[slot_failed_index];
+            fail_index <= slot_index[slot_failed_index];
             cand_level <= slot_level[slot_failed_index] + 3'd1;
             cand_index <= slot_index[slot_failed_index] >> 3;
             state <= I_FAIL_READ;
@@ -1093,12 +1109,15 @@ module mee_tree_fill #(
           end
         end
 
+        // A parent fetched for the miss fails it as well, or the miss would raise the same fetch
+        // again. The page frontier stops until the run reaches its next page, for the same reason.
         I_FAIL_WRITE: begin
           if (fail_free) begin
             err_node_mac <= 1'b1;
-            if ((slot_level[fail_slot] == 3'd0) && miss_valid && (miss_leaf == slot_index[fail_slot])) begin
+            if (miss_valid && leaf_under(fail_level, fail_index, miss_leaf)) begin
               miss_error <= 1'b1;
             end
+            page_stop <= 1'b1;
             state <= I_IDLE;
           end
         end

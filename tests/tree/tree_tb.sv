@@ -608,6 +608,10 @@ module tree_tb;
     return NODE_REGION + 28'(line >> 3);
   endfunction
 
+  function automatic logic [27:0] data_node_addr(input int level, input int unsigned line);
+    return NODE_REGION + data_node_base(level) + 28'(line >> (3 + 3 * level));
+  endfunction
+
   // Push a leaf out of the cache through its set and write it back.
   task automatic evict_leaf(input int unsigned line);
     for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
@@ -768,6 +772,59 @@ module tree_tb;
     dram[leaf_addr(line)] = saved;
     ver(1'b1, line);
     wait_idle(100000);
+
+    // A tampered node above the leaves fails every line under it, and nothing is fetched again once
+    // those lines are answered. The write 2^19 lines away evicts the whole path up to level 4.
+    for (int k = 0; k < 3; k++) begin
+      int level;
+      level = (k == 2) ? 4 : k + 1;
+      line = 32'h60_0000 + 32'(k) * 32'h1000;
+      ver(1'b1, line);
+      wait_idle(100000);
+      ver(1'b1, line + 32'h8_0000);
+      wait_idle(100000);
+      if (!dram.exists(data_node_addr(level, line))) begin
+        $display("ERROR: level %0d node of line %h was not written back", level, line);
+        errors++;
+      end else begin
+        errors_before = mac_errors_seen;
+        saved = dram[data_node_addr(level, line)];
+        dram[data_node_addr(level, line)] = saved ^ (576'd1 << 200);
+        for (int i = 0; i < 8; i++) begin
+          ver(1'b0, (line & ~((32'd8 << (3 * level)) - 1)) + 32'(i) * (32'd1 << (3 * level)) + 32'(i), 1'b1);
+        end
+        wait_idle(200000);
+        $display("tampered level %0d node: %0d err_node_mac pulses for 8 reads", level, mac_errors_seen - errors_before);
+        if (mac_errors_seen - errors_before < 8) begin
+          $display("ERROR: tampered level %0d node gave %0d err_node_mac pulses", level, mac_errors_seen - errors_before);
+          errors++;
+        end
+        dram[data_node_addr(level, line)] = saved;
+        ver(1'b0, line);
+        wait_idle(100000);
+      end
+    end
+
+    // The same for a leaf parent inside an ascending run of reads, which the read-ahead reaches first.
+    for (int i = 0; i < 512; i++) ver(1'b1, 32'h68_0000 + i);
+    wait_idle(1000000);
+    for (int i = 0; i < 512; i++) ver(1'b1, 32'h70_0000 + i);
+    wait_idle(1000000);
+    line = 32'h68_0000 + 32'd256;
+    if (!dram.exists(data_node_addr(1, line))) begin
+      $display("ERROR: leaf parent of line %h was not written back", line);
+      errors++;
+    end else begin
+      errors_before = mac_errors_seen;
+      saved = dram[data_node_addr(1, line)];
+      dram[data_node_addr(1, line)] = saved ^ (576'd1 << 5);
+      for (int i = 0; i < 512; i++) ver(1'b0, 32'h68_0000 + i, (i / 64) == 4);
+      wait_idle(1000000);
+      $display("tampered leaf parent in a run: %0d err_node_mac pulses for 64 reads", mac_errors_seen - errors_before);
+      dram[data_node_addr(1, line)] = saved;
+      ver(1'b0, line);
+      wait_idle(100000);
+    end
 
     // a tampered bitmap line fails its fill, and a stale one is refused too
     bm(1'b1, 32'h777, 64'h1234);
