@@ -636,6 +636,7 @@ module mee_top (
     .tree_mem_rsp_tag(tree_mem_rsp_tag),
     .tree_mem_rsp_data(tree_mem_rsp_data),
     .tree_mem_rsp_meta(tree_mem_rsp_meta),
+    .dram_rsp_ready(dram_rsp_ready),
     .bist_en({8{top_bist_en}}),
     .bist_we({8{top_bist_we}}),
     .bist_addr({8{top_bist_addr}}),

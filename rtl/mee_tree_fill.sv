@@ -11,6 +11,7 @@ module mee_tree_fill #(
   input  logic              test_mode,
   input  logic              enable,
   input  logic              hold,              // take no new node, the walk or a bitmap operation waits
+  input  logic              read_open,         // a DRAM read may be sent, dram_rsp_ready stays high
   output logic              idle,
   output logic              err_node_mac,
 
@@ -518,7 +519,7 @@ module mee_tree_fill #(
 
   assign install_valid = install_q;
 
-  assign mem_valid = mem_q;
+  assign mem_valid = mem_q && (mem_write || read_open);
   assign mem_free = !mem_q || mem_ready;
   // The pad and the hash of a write-back run side by side and meet here. The entry at the head
   // stays put until its write is accepted, so the data goes out from the entry itself.
@@ -1237,13 +1238,26 @@ module mee_tree_fill #(
           mem_addr <= mee_pkg::node_addr(wb_level[wb_head], wb_index[wb_head]);
           mem_from_wb <= 1'b1;
           wb_head_sent <= 1'b1;
-        end else if (slot_read_any) begin
+        end else if (slot_read_any && read_open) begin
           mem_q <= 1'b1;
           mem_write <= 1'b0;
           mem_addr <= mee_pkg::node_addr(slot_level[slot_read_index], slot_index[slot_read_index]);
           mem_tag <= {KIND_FETCH, 4'(slot_read_index)};
           mem_from_wb <= 1'b0;
           slot_state[slot_read_index] <= SLOT_WAIT;
+        end
+      end
+
+      // Reads without their response go again once reads are open, because the partner drops every
+      // response that is due when dram_rsp_ready falls. A read still in the port is taken back.
+      if (!read_open) begin
+        if (mem_q && !mem_write) begin
+          mem_q <= 1'b0;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_state[s] == SLOT_WAIT) begin
+            slot_state[s] <= SLOT_READ;
+          end
         end
       end
 

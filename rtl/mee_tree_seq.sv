@@ -48,6 +48,7 @@ module mee_tree_seq (
   input  logic [5:0]       tree_mem_rsp_tag,
   input  logic [511:0]     tree_mem_rsp_data,
   input  logic [63:0]      tree_mem_rsp_meta,
+  input  logic             dram_rsp_ready,      // the engine's own level on the DRAM response port
 
   // memory BIST of the node cache macros
   input  logic [7:0]       bist_en,
@@ -215,6 +216,8 @@ module mee_tree_seq (
   logic enable;
   logic clear;
   logic sweep_busy;
+  logic rsp_open;
+  logic read_open;
 
   // NODE CACHE PORTS
   logic [1:0]        bank_ce;
@@ -426,6 +429,20 @@ module mee_tree_seq (
 
   assign wipe_busy = sweep_busy || wipe || clear;
 
+  // DRAM READS
+  // A read goes out only while dram_rsp_ready is high and stays high in the next cycle, when the
+  // partner takes it. The level follows the enable a cycle later, so the enable itself closes reads
+  // in the cycle that it falls, and the registered level opens them a cycle after it rises.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      rsp_open <= 1'b0;
+    end else begin
+      rsp_open <= dram_rsp_ready;
+    end
+  end
+
+  assign read_open = cfg_enable && rsp_open;
+
   // NODE CACHE
   mee_node_cache u_cache (
     .clk(clk),
@@ -517,6 +534,7 @@ module mee_tree_seq (
     .test_mode(test_mode),
     .enable(enable),
     .hold(fill_hold),
+    .read_open(read_open),
     .idle(fill_idle),
     .err_node_mac(fill_err),
     .seen_valid(seen_valid),
@@ -906,7 +924,7 @@ module mee_tree_seq (
   end
 
   // DRAM REQUESTS
-  assign tree_mem_req_valid = mem_valid || fill_mem_valid;
+  assign tree_mem_req_valid = (mem_valid && (mem_write || read_open)) || fill_mem_valid;
   assign tree_mem_req_write = mem_valid ? mem_write : fill_mem_write;
   assign tree_mem_req_addr = mem_valid ? mem_addr : fill_mem_addr;
   assign tree_mem_req_tag = mem_valid ? mem_tag : fill_mem_tag;
@@ -1291,12 +1309,16 @@ module mee_tree_seq (
           end
         end
 
-        // The pad was started with the read, so only the hash is left once the line is in.
+        // The pad was started with the read, so only the hash is left once the line is in. A read
+        // whose response the partner dropped goes again under a new tag once reads are open.
         INS_MEM_WAIT: begin
           if (!mem_valid && mem_rsp_match) begin
             line <= tree_mem_rsp_data;
             mac_line_valid <= 1'b1;
             state <= INS_MAC_WAIT;
+          end else if (!mem_valid && !read_open) begin
+            mem_valid <= 1'b1;
+            mem_tag <= {2'b10, mem_tag[3:0] + 4'd1};
           end
         end
 
@@ -1399,6 +1421,9 @@ module mee_tree_seq (
             line <= tree_mem_rsp_data;
             mac_line_valid <= 1'b1;
             state <= BM_MAC_WAIT;
+          end else if (!mem_valid && !read_open) begin
+            mem_valid <= 1'b1;
+            mem_tag <= {2'b10, mem_tag[3:0] + 4'd1};
           end
         end
 

@@ -22,6 +22,7 @@ module tree_tb;
   logic         wipe;
   logic         wipe_busy;
   logic         err_node_mac;
+  logic         dram_rsp_ready = 1'b0;
 
   logic         ver_req_valid;
   logic         ver_req_ready;
@@ -99,6 +100,7 @@ module tree_tb;
     .tree_mem_rsp_tag(mem_rsp_tag),
     .tree_mem_rsp_data(mem_rsp_data),
     .tree_mem_rsp_meta(mem_rsp_meta),
+    .dram_rsp_ready(dram_rsp_ready),
     .bist_en(8'b0),
     .bist_we(8'b0),
     .bist_addr('0),
@@ -250,6 +252,8 @@ module tree_tb;
   int unsigned write_count [logic [27:0]];             // DRAM line -> write-backs by the tree
   int unsigned dram_reads = 0;
   int unsigned dram_writes = 0;
+  int unsigned dram_requests = 0;
+  int unsigned responses_dropped = 0;
   int unsigned mac_errors_seen = 0;
 
   function automatic longint unsigned ref_version(input int unsigned line);
@@ -273,6 +277,9 @@ module tree_tb;
 
   // DRAM MODEL
   // Reads return in random order after 20 to 140 cycles; a write is visible to every later read.
+  // The engine's dram_rsp_ready follows the enable a cycle later, as in the merge, and the partner
+  // drops every response still due when it falls. A read that the partner would take while it is
+  // low is an error.
   logic [575:0] dram [logic [27:0]];
   typedef struct {
     longint unsigned due;
@@ -290,9 +297,17 @@ module tree_tb;
     int unsigned index;
     logic [63:0] mac;
     int ready_list [$];
+    logic rsp_ready_next;
 
+    rsp_ready_next = rst_n && cfg_enable && !wipe_busy;
+    dram_rsp_ready <= rsp_ready_next;
     if (mem_req_valid && mem_req_ready) begin
+      dram_requests++;
       decode(mem_req_addr, kind, level, index);
+      if (!mem_req_write && !rsp_ready_next) begin
+        $display("ERROR %0d: tree read of %h sent while dram_rsp_ready is low", cycle, mem_req_addr);
+        errors++;
+      end
       if (kind < 0) begin
         $display("ERROR %0d: tree access outside the metadata map at %h", cycle, mem_req_addr);
         errors++;
@@ -356,13 +371,17 @@ module tree_tb;
       end
     end
     mem_req_ready <= ($urandom_range(99) < mem_ready_percent);
+    if (dram_rsp_ready && !rsp_ready_next) begin
+      responses_dropped += pending.size();
+      pending.delete();
+    end
 
     mem_rsp_valid <= 1'b0;
     ready_list.delete();
     for (int i = 0; i < pending.size(); i++) begin
       if (pending[i].due <= cycle) ready_list.push_back(i);
     end
-    if (ready_list.size() > 0) begin
+    if ((ready_list.size() > 0) && rsp_ready_next) begin
       int pick;
       pick = ready_list[$urandom_range(ready_list.size() - 1)];
       mem_rsp_valid <= 1'b1;
@@ -615,6 +634,35 @@ module tree_tb;
   // Push a leaf out of the cache through its set and write it back.
   task automatic evict_leaf(input int unsigned line);
     for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
+  endtask
+
+  // Clear the enable for a while and set it again.
+  task automatic enable_off(input int unsigned off_cycles);
+    @(negedge clk);
+    cfg_enable = 1'b0;
+    repeat (off_cycles) @(negedge clk);
+    cfg_enable = 1'b1;
+  endtask
+
+  // Reads waiting for DRAM: 0 a fill engine fetch, 1 a walk's node fetch, 2 a walk's bitmap line.
+  logic [2:0] read_waiting;
+
+  always_comb begin
+    read_waiting[0] = 1'b0;
+    for (int slot = 0; slot < 12; slot++) begin
+      if (dut.u_fill.slot_state[slot] == 3'd2) read_waiting[0] = 1'b1;
+    end
+    read_waiting[1] = (dut.state == 6'd19) && !dut.mem_valid;
+    read_waiting[2] = (dut.state == 6'd29) && !dut.mem_valid;
+  end
+
+  task automatic wait_read(input int kind, input int limit);
+    longint unsigned start = cycle;
+    while (!read_waiting[kind] && (cycle - start < limit)) @(negedge clk);
+    if (!read_waiting[kind]) begin
+      $display("ERROR %0d: no read of kind %0d in flight within %0d cycles", cycle, kind, limit);
+      errors++;
+    end
   endtask
 
   task automatic restart(input logic [31:0] nonce);
@@ -964,6 +1012,35 @@ module tree_tb;
     ver_spacing = 1;
     min_latency = 20;
     max_latency = 140;
+
+    // ENABLE CLEARED AND SET AGAIN
+    // Reads in flight when the enable falls lose their responses and go again once it is back: the
+    // fill engine's fetches ahead of a run of reads, a walk's node fetch and a bitmap line read.
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 128; i++) ver(1'b0, 32'h20_0000 + 32'(round) * 1024 + i);
+      wait_read(0, 20000);
+      repeat ($urandom_range(20)) @(negedge clk);
+      enable_off($urandom_range(200));
+      wait_idle(1000000);
+    end
+    line = 32'h63_0000;
+    ver(1'b1, line);
+    wait_idle(100000);
+    ver(1'b1, line + 32'h8_0000);
+    wait_idle(100000);
+    ver(1'b0, line);
+    wait_read(1, 20000);
+    enable_off(100);
+    wait_idle(100000);
+    bm(1'b1, 32'h3333, 64'h1357);
+    wait_idle(100000);
+    bm(1'b1, 32'h3333, 64'h2468);
+    wait_read(2, 20000);
+    enable_off(0);
+    wait_idle(100000);
+    bm(1'b0, 32'h3333, '0);
+    wait_idle(100000);
+    $display("enable cleared with reads in flight: %0d responses dropped by the partner", responses_dropped);
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
     restart(32'h9abc_def0);
