@@ -63,8 +63,9 @@ After every ``rst_n`` and after every BIST run:
 The protected memory then reads as zeros. A rekey at run time is step 3 for one key ID. Lines
 written non-zero under the old key read back as INTEGRITY afterwards and must be rewritten.
 
-To run BIST: stop fabric traffic, clear ``ENABLE``, start BIST by ``CTRL.BIST_START`` or the TAP,
-poll ``BIST_BUSY`` and read the results, then run the sequence above.
+To run BIST: stop fabric traffic, clear ``ENABLE``, wait for ``STATUS.ENABLED`` to be 0, start BIST
+by ``CTRL.BIST_START`` or the TAP, poll ``BIST_BUSY`` and read the results, then run the sequence
+above.
 
 TAP chaining
 ------------
@@ -91,8 +92,10 @@ Memory BIST
 -----------
 
 One March C- engine per level runs all 34 macros at ``clk`` speed. It is started by the ring or
-the TAP and refused while ``ENABLE`` is 1. Results are in ``BIST_RESULT0`` and ``BIST_RESULT1``
-and in the TAP's ``MBIST_STATUS``. Every run ends with a wipe that works like ``rst_n``.
+the TAP and refused while ``STATUS.ENABLED`` is 1. That bit stays 1 after ``ENABLE`` is cleared
+until the tree has sent its queued write-backs, so no DRAM request is made during a run. Results
+are in ``BIST_RESULT0`` and ``BIST_RESULT1`` and in the TAP's ``MBIST_STATUS``. Every run ends with
+a wipe that works like ``rst_n``.
 
 Hand-off views
 --------------

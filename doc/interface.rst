@@ -322,7 +322,9 @@ Firmware obligations
   before the next ``KEY_CMD``; a command that finds the table busy is dropped.
 - Clear ``ENABLE`` only with no fabric request outstanding. Clearing it lowers the ``ready``
   levels and the engine takes no DRAM response after that.
-- Start BIST only with ``ENABLE`` clear. A BIST run ends the protected memory's contents.
+- To start BIST, clear ``ENABLE`` and wait for ``STATUS.ENABLED`` to read 0, which it does once the
+  tree has sent its queued write-backs. A start before that is refused. A BIST run ends the
+  protected memory's contents.
 - After a ``ring_rst_n``, a command without a response is sent again. A register write in flight
   across the reset may or may not have taken effect.
 
@@ -347,11 +349,12 @@ Registers
      - ``CTRL``
      - RW
      - [0] ``ENABLE``, a write of 1 is ignored unless ``LOADED`` and no wipe or BIST is busy.
-       [1] ``BIST_START``, write 1 to start, self-clearing, refused while ``ENABLE``
+       [1] ``BIST_START``, write 1 to start, self-clearing, refused while ``STATUS.ENABLED`` is 1
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] ``ENABLED``, [1] ``WIPE_BUSY``, [2] ``BIST_BUSY``, [3] ``BIST_DONE``, [4] ``BIST_FAIL``,
+     - [0] ``ENABLED``, which stays 1 after ``ENABLE`` is cleared until the tree has finished the
+       work in hand, [1] ``WIPE_BUSY``, [2] ``BIST_BUSY``, [3] ``BIST_DONE``, [4] ``BIST_FAIL``,
        [5] ``BIST_REFUSED`` (sticky until the next ``CTRL`` write), [6] ``LOADED`` (H, tree key
        and nonce written since the last wipe)
    * - 0x04, 0x05
@@ -443,7 +446,7 @@ IEEE 1149.1 controller without boundary scan. The IR is 4 bits.
      - 32 bits, 0x1BE3_3001. Selected after a TAP reset.
    * - ``MBIST_CTRL``
      - 1000
-     - 1 bit. Update-DR with 1 starts BIST, refused while ``ENABLE`` is set.
+     - 1 bit. Update-DR with 1 starts BIST, refused while ``STATUS.ENABLED`` is 1.
    * - ``MBIST_STATUS``
      - 1001
      - 38 bits captured as {refused, fail, done, busy, result[33:0]}, result =

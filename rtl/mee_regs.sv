@@ -21,6 +21,7 @@ module mee_regs (
   input  logic key_busy,
   output logic wipe,
   input  logic wipe_busy,
+  input  logic tree_busy,                   // the tree still works after the enable fell
   output logic bist_start,
   input  logic bist_busy,
   input  logic bist_done,
@@ -96,8 +97,10 @@ module mee_regs (
     end
   end
 
+  // A start is refused until the tree has finished what it had in hand when the enable fell, so
+  // March C- never shares the node cache with it. Firmware sees that time as ENABLED.
   assign start_request = (ctrl_write && acc_wdata[1]) || tap_bist_start;
-  assign start_refused = enable_next || bist_running || wipe_active;
+  assign start_refused = enable_next || tree_busy || bist_running || wipe_active;
 
   // Secrets stay static while the engine is enabled.
   assign secret_write = write_access && !cfg_enable;
@@ -225,7 +228,8 @@ module mee_regs (
   end
 
   // READ DATA
-  assign status = {25'b0, loaded, bist_refused, |bist_result, bist_done, bist_running, wipe_active, cfg_enable};
+  assign status = {25'b0, loaded, bist_refused, |bist_result, bist_done, bist_running, wipe_active,
+                   cfg_enable || tree_busy};
 
   always_comb begin
     case (acc_addr)

@@ -101,6 +101,7 @@ module mee_top (
   logic [127:0] key_wr_key;
   logic key_busy;
   logic wipe_busy;
+  logic tree_busy;
   logic bist_start;
   logic bist_busy;
   logic bist_done;
@@ -162,6 +163,7 @@ module mee_top (
     .key_busy(key_busy),
     .wipe(wipe),
     .wipe_busy(wipe_busy),
+    .tree_busy(tree_busy),
     .bist_start(bist_start),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
@@ -605,6 +607,7 @@ module mee_top (
     .cfg_boot_nonce(cfg_boot_nonce),
     .wipe(wipe),
     .wipe_busy(tree_wipe_busy),
+    .busy(tree_busy),
     .err_node_mac(err_node_mac),
     .ver_req_valid(ver_req_valid),
     .ver_req_ready(ver_req_ready),

@@ -13,6 +13,7 @@ module mee_tree_fill #(
   input  logic              hold,              // take no new node, the walk or a bitmap operation waits
   input  logic              read_open,         // a DRAM read may be sent, dram_rsp_ready stays high
   output logic              idle,
+  output logic              quiet,             // idle but for reads held until read_open
   output logic              err_node_mac,
 
   // version stream and misses
@@ -271,6 +272,7 @@ module mee_tree_fill #(
   logic [2:0]               fail_level;
   logic [23:0]              fail_index;
   logic                     busy_any;
+  logic                     active_any;              // a slot past its read
   logic                     same_node;
   logic                     same_set;
   logic                     parent_flight;
@@ -370,6 +372,7 @@ module mee_tree_fill #(
     slot_failed_any = 1'b0;
     slot_failed_index = '0;
     busy_any = 1'b0;
+    active_any = 1'b0;
     same_node = 1'b0;
     same_set = 1'b0;
     parent_flight = 1'b0;
@@ -379,6 +382,9 @@ module mee_tree_fill #(
         slot_free_index = SLOT_W'(s);
       end else begin
         busy_any = 1'b1;
+        if (slot_state[s] != SLOT_READ) begin
+          active_any = 1'b1;
+        end
         if ((slot_level[s] == cand_level) && (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0)) begin
           same_set = 1'b1;
           if (slot_index[s] == cand_index) begin
@@ -541,6 +547,15 @@ module mee_tree_fill #(
              && !mem_q
              && !pad_q
              && !hash_q;
+
+  assign quiet = (state == I_IDLE)
+              && !active_any
+              && (wb_valid == '0)
+              && !main_q
+              && !install_q
+              && !mem_q
+              && !pad_q
+              && !hash_q;
 
   // ROW READ DATA
   // Every read lands in the sequencer's row register a cycle after its grant. The candidate's own

@@ -11,6 +11,7 @@ module mee_tree_seq (
   input  logic [31:0]      cfg_boot_nonce,
   input  logic             wipe,
   output logic             wipe_busy,
+  output logic             busy,                // work left while the enable is off, or enabled
   output logic             err_node_mac,
 
   // version service
@@ -218,6 +219,8 @@ module mee_tree_seq (
   logic sweep_busy;
   logic rsp_open;
   logic read_open;
+  logic fill_quiet;
+  logic walk_quiet;
 
   // NODE CACHE PORTS
   logic [1:0]        bank_ce;
@@ -443,6 +446,22 @@ module mee_tree_seq (
 
   assign read_open = cfg_enable && rsp_open;
 
+  // ENGINE BUSY
+  // Once the enable is off, nothing starts, so the tree is done when the walk and the fill engine
+  // have no work left but reads held for the next enable.
+  assign walk_quiet = !access_valid
+                   && !bm_rsp_valid
+                   && ((state == IDLE)
+                       || (((state == INS_MEM_WAIT) || (state == BM_MEM_WAIT)) && mem_valid && !read_open));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= cfg_enable || !(fill_quiet && walk_quiet);
+    end
+  end
+
   // NODE CACHE
   mee_node_cache u_cache (
     .clk(clk),
@@ -536,6 +555,7 @@ module mee_tree_seq (
     .hold(fill_hold),
     .read_open(read_open),
     .idle(fill_idle),
+    .quiet(fill_quiet),
     .err_node_mac(fill_err),
     .seen_valid(seen_valid),
     .seen_leaf(seen_leaf),

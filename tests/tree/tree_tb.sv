@@ -21,6 +21,7 @@ module tree_tb;
   logic [31:0]  cfg_boot_nonce;
   logic         wipe;
   logic         wipe_busy;
+  logic         tree_busy;
   logic         err_node_mac;
   logic         dram_rsp_ready = 1'b0;
 
@@ -69,6 +70,7 @@ module tree_tb;
     .cfg_boot_nonce(cfg_boot_nonce),
     .wipe(wipe),
     .wipe_busy(wipe_busy),
+    .busy(tree_busy),
     .err_node_mac(err_node_mac),
     .ver_req_valid(ver_req_valid),
     .ver_req_ready(ver_req_ready),
@@ -636,16 +638,35 @@ module tree_tb;
     for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
   endtask
 
-  // Clear the enable for a while and set it again.
+  // Clear the enable, wait for the tree to finish what it has in hand, check that it then sends
+  // nothing, and set the enable again.
+  longint unsigned drain_longest = 0;
+
   task automatic enable_off(input int unsigned off_cycles);
+    longint unsigned start;
+    int unsigned requests;
     @(negedge clk);
     cfg_enable = 1'b0;
+    start = cycle;
+    @(negedge clk);
+    while (tree_busy && (cycle - start < 200000)) @(negedge clk);
+    if (tree_busy) begin
+      $display("ERROR %0d: the tree still works %0d cycles after the enable fell", cycle, cycle - start);
+      errors++;
+    end
+    if (cycle - start > drain_longest) drain_longest = cycle - start;
+    requests = dram_requests;
     repeat (off_cycles) @(negedge clk);
+    if (dram_requests != requests) begin
+      $display("ERROR %0d: %0d DRAM requests after the tree reported its work done", cycle, dram_requests - requests);
+      errors++;
+    end
     cfg_enable = 1'b1;
   endtask
 
-  // Reads waiting for DRAM: 0 a fill engine fetch, 1 a walk's node fetch, 2 a walk's bitmap line.
-  logic [2:0] read_waiting;
+  // Reads waiting for DRAM: 0 a fill engine fetch, 1 a walk's node fetch, 2 a walk's bitmap line,
+  // and 3 a walk that starts the MAC of a node it evicts.
+  logic [3:0] read_waiting;
 
   always_comb begin
     read_waiting[0] = 1'b0;
@@ -654,6 +675,7 @@ module tree_tb;
     end
     read_waiting[1] = (dut.state == 6'd19) && !dut.mem_valid;
     read_waiting[2] = (dut.state == 6'd29) && !dut.mem_valid;
+    read_waiting[3] = (dut.state == 6'd13);
   end
 
   task automatic wait_read(input int kind, input int limit);
@@ -1023,6 +1045,15 @@ module tree_tb;
       enable_off($urandom_range(200));
       wait_idle(1000000);
     end
+    // A write stream evicts a dirty leaf for every leaf that the read-ahead installs. The enable
+    // falls at the last answer, as before BIST, while write-backs and fetches are still under way.
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 512; i++) ver(1'b1, 32'h24_0000 + 32'(round) * 2048 + i);
+      while ((ver_queue.size() != 0) || (ver_expect.size() != 0)) @(negedge clk);
+      repeat ($urandom_range(4)) @(negedge clk);
+      enable_off(300);
+      wait_idle(1000000);
+    end
     line = 32'h63_0000;
     ver(1'b1, line);
     wait_idle(100000);
@@ -1040,7 +1071,19 @@ module tree_tb;
     wait_idle(100000);
     bm(1'b0, 32'h3333, '0);
     wait_idle(100000);
-    $display("enable cleared with reads in flight: %0d responses dropped by the partner", responses_dropped);
+    // A bitmap write whose walk evicts a dirty bitmap tree leaf finishes with its DRAM writes
+    // before the tree reports its work done.
+    bm(1'b1, 32'h5000, 64'h1111);
+    wait_idle(100000);
+    bm(1'b1, 32'h5800, 64'h2222);
+    wait_read(3, 20000);
+    enable_off(300);
+    wait_idle(100000);
+    bm(1'b0, 32'h5000, '0);
+    bm(1'b0, 32'h5800, '0);
+    wait_idle(100000);
+    $display("enable cleared with reads in flight: %0d responses dropped by the partner, busy for at most %0d cycles",
+             responses_dropped, drain_longest);
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
     restart(32'h9abc_def0);
