@@ -11,7 +11,9 @@ module mee_tree_fill #(
   input  logic              test_mode,
   input  logic              enable,
   input  logic              hold,              // take no new node, the walk or a bitmap operation waits
+  input  logic              read_open,         // a DRAM read may be sent, dram_rsp_ready stays high
   output logic              idle,
+  output logic              quiet,             // idle but for reads held until read_open
   output logic              err_node_mac,
 
   // version stream and misses
@@ -136,6 +138,16 @@ module mee_tree_fill #(
     endcase
   endfunction
 
+  // The leaf lies under the node, or is the node itself.
+  function automatic logic leaf_under(input logic [2:0] level, input logic [23:0] index, input logic [23:0] leaf);
+    case (level)
+      3'd0: leaf_under = (leaf == index);
+      3'd1: leaf_under = (leaf[23:3] == index[20:0]) && (index[23:21] == 3'd0);
+      3'd2: leaf_under = (leaf[23:6] == index[17:0]) && (index[23:18] == 6'd0);
+      default: leaf_under = (leaf[23:9] == index[14:0]) && (index[23:15] == 9'd0);
+    endcase
+  endfunction
+
   function automatic logic row_holds(input logic [469:0] value, input logic [2:0] level, input logic [23:0] index);
     row_holds = value[ROW_VALID] && (value[ROW_TAG +: 16] == node_tag(level, index));
   endfunction
@@ -257,7 +269,10 @@ module mee_tree_fill #(
   logic                     slot_failed_any;
   logic [SLOT_W-1:0]        slot_failed_index;
   logic [SLOT_W-1:0]        fail_slot;
+  logic [2:0]               fail_level;
+  logic [23:0]              fail_index;
   logic                     busy_any;
+  logic                     active_any;              // a slot past its read
   logic                     same_node;
   logic                     same_set;
   logic                     parent_flight;
@@ -357,6 +372,7 @@ module mee_tree_fill #(
     slot_failed_any = 1'b0;
     slot_failed_index = '0;
     busy_any = 1'b0;
+    active_any = 1'b0;
     same_node = 1'b0;
     same_set = 1'b0;
     parent_flight = 1'b0;
@@ -366,6 +382,9 @@ module mee_tree_fill #(
         slot_free_index = SLOT_W'(s);
       end else begin
         busy_any = 1'b1;
+        if (slot_state[s] != SLOT_READ) begin
+          active_any = 1'b1;
+        end
         if ((slot_level[s] == cand_level) && (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0)) begin
           same_set = 1'b1;
           if (slot_index[s] == cand_index) begin
@@ -506,7 +525,7 @@ module mee_tree_fill #(
 
   assign install_valid = install_q;
 
-  assign mem_valid = mem_q;
+  assign mem_valid = mem_q && (mem_write || read_open);
   assign mem_free = !mem_q || mem_ready;
   // The pad and the hash of a write-back run side by side and meet here. The entry at the head
   // stays put until its write is accepted, so the data goes out from the entry itself.
@@ -528,6 +547,15 @@ module mee_tree_fill #(
              && !mem_q
              && !pad_q
              && !hash_q;
+
+  assign quiet = (state == I_IDLE)
+              && !active_any
+              && (wb_valid == '0)
+              && !main_q
+              && !install_q
+              && !mem_q
+              && !pad_q
+              && !hash_q;
 
   // ROW READ DATA
   // Every read lands in the sequencer's row register a cycle after its grant. The candidate's own
@@ -781,6 +809,8 @@ module mee_tree_fill #(
       p_have <= 1'b0;
       v_have <= 1'b0;
       fail_slot <= '0;
+      fail_level <= '0;
+      fail_index <= '0;
       miss_done <= 1'b0;
       miss_error <= 1'b0;
       walk_request <= 1'b0;
@@ -823,6 +853,8 @@ module mee_tree_fill #(
         I_IDLE: begin
           if (slot_failed_any) begin
             fail_slot <= slot_failed_index;
+            fail_level <= slot_level[slot_failed_index];
+            fail_index <= slot_index[slot_failed_index];
             cand_level <= slot_level[slot_failed_index] + 3'd1;
             cand_index <= slot_index[slot_failed_index] >> 3;
             state <= I_FAIL_READ;
@@ -1093,12 +1125,15 @@ module mee_tree_fill #(
           end
         end
 
+        // A parent fetched for the miss fails it as well, or the miss would raise the same fetch
+        // again. The page frontier stops until the run reaches its next page, for the same reason.
         I_FAIL_WRITE: begin
           if (fail_free) begin
             err_node_mac <= 1'b1;
-            if ((slot_level[fail_slot] == 3'd0) && miss_valid && (miss_leaf == slot_index[fail_slot])) begin
+            if (miss_valid && leaf_under(fail_level, fail_index, miss_leaf)) begin
               miss_error <= 1'b1;
             end
+            page_stop <= 1'b1;
             state <= I_IDLE;
           end
         end
@@ -1218,13 +1253,26 @@ module mee_tree_fill #(
           mem_addr <= mee_pkg::node_addr(wb_level[wb_head], wb_index[wb_head]);
           mem_from_wb <= 1'b1;
           wb_head_sent <= 1'b1;
-        end else if (slot_read_any) begin
+        end else if (slot_read_any && read_open) begin
           mem_q <= 1'b1;
           mem_write <= 1'b0;
           mem_addr <= mee_pkg::node_addr(slot_level[slot_read_index], slot_index[slot_read_index]);
           mem_tag <= {KIND_FETCH, 4'(slot_read_index)};
           mem_from_wb <= 1'b0;
           slot_state[slot_read_index] <= SLOT_WAIT;
+        end
+      end
+
+      // Reads without their response go again once reads are open, because the partner drops every
+      // response that is due when dram_rsp_ready falls. A read still in the port is taken back.
+      if (!read_open) begin
+        if (mem_q && !mem_write) begin
+          mem_q <= 1'b0;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_state[s] == SLOT_WAIT) begin
+            slot_state[s] <= SLOT_READ;
+          end
         end
       end
 

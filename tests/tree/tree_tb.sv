@@ -21,7 +21,9 @@ module tree_tb;
   logic [31:0]  cfg_boot_nonce;
   logic         wipe;
   logic         wipe_busy;
+  logic         tree_busy;
   logic         err_node_mac;
+  logic         dram_rsp_ready = 1'b0;
 
   logic         ver_req_valid;
   logic         ver_req_ready;
@@ -68,6 +70,7 @@ module tree_tb;
     .cfg_boot_nonce(cfg_boot_nonce),
     .wipe(wipe),
     .wipe_busy(wipe_busy),
+    .busy(tree_busy),
     .err_node_mac(err_node_mac),
     .ver_req_valid(ver_req_valid),
     .ver_req_ready(ver_req_ready),
@@ -99,6 +102,7 @@ module tree_tb;
     .tree_mem_rsp_tag(mem_rsp_tag),
     .tree_mem_rsp_data(mem_rsp_data),
     .tree_mem_rsp_meta(mem_rsp_meta),
+    .dram_rsp_ready(dram_rsp_ready),
     .bist_en(8'b0),
     .bist_we(8'b0),
     .bist_addr('0),
@@ -250,6 +254,8 @@ module tree_tb;
   int unsigned write_count [logic [27:0]];             // DRAM line -> write-backs by the tree
   int unsigned dram_reads = 0;
   int unsigned dram_writes = 0;
+  int unsigned dram_requests = 0;
+  int unsigned responses_dropped = 0;
   int unsigned mac_errors_seen = 0;
 
   function automatic longint unsigned ref_version(input int unsigned line);
@@ -273,6 +279,9 @@ module tree_tb;
 
   // DRAM MODEL
   // Reads return in random order after 20 to 140 cycles; a write is visible to every later read.
+  // The engine's dram_rsp_ready follows the enable a cycle later, as in the merge, and the partner
+  // drops every response still due when it falls. A read that the partner would take while it is
+  // low is an error.
   logic [575:0] dram [logic [27:0]];
   typedef struct {
     longint unsigned due;
@@ -290,9 +299,17 @@ module tree_tb;
     int unsigned index;
     logic [63:0] mac;
     int ready_list [$];
+    logic rsp_ready_next;
 
+    rsp_ready_next = rst_n && cfg_enable && !wipe_busy;
+    dram_rsp_ready <= rsp_ready_next;
     if (mem_req_valid && mem_req_ready) begin
+      dram_requests++;
       decode(mem_req_addr, kind, level, index);
+      if (!mem_req_write && !rsp_ready_next) begin
+        $display("ERROR %0d: tree read of %h sent while dram_rsp_ready is low", cycle, mem_req_addr);
+        errors++;
+      end
       if (kind < 0) begin
         $display("ERROR %0d: tree access outside the metadata map at %h", cycle, mem_req_addr);
         errors++;
@@ -356,13 +373,17 @@ module tree_tb;
       end
     end
     mem_req_ready <= ($urandom_range(99) < mem_ready_percent);
+    if (dram_rsp_ready && !rsp_ready_next) begin
+      responses_dropped += pending.size();
+      pending.delete();
+    end
 
     mem_rsp_valid <= 1'b0;
     ready_list.delete();
     for (int i = 0; i < pending.size(); i++) begin
       if (pending[i].due <= cycle) ready_list.push_back(i);
     end
-    if (ready_list.size() > 0) begin
+    if ((ready_list.size() > 0) && rsp_ready_next) begin
       int pick;
       pick = ready_list[$urandom_range(ready_list.size() - 1)];
       mem_rsp_valid <= 1'b1;
@@ -608,9 +629,62 @@ module tree_tb;
     return NODE_REGION + 28'(line >> 3);
   endfunction
 
+  function automatic logic [27:0] data_node_addr(input int level, input int unsigned line);
+    return NODE_REGION + data_node_base(level) + 28'(line >> (3 + 3 * level));
+  endfunction
+
   // Push a leaf out of the cache through its set and write it back.
   task automatic evict_leaf(input int unsigned line);
     for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
+  endtask
+
+  // Clear the enable, wait for the tree to finish what it has in hand, check that it then sends
+  // nothing, and set the enable again.
+  longint unsigned drain_longest = 0;
+
+  task automatic enable_off(input int unsigned off_cycles);
+    longint unsigned start;
+    int unsigned requests;
+    @(negedge clk);
+    cfg_enable = 1'b0;
+    start = cycle;
+    @(negedge clk);
+    while (tree_busy && (cycle - start < 200000)) @(negedge clk);
+    if (tree_busy) begin
+      $display("ERROR %0d: the tree still works %0d cycles after the enable fell", cycle, cycle - start);
+      errors++;
+    end
+    if (cycle - start > drain_longest) drain_longest = cycle - start;
+    requests = dram_requests;
+    repeat (off_cycles) @(negedge clk);
+    if (dram_requests != requests) begin
+      $display("ERROR %0d: %0d DRAM requests after the tree reported its work done", cycle, dram_requests - requests);
+      errors++;
+    end
+    cfg_enable = 1'b1;
+  endtask
+
+  // Reads waiting for DRAM: 0 a fill engine fetch, 1 a walk's node fetch, 2 a walk's bitmap line,
+  // and 3 a walk that starts the MAC of a node it evicts.
+  logic [3:0] read_waiting;
+
+  always_comb begin
+    read_waiting[0] = 1'b0;
+    for (int slot = 0; slot < 12; slot++) begin
+      if (dut.u_fill.slot_state[slot] == 3'd2) read_waiting[0] = 1'b1;
+    end
+    read_waiting[1] = (dut.state == 6'd19) && !dut.mem_valid;
+    read_waiting[2] = (dut.state == 6'd29) && !dut.mem_valid;
+    read_waiting[3] = (dut.state == 6'd13);
+  end
+
+  task automatic wait_read(input int kind, input int limit);
+    longint unsigned start = cycle;
+    while (!read_waiting[kind] && (cycle - start < limit)) @(negedge clk);
+    if (!read_waiting[kind]) begin
+      $display("ERROR %0d: no read of kind %0d in flight within %0d cycles", cycle, kind, limit);
+      errors++;
+    end
   endtask
 
   task automatic restart(input logic [31:0] nonce);
@@ -769,6 +843,59 @@ module tree_tb;
     ver(1'b1, line);
     wait_idle(100000);
 
+    // A tampered node above the leaves fails every line under it, and nothing is fetched again once
+    // those lines are answered. The write 2^19 lines away evicts the whole path up to level 4.
+    for (int k = 0; k < 3; k++) begin
+      int level;
+      level = (k == 2) ? 4 : k + 1;
+      line = 32'h60_0000 + 32'(k) * 32'h1000;
+      ver(1'b1, line);
+      wait_idle(100000);
+      ver(1'b1, line + 32'h8_0000);
+      wait_idle(100000);
+      if (!dram.exists(data_node_addr(level, line))) begin
+        $display("ERROR: level %0d node of line %h was not written back", level, line);
+        errors++;
+      end else begin
+        errors_before = mac_errors_seen;
+        saved = dram[data_node_addr(level, line)];
+        dram[data_node_addr(level, line)] = saved ^ (576'd1 << 200);
+        for (int i = 0; i < 8; i++) begin
+          ver(1'b0, (line & ~((32'd8 << (3 * level)) - 1)) + 32'(i) * (32'd1 << (3 * level)) + 32'(i), 1'b1);
+        end
+        wait_idle(200000);
+        $display("tampered level %0d node: %0d err_node_mac pulses for 8 reads", level, mac_errors_seen - errors_before);
+        if (mac_errors_seen - errors_before < 8) begin
+          $display("ERROR: tampered level %0d node gave %0d err_node_mac pulses", level, mac_errors_seen - errors_before);
+          errors++;
+        end
+        dram[data_node_addr(level, line)] = saved;
+        ver(1'b0, line);
+        wait_idle(100000);
+      end
+    end
+
+    // The same for a leaf parent inside an ascending run of reads, which the read-ahead reaches first.
+    for (int i = 0; i < 512; i++) ver(1'b1, 32'h68_0000 + i);
+    wait_idle(1000000);
+    for (int i = 0; i < 512; i++) ver(1'b1, 32'h70_0000 + i);
+    wait_idle(1000000);
+    line = 32'h68_0000 + 32'd256;
+    if (!dram.exists(data_node_addr(1, line))) begin
+      $display("ERROR: leaf parent of line %h was not written back", line);
+      errors++;
+    end else begin
+      errors_before = mac_errors_seen;
+      saved = dram[data_node_addr(1, line)];
+      dram[data_node_addr(1, line)] = saved ^ (576'd1 << 5);
+      for (int i = 0; i < 512; i++) ver(1'b0, 32'h68_0000 + i, (i / 64) == 4);
+      wait_idle(1000000);
+      $display("tampered leaf parent in a run: %0d err_node_mac pulses for 64 reads", mac_errors_seen - errors_before);
+      dram[data_node_addr(1, line)] = saved;
+      ver(1'b0, line);
+      wait_idle(100000);
+    end
+
     // a tampered bitmap line fails its fill, and a stale one is refused too
     bm(1'b1, 32'h777, 64'h1234);
     wait_idle(100000);
@@ -907,6 +1034,56 @@ module tree_tb;
     ver_spacing = 1;
     min_latency = 20;
     max_latency = 140;
+
+    // ENABLE CLEARED AND SET AGAIN
+    // Reads in flight when the enable falls lose their responses and go again once it is back: the
+    // fill engine's fetches ahead of a run of reads, a walk's node fetch and a bitmap line read.
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 128; i++) ver(1'b0, 32'h20_0000 + 32'(round) * 1024 + i);
+      wait_read(0, 20000);
+      repeat ($urandom_range(20)) @(negedge clk);
+      enable_off($urandom_range(200));
+      wait_idle(1000000);
+    end
+    // A write stream evicts a dirty leaf for every leaf that the read-ahead installs. The enable
+    // falls at the last answer, as before BIST, while write-backs and fetches are still under way.
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 512; i++) ver(1'b1, 32'h24_0000 + 32'(round) * 2048 + i);
+      while ((ver_queue.size() != 0) || (ver_expect.size() != 0)) @(negedge clk);
+      repeat ($urandom_range(4)) @(negedge clk);
+      enable_off(300);
+      wait_idle(1000000);
+    end
+    line = 32'h63_0000;
+    ver(1'b1, line);
+    wait_idle(100000);
+    ver(1'b1, line + 32'h8_0000);
+    wait_idle(100000);
+    ver(1'b0, line);
+    wait_read(1, 20000);
+    enable_off(100);
+    wait_idle(100000);
+    bm(1'b1, 32'h3333, 64'h1357);
+    wait_idle(100000);
+    bm(1'b1, 32'h3333, 64'h2468);
+    wait_read(2, 20000);
+    enable_off(0);
+    wait_idle(100000);
+    bm(1'b0, 32'h3333, '0);
+    wait_idle(100000);
+    // A bitmap write whose walk evicts a dirty bitmap tree leaf finishes with its DRAM writes
+    // before the tree reports its work done.
+    bm(1'b1, 32'h5000, 64'h1111);
+    wait_idle(100000);
+    bm(1'b1, 32'h5800, 64'h2222);
+    wait_read(3, 20000);
+    enable_off(300);
+    wait_idle(100000);
+    bm(1'b0, 32'h5000, '0);
+    bm(1'b0, 32'h5800, '0);
+    wait_idle(100000);
+    $display("enable cleared with reads in flight: %0d responses dropped by the partner, busy for at most %0d cycles",
+             responses_dropped, drain_longest);
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
     restart(32'h9abc_def0);
