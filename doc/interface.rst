@@ -183,6 +183,8 @@ The four channels (``fab_req``, ``fab_rsp``, ``dram_req``, ``dram_rsp``) use the
 - A ``valid`` while ``ready`` is low is ignored, and so is its payload.
 - When ``ready`` falls the sender drops its count to zero. Credits pulsed while ``ready`` is low
   are ignored.
+- A receiver holds ``ready`` low from power-up, and the engine keeps its ``fab_rsp`` and
+  ``dram_req`` counts over its own ``rst_n``, because the fabric and the partner keep their entries.
 
 .. list-table::
    :header-rows: 1

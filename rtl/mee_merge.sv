@@ -135,6 +135,9 @@ module mee_merge (
   end
 
   // Fabric ready and credit flops
+  // The fabric keeps its entries through rst_n, so the count and the ready edge have no reset
+  // and follow fab_rsp_ready alone. The fabric holds it low at power-up, which clears the count.
+  // A send in a reset cycle never reaches the pin, so it takes no credit.
   logic fab_ready_q;
   logic fab_ready_last;
   logic fab_credit_q;
@@ -143,15 +146,8 @@ module mee_merge (
 
   always_ff @(posedge clk) begin
     fab_ready_q <= fab_rsp_ready;
+    fab_ready_last <= fab_ready_q;
     fab_credit_q <= fab_rsp_credit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fab_ready_last <= 1'b0;
-    end else begin
-      fab_ready_last <= fab_ready_q;
-    end
   end
 
   mee_link_credit #(
@@ -160,11 +156,11 @@ module mee_merge (
     .SEND_W(1)
   ) u_fab_credit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .load(fab_ready_q && !fab_ready_last),
     .clear(!fab_ready_q),
     .credit(fab_credit_q),
-    .send(fab_send),
+    .send(fab_send && rst_n),
     .count(fab_count));
 
   // Response arbitration
@@ -265,6 +261,7 @@ module mee_merge (
   end
 
   // DRAM ready and credit flops
+  // Kept over rst_n like the fabric's, because the partner keeps its entries.
   logic dram_ready_q;
   logic dram_ready_last;
   logic dram_credit_q;
@@ -273,15 +270,8 @@ module mee_merge (
 
   always_ff @(posedge clk) begin
     dram_ready_q <= dram_req_ready;
+    dram_ready_last <= dram_ready_q;
     dram_credit_q <= dram_req_credit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dram_ready_last <= 1'b0;
-    end else begin
-      dram_ready_last <= dram_ready_q;
-    end
   end
 
   mee_link_credit #(
@@ -290,11 +280,11 @@ module mee_merge (
     .SEND_W(1)
   ) u_dram_credit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .load(dram_ready_q && !dram_ready_last),
     .clear(!dram_ready_q),
     .credit(dram_credit_q),
-    .send(south_send),
+    .send(south_send && rst_n),
     .count(dram_count));
 
   // Source arbitration
