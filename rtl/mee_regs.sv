@@ -26,8 +26,8 @@ module mee_regs (
   input  logic bist_done,
   input  logic [33:0] bist_result,
   output logic bist_refused,
-  input  logic err_line_mac,
-  input  logic err_node_mac,
+  input  logic [3:0] err_line_mac,          // one pulse a slice
+  input  logic [1:0] err_node_mac,          // walk and fill
   input  logic err_stale_rsp);
 
   // ADDRESS MAP
@@ -63,6 +63,10 @@ module mee_regs (
   logic [31:0] err_line_mac_count;
   logic [31:0] err_node_mac_count;
   logic [31:0] err_stale_rsp_count;
+  logic [2:0] line_mac_fails;
+  logic [1:0] node_mac_fails;
+  logic [32:0] line_mac_sum;
+  logic [32:0] node_mac_sum;
   logic bist_running;
   logic bist_busy_q;
   logic bist_end;
@@ -206,18 +210,30 @@ module mee_regs (
   assign key_wr_key = key_data;
 
   // ERROR COUNTERS
+  // The slices, and the walk and fill engines, can fail in the same cycle, so their counters add
+  // the number of pulses. It is registered first to keep the wires from the slices out of the
+  // adder's cycle. Stale responses come from the merge alone, at most one a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_mac_fails <= '0;
+      node_mac_fails <= '0;
+    end else begin
+      line_mac_fails <= 3'(err_line_mac[0]) + 3'(err_line_mac[1]) + 3'(err_line_mac[2]) + 3'(err_line_mac[3]);
+      node_mac_fails <= 2'(err_node_mac[0]) + 2'(err_node_mac[1]);
+    end
+  end
+
+  assign line_mac_sum = {1'b0, err_line_mac_count} + 33'(line_mac_fails);
+  assign node_mac_sum = {1'b0, err_node_mac_count} + 33'(node_mac_fails);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_line_mac_count <= '0;
       err_node_mac_count <= '0;
       err_stale_rsp_count <= '0;
     end else begin
-      if (err_line_mac && err_line_mac_count != '1) begin
-        err_line_mac_count <= err_line_mac_count + 32'd1;
-      end
-      if (err_node_mac && err_node_mac_count != '1) begin
-        err_node_mac_count <= err_node_mac_count + 32'd1;
-      end
+      err_line_mac_count <= line_mac_sum[32] ? '1 : line_mac_sum[31:0];
+      err_node_mac_count <= node_mac_sum[32] ? '1 : node_mac_sum[31:0];
       if (err_stale_rsp && err_stale_rsp_count != '1) begin
         err_stale_rsp_count <= err_stale_rsp_count + 32'd1;
       end

@@ -106,8 +106,8 @@ module mee_top (
   logic bist_done;
   logic [33:0] bist_result;
   logic bist_refused;
-  logic err_line_mac;
-  logic err_node_mac;
+  logic [3:0] err_line_mac;                 // one pulse a slice
+  logic [1:0] err_node_mac;                 // walk and fill
   logic err_stale_rsp;
 
   mee_ring_node u_ring_node (
@@ -222,7 +222,6 @@ module mee_top (
   logic slice_mbist_start;
   logic [3:0] slice_mbist_busy;
   logic [23:0] slice_mbist_fail;
-  logic [3:0] slice_err_line_mac;
 
   // SLICES
   mee_slice u_slice0 (
@@ -284,7 +283,7 @@ module mee_top (
     .mbist_start(slice_mbist_start),
     .mbist_busy(slice_mbist_busy[0]),
     .mbist_fail(slice_mbist_fail[5:0]),
-    .err_line_mac(slice_err_line_mac[0]));
+    .err_line_mac(err_line_mac[0]));
 
   mee_slice u_slice1 (
     .clk(clk),
@@ -345,7 +344,7 @@ module mee_top (
     .mbist_start(slice_mbist_start),
     .mbist_busy(slice_mbist_busy[1]),
     .mbist_fail(slice_mbist_fail[11:6]),
-    .err_line_mac(slice_err_line_mac[1]));
+    .err_line_mac(err_line_mac[1]));
 
   mee_slice u_slice2 (
     .clk(clk),
@@ -406,7 +405,7 @@ module mee_top (
     .mbist_start(slice_mbist_start),
     .mbist_busy(slice_mbist_busy[2]),
     .mbist_fail(slice_mbist_fail[17:12]),
-    .err_line_mac(slice_err_line_mac[2]));
+    .err_line_mac(err_line_mac[2]));
 
   mee_slice u_slice3 (
     .clk(clk),
@@ -467,9 +466,7 @@ module mee_top (
     .mbist_start(slice_mbist_start),
     .mbist_busy(slice_mbist_busy[3]),
     .mbist_fail(slice_mbist_fail[23:18]),
-    .err_line_mac(slice_err_line_mac[3]));
-
-  assign err_line_mac = |slice_err_line_mac;
+    .err_line_mac(err_line_mac[3]));
 
   // REQUEST STEERING
   logic ver_req_valid;

@@ -11,7 +11,7 @@ module mee_tree_seq (
   input  logic [31:0]      cfg_boot_nonce,
   input  logic             wipe,
   output logic             wipe_busy,
-  output logic             err_node_mac,
+  output logic [1:0]       err_node_mac,       // walk and fill failures
 
   // version service
   input  logic             ver_req_valid,
@@ -487,7 +487,7 @@ module mee_tree_seq (
 
   assign miss_done = walk_miss_done || fill_miss_done;
   assign miss_error = walk_miss_error || fill_miss_error;
-  assign err_node_mac = walk_err || fill_err;
+  assign err_node_mac = {walk_err, fill_err};
 
   // FILL ENGINE
   // It serves leaf misses whose parent is cached and runs ahead of ascending runs. The walk below

@@ -42,8 +42,8 @@ module tb_ring;
   logic bist_done = 1'b0;
   logic [33:0] bist_result = '0;
   logic bist_refused;
-  logic err_line_mac = 1'b0;
-  logic err_node_mac = 1'b0;
+  logic [3:0] err_line_mac = '0;
+  logic [1:0] err_node_mac = '0;
   logic err_stale_rsp = 1'b0;
 
   mee_reset_ctrl u_reset_ctrl (
@@ -244,19 +244,36 @@ module tb_ring;
     key_busy = 1'b0;
 
     // error counters
+    // Pulses of several sources in one cycle each count.
     repeat (3) begin
       @(negedge clk);
-      err_line_mac = 1'b1;
+      err_line_mac = 4'b0001;
       @(negedge clk);
-      err_line_mac = 1'b0;
+      err_line_mac = 4'b0000;
     end
     @(negedge clk);
+    err_line_mac = 4'b1111;
+    err_node_mac = 2'b11;
+    @(negedge clk);
+    err_line_mac = 4'b1010;
+    err_node_mac = 2'b10;
+    @(negedge clk);
+    err_line_mac = 4'b0000;
+    err_node_mac = 2'b00;
     err_stale_rsp = 1'b1;
     @(negedge clk);
     err_stale_rsp = 1'b0;
-    ring_read_expect(16'h0018, 32'd3, '1);
-    ring_read_expect(16'h0019, 32'd0, '1);
+    ring_read_expect(16'h0018, 32'd9, '1);
+    ring_read_expect(16'h0019, 32'd3, '1);
     ring_read_expect(16'h001A, 32'd1, '1);
+
+    // saturation, from a count placed just below it
+    @(negedge clk);
+    u_regs.err_line_mac_count = 32'hFFFF_FFFD;
+    err_line_mac = 4'b1111;
+    @(negedge clk);
+    err_line_mac = 4'b0000;
+    ring_read_expect(16'h0018, 32'hFFFF_FFFF, '1);
 
     // BIST refused while enabled
     ring_write(16'h0001, 32'h3);

@@ -50,7 +50,7 @@ module tb_tap;
     .key_wr_valid, .key_wr_id, .key_wr_key, .key_busy(1'b0),
     .wipe, .wipe_busy(1'b0),
     .bist_start, .bist_busy, .bist_done, .bist_result, .bist_refused,
-    .err_line_mac(1'b0), .err_node_mac(1'b0), .err_stale_rsp(1'b0));
+    .err_line_mac('0), .err_node_mac('0), .err_stale_rsp(1'b0));
 
   int errors = 0;
   logic started = 1'b0;                     // monitors ignore the edges before the first reset

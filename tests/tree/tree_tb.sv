@@ -21,7 +21,7 @@ module tree_tb;
   logic [31:0]  cfg_boot_nonce;
   logic         wipe;
   logic         wipe_busy;
-  logic         err_node_mac;
+  logic [1:0]   err_node_mac;
 
   logic         ver_req_valid;
   logic         ver_req_ready;
@@ -374,7 +374,7 @@ module tree_tb;
   end
 
   always @(posedge clk) begin
-    if (err_node_mac) mac_errors_seen++;
+    mac_errors_seen += err_node_mac[0] + err_node_mac[1];
   end
 
   // COVERAGE OF THE SEQUENCER
