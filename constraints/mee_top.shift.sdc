@@ -40,7 +40,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # RESETS
 # Each reset asserts asynchronously and is released through its own domain's synchroniser.
-# Assertion is bounded by one period of the domain, and hold does not apply.
+# Assertion is bounded by one period of the domain, and hold does not apply. The synchronisers are
+# bypassed in this mode, so rst_n also reaches fab_req_ready and dram_rsp_ready through one gate,
+# under the same bound.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n]

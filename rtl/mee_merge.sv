@@ -2,6 +2,7 @@
 module mee_merge (
   input  logic              clk,
   input  logic              rst_n,               // core reset
+  input  logic              pin_rst_n,           // rst_n pin, asynchronous
   input  logic              link_rst_n,          // slice links, also dropped by a wipe
   input  logic              test_mode,
   input  logic              wipe,
@@ -478,6 +479,7 @@ module mee_merge (
   // other port flops of the merge are.
   logic rsp_ready_inverted;
   logic rsp_credit_inverted;
+  logic ready_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -491,7 +493,14 @@ module mee_merge (
     end
   end
 
-  assign dram_rsp_ready = !rsp_ready_inverted;
+  // The pin falls with the assertion of rst_n, as the steer's fab_req_ready does.
+  mee_reset_sync u_ready_reset_sync (
+    .clk(clk),
+    .rst_in_n(pin_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(ready_rst_n));
+
+  assign dram_rsp_ready = !rsp_ready_inverted && ready_rst_n;
   assign dram_rsp_credit = !rsp_credit_inverted;
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module mee_steer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,            // rst_n pin, asynchronous
   input  logic         test_mode,
 
   // FABRIC REQUEST
@@ -113,6 +114,7 @@ module mee_steer (
   // The flops hold the inverted level, so that their inverted output drives the pins.
   logic ready_inverted;
   logic credit_inverted;
+  logic ready_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +126,15 @@ module mee_steer (
     end
   end
 
-  assign fab_req_ready = !ready_inverted;
+  // The ready flop is reset two edges after rst_n is asserted, so the pin is also gated by a
+  // reset synchroniser of its own, which falls at once and stays out of the long reset tree.
+  mee_reset_sync u_ready_reset_sync (
+    .clk(clk),
+    .rst_in_n(pin_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(ready_rst_n));
+
+  assign fab_req_ready = !ready_inverted && ready_rst_n;
   assign fab_req_credit = !credit_inverted;
 
   // Slice ready is a level from the slice pins, registered before it reaches the issue logic.

@@ -486,6 +486,7 @@ module mee_top (
   mee_steer u_steer (
     .clk(clk),
     .rst_n(link_rst_n),
+    .pin_rst_n(rst_n),
     .test_mode(test_mode),
     .fab_req_valid(fab_req_valid),
     .fab_req_write(fab_req_write),
@@ -673,6 +674,7 @@ module mee_top (
   mee_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .pin_rst_n(rst_n),
     .link_rst_n(link_rst_n),
     .test_mode(test_mode),
     .wipe(wipe),

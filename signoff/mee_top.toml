@@ -86,9 +86,9 @@ reason = "held words of the handshakes, loaded before the request or acknowledge
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_ctrl.u_reset_sync.first_stage", "u_reset_ctrl.u_reset_sync.sync"]
+to = ["u_reset_ctrl.u_reset_sync.first_stage", "u_reset_ctrl.u_reset_sync.sync", "u_steer.u_ready_reset_sync.first_stage", "u_steer.u_ready_reset_sync.sync", "u_merge.u_ready_reset_sync.first_stage", "u_merge.u_ready_reset_sync.sync"]
 modes = ["func", "bist"]
-reason = "the core reset asserts asynchronously and is released through the clk domain's synchroniser"
+reason = "the core reset asserts asynchronously and is released through the clk domain's synchroniser, and through one beside each of fab_req_ready and dram_rsp_ready, which it lowers at once"
 
 [[crossing]]
 scheme = "reset"
