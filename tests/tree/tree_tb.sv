@@ -22,7 +22,7 @@ module tree_tb;
   logic         wipe;
   logic         wipe_busy;
   logic         tree_busy;
-  logic         err_node_mac;
+  logic [1:0]   err_node_mac;
   logic         dram_rsp_ready = 1'b0;
 
   logic         ver_req_valid;
@@ -395,7 +395,7 @@ module tree_tb;
   end
 
   always @(posedge clk) begin
-    if (err_node_mac) mac_errors_seen++;
+    mac_errors_seen += err_node_mac[0] + err_node_mac[1];
   end
 
   // COVERAGE OF THE SEQUENCER
