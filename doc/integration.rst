@@ -69,6 +69,9 @@ poll ``BIST_BUSY`` and read the results, then run the sequence above.
 TAP chaining
 ------------
 
+After ``trst_n`` rises, ``tms`` must be held at 1 for 2 ``tck`` cycles, while the TAP's reset
+synchroniser releases and the controller stays in Test-Logic-Reset.
+
 ``tdo`` is launched on the rising edge of ``tck``. When the block's TAP is chained with others, a
 flop clocked on the falling edge of ``tck`` must be placed outside the block between ``tdo`` and the
 next TAP's ``tdi``. Without it the next TAP fails hold with 1 ns of ``tck`` skew and 0.5 ns from

@@ -406,7 +406,8 @@ is a failed macro.
 Register ring
 -------------
 
-The ring carries 32-bit words, one per ``ring_clk`` cycle while ``ring_in_valid`` is 1.
+The ring carries 32-bit words, one per ``ring_clk`` cycle while ``ring_in_valid`` is 1. The words
+of a packet are sent in consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +426,10 @@ A node takes a command whose hop is 0. Otherwise it decrements hop and forwards 
 The ring master sends the next command only after the response. A command that reaches the node
 while the ``clk`` domain is in reset waits for the end of that reset. A command already handed
 to the ``clk`` domain when ``rst_n`` comes is dropped without a response.
+
+After ``ring_rst_n`` rises the ring master waits 2 ``ring_clk`` cycles before its next word,
+because a packet whose header arrives in the reset or in those cycles is dropped whole, whether it
+is for this node or passing through.
 
 Test access port
 ----------------

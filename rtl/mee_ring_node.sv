@@ -17,7 +17,7 @@ module mee_ring_node (
   input  logic acc_done,
   input  logic [31:0] acc_rdata);
 
-  typedef enum logic [1:0] {EXPECT_HEADER, EXPECT_PASS_DATA, EXPECT_OWN_DATA} parse_state_t;
+  typedef enum logic [1:0] {EXPECT_HEADER, EXPECT_PASS_DATA, EXPECT_OWN_DATA, EXPECT_DROP_DATA} parse_state_t;
   typedef enum logic [2:0] {NODE_IDLE, NODE_DATA, NODE_LAUNCH, NODE_WAIT, NODE_RESP_HEADER, NODE_RESP_DATA} node_state_t;
 
   logic ring_sync_rst_n;
@@ -78,19 +78,28 @@ module mee_ring_node (
   end
 
   // PACKET PARSER
-  // Every response and every write command carries one data word after its header.
+  // Every response and every write command carries one data word after its header. The parser
+  // keeps following the framing while the node is in reset, because a data word must never be
+  // taken as a header. A packet whose header arrives in reset is dropped whole, and an idle
+  // cycle in reset marks a packet boundary, which also sets the framing after power-up.
   always_ff @(posedge ring_clk) begin
-    if (!ring_sync_rst_n) begin
-      parse_state <= EXPECT_HEADER;
-    end else if (ring_in_valid) begin
+    if (ring_in_valid) begin
       case (parse_state)
         EXPECT_HEADER: begin
           if (!word_command || word_write) begin
-            parse_state <= take_command ? EXPECT_OWN_DATA : EXPECT_PASS_DATA;
+            if (!ring_sync_rst_n) begin
+              parse_state <= EXPECT_DROP_DATA;
+            end else if (take_command) begin
+              parse_state <= EXPECT_OWN_DATA;
+            end else begin
+              parse_state <= EXPECT_PASS_DATA;
+            end
           end
         end
         default: parse_state <= EXPECT_HEADER;
       endcase
+    end else if (!ring_sync_rst_n) begin
+      parse_state <= EXPECT_HEADER;
     end
   end
 

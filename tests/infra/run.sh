@@ -23,7 +23,7 @@ for test in tb_handshake tb_reset_ctrl tb_ring tb_tap tb_mbist; do
     [ -f "$file" ] || { echo "missing $file"; exit 2; }
   done
   rm -rf "$build/$test"
-  if ! verilator --binary --timing -j 4 --x-assign unique --x-initial unique -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+  if ! verilator --binary --timing -j 3 --x-assign unique --x-initial unique -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
       --top-module $test -Mdir "$build/$test" ${sources[$test]} $here/$test.sv > "$build/$test.build.log" 2>&1; then
     echo "FAIL $test (build, see $build/$test.build.log)"
     failed=1

@@ -160,6 +160,60 @@ module tb_ring;
     ring_write(16'h000C, seed ^ 32'h7777_0000);
   endtask
 
+  // RING RESET WITH PACKETS
+  // Every data word below is a write command to this node, so a data word taken as a header
+  // shows up as a response or a register change.
+  task automatic push_junk(inout logic [32:0] words [$], input int kind);
+    case (kind)
+      0: begin
+        words.push_back({1'b1, 1'b1, 1'b1, 6'd0, 8'd0, 16'h0012});
+        words.push_back({1'b1, 1'b1, 1'b1, 6'd0, 8'd0, 16'h0011});
+      end
+      1: words.push_back({1'b1, 1'b1, 1'b0, 6'd0, 8'd0, 16'h0000});
+      2: begin
+        words.push_back({1'b1, 1'b1, 1'b1, 6'd1, 8'd0, 16'h0012});
+        words.push_back({1'b1, 1'b1, 1'b1, 6'd0, 8'd0, 16'h0013});
+      end
+      default: begin
+        words.push_back({1'b1, 1'b0, 1'b1, 6'd0, 8'd0, 16'h0010});
+        words.push_back({1'b1, 1'b1, 1'b1, 6'd0, 8'd0, 16'h0010});
+      end
+    endcase
+  endtask
+
+  // Slot k of the words is sampled at the k-th rising edge after the one where the pin falls.
+  // The pin is low in slots 1 to reset_cycles, so the node serves from slot reset_cycles + 3.
+  task automatic cut_packet_case(input int reset_cycles, input logic [32:0] words [$], input string label);
+    bit got;
+    logic [31:0] header;
+    logic [31:0] data;
+    words.push_back({1'b1, 1'b1, 1'b0, 6'd0, 8'd0, 16'h0000});
+    repeat (4) @(posedge ring_clk);
+    out_words.delete();
+    foreach (words[slot]) begin
+      @(negedge ring_clk);
+      if (slot == 1) begin
+        ring_rst_n = 1'b0;
+      end
+      if (slot == reset_cycles + 1) begin
+        ring_rst_n = 1'b1;
+      end
+      ring_in_valid = words[slot][32];
+      ring_in_data = words[slot][31:0];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    wait_response(got, header, data);
+    check(got && header == 32'h0000_0000 && data == 32'h4D45_0001,
+          $sformatf("%s: read of ID after it answered %0d %h %h", label, got, header, data));
+    repeat (20) @(posedge ring_clk);
+    #1;
+    check(out_words.size() == 0, $sformatf("%s: %0d more words, the first %h", label, out_words.size(),
+                                         out_words.size() != 0 ? out_words[0] : 32'h0));
+    out_words.delete();
+  endtask
+
   // BIST CONTROLLER MODEL
   int bist_runs = 0;
   int wipes = 0;
@@ -197,6 +251,7 @@ module tb_ring;
 
   initial begin
     logic [31:0] value;
+    logic [127:0] staging;
     bit got;
     logic [31:0] header;
     logic [31:0] data;
@@ -353,6 +408,36 @@ module tb_ring;
       ring_read_expect(16'h0000, 32'h4D45_0001, '1);
     end
     check(cfg_enable, "enable lost by ring resets");
+
+    // PACKETS BEGUN IN A RING RESET
+    // Every packet whose header falls in the reset or its two release edges is dropped whole, and
+    // the read of ID that follows it, at the wait or right behind it, is the only answer.
+    staging = u_regs.key_data;
+    for (int reset_cycles = 4; reset_cycles <= 6; reset_cycles++) begin
+      for (int header_slot = 1; header_slot <= reset_cycles + 2; header_slot++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [32:0] words [$];
+          words.delete();
+          repeat (header_slot) words.push_back('0);
+          push_junk(words, kind);
+          while (words.size() < reset_cycles + 3) words.push_back('0);
+          cut_packet_case(reset_cycles, words, $sformatf("kind %0d header in slot %0d of a %0d-cycle reset", kind, header_slot, reset_cycles));
+        end
+      end
+    end
+
+    // back-to-back packets of every kind through the reset and the release
+    for (int trial = 0; trial < 60; trial++) begin
+      logic [32:0] words [$];
+      int reset_cycles;
+      words.delete();
+      reset_cycles = $urandom_range(4, 6);
+      words.push_back('0);
+      while (words.size() < reset_cycles + 3) push_junk(words, $urandom_range(0, 3));
+      cut_packet_case(reset_cycles, words, $sformatf("stream %0d", trial));
+    end
+    check(cfg_enable && cfg_hash_key[31:0] == 32'h1111_5678, "cut packets disturbed the registers");
+    check(u_regs.key_data == staging, "cut packets wrote the key staging");
 
     // CORE RESET ALONE IN MID-ACCESS
     // At least four ring_clk periods, so that the ring side sees it.

@@ -55,6 +55,7 @@ module tb_tap;
   int errors = 0;
   logic started = 1'b0;                     // monitors ignore the edges before the first reset
   logic [31:0] idcode_expected = 32'h1BE3_3001;
+  int release_cycles = 2;                   // tck cycles with tms at 1 after trst_n rises
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -166,6 +167,9 @@ module tb_tap;
     if ($test$plusargs("wrong_idcode")) begin
       idcode_expected = 32'h1BE3_3003;
     end
+    if ($test$plusargs("short_release")) begin
+      release_cycles = 1;
+    end
 
     #(3 * TCK_PERIOD);
     rst_n = 1'b1;
@@ -238,6 +242,21 @@ module tb_tap;
       check(starts - earlier <= 1, $sformatf("offset %0d: %0d starts", offset, starts - earlier));
       go_idle_from_reset();
       expect_idcode($sformatf("after trst_n at offset %0d", offset));
+    end
+
+    // first scan after trst_n: tms held at 1 for the two release cycles, then Run-Test/Idle
+    for (int length = 4; length <= 6; length++) begin
+      @(negedge tck);
+      trst_n = 1'b0;
+      tms = 1'b1;
+      repeat (length) @(negedge tck);
+      trst_n = 1'b1;
+      repeat (release_cycles - 1) clock_tms(1'b1);
+      clock_tms(1'b0);
+      expect_idcode($sformatf("first scan after a %0d-cycle trst_n", length));
+      load_instruction(4'b1111);
+      scan(1'b0, 9, 64'h0C6, captured);
+      check(captured[8:0] == {8'hC6, 1'b0}, $sformatf("BYPASS after a %0d-cycle trst_n %h", length, captured[8:0]));
     end
 
     // rst_n alone (at least four tck periods): the TAP keeps working and sees the reset status
