@@ -25,6 +25,7 @@ module mee_handshake_sync #(
   src_state_t src_state;
   logic request;
   logic [REQ_WIDTH-1:0] request_data;
+  logic request_delayed;                    // request one cycle earlier, kept through a reset
   logic acknowledge;
   logic dst_alive;
   logic acknowledge_sync;
@@ -71,11 +72,19 @@ module mee_handshake_sync #(
     end
   end
 
-  // Request data is held without reset, so a source reset never changes it while the
-  // answering side may be sampling it. It is cleared once the request is over, to keep
-  // written keys out of the flops.
+  // REQUEST DATA
+  // Written keys must not stay in these flops, so the data is cleared once the request is over,
+  // and in a reset of this side once the request has been low for two cycles. A reset must not
+  // clear it earlier, because the answering side takes the data while it still sees the request
+  // high, two of its own edges after the fall. That holds for an answering clock no slower than
+  // this one, and every reset of this side lasts three cycles or more.
   always_ff @(posedge src_clk) begin
-    if (src_state == SRC_IDLE && src_valid && src_ready) begin
+    request_delayed <= request;
+    if (!src_rst_n) begin
+      if (!request && !request_delayed) begin
+        request_data <= '0;
+      end
+    end else if (src_state == SRC_IDLE && src_valid && src_ready) begin
       request_data <= src_data;
     end else if (src_done || src_drop) begin
       request_data <= '0;

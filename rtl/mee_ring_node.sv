@@ -3,6 +3,7 @@ module mee_ring_node (
   input  logic ring_clk,
   input  logic ring_rst_n,                  // pin, asynchronous
   input  logic test_mode,
+  input  logic test_hold,                   // reset on test mode entry, of ring_clk
   input  logic ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic ring_out_valid,
@@ -20,6 +21,7 @@ module mee_ring_node (
   typedef enum logic [1:0] {EXPECT_HEADER, EXPECT_PASS_DATA, EXPECT_OWN_DATA, EXPECT_DROP_DATA} parse_state_t;
   typedef enum logic [2:0] {NODE_IDLE, NODE_DATA, NODE_LAUNCH, NODE_WAIT, NODE_RESP_HEADER, NODE_RESP_DATA} node_state_t;
 
+  logic pin_sync_rst_n;
   logic ring_sync_rst_n;
   parse_state_t parse_state;
   node_state_t node_state;
@@ -47,7 +49,9 @@ module mee_ring_node (
     .clk(ring_clk),
     .rst_in_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(ring_sync_rst_n));
+    .rst_out_n(pin_sync_rst_n));
+
+  assign ring_sync_rst_n = pin_sync_rst_n && !test_hold;
 
   // HEADER FIELDS
   assign word_command = ring_in_data[31];

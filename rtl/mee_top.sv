@@ -66,6 +66,7 @@ module mee_top (
   // wipe also drops so that the slices sweep their tags again.
   logic core_rst_n;
   logic core_scan_en;
+  logic ring_hold;
   logic link_rst_n;
   logic wipe;
 
@@ -74,8 +75,10 @@ module mee_top (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
+    .ring_clk(ring_clk),
     .core_rst_n(core_rst_n),
-    .core_scan_en(core_scan_en));
+    .core_scan_en(core_scan_en),
+    .ring_hold(ring_hold));
 
   always_ff @(posedge clk) begin
     link_rst_n <= core_rst_n && !wipe;
@@ -114,6 +117,7 @@ module mee_top (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .test_mode(test_mode),
+    .test_hold(ring_hold),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),

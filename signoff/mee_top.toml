@@ -113,6 +113,11 @@ from = ["rst_n", "ring_rst_n", "trst_n", "u_reset_ctrl.hold_count"]
 modes = ["shift"]
 reason = "test-mode reset bypass: the tester holds every reset pin inactive while the chains shift, and the hold counter is static once test_mode has settled"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.ring_hold_count"]
+reason = "the end of the ring_clk domain's test-mode hold reaches the clk domain's scan enable through a two-stage synchroniser without reset"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

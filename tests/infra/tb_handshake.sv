@@ -138,10 +138,20 @@ module tb_handshake;
   endtask
 
   // Minimum lengths: the answering side's reset must be seen by the source, so it lasts
-  // four source periods plus four of its own; the source's reset lasts two of its periods.
+  // four source periods plus four of its own. The source's reset lasts three of its periods,
+  // the last of which clears the request data.
   // +short_resets runs the answering side's resets below that minimum, which must fail.
   int DST_RESET_MIN = 4 * SRC_PERIOD + 4 * DST_PERIOD;
-  int SRC_RESET_MIN = 2 * SRC_PERIOD;
+  int SRC_RESET_MIN = 3 * SRC_PERIOD;
+
+  // No request data may stay in the source's flops once its reset ends.
+  task automatic release_src(input string label);
+    if (dut.request_data != '0) begin
+      $error("%s: request data %h kept through the source reset", label, dut.request_data);
+      errors++;
+    end
+    src_rst_n = 1'b1;
+  endtask
 
   initial begin
     int earlier;
@@ -180,7 +190,7 @@ module tb_handshake;
       errors++;
     end
     @(negedge src_clk);
-    src_rst_n = 1'b1;
+    release_src("long requesting-side reset");
     expect_progress("after requesting-side reset");
 
     // minimum-length resets at every answering-side cycle of a transfer
@@ -201,7 +211,7 @@ module tb_handshake;
       src_rst_n = 1'b0;
       #(SRC_RESET_MIN);
       @(negedge src_clk);
-      src_rst_n = 1'b1;
+      release_src($sformatf("src reset at offset %0d", offset));
       expect_progress($sformatf("src reset at offset %0d", offset));
     end
 
@@ -220,12 +230,16 @@ module tb_handshake;
           #(start_gap);
           src_rst_n = 1'b0;
           #(SRC_RESET_MIN + $urandom_range(0, SRC_PERIOD));
-          src_rst_n = 1'b1;
+          release_src($sformatf("overlapping resets %0d", i));
         end
       join
       expect_progress($sformatf("overlapping resets %0d", i));
     end
 
+    if (executions.exists(0)) begin
+      $error("cleared request data served %0d times", executions[0]);
+      errors++;
+    end
     foreach (executions[key]) begin
       if (executions[key] > 1) begin
         $error("request %h executed %0d times", key[15:0], executions[key]);

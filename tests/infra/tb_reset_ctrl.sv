@@ -1,8 +1,9 @@
-// Core reset: synchronised release, and the reset hold and scan enable gate on entering test mode.
+// Core reset: synchronised release, and the reset holds and scan enable gate on entering test mode.
 `timescale 1ps/1ps
 module tb_reset_ctrl;
 
   localparam int CLK_PERIOD = 10000;
+  localparam int RING_PERIOD = 37000;       // slower than clk, so the ring hold ends last
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -10,8 +11,20 @@ module tb_reset_ctrl;
   logic scan_en = 1'b0;
   logic core_rst_n;
   logic core_scan_en;
+  logic ring_clk = 1'b0;
+  logic ring_hold;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+  // RING HOLD MONITOR
+  int ring_hold_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_hold) begin
+      ring_hold_edges++;
+    end
+  end
 
   mee_reset_ctrl dut (.*);
 
@@ -48,11 +61,14 @@ module tb_reset_ctrl;
     repeat (3) @(posedge clk);
 
     // test mode entry with scan_en already high: reset held, no shift for 16 cycles or more
+    check(!ring_hold, "ring domain held outside test mode");
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    ring_hold_edges = 0;
     #1;
     check(!core_rst_n && !core_scan_en, "test mode entry not held at once");
+    check(ring_hold, "ring domain not held at once");
     low_cycles = 0;
     while (!core_rst_n && low_cycles < 100) begin
       @(posedge clk);
@@ -61,7 +77,17 @@ module tb_reset_ctrl;
       low_cycles++;
     end
     check(low_cycles >= 16 && low_cycles <= 20, $sformatf("hold of %0d cycles", low_cycles));
-    check(core_scan_en, "scan enable not passed after the hold");
+
+    // the slower ring domain is held for six of its edges or more, and shifting waits for it
+    low_cycles = 0;
+    while (!core_scan_en && low_cycles < 100) begin
+      @(posedge clk);
+      #1;
+      check(!core_scan_en || !ring_hold, "scan enable during the ring hold");
+      low_cycles++;
+    end
+    check(core_scan_en, "scan enable not passed after the holds");
+    check(ring_hold_edges >= 6 && ring_hold_edges <= 7, $sformatf("ring hold of %0d edges", ring_hold_edges));
 
     // in test mode the pin drives the core reset directly, and it does not restart the hold
     rst_n = 1'b0;
@@ -88,14 +114,18 @@ module tb_reset_ctrl;
     check(core_rst_n, "core reset after leaving test mode");
 
     // a second entry holds again
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge ring_clk);
     @(negedge clk);
     test_mode = 1'b1;
+    ring_hold_edges = 0;
     #1;
-    check(!core_rst_n, "second entry not held");
+    check(!core_rst_n && ring_hold, "second entry not held");
     repeat (19) @(posedge clk);
     #1;
     check(core_rst_n, "second hold too long");
+    repeat (8) @(posedge ring_clk);
+    #1;
+    check(!ring_hold && ring_hold_edges >= 6, $sformatf("second ring hold of %0d edges", ring_hold_edges));
 
     $display("reset_ctrl: %0d errors", errors);
     if (errors != 0) begin

@@ -1,4 +1,4 @@
-// Ring node and registers: reads, writes, pass-through, BIST rules and resets of each domain.
+// Ring node and registers: reads, writes, pass-through, BIST rules, resets of each domain and test mode entry.
 `timescale 1ps/1ps
 module tb_ring;
 
@@ -10,7 +10,10 @@ module tb_ring;
   logic ring_rst_n = 1'b0;
   logic rst_n_pin = 1'b0;
   logic rst_n;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic scan_en_core;
+  logic ring_hold;
 
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   always #(CLK_PERIOD / 2) clk = ~clk;
@@ -49,13 +52,15 @@ module tb_ring;
   mee_reset_ctrl u_reset_ctrl (
     .clk(clk),
     .rst_n(rst_n_pin),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .ring_clk(ring_clk),
     .core_rst_n(rst_n),
-    .core_scan_en(scan_en_core));
+    .core_scan_en(scan_en_core),
+    .ring_hold(ring_hold));
 
   mee_ring_node u_node (
-    .ring_clk, .ring_rst_n, .test_mode(1'b0),
+    .ring_clk, .ring_rst_n, .test_mode, .test_hold(ring_hold),
     .ring_in_valid, .ring_in_data, .ring_out_valid, .ring_out_data,
     .clk, .rst_n,
     .acc_valid, .acc_write, .acc_addr, .acc_wdata, .acc_done, .acc_rdata);
@@ -211,6 +216,64 @@ module tb_ring;
     #1;
     check(out_words.size() == 0, $sformatf("%s: %0d more words, the first %h", label, out_words.size(),
                                          out_words.size() != 0 ? out_words[0] : 32'h0));
+    out_words.delete();
+  endtask
+
+  // WRITTEN KEY WORDS
+  // Names every flop of the ring node, its crossing and the registers that holds the word.
+  function automatic string key_places(input logic [31:0] key);
+    string places;
+    places = "";
+    if (u_node.command_data == key) places = {places, " command_data"};
+    if (u_node.ring_out_data == key) places = {places, " ring_out_data"};
+    if (u_node.u_crossing.request_data[31:0] == key) places = {places, " request_data"};
+    if (u_node.u_crossing.answer_data == key) places = {places, " answer_data"};
+    if (u_regs.acc_rdata == key) places = {places, " acc_rdata"};
+    for (int word = 0; word < 4; word++) begin
+      if (u_regs.key_data[32 * word +: 32] == key) places = {places, $sformatf(" key_data[%0d]", word)};
+      if (cfg_tree_key[32 * word +: 32] == key) places = {places, $sformatf(" cfg_tree_key[%0d]", word)};
+    end
+    if (cfg_hash_key[31:0] == key || cfg_hash_key[63:32] == key) places = {places, " cfg_hash_key"};
+    if (cfg_boot_nonce == key) places = {places, " cfg_boot_nonce"};
+    return places;
+  endfunction
+
+  function automatic string ring_key_places(input logic [31:0] key);
+    string places;
+    places = "";
+    if (u_node.command_data == key) places = {places, " command_data"};
+    if (u_node.ring_out_data == key) places = {places, " ring_out_data"};
+    if (u_node.u_crossing.request_data[31:0] == key) places = {places, " request_data"};
+    return places;
+  endfunction
+
+  // Raises test_mode with scan_en, as an early tester would, and returns once the gated scan
+  // enable is up, where the chains could start to shift.
+  task automatic enter_test_mode(input string label);
+    int waited;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    waited = 0;
+    while (!scan_en_core && waited < 2000) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    check(scan_en_core, $sformatf("%s: scan enable stays low", label));
+  endtask
+
+  // Leaves test mode and resets both domains at their minimum lengths.
+  task automatic leave_test_mode();
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    rst_n_pin = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #(4 * CLK_PERIOD);
+    rst_n_pin = 1'b1;
+    repeat (4) @(posedge ring_clk);
     out_words.delete();
   endtask
 
@@ -484,6 +547,58 @@ module tb_ring;
     ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
     ring_read_expect(16'h0000, 32'h4D45_0001, '1);
+
+    // TEST MODE ENTRY IN A SECRET WRITE
+    // test_mode rises in each ring cycle of a KEY_DATA0 write, from its header to past its
+    // response, and no flop may hold the key word once the gated scan enable is up.
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] key;
+      string places;
+      key = {8'hA5, 8'(offset), 16'h3C96};
+      out_words.delete();
+      fork
+        send_packet(1'b1, 6'd0, 16'h0010, key);
+        begin
+          @(negedge ring_clk);
+          repeat (offset) @(negedge ring_clk);
+          enter_test_mode($sformatf("test mode %0d cycles into a write", offset));
+        end
+      join
+      places = key_places(key);
+      check(places == "", $sformatf("test mode %0d cycles into a write: key word in%s", offset, places));
+      leave_test_mode();
+      ring_read_expect(16'h0000, 32'h4D45_0001, '1);
+    end
+
+    // TEST MODE AFTER A RING RESET THAT CUTS A SECRET WRITE
+    // The ring side must let go of the key word with its own reset, and the clk side with the hold.
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] key;
+      string places;
+      key = {8'h5A, 8'(offset), 16'hC369};
+      out_words.delete();
+      fork
+        send_packet(1'b1, 6'd0, 16'h0010, key);
+        begin
+          @(negedge ring_clk);
+          repeat (offset) @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          repeat (4) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+      join
+      repeat (3) @(posedge ring_clk);
+      #1;
+      places = ring_key_places(key);
+      check(places == "", $sformatf("ring reset %0d cycles into a write: key word in%s", offset, places));
+      repeat (20) @(posedge ring_clk);
+      @(negedge ring_clk);
+      enter_test_mode($sformatf("test mode after a ring reset %0d cycles into a write", offset));
+      places = key_places(key);
+      check(places == "", $sformatf("test mode after a ring reset %0d cycles into a write: key word in%s", offset, places));
+      leave_test_mode();
+      ring_read_expect(16'h0000, 32'h4D45_0001, '1);
+    end
 
     $display("ring: %0d errors", errors);
     if (errors != 0) begin
