@@ -84,7 +84,7 @@ Scan
 
 - 40 chains: ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` for slice s, bits [39:32] for the top.
   Each chain is in one clock domain and is shifted at 100 MHz with ``scan_en`` and ``test_mode`` 1.
-- Raise ``test_mode`` at least 18 ``clk`` cycles (two synchroniser edges and a 16-cycle hold) and 8
+- Raise ``test_mode`` at least 18 ``clk`` cycles (two synchroniser edges and a 16-cycle hold) and 6
   ``ring_clk`` cycles before the first shift. ``scan_en`` has no effect earlier. The keys, H, pads,
   line-buffer data and written register data cannot be shifted out, because the holds clear them
   and reads of the key table and line buffer are gated in test mode.

@@ -73,20 +73,15 @@ module mee_handshake_sync #(
   end
 
   // REQUEST DATA
-  // Written keys must not stay in these flops, so the data is cleared once the request is over,
-  // and in a reset of this side once the request has been low for two cycles. A reset must not
-  // clear it earlier, because the answering side takes the data while it still sees the request
-  // high, two of its own edges after the fall. That holds for an answering clock no slower than
-  // this one, and every reset of this side lasts three cycles or more.
+  // Written keys must not stay in these flops, so the data is cleared once the request is over
+  // and whenever the request has been low for two cycles, which also covers a reset of this side.
+  // The answering side may take the data until it sees the request fall, two of its own edges
+  // later, so an earlier clear is unsafe for an answering clock no slower than this one.
   always_ff @(posedge src_clk) begin
     request_delayed <= request;
-    if (!src_rst_n) begin
-      if (!request && !request_delayed) begin
-        request_data <= '0;
-      end
-    end else if (src_state == SRC_IDLE && src_valid && src_ready) begin
+    if (src_rst_n && src_state == SRC_IDLE && src_valid && src_ready) begin
       request_data <= src_data;
-    end else if (src_done || src_drop) begin
+    end else if (src_done || src_drop || (!request && !request_delayed)) begin
       request_data <= '0;
     end
   end

@@ -14,7 +14,7 @@ module mee_reset_ctrl (
   logic [4:0] hold_count;
   logic hold_done;
   logic ring_test_mode_sync;
-  logic [2:0] ring_hold_count;
+  logic [1:0] ring_hold_count;
   logic ring_hold_done;
   logic ring_hold_done_sync;
 
@@ -48,8 +48,10 @@ module mee_reset_ctrl (
   assign core_rst_n = test_mode ? (sync_rst_n && hold_done) : sync_rst_n;
 
   // RING DOMAIN HOLD
-  // The ring node holds written register data, so its domain is held in reset as well, on at
-  // least six of its own edges. The crossing clears its request data only on the third.
+  // The ring node holds written register data, so its domain is held in reset from the rise of
+  // test_mode until one cycle after it has been synchronised there, three edges in all. The
+  // first edge can come too soon after test_mode to take effect, and the crossing clears its
+  // request data two cycles after the request falls, so shifting waits one edge more.
   mee_sync #(.WIDTH(1)) u_ring_test_mode_sync (
     .clk(ring_clk),
     .rst_n(1'b1),
@@ -60,12 +62,12 @@ module mee_reset_ctrl (
     if (!ring_test_mode_sync) begin
       ring_hold_count <= '0;
     end else if (!ring_hold_done) begin
-      ring_hold_count <= ring_hold_count + 3'd1;
+      ring_hold_count <= ring_hold_count + 2'd1;
     end
   end
 
-  assign ring_hold_done = ring_hold_count[2];
-  assign ring_hold = test_mode && !ring_hold_done;
+  assign ring_hold = test_mode && ring_hold_count == 2'd0;
+  assign ring_hold_done = ring_hold_count[1];
 
   mee_sync #(.WIDTH(1)) u_ring_done_sync (
     .clk(clk),

@@ -19,8 +19,10 @@ module tb_reset_ctrl;
 
   // RING HOLD MONITOR
   int ring_hold_edges = 0;
+  int ring_edges = 0;
 
   always @(posedge ring_clk) begin
+    ring_edges++;
     if (ring_hold) begin
       ring_hold_edges++;
     end
@@ -61,11 +63,14 @@ module tb_reset_ctrl;
     repeat (3) @(posedge clk);
 
     // test mode entry with scan_en already high: reset held, no shift for 16 cycles or more
+    // The ring hold counter starts in any state and needs three ring edges with test_mode low.
+    repeat (3) @(posedge ring_clk);
     check(!ring_hold, "ring domain held outside test mode");
     @(negedge clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
     ring_hold_edges = 0;
+    ring_edges = 0;
     #1;
     check(!core_rst_n && !core_scan_en, "test mode entry not held at once");
     check(ring_hold, "ring domain not held at once");
@@ -78,16 +83,16 @@ module tb_reset_ctrl;
     end
     check(low_cycles >= 16 && low_cycles <= 20, $sformatf("hold of %0d cycles", low_cycles));
 
-    // the slower ring domain is held for six of its edges or more, and shifting waits for it
+    // the slower ring domain is held for three of its edges, and shifting waits for a fourth
     low_cycles = 0;
     while (!core_scan_en && low_cycles < 100) begin
       @(posedge clk);
       #1;
-      check(!core_scan_en || !ring_hold, "scan enable during the ring hold");
+      check(!core_scan_en || ring_edges >= 4, $sformatf("scan enable after %0d ring edges", ring_edges));
       low_cycles++;
     end
     check(core_scan_en, "scan enable not passed after the holds");
-    check(ring_hold_edges >= 6 && ring_hold_edges <= 7, $sformatf("ring hold of %0d edges", ring_hold_edges));
+    check(ring_hold_edges == 3, $sformatf("ring hold of %0d edges", ring_hold_edges));
 
     // in test mode the pin drives the core reset directly, and it does not restart the hold
     rst_n = 1'b0;
@@ -123,9 +128,9 @@ module tb_reset_ctrl;
     repeat (19) @(posedge clk);
     #1;
     check(core_rst_n, "second hold too long");
-    repeat (8) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
     #1;
-    check(!ring_hold && ring_hold_edges >= 6, $sformatf("second ring hold of %0d edges", ring_hold_edges));
+    check(!ring_hold && ring_hold_edges == 3, $sformatf("second ring hold of %0d edges", ring_hold_edges));
 
     $display("reset_ctrl: %0d errors", errors);
     if (errors != 0) begin
