@@ -161,6 +161,19 @@ module top_scan_tb;
       stop($sformatf("ring write of register %h echoed %h", address, answer));
   endtask
 
+  // Sends a write and returns after its data word, without waiting for the answer.
+  task automatic ring_send_write(input bit [15:0] address, input bit [31:0] data);
+    @(negedge ring_clk);
+    ring_received.delete();
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b1, 1'b1, 6'd0, 8'd0, address};
+    @(negedge ring_clk);
+    ring_in_data <= data;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
   task automatic ring_write(input bit [15:0] address, input bit [31:0] data);
     bit [31:0] answer;
     ring_access(1'b1, address, data, answer);
@@ -238,6 +251,8 @@ module top_scan_tb;
   bit [127:0] keys [2];
   bit [127:0] staged_key = '0;
   bit [6:0] key_ids [2] = '{7'd3, 7'd77};
+  bit [31:0] cut_word;                       // key word of a write cut by ring_rst_n
+  bit [31:0] entry_word;                     // key word of the write at test mode entry
 
   function automatic bit [127:0] random_128();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -279,6 +294,8 @@ module top_scan_tb;
       $fwrite(listing, "secret key%0d aes 128 %h\n", key_ids[index], keys[index]);
     if (staged_key != 0)
       $fwrite(listing, "secret staged_key aes 128 %h\n", staged_key);
+    $fwrite(listing, "secret cut_word plain 32 %h\n", cut_word);
+    $fwrite(listing, "secret entry_word plain 32 %h\n", entry_word);
     $fclose(listing);
   endtask
 
@@ -287,6 +304,8 @@ module top_scan_tb;
   int seed = 1;
   int hold_cycles = 18;                      // test_mode to scan_en, in clk cycles
   bit early_scan_en = 0;
+  int cut_cycle = 3;                         // ring cycles from a write's header to ring_rst_n
+  int entry_cycle = -1;                      // ring cycles from a write's header to test_mode
   string stream_path;
   string secrets_path;
   int stream;
@@ -299,6 +318,8 @@ module top_scan_tb;
       stop("+shifts, +stream and +secrets are required");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("hold_cycles=%d", hold_cycles));
+    void'($value$plusargs("cut_cycle=%d", cut_cycle));
+    void'($value$plusargs("entry_cycle=%d", entry_cycle));
     early_scan_en = $test$plusargs("early_scan_en");
     void'($urandom(seed));
 
@@ -353,19 +374,47 @@ module top_scan_tb;
         ring_write(REG_KEY_DATA0 + 16'(word), staged_key[32 * word +: 32]);
       repeat (20) @(negedge clk);
     end
+
+    // KEY WORD OF A WRITE CUT BY A RING RESET
+    // ring_rst_n falls +cut_cycle ring cycles after the header of a KEY_DATA1 write, for its
+    // minimum of 4 cycles, and the write is not sent again.
+    cut_word = $urandom | 32'h1;
+    fork
+      ring_send_write(REG_KEY_DATA0 + 16'd1, cut_word);
+      begin
+        @(negedge ring_clk);
+        repeat (cut_cycle) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (20) @(negedge ring_clk);
+    entry_word = $urandom | 32'h1;
     write_secrets(secrets_path);
 
     // TEST MODE ENTRY
-    // The test phase waits on shift_clock itself, because clk, behind its mux, falls a moment
-    // later in the same time step and would count the switching edge twice. By default scan_en
-    // rises 18 cycles after test_mode, the shortest time that the entry rule allows. With
-    // +early_scan_en it rises with test_mode, against the rule.
-    @(negedge shift_clock);
-    shift_mode = 1'b1;
-    if (!early_scan_en) begin
-      test_mode = 1'b1;
-      repeat (hold_cycles - 1) @(negedge shift_clock);
-    end
+    // test_mode rises +entry_cycle ring cycles after the header of a KEY_DATA2 write, by default
+    // one cycle before it, so that the write's words meet the first edges of the hold. The test
+    // phase waits on shift_clock itself, because clk, behind its mux, falls a moment later in the
+    // same time step and would count the switching edge twice. shift_clock and ring_clock fall
+    // together. By default scan_en rises 18 cycles after test_mode, the shortest time that the
+    // entry rule allows. With +early_scan_en it rises with test_mode, against the rule.
+    fork
+      begin
+        repeat (entry_cycle < 0 ? -entry_cycle : 0) @(negedge ring_clock);
+        ring_send_write(REG_KEY_DATA0 + 16'd2, entry_word);
+      end
+      begin
+        repeat (entry_cycle > 0 ? entry_cycle : 0) @(negedge ring_clock);
+        @(negedge shift_clock);
+        shift_mode = 1'b1;
+        if (!early_scan_en) begin
+          test_mode = 1'b1;
+          repeat (hold_cycles - 1) @(negedge shift_clock);
+        end
+      end
+    join
 
     // SHIFT
     stream = $fopen(stream_path, "w");
