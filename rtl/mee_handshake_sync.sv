@@ -15,7 +15,7 @@ module mee_handshake_sync #(
   input  logic dst_clk,
   input  logic dst_rst_n,                   // synchronous, of dst_clk
   output logic dst_valid,                   // one pulse per request
-  output logic [REQ_WIDTH-1:0] dst_data,    // held from dst_valid until dst_done
+  output logic [REQ_WIDTH-1:0] dst_data,    // held from dst_valid until dst_done or a source reset
   input  logic dst_done,                    // in the cycle of dst_valid or later
   input  logic [ACK_WIDTH-1:0] dst_ack_data);
 
