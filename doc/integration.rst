@@ -71,6 +71,9 @@ above.
 TAP chaining
 ------------
 
+After ``trst_n`` rises, ``tms`` must be held at 1 for 2 ``tck`` cycles, while the TAP's reset
+synchroniser releases and the controller stays in Test-Logic-Reset.
+
 ``tdo`` is launched on the rising edge of ``tck``. When the block's TAP is chained with others, a
 flop clocked on the falling edge of ``tck`` must be placed outside the block between ``tdo`` and the
 next TAP's ``tdi``. Without it the next TAP fails hold with 1 ns of ``tck`` skew and 0.5 ns from
@@ -83,10 +86,10 @@ Scan
 - 40 chains: ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` for slice s, bits [39:32] for the top.
   Each chain is in one clock domain and is shifted with ``scan_en`` and ``test_mode`` 1, chains 0
   to 38 at 100 MHz and chain 39 (the TAP's) at the 25 MHz of ``tck``.
-- Raise ``test_mode`` at least 18 ``clk`` cycles (two synchroniser edges and a 16-cycle hold)
-  before the first shift. ``scan_en`` has no effect earlier. The keys, H, pads and line-buffer data
-  cannot be shifted out, because the hold clears them and reads of the key table and line buffer
-  are gated in test mode.
+- Raise ``test_mode`` at least 18 ``clk`` cycles (two synchroniser edges and a 16-cycle hold) and 6
+  ``ring_clk`` cycles before the first shift. ``scan_en`` has no effect earlier. The keys, H, pads,
+  line-buffer data and written register data cannot be shifted out, because the holds clear them
+  and reads of the key table and line buffer are gated in test mode.
 - After scan, apply ``rst_n`` and run the firmware sequence.
 
 Memory BIST

@@ -15,7 +15,7 @@ module mee_handshake_sync #(
   input  logic dst_clk,
   input  logic dst_rst_n,                   // synchronous, of dst_clk
   output logic dst_valid,                   // one pulse per request
-  output logic [REQ_WIDTH-1:0] dst_data,    // held from dst_valid until dst_done
+  output logic [REQ_WIDTH-1:0] dst_data,    // held from dst_valid until dst_done or a source reset
   input  logic dst_done,                    // in the cycle of dst_valid or later
   input  logic [ACK_WIDTH-1:0] dst_ack_data);
 
@@ -25,6 +25,7 @@ module mee_handshake_sync #(
   src_state_t src_state;
   logic request;
   logic [REQ_WIDTH-1:0] request_data;
+  logic request_delayed;                    // request one cycle earlier, kept through a reset
   logic acknowledge;
   logic dst_alive;
   logic acknowledge_sync;
@@ -71,13 +72,16 @@ module mee_handshake_sync #(
     end
   end
 
-  // Request data is held without reset, so a source reset never changes it while the
-  // answering side may be sampling it. It is cleared once the request is over, to keep
-  // written keys out of the flops.
+  // REQUEST DATA
+  // Written keys must not stay in these flops, so the data is cleared once the request is over
+  // and whenever the request has been low for two cycles, which also covers a reset of this side.
+  // The answering side may take the data until it sees the request fall, two of its own edges
+  // later, so an earlier clear is unsafe for an answering clock no slower than this one.
   always_ff @(posedge src_clk) begin
-    if (src_state == SRC_IDLE && src_valid && src_ready) begin
+    request_delayed <= request;
+    if (src_rst_n && src_state == SRC_IDLE && src_valid && src_ready) begin
       request_data <= src_data;
-    end else if (src_done || src_drop) begin
+    end else if (src_done || src_drop || (!request && !request_delayed)) begin
       request_data <= '0;
     end
   end

@@ -3,6 +3,7 @@ module mee_ring_node (
   input  logic ring_clk,
   input  logic ring_rst_n,                  // pin, asynchronous
   input  logic test_mode,
+  input  logic test_hold,                   // reset on test mode entry, of ring_clk
   input  logic ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic ring_out_valid,
@@ -17,9 +18,10 @@ module mee_ring_node (
   input  logic acc_done,
   input  logic [31:0] acc_rdata);
 
-  typedef enum logic [1:0] {EXPECT_HEADER, EXPECT_PASS_DATA, EXPECT_OWN_DATA} parse_state_t;
+  typedef enum logic [1:0] {EXPECT_HEADER, EXPECT_PASS_DATA, EXPECT_OWN_DATA, EXPECT_DROP_DATA} parse_state_t;
   typedef enum logic [2:0] {NODE_IDLE, NODE_DATA, NODE_LAUNCH, NODE_WAIT, NODE_RESP_HEADER, NODE_RESP_DATA} node_state_t;
 
+  logic pin_sync_rst_n;
   logic ring_sync_rst_n;
   parse_state_t parse_state;
   node_state_t node_state;
@@ -47,7 +49,9 @@ module mee_ring_node (
     .clk(ring_clk),
     .rst_in_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(ring_sync_rst_n));
+    .rst_out_n(pin_sync_rst_n));
+
+  assign ring_sync_rst_n = pin_sync_rst_n && !test_hold;
 
   // HEADER FIELDS
   assign word_command = ring_in_data[31];
@@ -78,19 +82,28 @@ module mee_ring_node (
   end
 
   // PACKET PARSER
-  // Every response and every write command carries one data word after its header.
+  // Every response and every write command carries one data word after its header. The parser
+  // keeps following the framing while the node is in reset, because a data word must never be
+  // taken as a header. A packet whose header arrives in reset is dropped whole, and an idle
+  // cycle in reset marks a packet boundary, which also sets the framing after power-up.
   always_ff @(posedge ring_clk) begin
-    if (!ring_sync_rst_n) begin
-      parse_state <= EXPECT_HEADER;
-    end else if (ring_in_valid) begin
+    if (ring_in_valid) begin
       case (parse_state)
         EXPECT_HEADER: begin
           if (!word_command || word_write) begin
-            parse_state <= take_command ? EXPECT_OWN_DATA : EXPECT_PASS_DATA;
+            if (!ring_sync_rst_n) begin
+              parse_state <= EXPECT_DROP_DATA;
+            end else if (take_command) begin
+              parse_state <= EXPECT_OWN_DATA;
+            end else begin
+              parse_state <= EXPECT_PASS_DATA;
+            end
           end
         end
         default: parse_state <= EXPECT_HEADER;
       endcase
+    end else if (!ring_sync_rst_n) begin
+      parse_state <= EXPECT_HEADER;
     end
   end
 
