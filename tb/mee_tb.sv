@@ -2373,10 +2373,16 @@ module mee_tb;
     wait_fabric_idle(limit);
   endtask
 
-  task automatic hold_fabric_over_reset(input int spacing, input int base_page);
+  // The held entries come free one every spacing cycles, from the assertion of rst_n when in_reset
+  // is set and from its release otherwise.
+  task automatic hold_fabric_over_reset(input int spacing, input bit in_reset, input int base_page);
     int waited;
-    phase($sformatf("core reset while the fabric holds all 16 fab_rsp entries, freed one every %0d cycles after it",
-                    spacing));
+    string start;
+    start = "release";
+    if (in_reset)
+      start = "assertion";
+    phase($sformatf("core reset while the fabric holds all 16 fab_rsp entries, freed one every %0d cycles from its %s",
+                    spacing, start));
     wait_cycles(20);
     rsp_credit_hold = HOLD_FOREVER;
     for (int i = 0; i < 48; i++)
@@ -2389,19 +2395,34 @@ module mee_tb;
     if (fab_rsp_window > 0)
       fail($sformatf("the fabric still has %0d free fab_rsp entries after 5000 cycles", fab_rsp_window));
     wait_cycles(100);
+    if (in_reset)
+      fork
+        free_response_entries(16, spacing);
+      join_none
     reset_core_alone(RST_CYCLES);
-    fork
-      free_response_entries(16, spacing);
-    join_none
+    if (!in_reset)
+      fork
+        free_response_entries(16, spacing);
+      join_none
     bring_up('{0});
     resume_traffic(base_page, 16 * spacing + 20000);
     wait (response_entries_freed);
   endtask
 
-  task automatic hold_partner_over_reset(input int spacing, input int base_page);
+  task automatic free_partner_entries(input int spacing);
+    dram_req_credit_delay = 2;
+    foreach (dram_credit_due[i])
+      dram_credit_due[i] = cycle + longint'(spacing) * (i + 1);
+  endtask
+
+  task automatic hold_partner_over_reset(input int spacing, input bit in_reset, input int base_page);
     int waited;
-    phase($sformatf("core reset while the partner holds all 16 dram_req entries, freed one every %0d cycles after it",
-                    spacing));
+    string start;
+    start = "release";
+    if (in_reset)
+      start = "assertion";
+    phase($sformatf("core reset while the partner holds all 16 dram_req entries, freed one every %0d cycles from its %s",
+                    spacing, start));
     wait_cycles(200);
     dram_req_credit_delay = HOLD_FOREVER;
     for (int i = 0; i < 40; i++)
@@ -2414,25 +2435,27 @@ module mee_tb;
     if (dram_req_outstanding < 16)
       fail($sformatf("the partner holds only %0d dram_req entries after 5000 cycles", dram_req_outstanding));
     wait_cycles(100);
+    if (in_reset)
+      free_partner_entries(spacing);
     reset_core_alone(RST_CYCLES);
-    dram_req_credit_delay = 2;
-    foreach (dram_credit_due[i])
-      dram_credit_due[i] = cycle + longint'(spacing) * (i + 1);
+    if (!in_reset)
+      free_partner_entries(spacing);
     bring_up('{0});
     resume_traffic(base_page, 16 * spacing + 20000);
   endtask
 
-  // The entries come free either within the firmware sequence or well into the traffic after it.
+  // The entries come free within the reset, within the firmware sequence after it, or well into
+  // the traffic that follows.
   task automatic run_reset_credits();
-    int spacings [2];
-    spacings = '{80 + $urandom % 40, 300 + $urandom % 150};
+    int spacings [3];
+    spacings = '{10 + $urandom % 4, 80 + $urandom % 40, 300 + $urandom % 150};
     bring_up('{0});
     for (int i = 0; i < 32; i++)
       fab_write(line_of(i % 8, i), 0, random_line());
     wait_fabric_idle();
     foreach (spacings[round]) begin
-      hold_fabric_over_reset(spacings[round], 16 * round);
-      hold_partner_over_reset(spacings[round], 16 * round + 8);
+      hold_fabric_over_reset(spacings[round], round == 0, 16 * round);
+      hold_partner_over_reset(spacings[round], round == 0, 16 * round + 8);
     end
   endtask
 
