@@ -103,10 +103,7 @@
       "+test=ring",
       "+test=tap",
       "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
-      "+test=read_stream",
-      "+test=ready_at_reset",
-      "+test=reset_credits",
-      "+test=ring_cut"
+      "+test=read_stream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2231,8 +2231,10 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
-  // RESET INTERLOCK RUNS
-  // RUN: READY_AT_RESET
+  // RESET INTERLOCKS
+  // Parts of the resets, reset_min and ring runs. Each starts and ends with the engine enabled.
+
+  // READY LEVELS AT THE ASSERTION OF RST_N
   // rst_n falls at the given fraction of the clk period. Both ready levels are sampled 5 ps before
   // every rising edge of the reset, and must be low from the first edge on.
   task automatic reset_at_phase(input real fraction);
@@ -2287,7 +2289,7 @@ module mee_tb;
     return 0;
   endfunction
 
-  task automatic run_ready_at_reset();
+  task automatic check_ready_at_reset();
     real fractions [6];
     real fraction;
     int waited;
@@ -2295,7 +2297,6 @@ module mee_tb;
     dram_latency = 30;
     dram_jitter = 8;
     foreach (fractions[round]) begin
-      bring_up('{0});
       for (int i = 0; i < 32; i++)
         fab_write(line_of(i % 8, i), 0, random_line());
       wait_fabric_idle();
@@ -2319,9 +2320,9 @@ module mee_tb;
       fraction = fractions[round] + real'($urandom % 50) / 1000.0 - 0.025;
       phase($sformatf("rst_n falls %0.2f into the clk period, fabric sending and DRAM responses due", fraction));
       reset_at_phase(fraction);
+      bring_up('{0});
     end
 
-    bring_up('{0});
     for (int i = 0; i < 32; i++)
       fab_write(line_of(i % 8, i), 0, random_line());
     for (int i = 0; i < 32; i++)
@@ -2329,7 +2330,7 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
-  // RUN: RESET_CREDITS
+  // CREDITS OVER A CORE RESET
   localparam int HOLD_FOREVER = 1000000000;
 
   // The core alone is reset. The fabric and the partner keep their ready levels, the entries they
@@ -2446,10 +2447,9 @@ module mee_tb;
 
   // The entries come free within the reset, within the firmware sequence after it, or well into
   // the traffic that follows.
-  task automatic run_reset_credits();
+  task automatic check_reset_credits();
     int spacings [3];
     spacings = '{10 + $urandom % 4, 80 + $urandom % 40, 300 + $urandom % 150};
-    bring_up('{0});
     for (int i = 0; i < 32; i++)
       fab_write(line_of(i % 8, i), 0, random_line());
     wait_fabric_idle();
@@ -2459,7 +2459,7 @@ module mee_tb;
     end
   endtask
 
-  // RUN: RING_CUT
+  // RING PACKETS CUT BY RING_RST_N
   // Asserts ring_rst_n for low_cycles ring_clk cycles and sends words from the falling edge that
   // lies start cycles after the one where the pin rises (-1 is the last cycle of the reset).
   // Returns in the falling edge after the last word.
@@ -2587,8 +2587,7 @@ module mee_tb;
     expect_engine_enabled(what);
   endtask
 
-  task automatic run_ring_cut();
-    bring_up('{0});
+  task automatic check_ring_cut();
     ring_cut_write(0, 32'hC000_0012);
     ring_cut_write(1, 32'hC000_0001);
 
@@ -2751,15 +2750,21 @@ module mee_tb;
       "latency": run_latency();
       "rekey": run_rekey();
       "mac_fail": run_mac_fail();
-      "resets": run_resets();
-      "reset_min": run_reset_min();
-      "ring": run_ring();
+      "resets": begin
+        run_resets();
+        check_reset_credits();
+      end
+      "reset_min": begin
+        run_reset_min();
+        check_ready_at_reset();
+      end
+      "ring": begin
+        run_ring();
+        check_ring_cut();
+      end
       "tap": run_tap();
       "bist": run_bist();
       "read_stream": run_read_stream();
-      "ready_at_reset": run_ready_at_reset();
-      "reset_credits": run_reset_credits();
-      "ring_cut": run_ring_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
