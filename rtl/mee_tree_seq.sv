@@ -271,6 +271,7 @@ module mee_tree_seq (
   logic [23:0] cur_idx;
   logic [2:0]  child;
   logic        forced;
+  logic        resume;                              // the child search goes on after the evicted child
   logic        cur_dirty;
   logic [55:0] counter;                             // parent counter of the MAC being made
   logic [55:0] parent_counter;                      // parent counter of the node to install next
@@ -1074,6 +1075,7 @@ module mee_tree_seq (
       row_slot <= '0;
       row_change <= CHANGE_COUNT;
       forced <= 1'b0;
+      resume <= 1'b0;
       cur_dirty <= 1'b0;
     end else begin
       walk_miss_done <= 1'b0;
@@ -1186,8 +1188,11 @@ module mee_tree_seq (
         // EVICT A SUBTREE
         // The victim's cached descendants leave first, deepest first, each one under a cached parent.
         EV_LOOK: begin
+          resume <= 1'b0;
           if ((row_q[ROW_CHILDREN +: 4] != 4'd0) && !forced) begin
-            child <= '0;
+            if (!resume) begin
+              child <= '0;
+            end
             state <= EV_CHILD_RD;
           end else begin
             state <= EV_TAKE;
@@ -1298,12 +1303,15 @@ module mee_tree_seq (
           end
         end
 
+        // The search goes on at the evicted node's parent, after the evicted child.
         EV_NEXT: begin
           if ((cur_level == top_level) && (cur_idx == top_idx)) begin
             state <= INS_FETCH;
           end else begin
-            cur_level <= top_level;
-            cur_idx <= top_idx;
+            cur_level <= cur_parent_level;
+            cur_idx <= cur_parent_idx;
+            child <= cur_idx[2:0] + 3'd1;
+            resume <= (cur_idx[2:0] != 3'd7);
             state <= EV_CUR_RD;
           end
         end

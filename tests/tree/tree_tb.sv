@@ -14,6 +14,9 @@ module tree_tb;
   // Lowest accepted rate of the stream case, in lines per 1,000 cycles.
   localparam longint unsigned STREAM_RATE_LIMIT = 475;
 
+  // Longest wait of a read behind the eviction of a cached subtree of about 300 nodes, in cycles.
+  localparam longint unsigned SUBTREE_LATENCY_LIMIT = 16000;
+
   // DUT
   logic         cfg_enable;
   logic [63:0]  cfg_hash_key;
@@ -1084,6 +1087,32 @@ module tree_tb;
     wait_idle(100000);
     $display("enable cleared with reads in flight: %0d responses dropped by the partner, busy for at most %0d cycles",
              responses_dropped, drain_longest);
+
+    // SUBTREE EVICTION
+    // After 8,192 writes to region A, the first read of region B, 2^20 lines below, finds A's level 3
+    // and 4 nodes in its sets and evicts A's whole cached subtree, about 300 dirty nodes.
+    restart(32'h7777_0001);
+    min_latency = 140;
+    max_latency = 140;
+    for (int i = 0; i < 1024; i++) ver(1'b1, 32'h10_0000 + i);
+    wait_idle(1000000);
+    for (int i = 0; i < 8192; i++) ver(1'b1, 32'h20_0000 + i);
+    wait_idle(5000000);
+    begin
+      int unsigned writes;
+      writes = dram_writes;
+      max_latency_seen = 0;
+      ver(1'b0, 32'h10_0000);
+      wait_idle(1000000);
+      $display("subtree eviction: first read of the other region after %0d cycles, %0d DRAM writes",
+               max_latency_seen, dram_writes - writes);
+      if (max_latency_seen > SUBTREE_LATENCY_LIMIT) begin
+        $display("ERROR: subtree eviction held a read for %0d cycles, more than %0d", max_latency_seen,
+                 SUBTREE_LATENCY_LIMIT);
+        errors++;
+      end
+    end
+    min_latency = 20;
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
     restart(32'h9abc_def0);
