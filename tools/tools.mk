@@ -29,14 +29,18 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PNR_SETTINGS_TCL
 pnr_command = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # EQUIVALENCE
-# equiv_command TOP SOURCES NETLIST LIBS WORK_DIR STAGES_DIR CLOCKS BLACKBOXES
+# equiv_command TOP SOURCES NETLIST LIBS WORK_DIR STAGES_DIR CLOCKS BLACKBOXES [REMOVED_PORTS] [HELD_INPUTS]
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one level below. Where the reference holds unknown values, the netlist may
 # take any value there. With several clocks the control rule is turned off, so crossings between
-# them are left to the sign-off crossing check.
+# them are left to the sign-off crossing check. Removed ports must also be gone from the netlist,
+# and held inputs are given as NAME=VALUE (scan_en=0). Only exit 0 with an EQUIVALENT verdict
+# passes, because a proof cut off by its budget ends as 2, no answer.
+EQUIV_BUDGET_S ?= 1800
 define equiv_command
 rm -rf $(5) && mkdir -p $(5)/in
-$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(8),--blackbox $(box)) -o $(5)/in/ref.v --findings $(5)/in/ref.found $(2)
+$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(8),--blackbox $(box)) \
+  $(foreach port,$(9),--remove-port $(port)) -o $(5)/in/ref.v --findings $(5)/in/ref.found $(2)
 cp $(3) $(5)/in/net.v
 printf '%s\n' \
   "input_paths:" \
@@ -50,12 +54,14 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]" \
   $(if $(word 2,$(7)),"control_rule: off") \
+  $(if $(10),"constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(10))))}") \
   "hints: ['$$(realpath $(6))']" \
   "report_json: 'report.json'" \
   "log_file: 'equiv.log'" \
   "threads: $(NUM_CORES)" \
-  "budget_wall_s: 3600" > $(5)/job.yaml
+  "budget_wall_s: $(EQUIV_BUDGET_S)" > $(5)/job.yaml
 cd "$$(realpath $(5))" && $(EQUIV_EXE) --config job.yaml
+grep -q 'Verdict: EQUIVALENT (exit 0)' $(5)/equiv.log
 endef
 comma := ,
 empty :=
