@@ -56,7 +56,7 @@ early-mee_top: place-mee_top
 early-%:
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(JOBS) --out $(BUILD)/signoff/$*.early
 
-equiv: equiv-synth-mee_slice equiv-synth-mee_top
+equiv: equiv-final-mee_slice equiv-final-mee_top
 
 # LANDING CHECK
 # The two function runs go in the background beside the layout run, three cores each beside the

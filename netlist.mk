@@ -113,3 +113,34 @@ xstate-mee_top: $(SCAN_BUILD)/xstate/rtl.f $(SCAN_BUILD)/xstate/netlist.f $(SCAN
 	cd $(SCAN_BUILD)/xstate && timeout $(SIM_TIME_LIMIT) $(call sim_command,xstate_tb,netlist.f,$(SIM_NETLIST_OPTIONS) \
 	  +shifts=$(call shift_count,../mee_top/chains.txt)) > netlist.log 2>&1 || { tail -20 netlist.log; exit 1; }
 	grep 'xstate_tb: PASS' $(SCAN_BUILD)/xstate/netlist.log
+
+# EQUIVALENCE OF THE LAYOUT NETLISTS
+# The flow's last netlist of each level is written from the routed database without fill, tap and
+# decap cells. It is compared with the RTL in functional mode, with scan_en held low. The chains
+# drive the scan outputs, which the RTL ties low, so those ports are taken off the reference and
+# off a copy of the netlist. The slices at the top are compared at their pins.
+.PHONY: equiv-final-mee_slice equiv-final-mee_top
+
+EQUIV_BUILD = $(FLOW_BUILD)/equiv
+SLICE_LAST_NETLIST ?= $(call level_results,mee_slice)/6_final.v
+TOP_LAST_NETLIST ?= $(call level_results,mee_top)/6_final.v
+
+# without_scan_out TOP NETLIST COPY
+# The port leaves the module's port list and its declaration becomes a wire, so the chain end and
+# its buffer stay in the copy. A netlist whose port could not be found fails here.
+define without_scan_out
+mkdir -p $(dir $(3))
+perl -0777 -p -e 's{^(module $(1)\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse;' \
+  -e 's{^(\s*)output(\s*\[\d+:\d+\])\s*scan_out;}{$$1wire$$2 scan_out;}m' $(2) > $(3)
+grep -q '^ *wire *\[[0-9]*:0\] *scan_out;' $(3) || { echo "FAIL: no scan_out port in $(2)"; exit 1; }
+endef
+
+equiv-final-mee_slice:
+	@$(call require,$(SLICE_LAST_NETLIST) $(SLICE_BUILD)/synth/stages)
+	$(call without_scan_out,mee_slice,$(SLICE_LAST_NETLIST),$(EQUIV_BUILD)/mee_slice.v)
+	$(call equiv_command,mee_slice,$(RTL_SOURCES),$(EQUIV_BUILD)/mee_slice.v,$(SLICE_LIBS),$(EQUIV_BUILD)/mee_slice,$(SLICE_BUILD)/synth/stages,clk,,scan_out,scan_en=0)
+
+equiv-final-mee_top:
+	@$(call require,$(TOP_LAST_NETLIST) $(TOP_BUILD)/synth/stages)
+	$(call without_scan_out,mee_top,$(TOP_LAST_NETLIST),$(EQUIV_BUILD)/mee_top.v)
+	$(call equiv_command,mee_top,$(RTL_SOURCES),$(EQUIV_BUILD)/mee_top.v,$(TOP_LIBS),$(EQUIV_BUILD)/mee_top,$(TOP_BUILD)/synth/stages,clk ring_clk tck,mee_slice,scan_out,scan_en=0)
