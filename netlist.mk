@@ -118,7 +118,8 @@ xstate-mee_top: $(SCAN_BUILD)/xstate/rtl.f $(SCAN_BUILD)/xstate/netlist.f $(SCAN
 # The flow's last netlist of each level is written from the routed database without fill, tap and
 # decap cells. It is compared with the RTL in functional mode, with scan_en held low. The chains
 # drive the scan outputs, which the RTL ties low, so those ports are taken off the reference and
-# off a copy of the netlist. The slices at the top are compared at their pins.
+# off a copy of the netlist. The slices at the top are compared at their pins. The stages of the
+# level's synthesis guide the proof, which found no answer in 20 minutes at the slice without them.
 .PHONY: equiv-final-mee_slice equiv-final-mee_top
 
 EQUIV_BUILD = $(FLOW_BUILD)/equiv
