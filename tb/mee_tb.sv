@@ -3197,6 +3197,162 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // RUNS
+  // Each run is a process of its own, started once power_on is done. The simulator builds each
+  // process as a function of its own, which keeps every function small enough to compile quickly.
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      watchdog_cycles = 120000;
+      run_workload();
+
+      // Parts that go on in this run, within the bench's twelve runs
+      watchdog_cycles = cycle + 100000;
+      run_enable_toggle();
+      run_node_fail(8192);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "collisions") begin
+      run_collisions();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "rekey") begin
+      run_rekey();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "mac_fail") begin
+      run_mac_fail();
+      run_error_count();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      check_reset_credits();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_min") begin
+      run_reset_min();
+      check_ready_at_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      check_ring_cut();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "tap") begin
+      run_tap();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist") begin
+      run_bist();
+      run_bist_drain();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "read_stream") begin
+      run_read_stream();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "node_fail") begin
+      bring_up('{0});
+      run_node_fail(0);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "enable_toggle") begin
+      write_stream(8192);
+      run_enable_toggle();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_drain") begin
+      run_bist_drain();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "error_count") begin
+      bring_up('{0});
+      run_error_count();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "random", "collisions", "latency", "rekey", "mac_fail", "resets", "reset_min", "ring", "tap", "bist", "read_stream", "node_fail", "enable_toggle", "bist_drain", "error_count"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_finished = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3208,58 +3364,8 @@ module mee_tb;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     power_on();
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = 120000;
-        run_workload();
-      end
-      "random": run_random();
-      "collisions": run_collisions();
-      "latency": run_latency();
-      "rekey": run_rekey();
-      "mac_fail": run_mac_fail();
-      "resets": begin
-        run_resets();
-        check_reset_credits();
-      end
-      "reset_min": begin
-        run_reset_min();
-        check_ready_at_reset();
-      end
-      "ring": begin
-        run_ring();
-        check_ring_cut();
-      end
-      "tap": run_tap();
-      "bist": run_bist();
-      "read_stream": run_read_stream();
-      "node_fail": begin
-        bring_up('{0});
-        run_node_fail(0);
-      end
-      "enable_toggle": begin
-        write_stream(8192);
-        run_enable_toggle();
-      end
-      "bist_drain": run_bist_drain();
-      "error_count": begin
-        bring_up('{0});
-        run_error_count();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    // Parts that go on in a run above, within the bench's twelve runs
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = cycle + 100000;
-        run_enable_toggle();
-        run_node_fail(8192);
-      end
-      "mac_fail": run_error_count();
-      "bist": run_bist_drain();
-      default: ;
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
     wait_cycles(20);
     report_first_access();
     finish_run();
