@@ -44,8 +44,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
-# Two sites of room beside every cell spread the middle of the spine, where the links meet.
+# Two sites of room beside every cell spread the middle of the spine, where the links meet, and one
+# is kept through legalisation. Without it the merge's collect-slot flops abutted in groups of up
+# to 587 cells in a 24 um square, where the detailed router left shorts on M2 to M6.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
