@@ -407,6 +407,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 101,678
      -
+   * - top-8
+     - ``a296ab3``
+     - mee_top
+     - routed, GDS, repaired RTL, one site kept beside every cell
+     - -882.0
+     - -216,458
+     - -28.2 (FF)
+     - 6,224
+     - 0
+     - 101,709
+     - 500
 
 Records
 -------
@@ -440,5 +451,9 @@ Records
 - ``top-7.rst``: a buffer at every port of the routed top, and the routed figures with it.
 - ``signoff-3.rst``: the slice's third whole run, with power and IR drop passing, and the top's first
   DRC.
+- ``repair-1.rst``: eight RTL faults mended with a bench check each, and four throughput faults
+  analysed.
+- ``top-8.rst``: the top laid out again on the repaired RTL, and the placement padding that let it
+  route.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
