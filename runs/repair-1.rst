@@ -4,7 +4,8 @@ repair-1: hangs, interlocks, reset handling and counters
 Twelve faults were reported against the RTL of ``d00bc2a``, each with an input that is legal by
 the interface. Eight are mended here, each with a bench check that fails on ``d00bc2a`` and passes
 on the mended RTL. The four throughput faults are analysed and stay open. The bench lines below
-are from Verilator (the sign-off's simulator) and Poppy, which gave the same cycle counts.
+are from Verilator (the sign-off's simulator) and from the team's simulator (``tools/README.rst``), which
+gave the same cycle counts.
 
 Mended
 ------
