@@ -51,5 +51,5 @@ a reset synchroniser beside each ready port, and ``rst_n`` enters on the west ed
 synchronisers misses by up to 283 ps (it passed by 314 ps in top-7, when ``rst_n`` had one
 synchroniser). The south link's input paths of review row S9 are as before.
 
-Not run on top-8: the partial sign-off's electrical check, flat timing, the scan and key-leak
+Not run on top-8: the partial sign-off (slack and electrical), flat timing, the scan and key-leak
 simulations of its netlist, DRC and LVS.
