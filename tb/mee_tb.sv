@@ -1170,23 +1170,102 @@ module mee_tb;
   longint window_start;
   longint window_stop;
 
+  // The stream's region and a far region 2^20 lines away, whose nodes share the stream's sets from
+  // level 4 down. The seed picks the region base among four at which the stream lost rate and
+  // random bases aligned to the 8,192-line region. Later parts of the run, up to 17,408 lines
+  // into the region, work inside it.
+  localparam int STREAM_LINES = 8192;
+  localparam int FAR_LINES = 1024;
+  localparam bit [26:0] FAR_OFFSET = 27'h10_0000;
+  localparam int TREE_MISS_CYCLES = 5000;   // a request whose path misses, subtree write-back included
+  bit [26:0] region_base = '0;
+
+  function automatic bit [26:0] pick_region_base();
+    bit [26:0] bases [4];
+    bases = '{27'h259_0000, 27'h0DD_6000, 27'h32C_4000, 27'h278_6000};
+    if (seed % 8 < 4)
+      return bases[seed % 8];
+    return 27'($urandom % (32'h800_0000 - 32'h8000)) & ~27'(STREAM_LINES - 1);
+  endfunction
+
+  function automatic bit [26:0] region_line(input int i);
+    return region_base + 27'(i);
+  endfunction
+
+  // Reads lines in address order and returns the cycles from the first request to the last answer,
+  // the first answer's latency and the rate between the 128th and the 896th answer.
+  task automatic timed_reads(input bit [26:0] first_line, input int lines, output int total, output int first,
+                             output int sustained);
+    longint start;
+    longint first_sent;
+    longint first_answered;
+    int id;
+    start = cycle;
+    id = next_id;
+    window_base = responses_seen;
+    fork
+      begin
+        wait (outstanding[id]);
+        first_sent = cycle;
+        wait (!outstanding[id]);
+        first_answered = cycle;
+      end
+      begin
+        wait (responses_seen >= window_base + 128);
+        window_start = cycle;
+        wait (responses_seen >= window_base + 896);
+        window_stop = cycle;
+      end
+    join_none
+    for (int i = 0; i < lines; i++)
+      fab_read(first_line + 27'(i), 0);
+    wait_fabric_idle();
+    total = int'(last_response_cycle - start);
+    first = int'(first_answered - first_sent);
+    sustained = int'((longint'(896 - 128) * 1000) / (window_stop - window_start));
+  endtask
+
   task automatic run_workload();
+    bit [26:0] far_base;
     longint start;
     longint stop;
     int lines;
     int figure;
     longint fetch_start;
     int fetch_cycles;
+    int near_cycles;
+    int near_first;
+    int near_rate;
+    int far_cycles;
+    int far_first;
+    int far_rate;
     bring_up('{0});
     check_ciphertext = 1;
     dram_latency = 60;
     dram_jitter = 16;
+    region_base = pick_region_base();
+    far_base = region_base ^ FAR_OFFSET;
 
-    for (int page = 0; page < 128; page++)
-      fab_read(line_of(page, 0), 0);
+    phase($sformatf("far region at line %h written before the stream", far_base));
+    for (int i = 0; i < FAR_LINES; i++)
+      fab_write(far_base + 27'(i), 0, random_line());
     wait_fabric_idle();
 
-    lines = 8192;
+    // An all-zero write to the region's first line brings its path in from level 4, so the far
+    // region's subtree is evicted here and not while the stream is timed.
+    fab_write(region_line(0), 0, 0);
+    wait_fabric_idle();
+
+    // The partner answers in 140 cycles and returns each dram_req credit 2 to 25 cycles late.
+    phase($sformatf("stream region at line %h", region_base));
+    dram_latency = 140;
+    dram_jitter = 0;
+    dram_random_credit = 1;
+    for (int page = 0; page < 128; page++)
+      fab_read(region_line(line_of(page, 0)), 0);
+    wait_fabric_idle();
+
+    lines = STREAM_LINES;
     credit_stall_cycles = 0;
     start = cycle;
     window_base = responses_seen;
@@ -1204,29 +1283,33 @@ module mee_tb;
       end
     join_none
     for (int i = 0; i < lines; i++)
-      fab_write(27'(i), 0, random_line());
+      fab_write(region_line(i), 0, random_line());
     wait_fabric_idle(100000);
+    dram_random_credit = 0;
     stop = last_response_cycle;
     figure = int'((longint'(7168 - 1024) * 1000) / (window_stop - window_start));
     $display("FIGURE lines_per_kcycle %0d", figure);
     $display("workload: %0d lines in %0d cycles (%0d per 1000 cycles end to end), %0d of them waiting for fab_req credits",
              lines, stop - start, int'((longint'(lines) * 1000) / (stop - start)), credit_stall_cycles);
     $display("workload: %0d data and %0d metadata writes checked", data_writes_checked, meta_writes_checked);
+    // A fault in the steer's pool or the tree can cost rate alone and still leave every line
+    // correct, so the channel's 0.5 line per cycle is checked here as well as in sign-off.
+    if (figure < 500)
+      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 500", figure));
 
     // The stream covered twice the node cache's reach, so the leaves of its first lines are in
     // DRAM now, and reading those lines in address order has the tree fetch leaves ahead of them.
-    for (int i = 0; i < 1024; i++)
-      fab_read(27'(i), 0);
-    wait_fabric_idle();
+    // The partner stays at 140 cycles, as for the far region's reads below.
+    timed_reads(region_line(0), 1024, near_cycles, near_first, near_rate);
+    $display("workload: 1024 reads of the region's first lines in %0d cycles, first answer after %0d, %0d lines per 1000 cycles from the 128th to the 896th",
+             near_cycles, near_first, near_rate);
 
     // Pages 84 and 85 still have their leaf parents cached while their leaves are in DRAM. While
     // the first misses of a run wait for their leaves, the read-ahead must go on fetching the
     // leaves after them, or every leaf of the run costs a round trip of its own.
-    dram_latency = 140;
-    dram_jitter = 0;
     fetch_start = cycle;
     for (int i = 64 * 84; i < 64 * 86; i++)
-      fab_read(27'(i), 0);
+      fab_read(region_line(i), 0);
     wait_fabric_idle();
     fetch_cycles = int'(last_response_cycle - fetch_start);
     $display("FIGURE fetched_run_cycles %0d", fetch_cycles);
@@ -1236,12 +1319,26 @@ module mee_tb;
     dram_jitter = 16;
 
     for (int i = 0; i < 64; i++)
-      fab_read(27'($urandom % lines), 0);
+      fab_read(region_line($urandom % lines), 0);
     wait_fabric_idle();
-    // A fault in the steer's pool or the tree can cost rate alone and still leave every line
-    // correct, so the channel's 0.5 line per cycle is checked here as well as in sign-off.
-    if (figure < 500)
-      fail($sformatf("workload ran at %0d lines per 1000 cycles, below 500", figure));
+
+    // The far region's path misses from level 4 down, and its level-4 node evicts the region's
+    // whole cached subtree, hundreds of nodes. The first read waits for that and for a fetch and
+    // check per level, and the others then follow as the region's own reads did.
+    phase("far region read back in address order");
+    dram_latency = 140;
+    dram_jitter = 0;
+    timed_reads(far_base, FAR_LINES, far_cycles, far_first, far_rate);
+    $display("workload: %0d reads of the far region in %0d cycles, first answer after %0d, %0d lines per 1000 cycles from the 128th to the 896th",
+             FAR_LINES, far_cycles, far_first, far_rate);
+    if (far_first > TREE_MISS_CYCLES)
+      fail($sformatf("read of far line %h, whose path missed, answered after %0d cycles, more than %0d", far_base,
+                     far_first, TREE_MISS_CYCLES));
+    if (far_cycles > near_cycles + TREE_MISS_CYCLES)
+      fail($sformatf("%0d reads of the far region took %0d cycles, more than the region's own %0d and %0d more",
+                     FAR_LINES, far_cycles, near_cycles, TREE_MISS_CYCLES));
+    dram_latency = 60;
+    dram_jitter = 16;
   endtask
 
   // PARTNER HOLDING ITS CREDITS
@@ -1935,15 +2032,15 @@ module mee_tb;
     dram_latency = 60;
     dram_jitter = 16;
     for (int i = 0; i < lines; i++)
-      fab_write(27'(i), 0, random_line());
+      fab_write(region_line(i), 0, random_line());
     wait_fabric_idle(100000);
   endtask
 
   // RUN: NODE_FAIL
   // A stream of writes in address order over 34 level-2 nodes evicts and writes back the leaves,
-  // the level-1 nodes up to page 208 and the level-2 nodes 0 and 1. The workload run goes on with
-  // it from its own stream. One written-back node of each level is then damaged in DRAM and the
-  // lines under it read, among reads and writes elsewhere. A read that needs the node must be
+  // the level-1 nodes up to page 208 and the level-2 nodes 0 and 1, counted from the region base.
+  // The workload run goes on with it from its own stream. One written-back node of each level is
+  // then damaged in DRAM and the lines under it read, among reads and writes elsewhere. A read that needs the node must be
   // answered INTEGRITY, however often the tree fetches it.
   task automatic read_under_failed_node(input bit [27:0] node, input int level, input bit [26:0] lines [$],
                                         input int healthy_page);
@@ -1955,13 +2052,13 @@ module mee_tb;
     foreach (lines[i]) begin
       fab_read(lines[i], 0);
       if (i % 4 == 0) begin
-        fab_read(line_of(healthy_page, i % 64), 0);
-        fab_write(line_of(healthy_page + 1, i % 64), 0, random_line());
+        fab_read(region_line(line_of(healthy_page, i % 64)), 0);
+        fab_write(region_line(line_of(healthy_page + 1, i % 64)), 0, random_line());
       end
     end
     wait_fabric_idle(30000);
     for (int i = 0; i < 64; i++)
-      fab_read(line_of(healthy_page + 1, i), 0);
+      fab_read(region_line(line_of(healthy_page + 1, i)), 0);
     wait_fabric_idle(30000);
     ring_read(REG_ERR_NODE_MAC, errors_after);
     fetches = dram_read_count(node) - fetches;
@@ -1981,38 +2078,38 @@ module mee_tb;
     dram_latency = 60;
     dram_jitter = 16;
     for (int i = first_line; i < 34 * 512; i++)
-      fab_write(27'(i), 0, random_line());
+      fab_write(region_line(i), 0, random_line());
     wait_fabric_idle(100000);
 
     phase("level-1 node of page 200 damaged in DRAM");
-    node = data_node_addr(1, 24'(200));
+    node = data_node_addr(1, 24'(region_base >> 6) + 24'd200);
     wait_node_written(node, 1);
     dram_corrupt(node, 100);
     for (int i = 0; i < 64; i++) begin
-      model.poison(line_of(200, i));
-      lines.push_back(line_of(200, i));
+      model.poison(region_line(line_of(200, i)));
+      lines.push_back(region_line(line_of(200, i)));
     end
     read_under_failed_node(node, 1, lines, 120);
 
     phase("level-2 node of pages 8 to 15 damaged in DRAM");
-    node = data_node_addr(2, 24'(1));
+    node = data_node_addr(2, 24'(region_base >> 9) + 24'd1);
     wait_node_written(node, 2);
     dram_corrupt(node, 300);
     lines.delete();
     for (int page = 8; page < 16; page++)
       for (int i = 0; i < 64; i++)
-        model.poison(line_of(page, i));
+        model.poison(region_line(line_of(page, i)));
     for (int page = 8; page < 16; page++) begin
-      lines.push_back(line_of(page, 3 * page % 64));
-      lines.push_back(line_of(page, 63));
+      lines.push_back(region_line(line_of(page, 3 * page % 64)));
+      lines.push_back(region_line(line_of(page, 63)));
     end
     read_under_failed_node(node, 2, lines, 140);
 
     phase("lines under the damaged nodes stay INTEGRITY, others go on");
     for (int i = 0; i < 8; i++) begin
-      fab_read(line_of(200, 8 * i + 5), 0);
-      fab_read(line_of(9 + i % 6, 8 * i), 0);
-      fab_read(line_of(40 + i, i), 0);
+      fab_read(region_line(line_of(200, 8 * i + 5)), 0);
+      fab_read(region_line(line_of(9 + i % 6, 8 * i)), 0);
+      fab_read(region_line(line_of(40 + i, i)), 0);
     end
     wait_fabric_idle(30000);
   endtask
@@ -2039,7 +2136,7 @@ module mee_tb;
       next = 1024 + 832 * round;
       phase($sformatf("round %0d: 24 reads in address order from line %0d, then ENABLE cleared", round, next));
       for (int i = 0; i < 24; i++)
-        fab_read(27'(next++), 0);
+        fab_read(region_line(next++), 0);
       wait_fabric_idle(30000);
       wait_cycles($urandom % 21);
       forbid_ready(200);
@@ -2053,13 +2150,13 @@ module mee_tb;
         rounds_with_discard++;
       enable_engine();
       for (int i = 0; i < 32; i++)
-        fab_read(27'(next + 8 * i), 0);
+        fab_read(region_line(next + 8 * i), 0);
       wait_fabric_idle(30000);
     end
     if (rounds_with_discard == 0)
       fail("no tree read was in flight when ENABLE was cleared");
     for (int i = 0; i < 64; i++)
-      fab_read(27'(1024 + $urandom % 4096), 0);
+      fab_read(region_line(1024 + $urandom % 4096), 0);
     wait_fabric_idle(30000);
   endtask
 
@@ -3206,7 +3303,7 @@ module mee_tb;
   initial begin
     wait (run_started);
     if (test_name == "workload") begin
-      watchdog_cycles = 120000;
+      watchdog_cycles = 250000;
       run_workload();
 
       // Parts that go on in this run, within the bench's twelve runs
