@@ -565,6 +565,7 @@ module mee_tb;
   int dram_ready_epoch = 0;
   int dram_hold_until_epoch = 0;
   longint dram_reads_total = 0;
+  longint tree_reads_total = 0;           // reads of tree nodes, bitmap lines and bitmap-tree nodes
   longint dram_writes_total = 0;
   longint dram_data_writes = 0;
   longint last_dram_rsp_cycle = 0;
@@ -675,6 +676,8 @@ module mee_tb;
       end
       else begin
         dram_reads_total++;
+        if (addr[27])
+          tree_reads_total++;
         if (dram_reads.exists(addr))
           dram_reads[addr]++;
         else
@@ -1725,6 +1728,55 @@ module mee_tb;
       if (fab_rsp_cycle[id] - sent_cycle[id] > 10)
         fail($sformatf("known-zero read took %0d cycles", fab_rsp_cycle[id] - sent_cycle[id]));
     end
+  endtask
+
+  // SCATTERED LINES
+  // Each line is written once and read three times, and then all are read in turn 20 times with a
+  // partner that answers in 1 to 4 cycles. Six lines need at most 42 of the node cache's 512 rows
+  // for their paths, so once warm they must be read without a tree node or bitmap line from DRAM.
+  task automatic read_warm_lines(input bit [26:0] lines [$], input string what);
+    longint reads_before;
+    longint start;
+    int tree_reads;
+    int reads;
+    foreach (lines[i])
+      fab_write(lines[i], 0, random_line());
+    wait_fabric_idle();
+    repeat (3)
+      foreach (lines[i])
+        fab_read(lines[i], 0);
+    wait_fabric_idle();
+
+    reads = 20 * lines.size();
+    reads_before = tree_reads_total;
+    start = cycle;
+    repeat (20)
+      foreach (lines[i])
+        fab_read(lines[i], 0);
+    wait_fabric_idle();
+    tree_reads = int'(tree_reads_total - reads_before);
+    $display("latency: %s: %0d tree reads over %0d reads of warm lines, %0d cycles a read", what, tree_reads,
+             reads, int'((last_response_cycle - start) / reads));
+    if (tree_reads > 0)
+      fail($sformatf("%s: %0d tree reads from DRAM over %0d reads of warm lines", what, tree_reads, reads));
+  endtask
+
+  task automatic check_scattered_lines();
+    bit [26:0] lines [$];
+    bit [26:0] first;
+    dram_latency = 1;
+    dram_jitter = 3;
+    phase("six warm lines at random addresses read in turn");
+    for (int i = 0; i < 6; i++)
+      lines.push_back(27'($urandom));
+    read_warm_lines(lines, "six random lines");
+
+    phase("four warm lines 4,096 lines apart read in turn");
+    lines.delete();
+    first = 27'($urandom % (32'h800_0000 - 3 * 4096));
+    for (int i = 0; i < 4; i++)
+      lines.push_back(first + 27'(4096 * i));
+    read_warm_lines(lines, "four lines 4,096 apart");
   endtask
 
   // RUN: REKEY
@@ -3334,6 +3386,9 @@ module mee_tb;
     wait (run_started);
     if (test_name == "latency") begin
       run_latency();
+
+      // Last, because the node cache's sets still thrash
+      check_scattered_lines();
       run_finished = 1'b1;
     end
   end
