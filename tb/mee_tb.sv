@@ -1197,20 +1197,23 @@ module mee_tb;
 
   // Reads lines in address order and returns the cycles from the first request to the last answer,
   // the first answer's latency and the rate between the 128th and the 896th answer.
+  // The forked process reads module variables alone. One that read the task's own variables
+  // crashed the sign-off simulator.
+  int first_id;
+  longint first_sent;
+  longint first_answered;
+
   task automatic timed_reads(input bit [26:0] first_line, input int lines, output int total, output int first,
                              output int sustained);
     longint start;
-    longint first_sent;
-    longint first_answered;
-    int id;
     start = cycle;
-    id = next_id;
+    first_id = next_id;
     window_base = responses_seen;
     fork
       begin
-        wait (outstanding[id]);
+        wait (outstanding[first_id]);
         first_sent = cycle;
-        wait (!outstanding[id]);
+        wait (!outstanding[first_id]);
         first_answered = cycle;
       end
       begin
