@@ -68,6 +68,8 @@ module mee_steer (
   localparam int FLIGHT_COUNT_W = $clog2(FLIGHT_DEPTH + 1);
   localparam int UNREAD_W = 7;              // issued requests of one slice without a context
   localparam int QUEUE_COUNT_W = $clog2(FAB_REQ_DEPTH + 1);
+  localparam int SIDE_DEPTH = 20;           // reads held back from a busy slice
+  localparam int SIDE_W = $clog2(SIDE_DEPTH);
 
   typedef struct packed {
     logic         write;
@@ -172,20 +174,32 @@ module mee_steer (
   end
 
   // ISSUE
-  // A request goes to its slice at once, before its key and version are known.
+  // A request goes to its slice at once, before its key and version are known. A read whose slice
+  // has no credit, or still has reads in the side pool, moves to the side pool instead, so that it
+  // never holds up the other slices. A write waits at the head.
   logic [1:0] head_slice;
   logic head_beat;                          // second beat of a write is next
   logic head_last;
   logic head_blocked;
   logic issue;
+  logic move;
+  logic [3:0] head_send;
+  logic [3:0] side_waiting;
+  logic [3:0] side_grant;
+  logic side_alloc_valid;
+  logic side_pop_valid;                     // a granted side-pool read takes the payload flops
+  logic [1:0] side_pop_slice;
 
   assign head_slice = head.addr[7:6];
   assign head_last = !head.write || head_beat;
   assign head_blocked = rekey_hold && (head.key_id == rekey_key_id) && !head_beat;
   assign issue = head_valid && req_credit_ok[head_slice] && slice_up[head_slice] && !head_blocked
-                 && (version_room || !head_last);
-  assign head_done = issue && head_last;
-  assign req_send = issue ? (4'b0001 << head_slice) : 4'b0000;
+                 && (version_room || !head_last) && !side_waiting[head_slice] && !side_pop_valid;
+  assign move = head_valid && !head.write && !head_blocked && version_room && side_alloc_valid
+                && (side_waiting[head_slice] || !req_credit_ok[head_slice]);
+  assign head_done = (issue && head_last) || move;
+  assign head_send = issue ? (4'b0001 << head_slice) : 4'b0000;
+  assign req_send = head_send | side_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,21 +209,233 @@ module mee_steer (
       if (issue) begin
         head_beat <= head.write && !head_beat;
       end
-      host_req_valid <= req_send;
+      host_req_valid <= head_send | (side_pop_valid ? (4'b0001 << side_pop_slice) : 4'b0000);
     end
   end
 
-  // The payload flops follow the head in every cycle, because host_req_valid alone marks a beat.
-  // The data flops hold the inverted beat, because the library's flops have only an inverted
-  // output, which then drives the slice pins without an inverter.
+  // SIDE POOL
+  // Reads held back from their slice wait in one pool shared by the slices, as a linked list per
+  // slice in fabric order. Their versions have been asked for when they left the request queue.
+  typedef struct packed {
+    logic [18:0] addr_high;                 // addr[26:8], the slice comes from the list
+    logic [5:0]  addr_low;
+    logic [6:0]  key_id;
+    logic [7:0]  id;
+  } side_t;
+
+  side_t side_in;
+  side_t side_entry [SIDE_DEPTH];
+  logic [SIDE_W-1:0] side_next [SIDE_DEPTH];
+  logic [SIDE_DEPTH-1:0] side_free;
+  logic [3:0][SIDE_W-1:0] side_list_head;
+  logic [3:0][SIDE_W-1:0] side_list_tail;
+  logic [3:0] side_request;
+  logic [1:0] side_grant_slice;
+  logic [SIDE_W-1:0] side_pop_index;
+  logic [SIDE_W-1:0] side_pop_next;
+  side_t side_read;
+
+  assign side_in.addr_high = head.addr[26:8];
+  assign side_in.addr_low = head.addr[5:0];
+  assign side_in.key_id = head.key_id;
+  assign side_in.id = head.id;
+
+  // The next entry to take is chosen a cycle ahead, from the lowest and the highest free entry,
+  // so that a move reaches only a small multiplexer and never the finders.
+  logic [SIDE_DEPTH-1:0] side_alloc_onehot;
+  logic [SIDE_W-1:0] side_alloc_index;
+  logic [SIDE_DEPTH-1:0] side_lowest;
+  logic [SIDE_DEPTH-1:0] side_highest;
+  logic side_alloc_lowest;
+
+  always_comb begin
+    side_lowest = '0;
+    for (int i = SIDE_DEPTH - 1; i >= 0; i--) begin
+      if (side_free[i]) begin
+        side_lowest = '0;
+        side_lowest[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    side_highest = '0;
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      if (side_free[i]) begin
+        side_highest = '0;
+        side_highest[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    side_alloc_index = '0;
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      if (side_alloc_onehot[i]) begin
+        side_alloc_index = side_alloc_index | SIDE_W'(i);
+      end
+    end
+  end
+
+  assign side_alloc_lowest = (side_lowest == side_alloc_onehot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_free <= '1;
+      side_alloc_onehot <= SIDE_DEPTH'(1);
+      side_alloc_valid <= 1'b1;
+    end else begin
+      for (int i = 0; i < SIDE_DEPTH; i++) begin
+        if (move && side_alloc_onehot[i]) begin
+          side_free[i] <= 1'b0;
+        end else if (side_pop_valid && (side_pop_index == SIDE_W'(i))) begin
+          side_free[i] <= 1'b1;
+        end
+      end
+      side_alloc_onehot <= (move && side_alloc_lowest) ? side_highest : side_lowest;
+      side_alloc_valid <= move ? (|(side_free & ~side_alloc_onehot)) : (|side_free);
+    end
+  end
+
+  // The entry to take next samples the head in every cycle, and the tail of every list samples
+  // the index of that entry, so a move is stored and linked with clock enables from flops alone.
+  for (genvar i = 0; i < SIDE_DEPTH; i++) begin : g_side
+    logic entry_clk;
+    logic link_clk;
+    logic tail;
+    side_t entry;
+    logic [SIDE_W-1:0] next;
+
+    mee_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(side_alloc_onehot[i] && side_alloc_valid),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk) begin
+      entry <= side_in;
+    end
+
+    always_comb begin
+      tail = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (side_waiting[s] && (side_list_tail[s] == SIDE_W'(i))) begin
+          tail = 1'b1;
+        end
+      end
+    end
+
+    mee_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(tail),
+      .test_enable(test_mode),
+      .gated_clk(link_clk));
+
+    always_ff @(posedge link_clk) begin
+      next <= side_alloc_index;
+    end
+
+    assign side_entry[i] = entry;
+    assign side_next[i] = next;
+  end
+
+  // Lists
+  // A list's head and tail are equal when one entry is left to grant. A granted entry is read in
+  // the next cycle, and its list is not granted again until its head has moved on.
+  for (genvar s = 0; s < 4; s++) begin : g_side_list
+    logic pushed;
+    logic popping;
+    logic one_left;
+
+    assign pushed = move && (head_slice == 2'(s));
+    assign popping = side_pop_valid && (side_pop_slice == 2'(s));
+    assign one_left = (side_list_head[s] == side_list_tail[s]);
+    assign side_request[s] = side_waiting[s] && req_credit_ok[s] && slice_up[s] && !popping;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        side_list_head[s] <= '0;
+        side_list_tail[s] <= '0;
+        side_waiting[s] <= 1'b0;
+      end else begin
+        if (pushed && !side_waiting[s]) begin
+          side_list_head[s] <= side_alloc_index;
+        end else if (popping) begin
+          side_list_head[s] <= side_pop_next;
+        end
+        if (pushed) begin
+          side_list_tail[s] <= side_alloc_index;
+        end
+        side_waiting[s] <= pushed || (side_waiting[s] && !(side_grant[s] && one_left));
+      end
+    end
+  end
+
+  // Grant
+  // A side-pool read takes its credit at the grant and the payload flops in the next cycle, in
+  // which the head holds back.
+  mee_rr_arbiter #(
+    .N(4)
+  ) u_side_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(side_request),
+    .advance(1'b1),
+    .grant(side_grant));
+
+  always_comb begin
+    side_grant_slice = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (side_grant[s]) begin
+        side_grant_slice = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_pop_valid <= 1'b0;
+    end else begin
+      side_pop_valid <= |side_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_pop_slice <= side_grant_slice;
+    side_pop_index <= side_list_head[side_grant_slice];
+  end
+
+  assign side_read = side_entry[side_pop_index];
+  assign side_pop_next = side_next[side_pop_index];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(move && !(|(side_alloc_onehot & side_free))));
+      assert (!(side_pop_valid && side_free[side_pop_index]));
+    end
+  end
+
+  // REQUEST PAYLOAD
+  // The payload flops follow the head in every cycle that no side-pool read takes them, because
+  // host_req_valid alone marks a beat. The data flops hold the inverted beat, because the
+  // library's flops have only an inverted output, which then drives the slice pins without an
+  // inverter. A read's data is never used, so they follow the head even then.
   logic [255:0] req_data_inverted;
 
   always_ff @(posedge clk) begin
-    host_req_write <= head.write;
-    host_req_last <= head_last;
-    host_req_addr <= head.addr;
-    host_req_key_id <= head.key_id;
-    host_req_id <= head.id;
+    if (side_pop_valid) begin
+      host_req_write <= 1'b0;
+      host_req_last <= 1'b1;
+      host_req_addr <= {side_read.addr_high, side_pop_slice, side_read.addr_low};
+      host_req_key_id <= side_read.key_id;
+      host_req_id <= side_read.id;
+    end else begin
+      host_req_write <= head.write;
+      host_req_last <= head_last;
+      host_req_addr <= head.addr;
+      host_req_key_id <= head.key_id;
+      host_req_id <= head.id;
+    end
     req_data_inverted <= ~(head_beat ? head.data[511:256] : head.data[255:0]);
   end
 
@@ -239,8 +465,8 @@ module mee_steer (
   logic push;
 
   // A request asks for its version with its last beat, so its key is never read before the slice
-  // holds the whole write and reports it to a rekey.
-  assign push = issue && head_last;
+  // holds the whole write and reports it to a rekey. A read moved to the side pool asks at once.
+  assign push = head_done;
 
   assign version_entry.write = head.write;
   assign version_entry.addr = head.addr;
@@ -626,7 +852,8 @@ module mee_steer (
   // REKEY DRAIN
   // Requests issued before the hold still read the old key. Each slice's number of them is
   // taken when the hold rises and counted down with that slice's key reads, which follow
-  // its issue order.
+  // its issue order. A side-pool read counts from its move, since its key can be read before it
+  // reaches the slice.
   logic hold_seen;
   logic [3:0] slice_drained;
   logic issued_valid;
@@ -639,7 +866,7 @@ module mee_steer (
       issued_valid <= 1'b0;
       issued_slice <= '0;
     end else begin
-      issued_valid <= issue && !head_beat;
+      issued_valid <= (issue && !head_beat) || move;
       issued_slice <= head_slice;
     end
   end
