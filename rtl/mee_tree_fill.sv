@@ -55,9 +55,15 @@ module mee_tree_fill #(
   output logic              row_count_load,    // the counter register takes the slot plus one
   input  logic [55:0]       row_slot_counter,
   input  logic [55:0]       row_slot_next,     // the same plus one
-  input  logic [511:0]      line,              // buffer 0 of the fetched lines
+  input  logic [511:0]      line,              // buffer 0 of the fetched lines, or the walk's evicted node
   output logic              line_load,         // a fetch lands in the line register
   output logic [511:0]      spare_line,        // buffer 1
+
+  // write-backs of the walk's evictions
+  input  logic              push_valid,        // the node in the line register joins the queue
+  input  logic [2:0]        push_level,
+  input  logic [23:0]       push_index,
+  output logic              push_room,
 
   // DRAM
   output logic              mem_valid,
@@ -305,7 +311,7 @@ module mee_tree_fill #(
 
   // WRITE-BACK QUEUE
   // Pads, hashes and DRAM writes all go in queue order, so a parent never reaches DRAM ahead of a
-  // child evicted before it.
+  // child evicted before it. The walk's evictions join the same queue while the issue here is held.
   logic [WRITE_BACKS-1:0]         wb_valid;
   logic [2:0]                     wb_level [WRITE_BACKS];
   logic [23:0]                    wb_index [WRITE_BACKS];
@@ -458,6 +464,7 @@ module mee_tree_fill #(
 
   // WRITE-BACK SEARCH
   assign wb_full = wb_valid[wb_tail];
+  assign push_room = !wb_full;
   assign wb_pad_pick = wb_valid[wb_pad_next] && !wb_pad_sent[wb_pad_next];
   assign wb_hash_pick = wb_valid[wb_hash_next] && !wb_hash_sent[wb_hash_next];
 
@@ -519,6 +526,9 @@ module mee_tree_fill #(
   assign lock_valid = lock_q;
   assign busy_bank = cand_set[0];
   assign busy_row = cand_set[8:1];
+
+  walk_push_alone : assert property (@(posedge clk) disable iff (!rst_n || clear)
+      push_valid |-> (!wb_full && !wb_push && (state == I_IDLE)));
 
   locked_read_on_candidate : assert property (@(posedge clk) disable iff (!rst_n || clear)
       main_locked |-> (lock_q && (lock_bank == cand_set[0]) && (lock_row == cand_set[8:1])));
@@ -606,12 +616,12 @@ module mee_tree_fill #(
 
     mee_clock_gate u_gate (
       .clk(clk),
-      .enable(x_load && (wb_tail == WB_W'(e))),
+      .enable((x_load || push_valid) && (wb_tail == WB_W'(e))),
       .test_enable(test_mode),
       .gated_clk(gated_clk));
 
     always_ff @(posedge gated_clk) begin
-      value <= row_next[447:0];
+      value <= push_valid ? line[447:0] : row_next[447:0];
     end
 
     assign wb_line[e] = value;
@@ -679,7 +689,7 @@ module mee_tree_fill #(
 
     mee_clock_gate u_node_gate (
       .clk(clk),
-      .enable(wb_push && (wb_tail == WB_W'(e))),
+      .enable((wb_push || push_valid) && (wb_tail == WB_W'(e))),
       .test_enable(test_mode),
       .gated_clk(node_clk));
 
@@ -696,8 +706,8 @@ module mee_tree_fill #(
       .gated_clk(hash_clk));
 
     always_ff @(posedge node_clk) begin
-      level <= cand_level;
-      index <= victim_index;
+      level <= push_valid ? push_level : cand_level;
+      index <= push_valid ? push_index : victim_index;
       counter <= row_slot_next;
     end
 
@@ -1284,7 +1294,7 @@ module mee_tree_fill #(
       if (fail_free) begin
         slot_state[fail_slot] <= SLOT_FREE;
       end
-      if (wb_push) begin
+      if (wb_push || push_valid) begin
         wb_valid[wb_tail] <= 1'b1;
         wb_pad_sent[wb_tail] <= 1'b0;
         wb_pad_ok[wb_tail] <= 1'b0;

@@ -168,13 +168,11 @@ module mee_tree_seq (
     EV_CUR_RD,
     EV_CUR_CHK,
     EV_TAKE,
-    EV_PAR_RD,
     EV_PAR_CHK,
     EV_MAC,
     EV_MAC_WAIT,
     EV_MEM_WAIT,
     EV_INV,
-    EV_NEXT,
     INS_FETCH,
     INS_MEM_WAIT,
     INS_MAC_WAIT,
@@ -272,6 +270,12 @@ module mee_tree_seq (
   logic [2:0]  child;
   logic        forced;
   logic        resume;                              // the child search goes on after the evicted child
+  logic        siblings_left;                       // the parent keeps cached children after this one
+  logic        parent_held;                         // the parent's row waits in row_q for queue room
+  logic        parent_asked;                        // the parent's read follows the child's
+  logic        discard;                             // the next row read is a parent's that nobody needs
+  logic        row_fresh;                           // a row read that the walk uses lands in row_q
+  logic        parent_room;                         // the node may leave with its parent's write
   logic        cur_dirty;
   logic [55:0] counter;                             // parent counter of the MAC being made
   logic [55:0] parent_counter;                      // parent counter of the node to install next
@@ -377,6 +381,8 @@ module mee_tree_seq (
   logic [5:0]  fill_hash_tag;
   logic        fill_hash_from_wb;
   logic [447:0] fill_hash_wb_line;
+  logic        walk_push;                         // an evicted dirty node joins the write-back queue
+  logic        push_room;
   logic        seen_valid;
   logic [23:0] seen_leaf;
 
@@ -398,6 +404,7 @@ module mee_tree_seq (
   logic        read_early;                         // a version read that goes ahead of the sequencer
   logic        sequencer_read_on;
   logic        sequencer_first;                   // a sequencer access lost to a version read last cycle
+  logic        access_free;                       // a walk access may be set up this cycle
   logic [1:0]  other_write;
   logic [1:0][7:0] other_write_row;
 
@@ -593,6 +600,10 @@ module mee_tree_seq (
     .line(line),
     .line_load(fill_line_load),
     .spare_line(fill_spare_line),
+    .push_valid(walk_push),
+    .push_level(cur_level[2:0]),
+    .push_index(cur_idx),
+    .push_room(push_room),
     .mem_valid(fill_mem_valid),
     .mem_ready(tree_mem_req_ready),
     .mem_write(fill_mem_write),
@@ -667,6 +678,9 @@ module mee_tree_seq (
   assign fill_main_grant = |main_on;
   assign fill_install_grant = |install_on;
   assign access_grant = |walk_on;
+
+  // The walk sets up its next access in the cycle that the last one is granted.
+  assign access_free = !access_valid || access_grant;
 
   // A sequencer read loses to a version read in either bank.
   always_ff @(posedge clk) begin
@@ -959,6 +973,18 @@ module mee_tree_seq (
   // BITMAP REQUESTS
   assign bm_req_ready = enable && !bm_pending;
 
+  // WALK WRITE-BACKS
+  assign row_fresh = row_ready && !discard;
+
+  assign parent_room = !cur_dirty || (cur_level >= BITMAP_LEAF) || push_room;
+  assign walk_push = (state == EV_PAR_CHK)
+                  && (row_fresh || parent_held)
+                  && parent_room
+                  && cur_dirty
+                  && (cur_level < BITMAP_LEAF);
+
+  walk_mac_alone : assert property (@(posedge clk) disable iff (!rst_n) mac_valid |-> fill_idle);
+
   // NODE RELATIONS
   assign node_parent_level = node_level + 4'd1;
   assign node_parent_idx = node_idx >> 3;
@@ -1076,6 +1102,10 @@ module mee_tree_seq (
       row_change <= CHANGE_COUNT;
       forced <= 1'b0;
       resume <= 1'b0;
+      siblings_left <= 1'b0;
+      parent_held <= 1'b0;
+      parent_asked <= 1'b0;
+      discard <= 1'b0;
       cur_dirty <= 1'b0;
     end else begin
       walk_miss_done <= 1'b0;
@@ -1097,6 +1127,9 @@ module mee_tree_seq (
 
       if (fill_line_load) begin
         line <= tree_mem_rsp_data;
+      end
+      if (row_ready && discard) begin
+        discard <= 1'b0;
       end
       if (!walk_active && fill_row_count_load) begin
         counter <= row_slot_next;
@@ -1187,12 +1220,11 @@ module mee_tree_seq (
 
         // EVICT A SUBTREE
         // The victim's cached descendants leave first, deepest first, each one under a cached parent.
+        // A dirty data node joins the fill engine's write-back queue, which MACs and writes it while
+        // the walk goes on.
         EV_LOOK: begin
-          resume <= 1'b0;
-          if ((row_q[ROW_CHILDREN +: 4] != 4'd0) && !forced) begin
-            if (!resume) begin
-              child <= '0;
-            end
+          if (row_q[ROW_CHILDREN +: 4] != 4'd0) begin
+            child <= '0;
             state <= EV_CHILD_RD;
           end else begin
             state <= EV_TAKE;
@@ -1200,56 +1232,102 @@ module mee_tree_seq (
         end
 
         EV_CHILD_RD: begin
-          if (!access_valid) begin
+          if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
             access_set <= node_set(child_level, child_idx);
+            parent_asked <= 1'b0;
             state <= EV_CHILD_CHK;
           end
         end
 
+        // The parent is read right behind every child, so that a cached child without children of
+        // its own leaves at once. Otherwise the parent's read is cancelled while it waits for its
+        // bank, or its row is dropped when it lands.
         EV_CHILD_CHK: begin
-          if (row_ready) begin
+          if (!parent_asked && access_free) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(cur_level, cur_idx);
+            parent_asked <= 1'b1;
+          end
+          if (row_fresh) begin
             if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(child_level, child_idx))) begin
               cur_level <= child_level;
               cur_idx <= child_idx;
-              state <= EV_LOOK;
+              if (row_q[ROW_CHILDREN +: 4] != 4'd0) begin
+                access_valid <= access_valid && access_grant;
+                discard <= !access_valid || access_grant;
+                child <= '0;
+                state <= EV_CHILD_RD;
+              end else begin
+                line <= {42'b0, row_q};
+                cur_dirty <= row_q[ROW_DIRTY];
+                row_slot <= 8'b1 << child;
+                row_change <= CHANGE_EVICT;
+                state <= EV_PAR_CHK;
+              end
             end else if (child == 3'd7) begin
               // A child count without a cached child is dropped rather than searched forever.
+              access_valid <= access_valid && access_grant;
+              discard <= !access_valid || access_grant;
               forced <= 1'b1;
               state <= EV_CUR_RD;
             end else begin
+              access_valid <= 1'b1;
+              access_write <= 1'b0;
+              access_set <= node_set(child_level, {cur_idx[20:0], child + 3'd1});
+              discard <= !access_valid || access_grant;
+              parent_asked <= 1'b0;
               child <= child + 3'd1;
-              state <= EV_CHILD_RD;
             end
           end
         end
 
         EV_CUR_RD: begin
-          if (!access_valid) begin
+          if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
             access_set <= node_set(cur_level, cur_idx);
+            parent_asked <= 1'b0;
             state <= EV_CUR_CHK;
           end
         end
 
+        // A node read again after its children is mostly the next to leave, so its parent is read
+        // right behind it as well.
         EV_CUR_CHK: begin
-          if (row_ready) begin
-            state <= EV_LOOK;
+          if (!parent_asked && access_free) begin
+            access_valid <= 1'b1;
+            access_write <= 1'b0;
+            access_set <= node_set(cur_parent_level, cur_parent_idx);
+            parent_asked <= 1'b1;
+          end
+          if (row_fresh) begin
+            resume <= 1'b0;
+            if ((row_q[ROW_CHILDREN +: 4] != 4'd0) && !forced) begin
+              access_valid <= access_valid && access_grant;
+              discard <= !access_valid || access_grant;
+              if (!resume) begin
+                child <= '0;
+              end
+              state <= EV_CHILD_RD;
+            end else begin
+              line <= {42'b0, row_q};
+              cur_dirty <= row_q[ROW_DIRTY];
+              forced <= 1'b0;
+              row_slot <= 8'b1 << cur_idx[2:0];
+              row_change <= CHANGE_EVICT;
+              state <= EV_PAR_CHK;
+            end
           end
         end
 
         EV_TAKE: begin
-          line <= {42'b0, row_q};
-          cur_dirty <= row_q[ROW_DIRTY];
-          forced <= 1'b0;
-          state <= EV_PAR_RD;
-        end
-
-        EV_PAR_RD: begin
-          top_never_evicted : assert (!node_is_top(cur_level));
-          if (!access_valid) begin
+          if (access_free) begin
+            line <= {42'b0, row_q};
+            cur_dirty <= row_q[ROW_DIRTY];
+            forced <= 1'b0;
             access_valid <= 1'b1;
             access_write <= 1'b0;
             access_set <= node_set(cur_parent_level, cur_parent_idx);
@@ -1259,13 +1337,20 @@ module mee_tree_seq (
           end
         end
 
+        // A dirty node waits with its parent's row while the write-back queue is full. The bitmap
+        // tree's nodes have no place in the queue, so the walk MACs and writes them itself.
         EV_PAR_CHK: begin
-          if (row_ready) begin
+          top_never_evicted : assert (!node_is_top(cur_level));
+          if ((row_fresh || parent_held) && !parent_room) begin
+            parent_held <= 1'b1;
+          end else if (row_fresh || parent_held) begin
+            parent_held <= 1'b0;
             counter <= row_slot_next;
+            siblings_left <= (row_q[ROW_CHILDREN +: 4] != 4'd1);
             access_valid <= 1'b1;
             access_write <= 1'b1;
             access_source <= WRITE_ROW;
-            state <= cur_dirty ? EV_MAC : EV_INV;
+            state <= (cur_dirty && (cur_level >= BITMAP_LEAF)) ? EV_MAC : EV_INV;
           end
         end
 
@@ -1293,39 +1378,42 @@ module mee_tree_seq (
           end
         end
 
+        // The search goes on at the evicted node's parent, after the evicted child. The parent's row
+        // is read again only once it has no cached child left or the search has passed child 7.
         EV_INV: begin
-          if (!access_valid) begin
+          if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b1;
             access_set <= node_set(cur_level, cur_idx);
             access_source <= WRITE_ZERO;
-            state <= EV_NEXT;
-          end
-        end
-
-        // The search goes on at the evicted node's parent, after the evicted child.
-        EV_NEXT: begin
-          if ((cur_level == top_level) && (cur_idx == top_idx)) begin
-            state <= INS_FETCH;
-          end else begin
-            cur_level <= cur_parent_level;
-            cur_idx <= cur_parent_idx;
-            child <= cur_idx[2:0] + 3'd1;
-            resume <= (cur_idx[2:0] != 3'd7);
-            state <= EV_CUR_RD;
+            if ((cur_level == top_level) && (cur_idx == top_idx)) begin
+              state <= INS_FETCH;
+            end else begin
+              cur_level <= cur_parent_level;
+              cur_idx <= cur_parent_idx;
+              child <= cur_idx[2:0] + 3'd1;
+              if (siblings_left && (cur_idx[2:0] != 3'd7)) begin
+                state <= EV_CHILD_RD;
+              end else begin
+                resume <= (cur_idx[2:0] != 3'd7);
+                state <= EV_CUR_RD;
+              end
+            end
           end
         end
 
         // FETCH AND VERIFY
         // The parent counter was read on the way down, and an eviction never changes that slot.
-        // A node under a zero counter was never written back and starts as zeros.
+        // A node under a zero counter was never written back and starts as zeros. A fetch waits
+        // until the write-backs of the evictions have gone, because they hold the MAC and the DRAM
+        // port.
         INS_FETCH: begin
           mac_addr <= node_dram_addr(node_level, node_idx);
           counter <= parent_counter;
           if (parent_counter == 56'd0) begin
             line <= '0;
             state <= INS_WR;
-          end else begin
+          end else if (fill_idle) begin
             mac_valid <= 1'b1;
             mac_line_valid <= 1'b0;
             mac_bitmap <= 1'b0;

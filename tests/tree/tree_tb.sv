@@ -14,9 +14,6 @@ module tree_tb;
   // Lowest accepted rate of the stream case, in lines per 1,000 cycles.
   localparam longint unsigned STREAM_RATE_LIMIT = 475;
 
-  // Longest wait of a read behind the eviction of a cached subtree of about 300 nodes, in cycles.
-  localparam longint unsigned SUBTREE_LATENCY_LIMIT = 16000;
-
   // DUT
   logic         cfg_enable;
   logic [63:0]  cfg_hash_key;
@@ -676,9 +673,9 @@ module tree_tb;
     for (int slot = 0; slot < 12; slot++) begin
       if (dut.u_fill.slot_state[slot] == 3'd2) read_waiting[0] = 1'b1;
     end
-    read_waiting[1] = (dut.state == 6'd19) && !dut.mem_valid;
-    read_waiting[2] = (dut.state == 6'd29) && !dut.mem_valid;
-    read_waiting[3] = (dut.state == 6'd13);
+    read_waiting[1] = (dut.state == 6'd17) && !dut.mem_valid;
+    read_waiting[2] = (dut.state == 6'd27) && !dut.mem_valid;
+    read_waiting[3] = (dut.state == 6'd12);
   end
 
   task automatic wait_read(input int kind, input int limit);
@@ -702,6 +699,47 @@ module tree_tb;
     write_count.delete();
     @(posedge clk);
     while (wipe_busy) @(posedge clk);
+  endtask
+
+  // SUBTREE EVICTION
+  // A read waits for the eviction of a cached subtree in its path. The limits are in cycles from its
+  // acceptance to its answer.
+  localparam longint unsigned SUBTREE_LATENCY_LIMIT = 4000;           // about 300 nodes after a stream
+  localparam longint unsigned LARGEST_SUBTREE_LATENCY_LIMIT = 5000;   // 377 nodes, the most that fit
+
+  // cycles that the walk spends in its eviction states, EV_LOOK to EV_INV
+  longint unsigned evict_cycles = 0;
+  always @(posedge clk) if ((dut.state >= 6'd5) && (dut.state <= 6'd15)) evict_cycles++;
+
+  // Line of leaf i of the largest subtree, under level 5 node 2: 8 level 4 nodes, 16 of level 3,
+  // 32 of level 2, 64 leaf parents and 256 leaves, each in a set of its own.
+  function automatic int unsigned largest_subtree_line(input logic [7:0] i);
+    logic [23:0] leaf;
+    leaf = {9'd2, i[5], i[4], i[7], i[6], i[5], i[4], i[2], i};
+    return {5'b0, leaf, 3'b0};
+  endfunction
+
+  task automatic subtree_case(input string name, input logic write, input int unsigned line,
+                              input int unsigned nodes, input longint unsigned limit);
+    int unsigned writes;
+    longint unsigned evicting;
+    writes = dram_writes;
+    evicting = evict_cycles;
+    max_latency_seen = 0;
+    ver(write, line);
+    wait_idle(1000000);
+    $display("subtree eviction, %s: answered after %0d cycles, %0d cycles evicting, %0d DRAM writes", name,
+             max_latency_seen, evict_cycles - evicting, dram_writes - writes);
+    if (dram_writes - writes < nodes) begin
+      $display("ERROR: subtree eviction, %s: %0d write-backs, expected at least %0d", name,
+               dram_writes - writes, nodes);
+      errors++;
+    end
+    if (max_latency_seen > limit) begin
+      $display("ERROR: subtree eviction, %s: a request held for %0d cycles, more than %0d", name,
+               max_latency_seen, limit);
+      errors++;
+    end
   endtask
 
   // TESTS
@@ -1098,20 +1136,15 @@ module tree_tb;
     wait_idle(1000000);
     for (int i = 0; i < 8192; i++) ver(1'b1, 32'h20_0000 + i);
     wait_idle(5000000);
-    begin
-      int unsigned writes;
-      writes = dram_writes;
-      max_latency_seen = 0;
-      ver(1'b0, 32'h10_0000);
-      wait_idle(1000000);
-      $display("subtree eviction: first read of the other region after %0d cycles, %0d DRAM writes",
-               max_latency_seen, dram_writes - writes);
-      if (max_latency_seen > SUBTREE_LATENCY_LIMIT) begin
-        $display("ERROR: subtree eviction held a read for %0d cycles, more than %0d", max_latency_seen,
-                 SUBTREE_LATENCY_LIMIT);
-        errors++;
-      end
-    end
+    subtree_case("after a stream", 1'b0, 32'h10_0000, 300, SUBTREE_LATENCY_LIMIT);
+
+    // The largest subtree leaves for a write under level 5 node 18, in the same set. No two leaves
+    // written one after the other are neighbours, so nothing is read ahead. Every node is written
+    // back, since each parent takes a new counter before it leaves.
+    restart(32'h7777_0002);
+    for (int k = 0; k < 256; k++) ver(1'b1, largest_subtree_line(8'(k * 37)));
+    wait_idle(1000000);
+    subtree_case("largest", 1'b1, 32'd18 << 18, 377, LARGEST_SUBTREE_LATENCY_LIMIT);
     min_latency = 20;
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
