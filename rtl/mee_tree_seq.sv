@@ -1256,7 +1256,7 @@ module mee_tree_seq (
               cur_level <= child_level;
               cur_idx <= child_idx;
               if (row_q[ROW_CHILDREN +: 4] != 4'd0) begin
-                access_valid <= access_valid && access_grant;
+                access_valid <= 1'b0;
                 discard <= !access_valid || access_grant;
                 child <= '0;
                 state <= EV_CHILD_RD;
@@ -1269,7 +1269,7 @@ module mee_tree_seq (
               end
             end else if (child == 3'd7) begin
               // A child count without a cached child is dropped rather than searched forever.
-              access_valid <= access_valid && access_grant;
+              access_valid <= 1'b0;
               discard <= !access_valid || access_grant;
               forced <= 1'b1;
               state <= EV_CUR_RD;
@@ -1306,7 +1306,7 @@ module mee_tree_seq (
           if (row_fresh) begin
             resume <= 1'b0;
             if ((row_q[ROW_CHILDREN +: 4] != 4'd0) && !forced) begin
-              access_valid <= access_valid && access_grant;
+              access_valid <= 1'b0;
               discard <= !access_valid || access_grant;
               if (!resume) begin
                 child <= '0;

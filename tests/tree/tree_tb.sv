@@ -707,9 +707,16 @@ module tree_tb;
   localparam longint unsigned SUBTREE_LATENCY_LIMIT = 4000;           // about 300 nodes after a stream
   localparam longint unsigned LARGEST_SUBTREE_LATENCY_LIMIT = 5000;   // 377 nodes, the most that fit
 
-  // cycles that the walk spends in its eviction states, EV_LOOK to EV_INV
+  // cycles that the walk spends in its eviction states, EV_LOOK to EV_INV, and of those the cycles
+  // in which its row access waits for a bank
   longint unsigned evict_cycles = 0;
-  always @(posedge clk) if ((dut.state >= 6'd5) && (dut.state <= 6'd15)) evict_cycles++;
+  longint unsigned evict_waits = 0;
+  always @(posedge clk) begin
+    if ((dut.state >= 6'd5) && (dut.state <= 6'd15)) begin
+      evict_cycles++;
+      if (dut.access_valid && !dut.access_grant) evict_waits++;
+    end
+  end
 
   // Line of leaf i of the largest subtree, under level 5 node 2: 8 level 4 nodes, 16 of level 3,
   // 32 of level 2, 64 leaf parents and 256 leaves, each in a set of its own.
@@ -1145,6 +1152,34 @@ module tree_tb;
     for (int k = 0; k < 256; k++) ver(1'b1, largest_subtree_line(8'(k * 37)));
     wait_idle(1000000);
     subtree_case("largest", 1'b1, 32'd18 << 18, 377, LARGEST_SUBTREE_LATENCY_LIMIT);
+
+    // Bitmap writes evict level 10 nodes of the bitmap tree, each over 4 cached level 9 nodes with
+    // 2 cached children each, while version hits keep the node cache busy, so that the walk's
+    // reads wait for their bank. The pages' words are read back afterwards.
+    restart(32'h7777_0003);
+    for (int i = 0; i < 8; i++) ver(1'b0, 32'h300 + i);
+    wait_idle(100000);
+    begin
+      longint unsigned waits;
+      waits = evict_waits;
+      for (int round = 0; round < 16; round++) begin
+        for (int j = 0; j < 4; j++) begin
+          for (int k = 0; k < 2; k++) bm(1'b1, 32'(round) * 4096 + 32'(j) * 1024 + 32'(k) * 64, {$urandom, $urandom});
+        end
+        wait_idle(1000000);
+        for (int i = 0; i < 600 + round; i++) ver(i[0], 32'h300 + (i % 8));
+        bm(1'b1, 32'(round + 16) * 4096, {$urandom, $urandom});
+        wait_idle(1000000);
+        for (int j = 0; j < 4; j++) bm(1'b0, 32'(round) * 4096 + 32'(j) * 1024, '0);
+        wait_idle(1000000);
+      end
+      $display("subtree eviction, bitmap tree beside version hits: %0d cycles of eviction reads waiting for a bank",
+               evict_waits - waits);
+      if (evict_waits == waits) begin
+        $display("ERROR: subtree eviction, bitmap tree: no eviction read waited for a bank");
+        errors++;
+      end
+    end
     min_latency = 20;
 
     // a wipe ends the protected memory: versions read zero, bitmap words all ones
