@@ -44,10 +44,12 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
-# Two sites of room beside every cell spread the middle of the spine, where the links meet, and one
-# is kept through legalisation. Without it the merge's collect-slot flops abutted in groups of up
-# to 587 cells in a 24 um square, where the detailed router left shorts on M2 to M6.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+# Three sites of room beside every cell spread the middle of the spine, where the links meet, and
+# one is kept through legalisation. With none the merge's collect-slot flops abutted in groups of
+# up to 587 cells in a 24 um square, and with two the steer's side pool and the tree's write-back
+# path left end-of-line and short markers on M2 and M4 in two spine clusters that the detailed
+# router could not clear.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
