@@ -209,7 +209,10 @@ The engine's two depths carry 0.5 line per cycle when the fabric and the partner
 cycles of a credit pulse. A slower sender only lowers the rate.
 
 The engine's ``fab_req_ready`` and ``dram_rsp_ready`` are low from the assertion of ``rst_n``, or
-from the start of a wipe, until ``CTRL.ENABLE`` is set and the tag sweeps are done. They also fall
+from the start of a wipe, until ``CTRL.ENABLE`` is set and the tag sweeps are done. At ``rst_n``
+they fall without a ``clk`` edge, within a ``clk`` period of the assertion less the receiver's
+input budget, so a sender sees them low at every ``clk`` edge that comes a period or more after
+it. They also fall
 when firmware clears ``ENABLE``. The sweeps take at least 256 cycles, so ``dram_rsp_ready`` is
 always low for longer than the partner's 140-cycle round trip.
 
