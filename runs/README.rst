@@ -418,6 +418,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 101,709
      - 500
+   * - top-9
+     - ``60f7626``
+     - mee_top
+     - routed, GDS, side pool and queued evictions, rst_n bounded, three sites of padding
+     - -394.9
+     - -548,074
+     - -25.9 (FF)
+     - 11,336
+     - 0
+     - 105,443
+     - 495
 
 Records
 -------
@@ -454,6 +465,10 @@ Records
 - ``repair-1.rst``: eight RTL faults mended with a bench check each, and four throughput faults
   analysed.
 - ``top-8.rst``: the top laid out again on the repaired RTL, and the placement padding that let it
+  route.
+- ``repair-2.rst``: the read stream's side pool, subtree evictions through the write-back queue,
+  and the write stream and node-cache faults that are not mended yet.
+- ``top-9.rst``: the top laid out on that RTL with ``rst_n`` bounded, and the padding that let it
   route.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
