@@ -62,4 +62,32 @@ each group, all of them south link inputs, and where the rest lie was not read. 
 into its MAC response register (-6.7 ps at SS) and slice 0's metadata into the merge's collect
 slots (-24.0 ps at FF).
 
-CHECKS
+Partial sign-off
+----------------
+
+The sign-off command's slack and electrical checks ran on top-9 (``--only slack,electrical``, four
+jobs, 55 minutes). Every failing item has its pending row:
+
+=============================  ==========================  ==========================
+item at SS, func               top-7 rebuilt at d00bc2a    top-9
+=============================  ==========================  ==========================
+setup                          -344.9 ps, 3,200 ends       -399.8 ps, 6,262 ends
+output setup                   -97.3 ps, 113 ends          -184.2 ps, 531 ends
+hold                           -32.3 ps, 270 ends          -18.8 ps, 22 ends
+hold at FF                     -28.0 ps, 706 ends          -25.1 ps, 356 ends
+slew over 320 ps               179 pins                    197 pins
+rst_n recovery                 passed                      +131.1 ps
+=============================  ==========================  ==========================
+
+The worst setup is still the south link's inputs, but the count doubled. Summed by endpoint
+group at SS, the misses are the south link's port registers (511, worst -399.8 ps), the node
+cache's write data (836, -189.8 ps), the tree's line register and walk state (-231.5 ps), the
+write-back queue's line entries fed from node-cache read data (558, -183.0 ps), the merge's data
+into the slices (-203.4 ps) and ``dram_req_data`` (435). The tree's write-back paths are new with the
+walk's pushes into the write-back queue. Whether the other new misses come from the RTL or from
+the wider spread of three sites of padding was not separated, since no run of the new RTL at two
+sites routed. Output setup now includes ``rst_n`` to
+``dram_rsp_ready`` (-147.2 ps) and ``fab_req_ready`` (-31.0 ps).
+
+Not run on top-9: flat timing, the scan and key-leak simulations of its netlist, DRC, LVS, power
+and IR drop. Equivalence of the routed netlist to the RTL passed (the landing check's proof).
