@@ -26,9 +26,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_groute_repair.tcl
 export PNR_ROUTE_SETTINGS_TCL = $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 
-# DETAILED ROUTE
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_droute.tcl
-
 # FINISH
 # The kit's SRAMs come as abstracts without layout. The slices' own GDS is merged in. M8 and M9 get
 # the extraction rules' resistance, which the platform leaves out, before the final report.
