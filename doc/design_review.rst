@@ -196,6 +196,17 @@ Second review
        estimate, but the tree clocked them through up to three crossings of the slice and the
        strip did not route. That strip needs its own clock buffers, crossing once.
      - ``runs/top-5.rst``, ``runs/top-6.rst``
+   * - S10
+     - The DRAM partner returns ``dram_req`` credits 2 to 25 cycles late, as the interface allows.
+       The write stream sends 0.57 requests a cycle, so a line waits in the merge for a credit and
+       keeps its slice's 8 beats of ``mem_req`` credit. The slice's next line cannot start and its
+       AES stops, a cycle that the stream never makes up. The ``workload`` run measured 480 to 498
+       lines per 1,000 cycles over 12 seeds.
+     - medium
+     - ``mem_req`` carries 12 beats. The merge keeps a third line slot a slice (about 2,300 flops
+       at the top), and the slice counts 12 credits from reset. Nothing else in the slice changes.
+       With it the run measured 500 on seeds 1 to 42.
+     - ``workload`` (seeded region, late partner)
 
 Model findings
 --------------

@@ -23,7 +23,7 @@ package mee_pkg;
   localparam int HOST_REQ_DEPTH = 8;
   localparam int HOST_CTX_DEPTH = 8;
   localparam int HOST_RSP_DEPTH = 3;
-  localparam int MEM_REQ_DEPTH = 8;
+  localparam int MEM_REQ_DEPTH = 12;
   localparam int MEM_RSP_DEPTH = 8;
   localparam int BITMAP_REQ_DEPTH = 4;
   localparam int BITMAP_RSP_DEPTH = 4;

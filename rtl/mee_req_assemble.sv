@@ -31,7 +31,7 @@ module mee_req_assemble (
     logic         write;
     logic [26:0]  addr;
     logic [5:0]   tag;
-    logic         slot;
+    logic [1:0]   slot;
   } header_t;
 
   // WRITE DATA SLOTS
@@ -39,19 +39,19 @@ module mee_req_assemble (
   // position that comes next samples the pins in every cycle while its slot is free, so the
   // gate enables come from flops alone.
   logic [1:0] beat;
-  logic write_slot;
-  logic [1:0] slot_full;
-  logic [127:0] slot_data [2][4];
-  logic [63:0] slot_meta [2];
+  logic [1:0] write_slot;
+  logic [2:0] slot_full;
+  logic [127:0] slot_data [3][4];
+  logic [63:0] slot_meta [3];
 
-  for (genvar k = 0; k < 2; k++) begin : g_slot
+  for (genvar k = 0; k < 3; k++) begin : g_slot
     for (genvar b = 0; b < 4; b++) begin : g_beat
       logic gated_clk;
       logic [127:0] value;
 
       mee_clock_gate u_gate (
         .clk(clk),
-        .enable(!slot_full[k] && (write_slot == 1'(k)) && (beat == 2'(b))),
+        .enable(!slot_full[k] && (write_slot == 2'(k)) && (beat == 2'(b))),
         .test_enable(test_mode),
         .gated_clk(gated_clk));
 
@@ -111,15 +111,15 @@ module mee_req_assemble (
       if (mem_req_valid && mem_req_write) begin
         if (mem_req_last) begin
           beat <= '0;
-          write_slot <= !write_slot;
+          write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
         end else begin
           beat <= beat + 1'b1;
         end
       end
-      for (int k = 0; k < 2; k++) begin
-        if (mem_req_valid && mem_req_write && mem_req_last && (write_slot == 1'(k))) begin
+      for (int k = 0; k < 3; k++) begin
+        if (mem_req_valid && mem_req_write && mem_req_last && (write_slot == 2'(k))) begin
           slot_full[k] <= 1'b1;
-        end else if (line_take && head.write && (head.slot == 1'(k))) begin
+        end else if (line_take && head.write && (head.slot == 2'(k))) begin
           slot_full[k] <= 1'b0;
         end
       end
