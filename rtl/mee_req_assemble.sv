@@ -35,7 +35,7 @@ module mee_req_assemble (
   } header_t;
 
   // WRITE DATA SLOTS
-  // Eight beats of credit hold at most two write lines, so two slots are enough. The beat
+  // Twelve beats of credit hold at most three write lines, so three slots are enough. The beat
   // position that comes next samples the pins in every cycle while its slot is free, so the
   // gate enables come from flops alone.
   logic [1:0] beat;
@@ -105,7 +105,7 @@ module mee_req_assemble (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
-      write_slot <= 1'b0;
+      write_slot <= '0;
       slot_full <= '0;
     end else begin
       if (mem_req_valid && mem_req_write) begin
