@@ -44,12 +44,13 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
-# Three sites of room beside every cell spread the middle of the spine, where the links meet, and
+# Four sites of room beside every cell spread the middle of the spine, where the links meet, and
 # one is kept through legalisation. With none the merge's collect-slot flops abutted in groups of
-# up to 587 cells in a 24 um square, and with two the steer's side pool and the tree's write-back
-# path left end-of-line and short markers on M2 and M4 in two spine clusters that the detailed
-# router could not clear.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
+# up to 587 cells in a 24 um square. With two the steer's side pool and the tree's write-back path
+# left end-of-line and short markers on M2 and M4 that the detailed router could not clear, and
+# with three the merge's third write slot a slice took global route to 37,823 tracks over, where
+# it stopped (runs/top-10.rst).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_scan.tcl
 export SCAN_CHAINS = {clk 6 32} {ring_clk 1 38} {tck 1 39}
