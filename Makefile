@@ -43,11 +43,12 @@ placed-slack: place-mee_slice place-mee_top
 
 # ROUTED CHECKS
 # Routed slack at both corners, unrouted nets and the router's DRC count, held to the pending list.
-router_drc = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
+# The top's last router run is its routed ECO.
+router_drc = $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/$(2)
 routed-checks: final-mee_slice final-mee_top
-	python3 scripts/check_stage.py routed mee_slice $(BUILD)/mee_slice/routed_slow.txt signoff/pending $(call router_drc,mee_slice)
+	python3 scripts/check_stage.py routed mee_slice $(BUILD)/mee_slice/routed_slow.txt signoff/pending $(call router_drc,mee_slice,base/5_route_drc.rpt)
 	python3 scripts/check_stage.py routed_fast mee_slice $(BUILD)/mee_slice/routed_fast.txt signoff/pending
-	python3 scripts/check_stage.py routed mee_top $(BUILD)/mee_top/routed_slow.txt signoff/pending $(call router_drc,mee_top)
+	python3 scripts/check_stage.py routed mee_top $(BUILD)/mee_top/routed_slow.txt signoff/pending $(call router_drc,mee_top,$(ECO_VARIANT)/6_eco_drc.rpt)
 	python3 scripts/check_stage.py routed_fast mee_top $(BUILD)/mee_top/routed_fast.txt signoff/pending
 
 early: $(addprefix early-,$(LEVELS))
@@ -91,6 +92,6 @@ signoff:
 	signoff run signoff/mee_top.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-mee_slice SCAN_SLICE_DB=$(call level_results,mee_slice)/6_final.odb || status=1; \
 	$(MAKE) scan-mee_top xstate-mee_top SCAN_SLICE_DB=$(call level_results,mee_slice)/6_final.odb \
-	  SCAN_TOP_DB=$(call level_results,mee_top)/6_final.odb || status=1; \
+	  SCAN_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -50,8 +50,8 @@ endef
 FORCE:
 
 # LAYOUT FLOW
-# level_results LEVEL
-level_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+# level_results LEVEL [VARIANT]
+level_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/$(or $(2),base)
 # A level counts as placed after detailed placement and one round of timing repair.
 placed_db = 3_6_place_repair_timing.odb
 PLACED_DB = $(call placed_db,mee_slice)
@@ -72,9 +72,29 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc $(2)
 
-# write_def LEVEL DB DEF
-write_def = LAYOUT_DB=$(call level_results,$(1))/$(2) LAYOUT_DEF=$(3) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl \
+# write_def LEVEL DB DEF [VARIANT]
+write_def = LAYOUT_DB=$(call level_results,$(1),$(4))/$(2) LAYOUT_DEF=$(3) $(pnr_command) $(FLOW_ROOT)/flow/scripts/write_def.tcl \
   > $(basename $(3)).log 2>&1
+
+# ROUTED ECO
+# The ECO runs as a flow variant of its own. Its script reads the level's routed database and writes
+# the filled database, from which the stock final report extracts and writes 6_final.* and the GDS
+# merge builds 6_final.gds with the level's other GDS.
+ECO_VARIANT = eco
+ECO_SCRIPT = $(FLOW_ROOT)/flow/scripts/eco_repair.tcl
+
+# eco_make LEVEL TARGETS
+eco_make = $(call orfs_make,$(1),FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_DB=$(call level_results,$(1))/6_final.odb \
+  ECO_SDC=$(call level_results,$(1))/1_2_yosys.sdc \
+  ECO_SPEF_SLOW=$(call level_results,$(1))/6_final.spef ECO_SPEF_FAST=$(call level_results,$(1))/6_final.spef $(2))
+
+# eco_stage LEVEL
+define eco_stage
+rm -rf $(foreach folder,logs objects reports results,$(FLOW_BUILD)/$(1)/orfs/$(folder)/asap7/$(1)/$(ECO_VARIANT))
+$(call eco_make,$(1),run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco)
+cp $(call level_results,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call level_results,$(1),$(ECO_VARIANT))/6_final.sdc
+$(call eco_make,$(1),do-6_report do-gds)
+endef
 
 # picture LEVEL STAGE LEFS
 picture = LAYOUT_DEF=$(FLOW_BUILD)/$(1)/$(2).def LAYOUT_LEFS="$(3)" \
@@ -150,12 +170,14 @@ $(SLICE_BUILD)/final.def: $(call stamp,final-mee_slice)
 	$(call write_def,mee_slice,6_final.odb,$@)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
 
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
+
 $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def
 	$(call picture,mee_slice,final,$(SLICE_LEFS))
 
-# routed_timing LEVEL LIBS SDC
-routed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1))/6_final.odb TIMING_SDC=$(3) \
-  TIMING_SPEF=$(call level_results,$(1))/6_final.spef $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_routed.tcl
+# routed_timing LEVEL LIBS SDC [VARIANT]
+routed_timing = TIMING_LIBS="$(2)" LAYOUT_DB=$(call level_results,$(1),$(4))/6_final.odb TIMING_SDC=$(3) \
+  TIMING_SPEF=$(call level_results,$(1),$(4))/6_final.spef $(pnr_command) $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 
 $(SLICE_BUILD)/routed_slow.txt: $(SLICE_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
 	$(call routed_timing,mee_slice,$(SLICE_LIBS),$(SLICE_SDC)) > $@ 2>&1
@@ -252,22 +274,32 @@ TOP_FINAL_INPUTS = $(TOP_BUILD)/placed.def $(FLOW_ROOT)/flow/mee_top/route.mk $(
   $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 $(eval $(call stamp_rule,final-mee_top,$(TOP_FINAL_INPUTS),$(LAYOUT_SETTINGS)))
 
-$(TOP_BUILD)/final.def: $(call stamp,final-mee_top)
+$(TOP_RESULTS)/6_final.odb: $(call stamp,final-mee_top)
 	cp $(TOP_RESULTS)/$(call placed_db,mee_top) $(TOP_RESULTS)/3_place.odb
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call orfs_make,mee_top,finish)
-	$(call write_def,mee_top,6_final.odb,$@)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# The last setup, hold and slew misses are repaired on the routed database, and the ECO's result is
+# the top's final layout.
+TOP_ECO_RESULTS = $(call level_results,mee_top,$(ECO_VARIANT))
+TOP_ECO_INPUTS = $(ECO_SCRIPT) $(FLOW_ROOT)/flow/mee_top/config.mk $(FLOW_ROOT)/flow/mee_top/route.mk \
+  $(FLOW_ROOT)/flow/scripts/upper_layer_rc.tcl $(FLOW_ROOT)/tools/pnr_tree_settings.tcl $(FLOW_ROOT)/tools/pnr_route_settings.tcl
+$(eval $(call stamp_rule,eco-mee_top,$(TOP_ECO_INPUTS),$(LAYOUT_SETTINGS) $(ECO_VARIANT)))
+
+$(TOP_BUILD)/final.def: $(call stamp,eco-mee_top) $(TOP_RESULTS)/6_final.odb
+	$(call eco_stage,mee_top)
+	$(call write_def,mee_top,6_final.odb,$@,$(ECO_VARIANT))
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
 	$(call picture,mee_top,final,$(TOP_LEFS))
 
 TOP_TIMING_LIBS = $(SLICE_VIEWS)/mee_slice_$(1).lib $(TOP_MACROS:%=$(ASAP7_LIBS)/%.lib)
 $(TOP_BUILD)/routed_slow.txt: $(TOP_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
-	$(call routed_timing,mee_top,$(call std_libs,SS) $(call TOP_TIMING_LIBS,slow),$(TOP_SDC)) > $@ 2>&1
+	$(call routed_timing,mee_top,$(call std_libs,SS) $(call TOP_TIMING_LIBS,slow),$(TOP_SDC),$(ECO_VARIANT)) > $@ 2>&1
 
 $(TOP_BUILD)/routed_fast.txt: $(TOP_BUILD)/final.def $(FLOW_ROOT)/flow/scripts/report_routed.tcl
-	$(call routed_timing,mee_top,$(call std_libs,FF) $(call TOP_TIMING_LIBS,fast),$(TOP_SDC)) > $@ 2>&1
+	$(call routed_timing,mee_top,$(call std_libs,FF) $(call TOP_TIMING_LIBS,fast),$(TOP_SDC),$(ECO_VARIANT)) > $@ 2>&1
 
 final-mee_top: $(TOP_BUILD)/final.png $(TOP_BUILD)/routed_slow.txt $(TOP_BUILD)/routed_fast.txt
 

@@ -124,7 +124,7 @@ xstate-mee_top: $(SCAN_BUILD)/xstate/rtl.f $(SCAN_BUILD)/xstate/netlist.f $(SCAN
 
 EQUIV_BUILD = $(FLOW_BUILD)/equiv
 SLICE_LAST_NETLIST ?= $(call level_results,mee_slice)/6_final.v
-TOP_LAST_NETLIST ?= $(call level_results,mee_top)/6_final.v
+TOP_LAST_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
 
 # without_scan_out TOP NETLIST COPY
 # The port leaves the module's port list and its declaration becomes a wire, so the chain end and

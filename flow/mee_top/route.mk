@@ -32,3 +32,9 @@ export PNR_ROUTE_SETTINGS_TCL = $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
 export ADDITIONAL_GDS = $(FLOW_BUILD)/mee_slice/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/scripts/upper_layer_rc.tcl
+
+# ROUTED ECO
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
