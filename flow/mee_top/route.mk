@@ -34,7 +34,11 @@ export ADDITIONAL_GDS = $(FLOW_BUILD)/mee_slice/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/scripts/upper_layer_rc.tcl
 
 # ROUTED ECO
+# On top-9, sign-off read setup 5 ps and hold at SS 5 ps worse than the flow's own extraction, so the
+# ECO keeps 10 ps of setup and 5 ps of hold in hand. Sign-off also counted 197 pins over the slew
+# limit where the flow counted 133, so a tenth of each slew and load limit is kept too.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+export ECO_REROUTE = signals

@@ -113,6 +113,22 @@ puts "eco_repair: [dict size $touched] nets changed, wires of $destroyed taken u
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With ECO_REROUTE = signals every signal net loses its wires and is routed again from the guides,
+# which closed far sooner than the old wires round thousands of new cells. Clock nets keep theirs,
+# so the tree keeps the latencies that the repair was timed with.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "signals"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_repair: wires of $destroyed signal nets taken up"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
