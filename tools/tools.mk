@@ -27,6 +27,10 @@ export PNR_TREE_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/pnr_tree_settings.tcl
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL) \
   PNR_TREE_SETTINGS_TCL=$(PNR_TREE_SETTINGS_TCL)
 pnr_command = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+# Hold repair in the routed ECO pads only the ends that miss its margin. By default laypnr also
+# keeps slack in hand at ends that just meet it, which on top-9 gave 10,514 buffers for 563 ends
+# and left the detailed router far from closing round them.
+export PNR_HOLD_OPTIONS = -hold_missed_only
 
 # EQUIVALENCE
 # equiv_command TOP SOURCES NETLIST LIBS WORK_DIR STAGES_DIR CLOCKS BLACKBOXES [REMOVED_PORTS] [HELD_INPUTS]
