@@ -283,7 +283,8 @@ $(TOP_RESULTS)/6_final.odb: $(call stamp,final-mee_top)
 # the top's final layout.
 TOP_ECO_RESULTS = $(call level_results,mee_top,$(ECO_VARIANT))
 TOP_ECO_INPUTS = $(ECO_SCRIPT) $(FLOW_ROOT)/flow/mee_top/config.mk $(FLOW_ROOT)/flow/mee_top/route.mk \
-  $(FLOW_ROOT)/flow/scripts/upper_layer_rc.tcl $(FLOW_ROOT)/tools/pnr_tree_settings.tcl $(FLOW_ROOT)/tools/pnr_route_settings.tcl
+  $(FLOW_ROOT)/flow/scripts/upper_layer_rc.tcl $(FLOW_ROOT)/tools/tools.mk $(FLOW_ROOT)/tools/pnr_tree_settings.tcl \
+  $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 $(eval $(call stamp_rule,eco-mee_top,$(TOP_ECO_INPUTS),$(LAYOUT_SETTINGS) $(ECO_VARIANT)))
 
 $(TOP_BUILD)/final.def: $(call stamp,eco-mee_top) $(TOP_RESULTS)/6_final.odb

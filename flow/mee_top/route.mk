@@ -41,4 +41,3 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_REROUTE = signals

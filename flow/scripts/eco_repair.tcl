@@ -66,7 +66,8 @@ global_route -start_incremental
 # SLEW, LOAD, SETUP AND HOLD
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
 
 # LEGALISATION OF CHANGED CELLS
 set locked {}
@@ -115,8 +116,8 @@ puts "eco_repair: [dict size $touched] nets changed, wires of $destroyed taken u
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # With ECO_REROUTE = signals every signal net loses its wires and is routed again from the guides,
-# which closed far sooner than the old wires round thousands of new cells. Clock nets keep theirs,
-# so the tree keeps the latencies that the repair was timed with.
+# for a router that stops on pins without access (DRT-1231) round the old wires. Clock nets keep
+# theirs, so the tree keeps the latencies that the repair was timed with.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "signals"} {
   set destroyed 0
   foreach net [$block getNets] {
