@@ -41,3 +41,6 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# Setup repair is left out at the top. On top-9 it added 8,431 buffers and resized 22,808 cells, and
+# the detailed router still stood at 4,808 violations after 37 minutes (runs/eco-1.rst).
+export ECO_REPAIRS = design hold

@@ -64,10 +64,17 @@ set cell_count [dict size $cells_before]
 global_route -start_incremental
 
 # SLEW, LOAD, SETUP AND HOLD
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
-set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
+# ECO_REPAIRS names the repairs that run, of design (slew and load), setup and hold.
+if {"design" in $::env(ECO_REPAIRS)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {"setup" in $::env(ECO_REPAIRS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+}
+if {"hold" in $::env(ECO_REPAIRS)} {
+  set hold_options [expr {[info exists ::env(PNR_HOLD_OPTIONS)] ? $::env(PNR_HOLD_OPTIONS) : ""}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options
+}
 
 # LEGALISATION OF CHANGED CELLS
 set locked {}
@@ -130,7 +137,24 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "signals"} {
   }
   puts "eco_repair: wires of $destroyed signal nets taken up"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A call that leaves violations names their nets in its report. Their wires are taken up and the
+# router is called again, up to three times: on top-9 the first call gave up at 32 violations in
+# two spine clusters.
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set stream [open $drc_report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $stream]]]
+  close $stream
+  if {$names eq {}} break
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_repair: round $round left violations on [llength $names] nets, their wires taken up"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL AND SUPPLIES
