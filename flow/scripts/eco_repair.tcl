@@ -6,6 +6,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(ECO_INPUT_DB)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Port budgets count from the mean clock arrival of the routed tree.
 set ::clock_tree_built 1
