@@ -429,6 +429,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 105,443
      - 495
+   * - eco-1
+     - ``29d93f6``
+     - mee_top
+     - routed ECO of slew, load and hold on a copy of top-9, GDS
+     - -457.8
+     - -557,592
+     - -8.0 (FF)
+     - 5
+     - 0
+     - 105,443
+     -
 
 Records
 -------
@@ -470,5 +481,7 @@ Records
   and the write stream and node-cache faults that are not mended yet.
 - ``top-9.rst``: the top laid out on that RTL with ``rst_n`` bounded, and the padding that let it
   route.
+- ``eco-1.rst``: the routed ECO stage on top-9, the setup repair that did not route again, and the
+  hold and slew repair that did.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
