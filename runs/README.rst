@@ -440,6 +440,28 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 105,443
      -
+   * - route-5
+     - ``3949f3c``
+     - mee_slice
+     - routed, GDS
+     - +2.6
+     - 0
+     - -5.6 (FF)
+     - 1,113
+     - 0
+     - 116,907
+     - 500
+   * - top-10
+     - ``3949f3c``
+     - mee_top
+     - routed, routed ECO, GDS
+     - -437.0
+     - -433,744
+     - +0.9 (SS), +1.5 (FF)
+     - 17,571
+     - 0
+     - 110,965
+     - 500
 
 Records
 -------
@@ -481,6 +503,8 @@ Records
   and the write stream and node-cache faults that are not mended yet.
 - ``top-9.rst``: the top laid out on that RTL with ``rst_n`` bounded, and the padding that let it
   route.
+- ``top-10.rst``: both levels laid out again with the third ``mem_req`` line, four sites of
+  placement padding at the top, and the routed ECO.
 - ``eco-1.rst``: the routed ECO stage on top-9, the setup repair that did not route again, and the
   hold and slew repair that did.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
