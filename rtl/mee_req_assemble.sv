@@ -31,7 +31,6 @@ module mee_req_assemble (
     logic         write;
     logic [26:0]  addr;
     logic [5:0]   tag;
-    logic [1:0]   slot;
   } header_t;
 
   // WRITE DATA SLOTS
@@ -40,6 +39,7 @@ module mee_req_assemble (
   // gate enables come from flops alone.
   logic [1:0] beat;
   logic [1:0] write_slot;
+  logic [1:0] read_slot;
   logic [2:0] slot_full;
   logic [127:0] slot_data [3][4];
   logic [63:0] slot_meta [3];
@@ -76,7 +76,8 @@ module mee_req_assemble (
 
   // LINE HEADERS
   // A line's header enters the queue with its first beat, and a write line may leave only once
-  // its slot is full.
+  // its slot is full. Write lines fill the slots in turn and leave in order, so the slot that a
+  // write at the head reads comes from a pointer of its own, not from the queue.
   header_t in_header;
   header_t head;
   logic head_valid;
@@ -85,7 +86,6 @@ module mee_req_assemble (
   assign in_header.write = mem_req_write;
   assign in_header.addr = mem_req_addr;
   assign in_header.tag = mem_req_tag;
-  assign in_header.slot = write_slot;
 
   mee_queue #(
     .WIDTH($bits(header_t)),
@@ -106,6 +106,7 @@ module mee_req_assemble (
     if (!rst_n) begin
       beat <= '0;
       write_slot <= '0;
+      read_slot <= '0;
       slot_full <= '0;
     end else begin
       if (mem_req_valid && mem_req_write) begin
@@ -116,10 +117,13 @@ module mee_req_assemble (
           beat <= beat + 1'b1;
         end
       end
+      if (line_take && head.write) begin
+        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+      end
       for (int k = 0; k < 3; k++) begin
         if (mem_req_valid && mem_req_write && mem_req_last && (write_slot == 2'(k))) begin
           slot_full[k] <= 1'b1;
-        end else if (line_take && head.write && (head.slot == 2'(k))) begin
+        end else if (line_take && head.write && (read_slot == 2'(k))) begin
           slot_full[k] <= 1'b0;
         end
       end
@@ -132,13 +136,13 @@ module mee_req_assemble (
     end
   end
 
-  assign line_valid = head_valid && (!head.write || slot_full[head.slot]);
+  assign line_valid = head_valid && (!head.write || slot_full[read_slot]);
   assign line_write = head.write;
   assign line_addr = head.addr;
   assign line_tag = head.tag;
-  assign line_data = {slot_data[head.slot][3], slot_data[head.slot][2], slot_data[head.slot][1],
-                      slot_data[head.slot][0]};
-  assign line_meta = slot_meta[head.slot];
+  assign line_data = {slot_data[read_slot][3], slot_data[read_slot][2], slot_data[read_slot][1],
+                      slot_data[read_slot][0]};
+  assign line_meta = slot_meta[read_slot];
   assign line_count = header_count;
 
   // CREDITS
