@@ -27,29 +27,29 @@ module mee_tree_fill #(
 
   // row lock in the version pipeline
   output logic              lock_valid,
-  output logic              lock_bank,
-  output logic [7:0]        lock_row,
-  output logic              busy_bank,         // the row to lock next, which lock_busy watches
-  output logic [7:0]        busy_row,
+  output logic [6:0]        lock_set,          // a leaf set, both ways
+  output logic [6:0]        busy_set,          // the leaf set to lock next, which lock_busy watches
   input  logic              lock_busy,
 
   // node cache
   output logic              main_valid,
   output logic              main_write,
-  output logic [8:0]        main_set,
+  output logic              main_both,         // a read of both ways of a leaf set
+  output logic [8:0]        main_set,          // a leaf's way in bit 0
   output logic [2:0]        main_kind,         // write data: the updated row, a new zero node or zeros
-  output logic [15:0]       main_tag,
-  output logic [85:0]       main_top,          // row bits [469:384] of a write of the top macro alone
+  output logic [16:0]       main_tag,          // also the leaf that a read of both ways looks for
+  output logic [87:0]       main_top,          // row bits [471:384] of a write of the top macro alone
   input  logic              main_grant,
   output logic              install_valid,
   output logic [8:0]        install_set,
-  output logic [15:0]       install_tag,
+  output logic [16:0]       install_tag,
   output logic              install_spare,     // the node is the spare line, else the line register
   input  logic              install_grant,
 
   // shared row and line registers of the sequencer
-  input  logic [469:0]      row_next,          // read data of the bank read a cycle ago
-  input  logic [469:0]      row,               // every row read of the fill engine lands here
+  input  logic [471:0]      row_next,          // read data of the bank read a cycle ago
+  input  logic              row_next_way,      // the way of row_next, of a read of both ways
+  input  logic [471:0]      row,               // every row read of the fill engine lands here
   output logic [2:0]        row_slot,          // counter slot that the row update and select use
   output logic              row_dirty,         // the evicted child was dirty
   output logic              row_count_load,    // the counter register takes the slot plus one
@@ -98,9 +98,10 @@ module mee_tree_fill #(
 
   // NODE ROW FORMAT
   localparam int ROW_TAG = 448;
-  localparam int ROW_VALID = 464;
-  localparam int ROW_DIRTY = 465;
-  localparam int ROW_CHILDREN = 466;
+  localparam int ROW_VALID = 465;
+  localparam int ROW_DIRTY = 466;
+  localparam int ROW_CHILDREN = 467;
+  localparam int ROW_ATTACHED = 471;
 
   localparam int SLOT_W = $clog2(SLOTS);
   localparam int WB_W = $clog2(WRITE_BACKS);
@@ -111,19 +112,18 @@ module mee_tree_fill #(
   localparam logic [1:0] KIND_WRITE_BACK = 2'b10;
 
   // SET PLACEMENT OF LEVELS 0 TO 4
-  // Must match the walk's placement.
-  function automatic logic [3:0] set_bits(input logic [2:0] level);
-    case (level)
-      3'd0: set_bits = 4'd8;
-      3'd1: set_bits = 4'd6;
-      3'd2: set_bits = 4'd5;
-      default: set_bits = 4'd4;
-    endcase
+  // Must match the walk's placement. A leaf's set is hashed and carries its way in bit 0.
+  function automatic logic [6:0] leaf_fold(input logic [16:0] tag);
+    leaf_fold = tag[6:0] ^ tag[13:7] ^ {4'b0, tag[16:14]};
   endfunction
 
-  function automatic logic [8:0] node_set(input logic [2:0] level, input logic [23:0] index);
+  function automatic logic [6:0] leaf_set(input logic [23:0] index);
+    leaf_set = index[6:0] ^ leaf_fold(index[23:7]);
+  endfunction
+
+  function automatic logic [8:0] node_set(input logic [2:0] level, input logic [23:0] index, input logic way);
     case (level)
-      3'd0: node_set = {1'b0, index[7:0]};
+      3'd0: node_set = {1'b0, leaf_set(index), way};
       3'd1: node_set = 9'd256 | {3'b0, index[5:0]};
       3'd2: node_set = 9'd320 | {4'b0, index[4:0]};
       3'd3: node_set = 9'd384 | {5'b0, index[3:0]};
@@ -131,16 +131,21 @@ module mee_tree_fill #(
     endcase
   endfunction
 
-  function automatic logic [15:0] node_tag(input logic [2:0] level, input logic [23:0] index);
-    node_tag = 16'(index >> set_bits(level));
+  function automatic logic [16:0] node_tag(input logic [2:0] level, input logic [23:0] index);
+    case (level)
+      3'd0: node_tag = index[23:7];
+      3'd1: node_tag = 17'(index >> 6);
+      3'd2: node_tag = 17'(index >> 5);
+      default: node_tag = 17'(index >> 4);
+    endcase
   endfunction
 
-  function automatic logic [23:0] node_index(input logic [2:0] level, input logic [8:0] set, input logic [15:0] tag);
+  function automatic logic [23:0] node_index(input logic [2:0] level, input logic [8:0] set, input logic [16:0] tag);
     case (level)
-      3'd0: node_index = {tag, set[7:0]};
-      3'd1: node_index = {2'b0, tag, set[5:0]};
-      3'd2: node_index = {3'b0, tag, set[4:0]};
-      default: node_index = {4'b0, tag, set[3:0]};
+      3'd0: node_index = {tag, set[7:1] ^ leaf_fold(tag)};
+      3'd1: node_index = {1'b0, tag, set[5:0]};
+      3'd2: node_index = {2'b0, tag, set[4:0]};
+      default: node_index = {3'b0, tag, set[3:0]};
     endcase
   endfunction
 
@@ -154,8 +159,8 @@ module mee_tree_fill #(
     endcase
   endfunction
 
-  function automatic logic row_holds(input logic [469:0] value, input logic [2:0] level, input logic [23:0] index);
-    row_holds = value[ROW_VALID] && (value[ROW_TAG +: 16] == node_tag(level, index));
+  function automatic logic row_holds(input logic [471:0] value, input logic [2:0] level, input logic [23:0] index);
+    row_holds = value[ROW_VALID] && (value[ROW_TAG +: 17] == node_tag(level, index));
   endfunction
 
   typedef enum logic [3:0] {
@@ -202,6 +207,7 @@ module mee_tree_fill #(
 
   // CANDIDATE
   logic [2:0]  cand_level;                   // 0 leaf, 1 leaf parent, up to 3
+  logic        cand_ready;                   // the candidate is cached, and attached if a leaf
   logic        cand_raised;                  // a parent taken in place of the node below it
   logic        cand_evict;                   // a child of a victim, evicted and not replaced
   logic        cand_for_miss;                // taken one level up for the missing leaf below
@@ -219,12 +225,13 @@ module mee_tree_fill #(
   logic        cand_miss;
   logic        cand_page;                    // taken from the page frontier
   logic        cand_leaf;                    // taken from the leaf frontier
-  logic [8:0]  cand_set;
+  logic [8:0]  cand_set;                     // a leaf's way in bit 0 once the candidate's row is in
   logic [2:0]  parent_level;
   logic [23:0] parent_index;
   logic [55:0] cand_counter;
   logic        victim;
   logic        victim_dirty;
+  logic        victim_detached;              // a detached leaf, which leaves without a parent access
   logic [23:0] victim_index;
   logic        done_on_grant;                // the miss is served once the main access is granted
   logic [23:0] done_leaf;
@@ -255,17 +262,20 @@ module mee_tree_fill #(
   logic        x_have;
   logic        p_have;
   logic        v_have;
-  logic [21:0] x_meta;                       // row bits [469:448] of the candidate's set
-  logic [85:0] p_top;                        // row bits [469:384] of the parent
+  logic [87:0] x_top;                        // row bits [471:384] of the candidate's row
+  logic        x_way;                        // the way of a leaf candidate's row
+  logic [87:0] p_top;                        // row bits [471:384] of the parent
   logic        p_match;                      // the parent row holds the parent
   logic        p_ready;                      // the parent's row is known, in the row register or held
   logic        p_match_now;
   logic        top_release;                  // the parent's write takes a child away
+  logic        top_detach;                   // the write of the top macro detaches the candidate leaf
 
   // SLOTS
   slot_t [SLOTS-1:0]        slot_state;
   logic [2:0]               slot_level [SLOTS];
   logic [23:0]              slot_index [SLOTS];
+  logic                     slot_way [SLOTS];        // the way of a leaf
   logic [63:0]              slot_pad [SLOTS];
   logic [SLOTS-1:0]         slot_pad_ok;
   logic                     slot_free_any;
@@ -358,8 +368,20 @@ module mee_tree_fill #(
 
   // SLOT SEARCH
   // The search counts in I_CHECK alone, where cand_set is the set of the candidate. A node of the
-  // same level is in that set when the low index bits that pick the set agree.
+  // same level is in that set when the low index bits that pick the set agree, or for a leaf when
+  // its hashed set does.
   logic [7:0] cand_set_mask;
+  logic [SLOTS-1:0] slot_same_set;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (cand_level == 3'd0) begin
+        slot_same_set[s] = (leaf_set(slot_index[s]) == cand_set[7:1]);
+      end else begin
+        slot_same_set[s] = (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0);
+      end
+    end
+  end
 
   always_comb begin
     case (cand_level)
@@ -391,7 +413,7 @@ module mee_tree_fill #(
         if (slot_state[s] != SLOT_READ) begin
           active_any = 1'b1;
         end
-        if ((slot_level[s] == cand_level) && (((slot_index[s][7:0] ^ cand_index[7:0]) & cand_set_mask) == 8'd0)) begin
+        if ((slot_level[s] == cand_level) && slot_same_set[s]) begin
           same_set = 1'b1;
           if (slot_index[s] == cand_index) begin
             same_node = 1'b1;
@@ -470,8 +492,13 @@ module mee_tree_fill #(
 
   // ISSUE EVENTS
   // Conditions shared by the issue sequence and the slot, write-back and frontier updates.
-  assign x_cached = x_meta[ROW_VALID - ROW_TAG] && (x_meta[15:0] == node_tag(cand_level, cand_index));
-  assign alloc_now = (state == I_ALLOC) && pad_free && !wb_pad_pick;
+  assign x_cached = x_top[ROW_VALID - 384] && (x_top[ROW_TAG - 384 +: 17] == node_tag(cand_level, cand_index));
+  assign cand_ready = x_cached && ((cand_level != 3'd0) || x_top[ROW_ATTACHED - 384]);
+  // A fetch takes its slot with the write that empties its row when the pad port is free.
+  assign alloc_now = ((state == I_ALLOC)
+                      || ((state == I_WRITE_X) && main_free && !cand_evict && (cand_counter != 56'd0)))
+                  && pad_free
+                  && !wb_pad_pick;
   assign wb_push = (state == I_VPARENT) && v_have && victim_dirty && main_free;
   assign fail_free = (state == I_FAIL_WRITE) && main_free;
 
@@ -479,10 +506,15 @@ module mee_tree_fill #(
   // data holds no increment. The write is granted a cycle later at the earliest.
   assign row_count_load = (state == I_VPARENT) && v_have && main_free;
 
-  // A parent's write changes its child count alone, which lies in the top macro with the tag.
+  // A parent's write changes its child count alone, which lies in the top macro with the tag. So
+  // does the write that detaches a leaf, which clears its dirty and attached bits.
   always_comb begin
     main_top = p_top;
-    if (top_release) begin
+    if (top_detach) begin
+      main_top = x_top;
+      main_top[ROW_DIRTY - 384] = 1'b0;
+      main_top[ROW_ATTACHED - 384] = 1'b0;
+    end else if (top_release) begin
       main_top[ROW_CHILDREN - 384 +: 4] = p_top[ROW_CHILDREN - 384 +: 4] - 4'd1;
     end else begin
       main_top[ROW_CHILDREN - 384 +: 4] = p_top[ROW_CHILDREN - 384 +: 4] + 4'd1;
@@ -493,7 +525,7 @@ module mee_tree_fill #(
     advance_leaf = 1'b0;
     advance_page = 1'b0;
     if (((state == I_CHECK) && same_node)
-        || ((state == I_VICTIM) && x_have && x_cached)
+        || ((state == I_VICTIM) && x_have && cand_ready)
         || ((state == I_WRITE_X) && main_free && (cand_counter == 56'd0))
         || alloc_now) begin
       advance_leaf = cand_leaf;
@@ -502,7 +534,7 @@ module mee_tree_fill #(
   end
 
   assign flush_step = cand_evict
-                   && (((state == I_VICTIM) && x_have && !x_cached)
+                   && (((state == I_VICTIM) && x_have && !cand_ready)
                        || ((state == I_WRITE_X) && main_free));
 
   // PARKED MISS
@@ -524,14 +556,17 @@ module mee_tree_fill #(
   // the candidate's row from before the lock is taken. A locked read is always of that row.
   assign main_valid = main_q && !(main_locked && lock_busy);
   assign lock_valid = lock_q;
-  assign busy_bank = cand_set[0];
-  assign busy_row = cand_set[8:1];
+  assign busy_set = cand_set[7:1];
 
   walk_push_alone : assert property (@(posedge clk) disable iff (!rst_n || clear)
       push_valid |-> (!wb_full && !wb_push && (state == I_IDLE)));
 
   locked_read_on_candidate : assert property (@(posedge clk) disable iff (!rst_n || clear)
-      main_locked |-> (lock_q && (lock_bank == cand_set[0]) && (lock_row == cand_set[8:1])));
+      main_locked |-> (lock_q && (lock_set == cand_set[7:1])));
+
+  detached_leaf_clean : assert property (@(posedge clk) disable iff (!rst_n || clear)
+      ((state == I_VICTIM) && x_have && (cand_level == 3'd0) && x_top[ROW_VALID - 384]
+       && !x_top[ROW_ATTACHED - 384]) |-> !x_top[ROW_DIRTY - 384]);
 
   assign install_valid = install_q;
 
@@ -596,11 +631,12 @@ module mee_tree_fill #(
   mee_clock_gate u_p_gate (.clk(clk), .enable(p_take), .test_enable(test_mode), .gated_clk(p_clk));
 
   always_ff @(posedge x_clk) begin
-    x_meta <= row_next[469:448];
+    x_top <= row_next[471:384];
+    x_way <= row_next_way;
   end
 
   always_ff @(posedge p_clk) begin
-    p_top <= row[469:384];
+    p_top <= row[471:384];
     p_match <= p_match_now;
     cand_counter <= row_slot_counter;
   end
@@ -655,6 +691,7 @@ module mee_tree_fill #(
     logic gated_clk;
     logic [2:0] level;
     logic [23:0] index;
+    logic way;
 
     mee_clock_gate u_gate (
       .clk(clk),
@@ -665,10 +702,12 @@ module mee_tree_fill #(
     always_ff @(posedge gated_clk) begin
       level <= cand_level;
       index <= cand_index;
+      way <= cand_set[0];
     end
 
     assign slot_level[slot] = level;
     assign slot_index[slot] = index;
+    assign slot_way[slot] = way;
   end
 
   // Pads, hashes and expected MACs are cleared by a reset or wipe, so their gates open for those too.
@@ -790,6 +829,7 @@ module mee_tree_fill #(
       parent_index <= '0;
       victim <= 1'b0;
       victim_dirty <= 1'b0;
+      victim_detached <= 1'b0;
       victim_index <= '0;
       done_on_grant <= 1'b0;
       done_leaf <= '0;
@@ -801,6 +841,7 @@ module mee_tree_fill #(
       parked_on_write <= 1'b0;
       main_q <= 1'b0;
       main_write <= 1'b0;
+      main_both <= 1'b0;
       main_locked <= 1'b0;
       main_unlock <= 1'b0;
       leaf_stop <= 1'b0;
@@ -812,9 +853,9 @@ module mee_tree_fill #(
       row_slot <= '0;
       row_dirty <= 1'b0;
       top_release <= 1'b0;
+      top_detach <= 1'b0;
       lock_q <= 1'b0;
-      lock_bank <= 1'b0;
-      lock_row <= '0;
+      lock_set <= '0;
       x_have <= 1'b0;
       p_have <= 1'b0;
       v_have <= 1'b0;
@@ -878,28 +919,28 @@ module mee_tree_fill #(
             if (flush_valid) begin
               cand_level <= flush_level - 3'd1;
               cand_index <= {flush_index[20:0], flush_child};
-              cand_set <= node_set(flush_level - 3'd1, {flush_index[20:0], flush_child});
+              cand_set <= node_set(flush_level - 3'd1, {flush_index[20:0], flush_child}, 1'b0);
               parent_index <= flush_index;
               cand_evict <= 1'b1;
               state <= I_CHECK;
             end else if (miss_valid && !miss_done && !miss_error && !miss_parked) begin
               cand_level <= 3'd0;
               cand_index <= miss_leaf;
-              cand_set <= node_set(3'd0, miss_leaf);
+              cand_set <= node_set(3'd0, miss_leaf, 1'b0);
               parent_index <= miss_leaf >> 3;
               cand_miss <= 1'b1;
               state <= I_CHECK;
             end else if (page_wanted) begin
               cand_level <= 3'd1;
               cand_index <= {3'b0, page_next};
-              cand_set <= node_set(3'd1, {3'b0, page_next});
+              cand_set <= node_set(3'd1, {3'b0, page_next}, 1'b0);
               parent_index <= {6'b0, page_next[20:3]};
               cand_page <= 1'b1;
               state <= I_CHECK;
             end else if (leaf_wanted) begin
               cand_level <= 3'd0;
               cand_index <= leaf_next;
-              cand_set <= node_set(3'd0, leaf_next);
+              cand_set <= node_set(3'd0, leaf_next, 1'b0);
               parent_index <= leaf_next >> 3;
               cand_leaf <= 1'b1;
               state <= I_CHECK;
@@ -914,18 +955,20 @@ module mee_tree_fill #(
           end else if (main_free) begin
             main_q <= 1'b1;
             main_write <= 1'b0;
+            main_both <= (cand_level == 3'd0);
             main_set <= cand_set;
+            main_tag <= node_tag(cand_level, cand_index);
             main_dest <= DEST_X;
             main_locked <= (cand_level == 3'd0);
             main_unlock <= 1'b0;
             lock_q <= (cand_level == 3'd0);
-            lock_bank <= cand_set[0];
-            lock_row <= cand_set[8:1];
+            lock_set <= cand_set[7:1];
             x_have <= 1'b0;
             p_have <= 1'b0;
             v_have <= 1'b0;
             victim <= 1'b0;
             victim_dirty <= 1'b0;
+            victim_detached <= 1'b0;
             state <= I_READ_X;
           end
         end
@@ -934,7 +977,8 @@ module mee_tree_fill #(
           if (main_grant) begin
             main_q <= 1'b1;
             main_write <= 1'b0;
-            main_set <= node_set(parent_level, parent_index);
+            main_both <= 1'b0;
+            main_set <= node_set(parent_level, parent_index, 1'b0);
             main_dest <= DEST_P;
             main_locked <= 1'b0;
             main_unlock <= 1'b0;
@@ -949,18 +993,22 @@ module mee_tree_fill #(
           end
         end
 
-        // The row's victim leaves before anything is written, so nothing needs undoing.
+        // The row's victim leaves before anything is written, so nothing needs undoing. Of a leaf
+        // set, the row in hand holds the candidate if either way does, else the way to replace.
         I_VICTIM: begin
           if (x_have) begin
+            if (cand_level == 3'd0) begin
+              cand_set[0] <= x_way;
+            end
             if (cand_evict) begin
-              // the child itself is the victim, and nothing takes its place
-              if (x_cached) begin
+              // The attached child leaves its parent and stays cached, clean and detached.
+              if (cand_ready) begin
                 victim <= 1'b1;
-                victim_dirty <= x_meta[ROW_DIRTY - ROW_TAG];
+                victim_dirty <= x_top[ROW_DIRTY - 384];
                 victim_index <= cand_index;
                 main_q <= 1'b1;
                 main_write <= 1'b0;
-                main_set <= node_set(parent_level, parent_index);
+                main_set <= node_set(parent_level, parent_index, 1'b0);
                 main_dest <= DEST_V;
                 main_locked <= 1'b0;
                 main_unlock <= 1'b0;
@@ -969,20 +1017,20 @@ module mee_tree_fill #(
                 lock_q <= 1'b0;
                 state <= I_IDLE;
               end
-            end else if (x_cached) begin
+            end else if (cand_ready) begin
               lock_q <= 1'b0;
               if (cand_miss && miss_valid && (miss_leaf == cand_index)) begin
                 miss_done <= 1'b1;
               end
               state <= I_IDLE;
-            end else if (x_meta[ROW_VALID - ROW_TAG] && (x_meta[ROW_CHILDREN - ROW_TAG +: 4] != 4'd0)) begin
-              // A leaf parent with cached leaves has them flushed first, and a higher node is left
-              // to the walk.
+            end else if (x_top[ROW_VALID - 384] && (x_top[ROW_CHILDREN - 384 +: 4] != 4'd0)) begin
+              // A leaf parent with attached leaves has them detached first, and a higher node is
+              // left to the walk.
               lock_q <= 1'b0;
               if ((cand_level == 3'd1) && !flush_valid) begin
                 flush_valid <= 1'b1;
                 flush_level <= 3'd1;
-                flush_index <= node_index(cand_level, cand_set, x_meta[15:0]);
+                flush_index <= node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]);
                 flush_child <= '0;
               end else if (cand_for_miss) begin
                 walk_request <= miss_valid && (miss_leaf == raise_leaf);
@@ -990,13 +1038,18 @@ module mee_tree_fill #(
                 page_stop <= 1'b1;
               end
               state <= I_IDLE;
-            end else if (x_meta[ROW_VALID - ROW_TAG]) begin
+            end else if (x_top[ROW_VALID - 384] && (cand_level == 3'd0) && !x_top[ROW_ATTACHED - 384]) begin
+              // A detached leaf, the candidate itself included, is clean and only cleared.
               victim <= 1'b1;
-              victim_dirty <= x_meta[ROW_DIRTY - ROW_TAG];
-              victim_index <= node_index(cand_level, cand_set, x_meta[15:0]);
+              victim_detached <= 1'b1;
+              state <= I_PARENT;
+            end else if (x_top[ROW_VALID - 384]) begin
+              victim <= 1'b1;
+              victim_dirty <= x_top[ROW_DIRTY - 384];
+              victim_index <= node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]);
               main_q <= 1'b1;
               main_write <= 1'b0;
-              main_set <= node_set(parent_level, node_index(cand_level, cand_set, x_meta[15:0]) >> 3);
+              main_set <= node_set(parent_level, node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]) >> 3, 1'b0);
               main_dest <= DEST_V;
               main_locked <= 1'b0;
               main_unlock <= 1'b0;
@@ -1020,7 +1073,7 @@ module mee_tree_fill #(
                 // The missing parent is taken first, then the page or the miss is tried again.
                 cand_level <= cand_level + 3'd1;
                 cand_index <= cand_index >> 3;
-                cand_set <= node_set(cand_level + 3'd1, cand_index >> 3);
+                cand_set <= node_set(cand_level + 3'd1, cand_index >> 3, 1'b0);
                 parent_index <= cand_index >> 6;
                 cand_page <= 1'b0;
                 cand_miss <= 1'b0;
@@ -1039,11 +1092,12 @@ module mee_tree_fill #(
             end else begin
               main_q <= 1'b1;
               main_write <= 1'b1;
-              main_set <= node_set(parent_level, parent_index);
+              main_set <= node_set(parent_level, parent_index, 1'b0);
               main_kind <= WRITE_TOP;
               main_unlock <= 1'b0;
               top_release <= 1'b0;
-              state <= victim ? I_VPARENT : I_WRITE_X;
+              top_detach <= 1'b0;
+              state <= (victim && !victim_detached) ? I_VPARENT : I_WRITE_X;
             end
           end
         end
@@ -1056,7 +1110,7 @@ module mee_tree_fill #(
             victim_parent_cached : assert (row_holds(row, parent_level, victim_index >> 3));
             main_q <= 1'b1;
             main_write <= 1'b1;
-            main_set <= node_set(parent_level, victim_index >> 3);
+            main_set <= node_set(parent_level, victim_index >> 3, 1'b0);
             main_kind <= WRITE_ROW;
             main_unlock <= 1'b0;
             state <= I_WRITE_X;
@@ -1070,7 +1124,8 @@ module mee_tree_fill #(
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= cand_set;
-              main_kind <= WRITE_ZERO;
+              main_kind <= WRITE_TOP;
+              top_detach <= 1'b1;
               main_unlock <= 1'b1;
               state <= I_IDLE;
             end else if (cand_counter == 56'd0) begin
@@ -1093,7 +1148,7 @@ module mee_tree_fill #(
               end else begin
                 lock_q <= 1'b0;
               end
-              state <= I_ALLOC;
+              state <= alloc_now ? I_IDLE : I_ALLOC;
             end
           end
         end
@@ -1112,7 +1167,8 @@ module mee_tree_fill #(
             parent_index <= cand_index;
             main_q <= 1'b1;
             main_write <= 1'b0;
-            main_set <= node_set(cand_level, cand_index);
+            main_set <= node_set(cand_level, cand_index, 1'b0);
+            main_both <= 1'b0;
             main_dest <= DEST_P;
             main_locked <= 1'b0;
             main_unlock <= 1'b0;
@@ -1126,10 +1182,11 @@ module mee_tree_fill #(
             if (p_match_now) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
-              main_set <= node_set(cand_level, cand_index);
+              main_set <= node_set(cand_level, cand_index, 1'b0);
               main_kind <= WRITE_TOP;
               main_unlock <= 1'b0;
               top_release <= 1'b1;
+              top_detach <= 1'b0;
             end
             state <= I_FAIL_WRITE;
           end
@@ -1382,7 +1439,8 @@ module mee_tree_fill #(
         install_spare <= buffer_good_index;
         install_slot <= buffer_owner[buffer_good_index];
         install_set <= node_set(slot_level[buffer_owner[buffer_good_index]],
-                                slot_index[buffer_owner[buffer_good_index]]);
+                                slot_index[buffer_owner[buffer_good_index]],
+                                slot_way[buffer_owner[buffer_good_index]]);
         install_tag <= node_tag(slot_level[buffer_owner[buffer_good_index]],
                                 slot_index[buffer_owner[buffer_good_index]]);
       end

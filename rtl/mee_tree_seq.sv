@@ -61,11 +61,13 @@ module mee_tree_seq (
 );
 
   // NODE ROW FORMAT
-  // Counters c0..c7 in [447:0], then the tag, valid, dirty and the number of cached children.
+  // Counters c0..c7 in [447:0], then the tag, valid, dirty, the number of attached children, and
+  // the attached bit, which only a leaf row uses.
   localparam int ROW_TAG = 448;
-  localparam int ROW_VALID = 464;
-  localparam int ROW_DIRTY = 465;
-  localparam int ROW_CHILDREN = 466;
+  localparam int ROW_VALID = 465;
+  localparam int ROW_DIRTY = 466;
+  localparam int ROW_CHILDREN = 467;
+  localparam int ROW_ATTACHED = 471;
 
   // Levels 0..7 are the data tree (0 = leaf), levels 8..13 the bitmap tree (8 = its leaf).
   localparam logic [3:0] DATA_LEAF = 4'd0;
@@ -75,13 +77,15 @@ module mee_tree_seq (
 
   // SET PLACEMENT
   // Every level owns an aligned range of the 512 sets, so a node never competes for a set with its
-  // ancestors. The cache is inclusive (a cached node's parent is cached), so an eviction always finds
-  // its parent on chip and never needs a walk. Set bit 0 selects the bank.
+  // ancestors. The data leaves take 128 sets of two ways, way 0 in bank 0 and way 1 in bank 1, at
+  // a set hashed from the leaf index. Every other level is direct mapped and set bit 0 selects the
+  // bank. The cache is inclusive for every node but a detached leaf, so an eviction always finds
+  // its parent on chip and never needs a walk.
   // The nine top nodes (levels 7 and 13) have a set each and are never evicted. Their root counters
   // therefore stay zero, need no flops, and the top nodes are created as zeros after every wipe.
   function automatic logic [3:0] set_bits(input logic [3:0] level);
     case (level)
-      4'd0: set_bits = 4'd8;
+      4'd0: set_bits = 4'd7;
       4'd1: set_bits = 4'd6;
       4'd2: set_bits = 4'd5;
       4'd3: set_bits = 4'd4;
@@ -117,20 +121,34 @@ module mee_tree_seq (
     endcase
   endfunction
 
-  function automatic logic [8:0] node_set(input logic [3:0] level, input logic [23:0] index);
-    logic [8:0] mask;
-    mask = 9'((10'd1 << set_bits(level)) - 10'd1);
-    node_set = set_base(level) | (index[8:0] & mask);
+  // The tag folded into the low index bits gives the leaf set, and the same fold gives them back.
+  function automatic logic [6:0] leaf_fold(input logic [16:0] tag);
+    leaf_fold = tag[6:0] ^ tag[13:7] ^ {4'b0, tag[16:14]};
   endfunction
 
-  function automatic logic [15:0] node_tag(input logic [3:0] level, input logic [23:0] index);
-    node_tag = 16'(index >> set_bits(level));
-  endfunction
-
-  function automatic logic [23:0] node_index(input logic [3:0] level, input logic [8:0] set, input logic [15:0] tag);
+  // A leaf's set is given with its way in bit 0.
+  function automatic logic [8:0] node_set(input logic [3:0] level, input logic [23:0] index, input logic way);
     logic [8:0] mask;
     mask = 9'((10'd1 << set_bits(level)) - 10'd1);
-    node_index = ({8'b0, tag} << set_bits(level)) | {15'b0, set & mask};
+    if (level == DATA_LEAF) begin
+      node_set = {1'b0, index[6:0] ^ leaf_fold(index[23:7]), way};
+    end else begin
+      node_set = set_base(level) | (index[8:0] & mask);
+    end
+  endfunction
+
+  function automatic logic [16:0] node_tag(input logic [3:0] level, input logic [23:0] index);
+    node_tag = 17'(index >> set_bits(level));
+  endfunction
+
+  function automatic logic [23:0] node_index(input logic [3:0] level, input logic [8:0] set, input logic [16:0] tag);
+    logic [8:0] mask;
+    mask = 9'((10'd1 << set_bits(level)) - 10'd1);
+    if (level == DATA_LEAF) begin
+      node_index = {tag, set[7:1] ^ leaf_fold(tag)};
+    end else begin
+      node_index = ({7'b0, tag} << set_bits(level)) | {15'b0, set & mask};
+    end
   endfunction
 
   function automatic logic node_is_top(input logic [3:0] level);
@@ -200,7 +218,8 @@ module mee_tree_seq (
   localparam logic [2:0] WRITE_ROW = 3'd1;         // the row read last, updated as row_change says
   localparam logic [2:0] WRITE_NODE = 3'd2;        // a fetched node, from the line register
   localparam logic [2:0] WRITE_NEW = 3'd3;         // a node of zero counters
-  localparam logic [2:0] WRITE_TOP = 3'd4;         // row bits [469:384] alone, into the top macro
+  localparam logic [2:0] WRITE_TOP = 3'd4;         // row bits [471:384] alone, into the top macro
+  localparam logic [2:0] WRITE_DETACH = 3'd5;      // the leaf in the line register, clean and detached
 
   localparam logic [1:0] CHANGE_COUNT = 2'd0;      // increment the slot and mark the row dirty
   localparam logic [1:0] CHANGE_EVICT = 2'd1;      // a child leaves, counted if it was dirty
@@ -227,18 +246,25 @@ module mee_tree_seq (
   logic [1:0][7:0]   bank_row;
   logic [1:0][511:0] bank_wdata;
   logic [1:0][511:0] bank_rdata;
-  logic              read_bank;                    // the bank that the one read of the last cycle used
-  logic [469:0]      read_data;
+  logic              read_bank;                    // the bank of the sequencer's read of the last cycle
+  logic [1:0][471:0] ver_read_data;
 
   // version pipeline
   logic        ver_read_req;
-  logic        ver_read_bank;
-  logic [7:0]  ver_read_row;
+  logic [6:0]  ver_read_set;
   logic        ver_read_grant;
+  logic        ver_read_free;                     // no pipeline write, and the sequencer does not go first
+  logic        sequencer_wants;
   logic        ver_write_valid;
-  logic        ver_write_bank;
-  logic [7:0]  ver_write_row;
+  logic        ver_write_way;
+  logic [6:0]  ver_write_set;
   logic [511:0] ver_write_data;
+  logic        ver_hit_valid;
+  logic [6:0]  ver_hit_set;
+  logic        ver_hit_way;
+
+  // LRU bits of the leaf sets, the way that a fetch replaces next
+  logic [127:0] lru;
   logic        miss_valid;
   logic [26:0] miss_addr;
   logic        miss_done;
@@ -248,13 +274,20 @@ module mee_tree_seq (
   logic        access_valid;
   logic        access_write;
   logic [8:0]  access_set;
+  logic        access_both;                         // a read of both ways of a leaf set
+  logic [16:0] access_tag;                          // the leaf that such a read looks for
   logic [2:0]  access_source;                       // what a walk write carries
   logic        access_grant;
   logic        read_pending;
   logic        row_ready;
   logic        row_load;                            // a sequencer read returns this cycle
-  logic [469:0] row_next;                           // read data of the sequencer's read
-  logic [469:0] row_q;                              // every sequencer read lands here
+  logic [471:0] row_next;                           // read data of the sequencer's read
+  logic [471:0] row_q;                              // every sequencer read lands here
+  logic        pick_pending;                        // the read of the last cycle took both ways
+  logic [16:0] pick_tag;
+  logic        pick_lru;
+  logic        pick_way;                            // the way that lands in row_q
+  logic        leaf_way;                            // the way of the leaf read last into row_q
 
   // SEQUENCER STATE
   state_t      state;
@@ -344,21 +377,20 @@ module mee_tree_seq (
   logic        walk_miss_error;
   logic        walk_err;
   logic        lock_valid;
-  logic        lock_bank;
-  logic [7:0]  lock_row;
-  logic        busy_bank;
-  logic [7:0]  busy_row;
+  logic [6:0]  lock_set;
+  logic [6:0]  busy_set;
   logic        lock_busy;
   logic        fill_main_valid;
   logic        fill_main_write;
+  logic        fill_main_both;
   logic [8:0]  fill_main_set;
   logic [2:0]  fill_main_kind;
-  logic [15:0] fill_main_tag;
-  logic [85:0] fill_main_top;
+  logic [16:0] fill_main_tag;
+  logic [87:0] fill_main_top;
   logic        fill_main_grant;
   logic        fill_install_valid;
   logic [8:0]  fill_install_set;
-  logic [15:0] fill_install_tag;
+  logic [16:0] fill_install_tag;
   logic        fill_install_grant;
   logic [2:0]  fill_row_slot;
   logic        fill_row_dirty;
@@ -388,7 +420,6 @@ module mee_tree_seq (
 
   // BANK ARBITER
   logic [1:0]  ver_write_on;
-  logic [1:0]  ver_read_on;
   logic [1:0]  main_on;
   logic [1:0]  install_on;
   logic [1:0]  walk_on;
@@ -396,13 +427,11 @@ module mee_tree_seq (
   logic [1:0]  sequencer_write;
   logic [1:0][7:0] sequencer_row;
   logic [2:0]  write_kind;                         // the sequencer's write data
-  logic [15:0] write_tag;
+  logic [16:0] write_tag;
   logic [511:0] sequencer_data;
   logic        main_ok;                           // may take a bank this cycle
   logic        install_ok;
   logic        walk_ok;
-  logic        read_early;                         // a version read that goes ahead of the sequencer
-  logic        sequencer_read_on;
   logic        sequencer_first;                   // a sequencer access lost to a version read last cycle
   logic        access_free;                       // a walk access may be set up this cycle
   logic [1:0]  other_write;
@@ -416,7 +445,7 @@ module mee_tree_seq (
   logic [23:0] cur_parent_idx;
   logic [3:0]  child_level;
   logic [23:0] child_idx;
-  logic [469:0] row_updated;
+  logic [471:0] row_updated;
   logic [7:0]  row_slot;                            // one-hot counter slot of the row being read
   logic [1:0]  row_change;                          // what the read-modify-write does to it
   logic        walk_active;                         // the walk's row controls apply, else the fill engine's
@@ -507,21 +536,21 @@ module mee_tree_seq (
     .ver_rsp_version(ver_rsp_version),
     .ver_rsp_error(ver_rsp_error),
     .read_req(ver_read_req),
-    .read_bank(ver_read_bank),
-    .read_row(ver_read_row),
-    .read_grant(ver_read_grant),
-    .read_data(read_data),
+    .read_set(ver_read_set),
+    .read_free(ver_read_free),
+    .read_data(ver_read_data),
     .write_valid(ver_write_valid),
-    .write_bank(ver_write_bank),
-    .write_row(ver_write_row),
+    .write_way(ver_write_way),
+    .write_set(ver_write_set),
     .write_data(ver_write_data),
     .other_write(other_write),
     .other_write_row(other_write_row),
+    .hit_valid(ver_hit_valid),
+    .hit_set(ver_hit_set),
+    .hit_way(ver_hit_way),
     .lock_valid(lock_valid),
-    .lock_bank(lock_bank),
-    .lock_row(lock_row),
-    .busy_bank(busy_bank),
-    .busy_row(busy_row),
+    .lock_set(lock_set),
+    .busy_set(busy_set),
     .lock_busy(lock_busy),
     .miss_valid(miss_valid),
     .miss_addr(miss_addr),
@@ -573,13 +602,12 @@ module mee_tree_seq (
     .miss_error(fill_miss_error),
     .walk_request(fill_walk_request),
     .lock_valid(lock_valid),
-    .lock_bank(lock_bank),
-    .lock_row(lock_row),
-    .busy_bank(busy_bank),
-    .busy_row(busy_row),
+    .lock_set(lock_set),
+    .busy_set(busy_set),
     .lock_busy(lock_busy),
     .main_valid(fill_main_valid),
     .main_write(fill_main_write),
+    .main_both(fill_main_both),
     .main_set(fill_main_set),
     .main_kind(fill_main_kind),
     .main_tag(fill_main_tag),
@@ -591,6 +619,7 @@ module mee_tree_seq (
     .install_spare(fill_install_spare),
     .install_grant(fill_install_grant),
     .row_next(row_next),
+    .row_next_way(pick_way),
     .row(row_q),
     .row_slot(fill_row_slot),
     .row_dirty(fill_row_dirty),
@@ -633,48 +662,50 @@ module mee_tree_seq (
   );
 
   // BANK ARBITER
-  // A pipeline write was decided a cycle earlier and always goes. The pipeline and the sequencer
-  // share one read data mux, so only one read goes in a cycle, in either bank. A version read comes
-  // next, unless a sequencer access lost to one in the cycle before; then the fill engine's issue
-  // access, its install and the walk, in that order. The walk and the fill engine never run
-  // together.
+  // A pipeline write was decided a cycle earlier and always goes. A version read takes both banks,
+  // so it goes only in a cycle without a pipeline write, and then no sequencer access goes. It
+  // comes first, unless a sequencer access lost to one in the cycle before; then the fill engine's
+  // install, its issue access and the walk, in that order. The install goes ahead of the issue so
+  // that a fetched line leaves its buffer soon, since a fetch that finds both buffers taken is
+  // read again. The walk and the fill engine never run together, and each reads one row at a
+  // time, or both ways of a leaf set.
   // The sequencers write at most one row per cycle, so both banks share one data mux for them, and
   // a lower writer waits while a higher one has a write to make.
-  assign read_early = ver_read_req
-                   && !sequencer_first
-                   && !(ver_write_valid && (ver_write_bank == ver_read_bank));
-  assign main_ok = fill_main_valid && (fill_main_write || !read_early);
-  assign install_ok = fill_install_valid && !(fill_main_valid && fill_main_write);
+  // The version read's go is decided from registers alone, because the pipeline's issue select
+  // hangs on it.
+  assign sequencer_wants = fill_main_valid || fill_install_valid || access_valid;
+  assign ver_read_free = !ver_write_valid && !(sequencer_first && sequencer_wants);
+  assign ver_read_grant = ver_read_req && ver_read_free;
+  assign install_ok = fill_install_valid
+                   && !ver_read_grant
+                   && !(ver_write_valid && (ver_write_way == fill_install_set[0]));
+  assign main_ok = fill_main_valid
+                && !ver_read_grant
+                && !(fill_main_both && ver_write_valid)
+                && !(install_ok && (fill_main_write || fill_main_both || (fill_main_set[0] == fill_install_set[0])));
   assign walk_ok = access_valid
-                && (access_write ? !((fill_main_valid && fill_main_write) || fill_install_valid)
-                                 : !read_early);
+                && !ver_read_grant
+                && !(access_both && ver_write_valid)
+                && !(access_write && ((fill_main_valid && fill_main_write) || fill_install_valid));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      ver_write_on[b] = ver_write_valid && (ver_write_bank == b[0]);
+      ver_write_on[b] = ver_write_valid && (ver_write_way == b[0]);
       main_on[b] = 1'b0;
       install_on[b] = 1'b0;
       walk_on[b] = 1'b0;
-      if (!ver_write_on[b] && !(read_early && (ver_read_bank == b[0]))) begin
-        if (main_ok && (fill_main_set[0] == b[0])) begin
-          main_on[b] = 1'b1;
-        end else if (install_ok && (fill_install_set[0] == b[0])) begin
+      if (!ver_write_on[b]) begin
+        if (install_ok && (fill_install_set[0] == b[0])) begin
           install_on[b] = 1'b1;
-        end else if (walk_ok && (access_set[0] == b[0])) begin
+        end else if (main_ok && (fill_main_both || (fill_main_set[0] == b[0]))) begin
+          main_on[b] = 1'b1;
+        end else if (walk_ok && (access_both || (access_set[0] == b[0]))) begin
           walk_on[b] = 1'b1;
         end
       end
     end
-    sequencer_read_on = ((|main_on) && !fill_main_write) || ((|walk_on) && !access_write);
-    for (int b = 0; b < 2; b++) begin
-      ver_read_on[b] = ver_read_req
-                    && (ver_read_bank == b[0])
-                    && (read_early
-                        || !(ver_write_on[b] || main_on[b] || install_on[b] || walk_on[b] || sequencer_read_on));
-    end
   end
 
-  assign ver_read_grant = |ver_read_on;
   assign fill_main_grant = |main_on;
   assign fill_install_grant = |install_on;
   assign access_grant = |walk_on;
@@ -682,15 +713,16 @@ module mee_tree_seq (
   // The walk sets up its next access in the cycle that the last one is granted.
   assign access_free = !access_valid || access_grant;
 
-  // A sequencer read loses to a version read in either bank.
+  // A sequencer access loses to a version read in both banks. It then goes first until it is
+  // granted, because in a write stream the cycle after a version read mostly holds a pipeline
+  // write, which shuts out a read of both ways and a write to its bank.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       sequencer_first <= 1'b0;
     end else begin
-      sequencer_first <= ver_read_grant
-                      && ((fill_main_valid && ((fill_main_set[0] == ver_read_bank) || !fill_main_write))
-                          || (fill_install_valid && (fill_install_set[0] == ver_read_bank))
-                          || (access_valid && ((access_set[0] == ver_read_bank) || !access_write)));
+      sequencer_first <= sequencer_wants
+                      && !(|sequencer_on)
+                      && (ver_read_grant || sequencer_first);
     end
   end
 
@@ -698,36 +730,36 @@ module mee_tree_seq (
   // grant only steers the row and enables.
   always_comb begin
     write_spare = 1'b0;
-    if (fill_main_valid && fill_main_write) begin
-      write_kind = fill_main_kind;
-      write_tag = fill_main_tag;
-    end else if (fill_install_valid) begin
+    if (install_ok) begin
       write_kind = WRITE_NODE;
       write_tag = fill_install_tag;
       write_spare = fill_install_spare;
+    end else if (fill_main_valid && fill_main_write) begin
+      write_kind = fill_main_kind;
+      write_tag = fill_main_tag;
     end else begin
       write_kind = access_source;
       write_tag = node_tag(node_level, node_idx);
     end
     for (int b = 0; b < 2; b++) begin
-      if (main_ok && (fill_main_set[0] == b[0])) begin
-        sequencer_write[b] = fill_main_write;
-        sequencer_row[b] = fill_main_set[8:1];
-      end else if (install_ok && (fill_install_set[0] == b[0])) begin
+      if (install_ok && (fill_install_set[0] == b[0])) begin
         sequencer_write[b] = 1'b1;
         sequencer_row[b] = fill_install_set[8:1];
+      end else if (main_ok && (fill_main_both || (fill_main_set[0] == b[0]))) begin
+        sequencer_write[b] = fill_main_write;
+        sequencer_row[b] = fill_main_set[8:1];
       end else begin
         sequencer_write[b] = access_write;
         sequencer_row[b] = access_set[8:1];
       end
       sequencer_on[b] = main_on[b] || install_on[b] || walk_on[b];
-      bank_ce[b] = ver_write_on[b] || ver_read_on[b] || sequencer_on[b];
+      bank_ce[b] = ver_write_on[b] || ver_read_grant || sequencer_on[b];
       bank_we[b] = ver_write_on[b] || (sequencer_on[b] && sequencer_write[b]);
       bank_top[b] = !ver_write_on[b] && (write_kind == WRITE_TOP);
       if (ver_write_on[b]) begin
-        bank_row[b] = ver_write_row;
-      end else if (ver_read_on[b]) begin
-        bank_row[b] = ver_read_row;
+        bank_row[b] = {1'b0, ver_write_set};
+      end else if (ver_read_grant) begin
+        bank_row[b] = {1'b0, ver_read_set};
       end else begin
         bank_row[b] = sequencer_row[b];
       end
@@ -744,32 +776,90 @@ module mee_tree_seq (
     end
   end
 
+  // LRU BITS
+  // A version hit and an install make their way the most recently used, the install last.
+  logic node_written;
+
+  assign node_written = (write_kind == WRITE_NODE) || (write_kind == WRITE_NEW);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lru <= '0;
+    end else begin
+      if (ver_hit_valid) begin
+        lru[ver_hit_set] <= !ver_hit_way;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (other_write[b] && node_written) begin
+          lru[sequencer_row[b][6:0]] <= !b[0];
+        end
+      end
+    end
+  end
+
   // READ DATA
-  // One read goes in a cycle, so the version pipeline and the sequencer take their rows from one
-  // bank mux. The walk and the fill engine read one row at a time between them, and every read of
-  // theirs lands in row_q. Row bits above the child count are never used, so they are neither kept
-  // nor written.
+  // The version pipeline takes both banks' rows and picks the hit way itself. The walk and the
+  // fill engine read one row at a time between them through a bank mux of their own, and every
+  // read of theirs lands in row_q. Of a read of both ways of a leaf set, row_q takes the way that
+  // holds the leaf looked for, else an invalid way, way 0 first, else the less recently used one.
+  // The LRU bit is taken at the grant. No version hit can move it before the read lands, because
+  // the fill engine reads a leaf set only once it is locked and quiet, and the walk only while
+  // the pipeline waits for it.
+  // Row bits above the attached bit are never used, so they are neither kept nor written.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_pending <= 1'b0;
       row_ready <= 1'b0;
       row_load <= 1'b0;
       read_bank <= 1'b0;
+      pick_pending <= 1'b0;
     end else begin
       read_pending <= access_grant && !access_write;
       row_ready <= read_pending;
       row_load <= (access_grant && !access_write) || (fill_main_grant && !fill_main_write);
-      if (ver_read_grant) begin
-        read_bank <= ver_read_bank;
-      end else if (fill_main_grant && !fill_main_write) begin
+      pick_pending <= (fill_main_grant && !fill_main_write && fill_main_both)
+                   || (access_grant && !access_write && access_both);
+      if (fill_main_grant && !fill_main_write) begin
         read_bank <= fill_main_set[0];
-      end else begin
+      end else if (access_grant && !access_write) begin
         read_bank <= access_set[0];
       end
     end
   end
 
-  assign read_data = bank_rdata[read_bank][469:0];
+  always_ff @(posedge clk) begin
+    if (fill_main_grant) begin
+      pick_tag <= fill_main_tag;
+      pick_lru <= lru[fill_main_set[7:1]];
+    end else if (access_grant) begin
+      pick_tag <= access_tag;
+      pick_lru <= lru[access_set[7:1]];
+    end
+    if (pick_pending) begin
+      leaf_way <= pick_way;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ver_read_data[b] = bank_rdata[b][471:0];
+    end
+    if (!pick_pending) begin
+      pick_way = read_bank;
+    end else if (bank_rdata[1][ROW_VALID] && (bank_rdata[1][ROW_TAG +: 17] == pick_tag)) begin
+      pick_way = 1'b1;
+    end else if (bank_rdata[0][ROW_VALID] && (bank_rdata[0][ROW_TAG +: 17] == pick_tag)) begin
+      pick_way = 1'b0;
+    end else if (!bank_rdata[0][ROW_VALID]) begin
+      pick_way = 1'b0;
+    end else if (!bank_rdata[1][ROW_VALID]) begin
+      pick_way = 1'b1;
+    end else begin
+      pick_way = pick_lru;
+    end
+  end
+
+  assign row_next = bank_rdata[pick_way][471:0];
 
   logic row_clk;
 
@@ -779,14 +869,15 @@ module mee_tree_seq (
     .test_enable(test_mode),
     .gated_clk(row_clk));
 
-  assign row_next = read_data;
-
   always_ff @(posedge row_clk) begin
     row_q <= row_next;
   end
 
   one_read : assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0({ver_read_grant, access_grant && !access_write, fill_main_grant && !fill_main_write}));
+
+  version_read_alone : assert property (@(posedge clk) disable iff (!rst_n)
+      ver_read_grant |-> !(|sequencer_on) && !ver_write_valid);
 
 
   // NODE MAC
@@ -1044,17 +1135,24 @@ module mee_tree_seq (
   always_comb begin
     sequencer_data = '0;
     case (write_kind)
-      WRITE_ROW: sequencer_data[469:0] = row_updated;
+      WRITE_ROW: sequencer_data[471:0] = row_updated;
       WRITE_NODE: begin
         sequencer_data[447:0] = write_spare ? fill_spare_line[447:0] : line[447:0];
-        sequencer_data[ROW_TAG +: 16] = write_tag;
+        sequencer_data[ROW_TAG +: 17] = write_tag;
         sequencer_data[ROW_VALID] = 1'b1;
+        sequencer_data[ROW_ATTACHED] = 1'b1;
       end
       WRITE_NEW: begin
-        sequencer_data[ROW_TAG +: 16] = write_tag;
+        sequencer_data[ROW_TAG +: 17] = write_tag;
+        sequencer_data[ROW_VALID] = 1'b1;
+        sequencer_data[ROW_ATTACHED] = 1'b1;
+      end
+      WRITE_DETACH: begin
+        sequencer_data[447:0] = line[447:0];
+        sequencer_data[ROW_TAG +: 17] = line[ROW_TAG +: 17];
         sequencer_data[ROW_VALID] = 1'b1;
       end
-      WRITE_TOP: sequencer_data[469:384] = fill_main_top;
+      WRITE_TOP: sequencer_data[471:384] = fill_main_top;
       default: sequencer_data = '0;
     endcase
   end
@@ -1067,6 +1165,8 @@ module mee_tree_seq (
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_set <= '0;
+      access_both <= 1'b0;
+      access_tag <= '0;
       access_source <= WRITE_ZERO;
       mem_valid <= 1'b0;
       mem_write <= 1'b0;
@@ -1165,7 +1265,8 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(node_level, node_idx);
+            access_set <= node_set(node_level, node_idx, 1'b0);
+            access_both <= 1'b0;
             row_slot <= 8'b1 << 3'(path_index(node_level - 4'd1, target_index));
             state <= PROBE_CHK;
           end
@@ -1173,7 +1274,7 @@ module mee_tree_seq (
 
         PROBE_CHK: begin
           if (row_ready) begin
-            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(node_level, node_idx))) begin
+            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 17] == node_tag(node_level, node_idx))) begin
               if (node_level == target_level) begin
                 state <= TARGET_DONE;
               end else begin
@@ -1198,7 +1299,9 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(node_level, node_idx);
+            access_set <= node_set(node_level, node_idx, 1'b0);
+            access_both <= (node_level == DATA_LEAF);
+            access_tag <= node_tag(node_level, node_idx);
             state <= INS_OCC_CHK;
           end
         end
@@ -1207,11 +1310,16 @@ module mee_tree_seq (
           if (row_ready) begin
             if (row_q[ROW_VALID]) begin
               top_level <= node_level;
-              top_idx <= node_index(node_level, node_set(node_level, node_idx), row_q[ROW_TAG +: 16]);
+              top_idx <= node_index(node_level, node_set(node_level, node_idx, 1'b0), row_q[ROW_TAG +: 17]);
               cur_level <= node_level;
-              cur_idx <= node_index(node_level, node_set(node_level, node_idx), row_q[ROW_TAG +: 16]);
+              cur_idx <= node_index(node_level, node_set(node_level, node_idx, 1'b0), row_q[ROW_TAG +: 17]);
               forced <= 1'b0;
-              state <= EV_LOOK;
+              // A detached leaf is clean and counted in no parent, so it is only cleared.
+              if ((node_level == DATA_LEAF) && !row_q[ROW_ATTACHED]) begin
+                state <= EV_INV;
+              end else begin
+                state <= EV_LOOK;
+              end
             end else begin
               state <= INS_FETCH;
             end
@@ -1235,7 +1343,9 @@ module mee_tree_seq (
           if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(child_level, child_idx);
+            access_set <= node_set(child_level, child_idx, 1'b0);
+            access_both <= (child_level == DATA_LEAF);
+            access_tag <= node_tag(child_level, child_idx);
             parent_asked <= 1'b0;
             state <= EV_CHILD_CHK;
           end
@@ -1248,11 +1358,14 @@ module mee_tree_seq (
           if (!parent_asked && access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(cur_level, cur_idx);
+            access_set <= node_set(cur_level, cur_idx, 1'b0);
+            access_both <= 1'b0;
             parent_asked <= 1'b1;
           end
           if (row_fresh) begin
-            if (row_q[ROW_VALID] && (row_q[ROW_TAG +: 16] == node_tag(child_level, child_idx))) begin
+            if (row_q[ROW_VALID]
+                && (row_q[ROW_TAG +: 17] == node_tag(child_level, child_idx))
+                && ((child_level != DATA_LEAF) || row_q[ROW_ATTACHED])) begin
               cur_level <= child_level;
               cur_idx <= child_idx;
               if (row_q[ROW_CHILDREN +: 4] != 4'd0) begin
@@ -1261,7 +1374,7 @@ module mee_tree_seq (
                 child <= '0;
                 state <= EV_CHILD_RD;
               end else begin
-                line <= {42'b0, row_q};
+                line <= {40'b0, row_q};
                 cur_dirty <= row_q[ROW_DIRTY];
                 row_slot <= 8'b1 << child;
                 row_change <= CHANGE_EVICT;
@@ -1276,7 +1389,9 @@ module mee_tree_seq (
             end else begin
               access_valid <= 1'b1;
               access_write <= 1'b0;
-              access_set <= node_set(child_level, {cur_idx[20:0], child + 3'd1});
+              access_set <= node_set(child_level, {cur_idx[20:0], child + 3'd1}, 1'b0);
+              access_both <= (child_level == DATA_LEAF);
+              access_tag <= node_tag(child_level, {cur_idx[20:0], child + 3'd1});
               discard <= !access_valid || access_grant;
               parent_asked <= 1'b0;
               child <= child + 3'd1;
@@ -1288,7 +1403,8 @@ module mee_tree_seq (
           if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(cur_level, cur_idx);
+            access_set <= node_set(cur_level, cur_idx, 1'b0);
+            access_both <= 1'b0;
             parent_asked <= 1'b0;
             state <= EV_CUR_CHK;
           end
@@ -1300,7 +1416,8 @@ module mee_tree_seq (
           if (!parent_asked && access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(cur_parent_level, cur_parent_idx);
+            access_set <= node_set(cur_parent_level, cur_parent_idx, 1'b0);
+            access_both <= 1'b0;
             parent_asked <= 1'b1;
           end
           if (row_fresh) begin
@@ -1313,7 +1430,7 @@ module mee_tree_seq (
               end
               state <= EV_CHILD_RD;
             end else begin
-              line <= {42'b0, row_q};
+              line <= {40'b0, row_q};
               cur_dirty <= row_q[ROW_DIRTY];
               forced <= 1'b0;
               row_slot <= 8'b1 << cur_idx[2:0];
@@ -1325,12 +1442,13 @@ module mee_tree_seq (
 
         EV_TAKE: begin
           if (access_free) begin
-            line <= {42'b0, row_q};
+            line <= {40'b0, row_q};
             cur_dirty <= row_q[ROW_DIRTY];
             forced <= 1'b0;
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(cur_parent_level, cur_parent_idx);
+            access_set <= node_set(cur_parent_level, cur_parent_idx, 1'b0);
+            access_both <= 1'b0;
             row_slot <= 8'b1 << cur_idx[2:0];
             row_change <= CHANGE_EVICT;
             state <= EV_PAR_CHK;
@@ -1384,11 +1502,14 @@ module mee_tree_seq (
           if (access_free) begin
             access_valid <= 1'b1;
             access_write <= 1'b1;
-            access_set <= node_set(cur_level, cur_idx);
-            access_source <= WRITE_ZERO;
+            access_set <= node_set(cur_level, cur_idx, leaf_way);
+            access_both <= 1'b0;
             if ((cur_level == top_level) && (cur_idx == top_idx)) begin
+              access_source <= WRITE_ZERO;
               state <= INS_FETCH;
             end else begin
+              // A leaf that leaves with its parent stays cached, clean and detached.
+              access_source <= (cur_level == DATA_LEAF) ? WRITE_DETACH : WRITE_ZERO;
               cur_level <= cur_parent_level;
               cur_idx <= cur_parent_idx;
               child <= cur_idx[2:0] + 3'd1;
@@ -1448,7 +1569,8 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b1;
-            access_set <= node_set(node_level, node_idx);
+            access_set <= node_set(node_level, node_idx, leaf_way);
+            access_both <= 1'b0;
             access_source <= WRITE_NODE;
             state <= node_is_top(node_level) ? INS_NEXT : INS_PAR2_RD;
           end
@@ -1458,7 +1580,8 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(node_parent_level, node_parent_idx);
+            access_set <= node_set(node_parent_level, node_parent_idx, 1'b0);
+            access_both <= 1'b0;
             row_change <= CHANGE_INSTALL;
             state <= INS_PAR2_CHK;
           end
@@ -1501,7 +1624,8 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(target_level, target_index);
+            access_set <= node_set(target_level, target_index, 1'b0);
+            access_both <= 1'b0;
             row_slot <= 8'b1 << bm_page[5:3];
             state <= BM_CHK;
           end
@@ -1572,7 +1696,8 @@ module mee_tree_seq (
           if (!access_valid) begin
             access_valid <= 1'b1;
             access_write <= 1'b0;
-            access_set <= node_set(target_level, target_index);
+            access_set <= node_set(target_level, target_index, 1'b0);
+            access_both <= 1'b0;
             row_slot <= 8'b1 << bm_page[5:3];
             row_change <= CHANGE_COUNT;
             state <= BM_NODE_CHK;

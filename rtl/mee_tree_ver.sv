@@ -16,25 +16,27 @@ module mee_tree_ver (
   output logic             ver_rsp_error,
 
   // node cache
-  output logic             read_req,
-  output logic             read_bank,
-  output logic [7:0]       read_row,
-  input  logic             read_grant,
-  input  logic [469:0]     read_data,            // the row read a cycle ago
+  output logic             read_req,             // both banks, one leaf set
+  output logic [6:0]       read_set,
+  input  logic             read_free,            // a read asked for now goes
+  input  logic [1:0][471:0] read_data,           // both ways of the set read a cycle ago
   output logic             write_valid,
-  output logic             write_bank,
-  output logic [7:0]       write_row,
+  output logic             write_way,
+  output logic [6:0]       write_set,
   output logic [511:0]     write_data,
   input  logic [1:0]       other_write,          // a sequencer write this cycle, one per bank
   input  logic [1:0][7:0]  other_write_row,
 
-  // row lock of the fill engine
+  // LRU bit of the hit set
+  output logic             hit_valid,
+  output logic [6:0]       hit_set,
+  output logic             hit_way,
+
+  // set lock of the fill engine
   input  logic             lock_valid,
-  input  logic             lock_bank,
-  input  logic [7:0]       lock_row,
-  input  logic             busy_bank,            // the fill engine's candidate row, locked next
-  input  logic [7:0]       busy_row,
-  output logic             lock_busy,            // a request on that row may still be in the pipeline
+  input  logic [6:0]       lock_set,
+  input  logic [6:0]       busy_set,             // the fill engine's candidate set, locked next
+  output logic             lock_busy,            // a request on that set may still be in the pipeline
 
   // leaf misses
   output logic             miss_valid,
@@ -45,6 +47,11 @@ module mee_tree_ver (
 
   localparam int REQ_DEPTH = 4;
   localparam int RSP_DEPTH = 4;
+
+  // Leaf set from the leaf index, an XOR fold of the tag into the low bits.
+  function automatic logic [6:0] leaf_set(input logic [23:0] leaf);
+    leaf_set = leaf[6:0] ^ leaf[13:7] ^ leaf[20:14] ^ {4'b0, leaf[23:21]};
+  endfunction
 
   // REQUEST QUEUE
   // Entries stay queued until their version is known, so a miss can replay them in order.
@@ -65,8 +72,9 @@ module mee_tree_ver (
   logic [26:0] advance_addr;
   logic       issue_write;                          // the entry at issue_index, kept as a register
   logic [26:0] issue_addr;
-  logic       issue_bank;
-  logic [7:0] issue_row;
+  logic [6:0] issue_set;                            // hashed set of issue_addr, kept as a register
+  logic [6:0] stay_set;
+  logic [6:0] advance_set;
   logic       can_issue;
   logic       issue_locked;
   logic       issue_skip;                           // the row will be forwarded, so the macro is not read
@@ -92,37 +100,46 @@ module mee_tree_ver (
   logic        s1_skip;
   logic        s1_write;
   logic [26:0] s1_addr;
+  logic [6:0]  s1_set;
+  logic        s1_way;                              // the hit way, or the forwarded row's
+  logic        s1_read_way;                         // way 1 holds the leaf in the read data
   logic        s2_valid;
   logic        s2_write;
   logic [26:0] s2_addr;
+  logic [6:0]  s2_set;
+  logic        s2_way;
   logic        s3_valid;
   logic        s3_write;
-  logic        s3_bank;
-  logic [7:0]  s3_row_index;
+  logic [6:0]  s3_set;
+  logic        s3_way;
+  logic [23:0] s3_leaf;
   logic [7:0]  s3_slot;                             // the slot that s3 writes, or none
   logic [55:0] s3_version;
-  logic        last_valid;                          // last_data is the newest copy of its row
-  logic        last_bank;
-  logic [7:0]  last_row;
-  logic [469:0] last_data;                          // row of the request in s2 or s3
+  logic        last_valid;                          // last_data is the newest copy of its leaf
+  logic [23:0] last_leaf;
+  logic [6:0]  last_set;
+  logic        last_way;
+  logic [471:0] last_data;                          // row of the request in s2 or s3
+  logic        forward_way;
   logic        miss_pending;
   logic [2:0]  inflight;
+  logic        s3_merge;                            // the write of s3 is left to the next request
 
-  logic        s2_forward;                          // read the newest written row instead of the macro's
+  logic [2:0]  s2_pick;                             // one-hot: the forwarded row, way 0 or way 1 of the read
   logic        s1_forward;
-  logic [469:0] s2_row;
+  logic [471:0] s2_row;
   logic        s2_hit;
   logic        s2_miss;
   logic [7:0]  s2_slot;                             // one-hot counter slot, decoded in s1
   logic [55:0] s2_counter;
-  logic [55:0] s2_counter_macro;                    // the slot of both copies, selected in s1
+  logic [1:0][55:0] s2_counter_way;                // the slot of every copy, selected in s1
   logic [55:0] s2_counter_last;
   logic [55:0] s2_counter_next;
   logic [7:0]  s1_slot;
   logic        row_from_macro;                      // s1 replaces the row with the macro's
-  logic [55:0] s1_counter_macro;
+  logic [1:0][55:0] s1_counter_way;               // the slot in both ways, beside the tag compare
   logic [55:0] s1_counter_last;
-  logic [469:0] s3_row_next;
+  logic [471:0] s3_row_next;
 
   // INPUT
   assign ver_req_ready = enable && (req_count < 3'(REQ_DEPTH));
@@ -130,10 +147,8 @@ module mee_tree_ver (
 
   // ISSUE
   // One request every second cycle at most, so the newest write is the only one a read can miss.
-  assign issue_bank = issue_addr[3];
-  assign issue_row = {1'b0, issue_addr[10:4]};
   assign inflight = {2'b0, s1_valid} + {2'b0, s2_valid} + {2'b0, s3_valid};
-  assign issue_locked = lock_valid && (lock_bank == issue_bank) && (lock_row == issue_row);
+  assign issue_locked = lock_valid && (lock_set == issue_set);
 
   assign can_issue = enable
                   && !flush
@@ -144,35 +159,34 @@ module mee_tree_ver (
                   && ((rsp_count + inflight) < 3'(RSP_DEPTH));
 
   // OPEN ROW
-  // A request on the row that the pipeline touched last takes it from last_data two cycles later,
-  // so a stream of one leaf reads the macro once. The decision follows the s1 forward rule below:
-  // the stage ahead (s2, or s3 when s2 is empty) decides what last_data will hold. Sequencer writes
-  // are left out here to keep the bank arbiter off this path. They reach a leaf row only while it
-  // is locked or invalid, and a locked row is not issued, so the row kept here is never written.
+  // A request on the leaf that the pipeline touched last takes its row from last_data two cycles
+  // later, so a stream of one leaf reads the macros once. The whole leaf is compared, because the
+  // other way of the set holds another leaf that last_data does not. The decision follows the s1
+  // forward rule below: the stage ahead (s2, or s3 when s2 is empty) decides what last_data will
+  // hold. Sequencer writes are left out here to keep the bank arbiter off this path. They reach a
+  // leaf's way only while its set is locked or the way is invalid, and a locked set is not issued,
+  // so the row kept here is never written.
   always_comb begin
     if (s2_valid) begin
-      issue_skip = (s2_addr[3] == issue_bank) && ({1'b0, s2_addr[10:4]} == issue_row);
+      issue_skip = (s2_addr[26:3] == issue_addr[26:3]);
     end else if (s3_valid) begin
-      issue_skip = (s3_bank == issue_bank) && (s3_row_index == issue_row);
+      issue_skip = (s3_leaf == issue_addr[26:3]);
     end else begin
-      issue_skip = last_valid
-                && (last_bank == issue_bank)
-                && (last_row == issue_row);
+      issue_skip = last_valid && (last_leaf == issue_addr[26:3]);
     end
   end
 
   assign read_req = can_issue && !issue_skip;
-  assign read_bank = issue_bank;
-  assign read_row = issue_row;
-  assign issue_go = can_issue && (issue_skip || read_grant);
+  assign read_set = issue_set;
+  assign issue_go = can_issue && (issue_skip || read_free);
 
-  // ROW BUSY
-  // Registered, so the fill engine's grant stays off the compare. It is taken against the row that
+  // SET BUSY
+  // Registered, so the fill engine's grant stays off the compare. It is taken against the set that
   // the fill engine locks next, and covers whatever s1, s2 and s3 will hold in the next cycle. A
-  // request that may issue now counts too, and none issues on a locked row, so the flag falls.
-  assign busy_next = (can_issue && (issue_bank == busy_bank) && (issue_row == busy_row))
-                  || (s1_valid && (s1_addr[3] == busy_bank) && ({1'b0, s1_addr[10:4]} == busy_row))
-                  || (s2_valid && (s2_addr[3] == busy_bank) && ({1'b0, s2_addr[10:4]} == busy_row));
+  // request that may issue now counts too, and none issues on a locked set, so the flag falls.
+  assign busy_next = (can_issue && (issue_set == busy_set))
+                  || (s1_valid && (s1_set == busy_set))
+                  || (s2_valid && (s2_set == busy_set));
 
   // FORWARD DECISION
   // Made a stage early: the row that s3 loads at the end of this cycle is the one s1 will use.
@@ -180,18 +194,28 @@ module mee_tree_ver (
   // well, so both copies agree, and last_valid drops the row a cycle later.
   always_comb begin
     if (s3_valid) begin
-      s1_forward = (s3_bank == s1_addr[3]) && (s3_row_index == {1'b0, s1_addr[10:4]});
+      s1_forward = (s3_leaf == s1_addr[26:3]);
+      forward_way = s3_way;
     end else begin
-      s1_forward = last_valid
-                && (last_bank == s1_addr[3])
-                && (last_row == {1'b0, s1_addr[10:4]});
+      s1_forward = last_valid && (last_leaf == s1_addr[26:3]);
+      forward_way = last_way;
     end
   end
+
+  // TAG COMPARE
+  // Way 1's row is taken when it holds the leaf and way 0's otherwise, because s2 checks the hit
+  // again on the tag in the row register and finds a miss there. The counter slot of both ways is
+  // selected beside the compare and registered, and s2 picks one with the forwarded copy, so the
+  // compare steers only the row register and three flops.
+  assign s1_read_way = read_data[1][465] && (read_data[1][464:448] == s1_addr[26:10]);
+  assign s1_way = s1_forward ? forward_way : s1_read_way;
 
   // HIT AND INCREMENT
   // Both copies are selected and incremented side by side, so the forward mux comes last.
   assign s2_row = last_data;
-  assign s2_hit = s2_row[464] && (s2_row[463:448] == s2_addr[26:11]);
+  // A write needs the leaf attached, because a detached leaf is counted in no parent. A read takes
+  // a detached leaf as it is, since it is clean and was verified when it was installed.
+  assign s2_hit = s2_row[465] && (s2_row[464:448] == s2_addr[26:10]) && (!s2_write || s2_row[471]);
   assign s2_miss = s2_valid && !s2_hit;
 
   // The counter is selected a stage early, so s2 holds only the increment. The forwarded copy is
@@ -199,15 +223,23 @@ module mee_tree_ver (
   assign s1_slot = 8'b1 << s1_addr[2:0];
 
   always_comb begin
-    s1_counter_macro = '0;
+    s1_counter_way = '0;
     s1_counter_last = '0;
     for (int j = 0; j < 8; j++) begin
-      s1_counter_macro = s1_counter_macro | ({56{s1_slot[j]}} & read_data[56*j +: 56]);
+      for (int w = 0; w < 2; w++) begin
+        s1_counter_way[w] = s1_counter_way[w] | ({56{s1_slot[j]}} & read_data[w][56*j +: 56]);
+      end
       s1_counter_last = s1_counter_last | ({56{s1_slot[j]}} & s3_row_next[56*j +: 56]);
     end
   end
 
-  assign s2_counter = s2_forward ? s2_counter_last : s2_counter_macro;
+
+  always_comb begin
+    s2_counter = ({56{s2_pick[0]}} & s2_counter_last)
+               | ({56{s2_pick[1]}} & s2_counter_way[0])
+               | ({56{s2_pick[2]}} & s2_counter_way[1]);
+  end
+
   assign s2_counter_next = s2_counter + 56'd1;
 
   // The incremented counter is put into its row in s3, off the increment's path, and the row goes
@@ -219,10 +251,15 @@ module mee_tree_ver (
         s3_row_next[56*j +: 56] = s3_version;
       end
     end
-    s3_row_next[465] = 1'b1;
+    s3_row_next[466] = 1'b1;
   end
 
   assign pop_req = s2_valid && s2_hit;
+
+  // A hit makes its way the most recently used.
+  assign hit_valid = pop_req;
+  assign hit_set = s2_set;
+  assign hit_way = s2_way;
 
   // RESPONSES
   // A hit goes straight out when the queue is empty; errors always pass through the queue.
@@ -236,11 +273,17 @@ module mee_tree_ver (
   assign ver_rsp_version = rsp_queued ? rsp_version[rsp_head] : s3_version;
   assign ver_rsp_error = rsp_queued && rsp_error[rsp_head];
 
-  assign write_valid = s3_valid && s3_write;
-  assign write_bank = s3_bank;
-  assign write_row = s3_row_index;
-  // Row bits above the child count are never used, so they are neither kept nor written.
-  assign write_data = {42'b0, s3_row_next};
+  // MERGED WRITES
+  // A write leaves its row to the macro only when the next request is not a write of the same
+  // leaf, which then takes the row from last_data and writes it two cycles later. So a stream of
+  // writes to one leaf writes the macro once, and the bank cycles go to the fill engine. The row
+  // can't be read from the macro in between: a version request on the leaf is forwarded, and the
+  // fill engine reads a leaf set only once no request on it is left in s1 or s2.
+  assign write_valid = s3_valid && s3_write && !s3_merge;
+  assign write_way = s3_way;
+  assign write_set = s3_set;
+  // Row bits above the attached bit are never used, so they are neither kept nor written.
+  assign write_data = {40'b0, s3_row_next};
 
   assign miss_valid = miss_pending;
   assign miss_addr = req_addr[req_head];
@@ -261,7 +304,13 @@ module mee_tree_ver (
       last_valid <= 1'b0;
       miss_pending <= 1'b0;
       lock_busy <= 1'b0;
+      s3_merge <= 1'b0;
     end else begin
+      s3_merge <= pop_req
+               && s2_write
+               && issue_go
+               && issue_write
+               && (issue_addr[26:3] == s2_addr[26:3]);
       // queue pointers
       if (push_req) begin
         req_tail <= req_tail + 2'd1;
@@ -299,13 +348,15 @@ module mee_tree_ver (
         miss_pending <= 1'b0;
       end
 
-      // newest row touched
-      // A row that missed is dropped, because the fill engine will write it without a lock.
+      // newest leaf touched
+      // A leaf that missed is dropped, because the fill engine will write its set without a lock.
+      // In s1 the way is not known early enough, so a sequencer write to either way drops it.
       if (s1_valid) begin
-        last_valid <= !(other_write[s1_addr[3]] && (other_write_row[s1_addr[3]] == {1'b0, s1_addr[10:4]}));
+        last_valid <= !((other_write[0] && (other_write_row[0] == {1'b0, s1_set}))
+                        || (other_write[1] && (other_write_row[1] == {1'b0, s1_set})));
       end else if (s2_miss) begin
         last_valid <= 1'b0;
-      end else if (other_write[last_bank] && (other_write_row[last_bank] == last_row)) begin
+      end else if (other_write[last_way] && (other_write_row[last_way] == {1'b0, last_set})) begin
         last_valid <= 1'b0;
       end
     end
@@ -346,32 +397,41 @@ module mee_tree_ver (
     end
   end
 
+  assign stay_set = leaf_set(stay_addr[26:3]);
+  assign advance_set = leaf_set(advance_addr[26:3]);
+
   // DATA
   // The entry to issue next is copied ahead, so the open-row check starts from flops.
   always_ff @(posedge clk) begin
     issue_write <= issue_advance ? advance_write : stay_write;
     issue_addr <= issue_advance ? advance_addr : stay_addr;
+    issue_set <= issue_advance ? advance_set : stay_set;
 
     if (issue_go) begin
       s1_skip <= issue_skip;
       s1_write <= issue_write;
       s1_addr <= issue_addr;
+      s1_set <= issue_set;
     end
     s2_write <= s1_write;
     s2_addr <= s1_addr;
-    s2_forward <= s1_forward;
+    s2_set <= s1_set;
+    s2_way <= s1_way;
+    s2_pick <= {!s1_forward && s1_read_way, !s1_forward && !s1_read_way, s1_forward};
     s2_slot <= s1_slot;
-    s2_counter_macro <= s1_counter_macro;
+    s2_counter_way <= s1_counter_way;
     s2_counter_last <= s1_counter_last;
 
     s3_write <= s2_write;
-    s3_bank <= s2_addr[3];
-    s3_row_index <= {1'b0, s2_addr[10:4]};
+    s3_set <= s2_set;
+    s3_way <= s2_way;
+    s3_leaf <= s2_addr[26:3];
     s3_slot <= (pop_req && s2_write) ? s2_slot : '0;
     s3_version <= s2_write ? s2_counter_next : s2_counter;
     if (s1_valid) begin
-      last_bank <= s1_addr[3];
-      last_row <= {1'b0, s1_addr[10:4]};
+      last_leaf <= s1_addr[26:3];
+      last_set <= s1_set;
+      last_way <= s1_way;
     end
   end
 
@@ -418,8 +478,8 @@ module mee_tree_ver (
   end
 
   // ROW REGISTER
-  // A request loads its row at the end of s1 from the macro, unless it is forwarded, and s3 updates
-  // it in place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old
+  // A request loads its row at the end of s1 from the hit way, unless it is forwarded, and s3
+  // updates it in place. Requests are two cycles apart, so when s1 replaces the row, s3 is writing the old
   // one to the macro in the same cycle. A forwarded row is kept as it is, or as s3 changes it.
   logic last_clk;
 
@@ -433,11 +493,14 @@ module mee_tree_ver (
 
   always_ff @(posedge last_clk) begin
     if (row_from_macro) begin
-      last_data <= read_data;
+      last_data <= s1_read_way ? read_data[1] : read_data[0];
     end else begin
       last_data <= s3_row_next;
     end
   end
+
+  merged_write_follows : assert property (@(posedge clk) disable iff (!rst_n || flush)
+      (s3_valid && s3_merge) |-> (s1_valid && s1_write && s1_forward));
 
   open_row_kept : assert property (@(posedge clk) disable iff (!rst_n || flush)
       (s1_valid && s1_skip) |-> s1_forward);
