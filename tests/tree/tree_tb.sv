@@ -633,9 +633,50 @@ module tree_tb;
     return NODE_REGION + data_node_base(level) + 28'(line >> (3 + 3 * level));
   endfunction
 
-  // Push a leaf out of the cache through its set and write it back.
+  // LEAF SETS
+  function automatic logic [6:0] leaf_fold(input logic [16:0] tag);
+    return tag[6:0] ^ tag[13:7] ^ {4'b0, tag[16:14]};
+  endfunction
+
+  function automatic logic [6:0] leaf_set(input logic [23:0] leaf);
+    return leaf[6:0] ^ leaf_fold(leaf[23:7]);
+  endfunction
+
+  // The k-th other leaf (from 1) that shares the set of the line's leaf while its nodes from the
+  // leaf parent to level 5 lie in other sets than the line's, so that filling the set moves nothing
+  // else of the line's path and caches nothing under the line's nodes.
+  function automatic int unsigned same_set_line(input int unsigned line, input int k);
+    logic [23:0] leaf;
+    logic [23:0] other;
+    logic [16:0] tag;
+    int found;
+    bit apart;
+    leaf = 24'(line >> 3);
+    found = 0;
+    for (int d = 1; d < 4096; d++) begin
+      tag = leaf[23:7] ^ 17'(d);
+      other = {tag, leaf_set(leaf) ^ leaf_fold(tag)};
+      apart = 1;
+      for (int level = 1; level <= 5; level++) begin
+        logic [23:0] mine;
+        logic [23:0] theirs;
+        int bits;
+        bits = (level == 1) ? 6 : (level == 2) ? 5 : 4;
+        mine = leaf >> (3 * level);
+        theirs = other >> (3 * level);
+        if ((mine[5:0] & 6'((1 << bits) - 1)) == (theirs[5:0] & 6'((1 << bits) - 1))) apart = 0;
+      end
+      if (apart) begin
+        found++;
+        if (found == k) return {5'b0, other, line[2:0]};
+      end
+    end
+    return 0;
+  endfunction
+
+  // Push a leaf out of its two-way set and write it back, without moving its parents.
   task automatic evict_leaf(input int unsigned line);
-    for (int k = 1; k <= 3; k++) ver(1'b1, line + 32'(k) * 2048);
+    for (int k = 1; k <= 3; k++) ver(1'b1, same_set_line(line, k));
   endtask
 
   // Clear the enable, wait for the tree to finish what it has in hand, check that it then sends
@@ -719,11 +760,21 @@ module tree_tb;
   end
 
   // Line of leaf i of the largest subtree, under level 5 node 2: 8 level 4 nodes, 16 of level 3,
-  // 32 of level 2, 64 leaf parents and 256 leaves, each in a set of its own.
+  // 32 of level 2 and 64 leaf parents, each in a set of its own, and 256 leaves, two in each leaf
+  // set. Level 4 node u has level 3 children x, level 3 node (u, x) has level 2 children y, and
+  // level 2 node (u, x, y) has leaf parents k. The parents' low index bits and the fold of their
+  // upper bits give each leaf parent a group of eight leaf sets, which four parents share. Two
+  // of them take the lower four sets of the group and two the upper four.
   function automatic int unsigned largest_subtree_line(input logic [7:0] i);
-    logic [23:0] leaf;
-    leaf = {9'd2, i[5], i[4], i[7], i[6], i[5], i[4], i[2], i};
-    return {5'b0, leaf, 3'b0};
+    logic [2:0] u;
+    logic [11:0] parent;
+    logic [2:0] fold_low;
+    logic [2:0] child;
+    u = i[7:5];
+    parent = {u, i[4], u[2:1], u[0], i[4], i[3], u[2:1], i[2]};
+    fold_low = {!parent[6], parent[5], parent[4] ^ parent[11]};
+    child = {u[2], i[1:0]} ^ fold_low;
+    return {5'b0, 9'd2, parent, child, 3'b0};
   endfunction
 
   task automatic subtree_case(input string name, input logic write, input int unsigned line,
@@ -819,9 +870,10 @@ module tree_tb;
     // zero counter, then a dirty victim and a leaf fetched from DRAM and verified
     min_latency = 140;
     ver(1'b1, 32'h30_0000);
+    ver(1'b1, same_set_line(32'h30_0000, 1));
     wait_idle(100000);
     max_latency_seen = 0;
-    ver(1'b1, 32'h30_0000 + 2048);
+    ver(1'b1, same_set_line(32'h30_0000, 2));
     wait_idle(100000);
     $display("miss: dirty victim, new leaf under a zero counter: %0d cycles", max_latency_seen);
     max_latency_seen = 0;
@@ -891,8 +943,9 @@ module tree_tb;
     ver(1'b1, line);
     wait_idle(100000);
 
-    // A tampered node above the leaves fails every line under it, and nothing is fetched again once
-    // those lines are answered. The write 2^19 lines away evicts the whole path up to level 4.
+    // A tampered node above the leaves fails every line under it whose leaf is not cached, and
+    // nothing is fetched again once those lines are answered. The write 2^19 lines away evicts the
+    // whole path up to level 4, while the leaves written here stay cached, detached.
     for (int k = 0; k < 3; k++) begin
       int level;
       level = (k == 2) ? 4 : k + 1;
@@ -905,15 +958,26 @@ module tree_tb;
         $display("ERROR: level %0d node of line %h was not written back", level, line);
         errors++;
       end else begin
+        int failing;
         errors_before = mac_errors_seen;
         saved = dram[data_node_addr(level, line)];
         dram[data_node_addr(level, line)] = saved ^ (576'd1 << 200);
+        failing = 0;
         for (int i = 0; i < 8; i++) begin
-          ver(1'b0, (line & ~((32'd8 << (3 * level)) - 1)) + 32'(i) * (32'd1 << (3 * level)) + 32'(i), 1'b1);
+          int unsigned read_line;
+          bit cached;
+          read_line = (line & ~((32'd8 << (3 * level)) - 1)) + 32'(i) * (32'd1 << (3 * level)) + 32'(i);
+          cached = 0;
+          for (int j = 0; j <= k; j++) begin
+            if ((read_line >> 3) == ((32'h60_0000 + 32'(j) * 32'h1000) >> 3)) cached = 1;
+          end
+          ver(1'b0, read_line, !cached);
+          failing += !cached;
         end
         wait_idle(200000);
-        $display("tampered level %0d node: %0d err_node_mac pulses for 8 reads", level, mac_errors_seen - errors_before);
-        if (mac_errors_seen - errors_before < 8) begin
+        $display("tampered level %0d node: %0d err_node_mac pulses for %0d reads of uncached leaves", level,
+                 mac_errors_seen - errors_before, failing);
+        if (mac_errors_seen - errors_before < failing) begin
           $display("ERROR: tampered level %0d node gave %0d err_node_mac pulses", level, mac_errors_seen - errors_before);
           errors++;
         end
@@ -924,9 +988,10 @@ module tree_tb;
     end
 
     // The same for a leaf parent inside an ascending run of reads, which the read-ahead reaches first.
+    // The second run takes every leaf set twice, so it also pushes out the first run's leaves.
     for (int i = 0; i < 512; i++) ver(1'b1, 32'h68_0000 + i);
     wait_idle(1000000);
-    for (int i = 0; i < 512; i++) ver(1'b1, 32'h70_0000 + i);
+    for (int i = 0; i < 2048; i++) ver(1'b1, 32'h70_0000 + i);
     wait_idle(1000000);
     line = 32'h68_0000 + 32'd256;
     if (!dram.exists(data_node_addr(1, line))) begin
@@ -1106,6 +1171,7 @@ module tree_tb;
     ver(1'b1, line);
     wait_idle(100000);
     ver(1'b1, line + 32'h8_0000);
+    evict_leaf(line);
     wait_idle(100000);
     ver(1'b0, line);
     wait_read(1, 20000);
@@ -1179,6 +1245,136 @@ module tree_tb;
         $display("ERROR: subtree eviction, bitmap tree: no eviction read waited for a bank");
         errors++;
       end
+    end
+    min_latency = 20;
+
+    // TWO-WAY LEAF SETS
+    // Lines 4,096 apart have leaf parents in one set and leaves in different sets. Once each has
+    // been written, reads in turn find every leaf cached, attached or detached, and read no node.
+    restart(32'h7777_0004);
+    min_latency = 140;
+    max_latency = 140;
+    for (int k = 0; k < 4; k++) ver(1'b1, 32'h8_0000 + 32'(k) * 4096);
+    wait_idle(100000);
+    begin
+      longint unsigned reads;
+      reads = dram_reads;
+      for (int round = 0; round < 20; round++) begin
+        for (int k = 0; k < 4; k++) ver(1'b0, 32'h8_0000 + 32'(k) * 4096);
+      end
+      wait_idle(100000);
+      $display("two-way leaves, lines 4096 apart: %0d DRAM reads over 80 reads of warm lines", dram_reads - reads);
+      if (dram_reads != reads) begin
+        $display("ERROR: lines 4096 apart: %0d DRAM reads once warm", dram_reads - reads);
+        errors++;
+      end
+    end
+
+    // Two leaves fill a set, the first is used again, and a third leaf takes the less recently
+    // used way, so the second is written back and the first stays cached.
+    begin
+      int unsigned first;
+      int unsigned second;
+      int unsigned third;
+      int unsigned writes_first;
+      int unsigned writes_second;
+      longint unsigned reads;
+      first = 32'h9_0000;
+      second = same_set_line(first, 1);
+      third = same_set_line(first, 2);
+      ver(1'b1, first);
+      ver(1'b1, second);
+      ver(1'b1, first + 1);
+      wait_idle(100000);
+      writes_first = ref_count(leaf_addr(first));
+      writes_second = ref_count(leaf_addr(second));
+      ver(1'b1, third);
+      wait_idle(100000);
+      reads = dram_reads;
+      ver(1'b0, first);
+      ver(1'b0, first + 1);
+      wait_idle(100000);
+      $display("two-way leaves, third leaf in a set: victim written back %0d times, other way %0d, %0d DRAM reads to read it",
+               ref_count(leaf_addr(second)) - writes_second, ref_count(leaf_addr(first)) - writes_first,
+               dram_reads - reads);
+      if ((ref_count(leaf_addr(second)) != writes_second + 1) || (ref_count(leaf_addr(first)) != writes_first)
+          || (dram_reads != reads)) begin
+        $display("ERROR: third leaf in a set did not take the less recently used way");
+        errors++;
+      end
+      ver(1'b0, second);
+      wait_idle(100000);
+    end
+
+    // A leaf parent leaves for another one in its set while two of its leaves are dirty and two
+    // are clean. The dirty leaves are written back under the parent's new counters, and all four
+    // are read afterwards without a DRAM read.
+    begin
+      int unsigned base;
+      int unsigned leaf_writes [4];
+      longint unsigned reads;
+      int unsigned parent_writes;
+      base = 32'hA_0000;
+      ver(1'b1, base);
+      ver(1'b1, base + 8 + 1);
+      ver(1'b0, base + 16 + 2);
+      ver(1'b0, base + 24 + 3);
+      wait_idle(100000);
+      for (int j = 0; j < 4; j++) leaf_writes[j] = ref_count(leaf_addr(base + 32'(j) * 8));
+      parent_writes = ref_count(data_node_addr(1, base));
+      ver(1'b1, base + 4096);
+      wait_idle(100000);
+      reads = dram_reads;
+      for (int j = 0; j < 4; j++) ver(1'b0, base + 32'(j) * 9);
+      wait_idle(100000);
+      $display("two-way leaves, leaf parent evicted: leaves written back %0d %0d %0d %0d, parent %0d, %0d DRAM reads to read them",
+               ref_count(leaf_addr(base)) - leaf_writes[0], ref_count(leaf_addr(base + 8)) - leaf_writes[1],
+               ref_count(leaf_addr(base + 16)) - leaf_writes[2], ref_count(leaf_addr(base + 24)) - leaf_writes[3],
+               ref_count(data_node_addr(1, base)) - parent_writes, dram_reads - reads);
+      if ((ref_count(leaf_addr(base)) != leaf_writes[0] + 1) || (ref_count(leaf_addr(base + 8)) != leaf_writes[1] + 1)
+          || (ref_count(leaf_addr(base + 16)) != leaf_writes[2]) || (ref_count(leaf_addr(base + 24)) != leaf_writes[3])
+          || (ref_count(data_node_addr(1, base)) != parent_writes + 1) || (dram_reads != reads)) begin
+        $display("ERROR: leaf parent evicted: dirty leaves not written back once, clean ones written, or a leaf read again");
+        errors++;
+      end
+    end
+
+    // A walk evicts a subtree above a dirty leaf, which stays cached, detached and clean. A read
+    // takes it as it is. A write attaches it again under a fetched parent, and the leaf's next
+    // eviction writes it back under that parent's counter, which the DRAM model checks in its MAC.
+    begin
+      int unsigned target;
+      longint unsigned reads;
+      int unsigned leaf_writes;
+      target = 32'hB_0000;
+      ver(1'b1, target);
+      wait_idle(100000);
+      ver(1'b1, target + 32'h8_0000);
+      wait_idle(100000);
+      leaf_writes = ref_count(leaf_addr(target));
+      reads = dram_reads;
+      ver(1'b0, target);
+      wait_idle(100000);
+      $display("two-way leaves, detached leaf: written back %0d times as its subtree left, %0d DRAM reads to read it",
+               leaf_writes, dram_reads - reads);
+      if ((leaf_writes != 1) || (dram_reads != reads)) begin
+        $display("ERROR: detached leaf: %0d write-backs, %0d DRAM reads for a read", leaf_writes, dram_reads - reads);
+        errors++;
+      end
+      ver(1'b1, target);
+      ver(1'b1, target + 1);
+      ver(1'b0, target);
+      wait_idle(100000);
+      evict_leaf(target);
+      wait_idle(100000);
+      if (ref_count(leaf_addr(target)) != leaf_writes + 1) begin
+        $display("ERROR: detached leaf written again: %0d write-backs after its eviction, expected %0d",
+                 ref_count(leaf_addr(target)), leaf_writes + 1);
+        errors++;
+      end
+      ver(1'b0, target);
+      ver(1'b0, target + 1);
+      wait_idle(100000);
     end
     min_latency = 20;
 
