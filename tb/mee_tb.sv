@@ -1151,11 +1151,15 @@ module mee_tb;
     end
   endtask
 
-  // Writes 2048 lines apart share the test line's node sets on every level up to the fourth, as
-  // long as a level holds at most 256 sets, and push its nodes out of the node cache.
+  // Writes 2048 lines apart share the test line's node sets on every level from the leaf parents
+  // up to the fourth and push those nodes out of the node cache. The leaf set is hashed and its
+  // leaves outlive their parents, so the second write of each pair changes the leaf's tag by the
+  // same value in both of its low 7-bit groups, which keeps the set and pushes the leaf out too.
   task automatic evict_nodes(input bit [26:0] line, input int count);
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) begin
       fab_write(line + 27'(2048 * (64 + i)), 0, random_line());
+      fab_write(line ^ (27'(i + 1) << 10) ^ (27'(i + 1) << 17), 0, random_line());
+    end
     wait_fabric_idle();
   endtask
 
