@@ -214,13 +214,14 @@ module mee_tree_fill #(
   logic [23:0] raise_leaf;
 
   // FLUSH
-  // A leaf parent that must leave while leaves under it are cached first evicts its eight
-  // possible children one by one.
+  // A leaf parent that must leave while leaves under it are attached first detaches its eight
+  // possible children one by one, and stops once its count of attached children is used up.
   logic        flush_valid;
   logic [2:0]  flush_level;                  // level of the parent that leaves
   logic [23:0] flush_index;
   logic [2:0]  flush_child;
   logic        flush_step;
+  logic [3:0]  flush_left;                   // attached children not yet detached
   logic [23:0] cand_index;
   logic        cand_miss;
   logic        cand_page;                    // taken from the page frontier
@@ -821,6 +822,7 @@ module mee_tree_fill #(
       cand_for_miss <= 1'b0;
       raise_leaf <= '0;
       flush_valid <= 1'b0;
+      flush_left <= '0;
       flush_level <= '0;
       flush_index <= '0;
       flush_child <= '0;
@@ -1001,17 +1003,13 @@ module mee_tree_fill #(
               cand_set[0] <= x_way;
             end
             if (cand_evict) begin
-              // The attached child leaves its parent and stays cached, clean and detached.
+              // The attached child leaves its parent and stays cached, clean and detached. Its
+              // parent is the candidate's, whose row the row register keeps from its read.
               if (cand_ready) begin
                 victim <= 1'b1;
                 victim_dirty <= x_top[ROW_DIRTY - 384];
                 victim_index <= cand_index;
-                main_q <= 1'b1;
-                main_write <= 1'b0;
-                main_set <= node_set(parent_level, parent_index, 1'b0);
-                main_dest <= DEST_V;
-                main_locked <= 1'b0;
-                main_unlock <= 1'b0;
+                v_have <= 1'b1;
                 state <= I_PARENT;
               end else begin
                 lock_q <= 1'b0;
@@ -1032,6 +1030,7 @@ module mee_tree_fill #(
                 flush_level <= 3'd1;
                 flush_index <= node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]);
                 flush_child <= '0;
+                flush_left <= x_top[ROW_CHILDREN - 384 +: 4];
               end else if (cand_for_miss) begin
                 walk_request <= miss_valid && (miss_leaf == raise_leaf);
               end else begin
@@ -1214,6 +1213,12 @@ module mee_tree_fill #(
         flush_child <= flush_child + 3'd1;
         if (flush_child == 3'd7) begin
           flush_valid <= 1'b0;
+        end
+        if (state == I_WRITE_X) begin
+          flush_left <= flush_left - 4'd1;
+          if (flush_left == 4'd1) begin
+            flush_valid <= 1'b0;
+          end
         end
       end
 
