@@ -6,9 +6,9 @@ LIMIT ?= 300
 RUMUR_FLAGS := --threads $(THREADS) --pack-state off
 CFLAGS := -std=c11 -O2 -mcx16
 
-.PHONY: model protocol pipeline clean
+.PHONY: model protocol pipeline tree clean
 
-model: protocol pipeline
+model: protocol pipeline tree
 
 # The message model ends in a quiet state, so a state with no rule left is a deadlock.
 protocol: $(BUILD)/protocol
@@ -23,12 +23,23 @@ pipeline: $(BUILD)/pipeline
 	  status=$$?; grep -E 'error|violated|Assertion|states, ' pipeline.log; \
 	  test $$status -eq 0 && grep -q 'No error found' pipeline.log
 
+# Reads are unbounded in the tree model, so no state is ever stuck. Its liveness property, that
+# every request can still be answered, is the deadlock check.
+tree: $(BUILD)/tree
+	cd $(BUILD) && timeout $(LIMIT) ./tree > tree.log 2>&1; \
+	  status=$$?; grep -E 'error|violated|Assertion|not hit|states, ' tree.log; \
+	  test $$status -eq 0 && grep -q 'No error found' tree.log
+
 $(BUILD)/protocol: $(MODEL_DIR)/protocol.m | $(BUILD) rumur
 	rumur $(RUMUR_FLAGS) --deadlock-detection stuck --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 $(BUILD)/pipeline: $(MODEL_DIR)/pipeline.m | $(BUILD) rumur
 	rumur $(RUMUR_FLAGS) --deadlock-detection off --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+$(BUILD)/tree: $(MODEL_DIR)/tree.m | $(BUILD) rumur
+	rumur $(RUMUR_FLAGS) --deadlock-detection stuck --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 .PHONY: rumur
@@ -42,3 +53,4 @@ $(BUILD):
 clean:
 	rm -f $(BUILD)/protocol $(BUILD)/protocol.c $(BUILD)/protocol.log
 	rm -f $(BUILD)/pipeline $(BUILD)/pipeline.c $(BUILD)/pipeline.log
+	rm -f $(BUILD)/tree $(BUILD)/tree.c $(BUILD)/tree.log
