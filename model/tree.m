@@ -6,6 +6,7 @@ const
   MAX_WRITES   : 3;     -- writes in a run, so no counter passes 3
   QUEUE_DEPTH  : 2;
   SLOTS        : 2;     -- fetches in flight
+  DRAM_DEPTH   : 3;     -- requests held by the DRAM partner
 
 type
   leaf_t     : 0..NLEAF-1;
@@ -46,10 +47,19 @@ type
   end;
 
   fetch_rec : record
-    busy   : boolean;
-    node   : node_t;
-    way    : way_t;
-    expect : count_t;
+    busy     : boolean;
+    node     : node_t;
+    way      : way_t;
+    expect   : count_t;
+    returned : boolean;
+    image    : image_t;
+  end;
+
+  dram_rec : record
+    write : boolean;
+    node  : node_t;
+    image : image_t;      -- writes only
+    slot  : slot_t;       -- reads only
   end;
 
   request_rec : record
@@ -67,6 +77,8 @@ var
   queue       : array [0..QUEUE_DEPTH-1] of write_back_rec;
   queue_count : 0..QUEUE_DEPTH;
   fetch       : array [slot_t] of fetch_rec;
+  dram        : array [0..DRAM_DEPTH-1] of dram_rec;
+  dram_count  : 0..DRAM_DEPTH;
   walk        : boolean;                       -- the cached parent is leaving with its subtree
   request     : request_rec;
   written     : array [leaf_t] of count_t;     -- writes answered per line
@@ -277,6 +289,8 @@ begin
     undefine fetch[s];
     fetch[s].busy := false;
   endfor;
+  undefine dram;
+  dram_count := 0;
   walk := false;
   undefine request;
   request.valid := false;
@@ -357,7 +371,8 @@ ruleset s : slot_t; n : node_t do
   rule "fetch"
     !fetch[s].busy & !walk & !cached(n) & !in_flight(n) & !queued(n) &
     (is_leaf(n) -> (parent_cached(parent_of(n)) & (way_free(0) | way_free(1)))) &
-    (!is_leaf(n) -> (!parent.valid & fill_idle()))
+    (!is_leaf(n) -> (!parent.valid & fill_idle())) &
+    dram_count < DRAM_DEPTH
   ==>
   var w : way_t;
       k : count_t;
@@ -371,6 +386,11 @@ ruleset s : slot_t; n : node_t do
       fetch[s].node := n;
       fetch[s].way := w;
       fetch[s].expect := k;
+      fetch[s].returned := false;
+      dram[dram_count].write := false;
+      dram[dram_count].node := n;
+      dram[dram_count].slot := s;
+      dram_count := dram_count + 1;
       if is_leaf(n) then
         leaf[w].reserved := true;
         lru := 1 - w;
@@ -381,11 +401,11 @@ endruleset;
 
 ruleset s : slot_t do
   rule "fetch returns"
-    fetch[s].busy
+    fetch[s].busy & fetch[s].returned
   ==>
   var image : image_t;
   begin
-    image := mem[fetch[s].node];
+    image := fetch[s].image;
     if !image.written | image.bind != parent_counter(fetch[s].node) |
        image.bind != fetch[s].expect then
       error "a node from honest DRAM fails its MAC";
@@ -456,18 +476,47 @@ begin
   walk := false;
 end;
 
--- WRITE-BACK QUEUE
-rule "write-back drain"
-  queue_count > 0
+-- WRITE-BACK QUEUE AND DRAM
+rule "write-back sent"
+  queue_count > 0 & dram_count < DRAM_DEPTH
 ==>
 begin
-  mem[queue[0].node] := queue[0].image;
+  dram[dram_count].write := true;
+  dram[dram_count].node := queue[0].node;
+  dram[dram_count].image := queue[0].image;
+  dram_count := dram_count + 1;
   for i := 0 to QUEUE_DEPTH-2 do
     queue[i] := queue[i+1];
   endfor;
   undefine queue[QUEUE_DEPTH-1];
   queue_count := queue_count - 1;
 end;
+
+-- The partner performs requests to one node in order and others in any order.
+ruleset i : 0..DRAM_DEPTH-1 do
+  rule "DRAM performs"
+    i < dram_count & !(exists j : 0..DRAM_DEPTH-1 do j < i & dram[j].node = dram[i].node endexists)
+  ==>
+  var d : dram_rec;
+  begin
+    d := dram[i];
+    for j := 0 to DRAM_DEPTH-2 do
+      if j >= i then
+        dram[j] := dram[j+1];
+      endif;
+    endfor;
+    undefine dram[DRAM_DEPTH-1];
+    dram_count := dram_count - 1;
+    if d.write then
+      mem[d.node] := d.image;
+    else
+      assert fetch[d.slot].busy & !fetch[d.slot].returned & fetch[d.slot].node = d.node
+        "a read answer without its fetch";
+      fetch[d.slot].returned := true;
+      fetch[d.slot].image := mem[d.node];
+    endif;
+  end;
+endruleset;
 
 -- PROPERTIES
 invariant "a detached leaf is clean"
