@@ -23,8 +23,8 @@ pipeline: $(BUILD)/pipeline
 	  status=$$?; grep -E 'error|violated|Assertion|states, ' pipeline.log; \
 	  test $$status -eq 0 && grep -q 'No error found' pipeline.log
 
-# Reads are unbounded in the tree model, so no state is ever stuck. Its liveness property, that
-# every request can still be answered, is the deadlock check.
+# Reads in the tree model are unbounded, so a request can wait forever while other rules still
+# fire. Its liveness property, that every request can still be answered, catches that case.
 tree: $(BUILD)/tree
 	cd $(BUILD) && timeout $(LIMIT) ./tree > tree.log 2>&1; \
 	  status=$$?; grep -E 'error|violated|Assertion|not hit|states, ' tree.log; \
