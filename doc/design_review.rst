@@ -207,6 +207,16 @@ Second review
        at the top), and the slice counts 12 credits from reset. Nothing else in the slice changes.
        With it the run measured 500 on seeds 1 to 42.
      - ``workload`` (seeded region, late partner)
+   * - S11
+     - Six random lines read in turn thrash the node cache, because inclusion evicts every
+       leaf below a leaf parent or higher node that leaves. Four lines 4,096 apart are leaves
+       512 apart and leaf parents 64 apart, multiples of the 256 leaf and 64 level-1 sets, so
+       every read fetches its leaf and its leaf parent.
+     - high
+     - Leaves are two-way with a hashed set index and may outlive their parent. A leaf parent
+       that leaves writes back its dirty leaves and detaches them, and they stay cached clean.
+       Reads use a detached leaf, and a write attaches it first.
+     - tree model, ``latency``, tree unit test
 
 Model findings
 --------------
