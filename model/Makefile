@@ -27,7 +27,7 @@ pipeline: $(BUILD)/pipeline
 # fire. Its liveness property, that every request can still be answered, catches that case.
 tree: $(BUILD)/tree
 	cd $(BUILD) && timeout $(LIMIT) ./tree > tree.log 2>&1; \
-	  status=$$?; grep -E 'error|violated|Assertion|not hit|states, ' tree.log; \
+	  status=$$?; grep -E 'error|failed|violated|Assertion|not hit|states, ' tree.log; \
 	  test $$status -eq 0 && grep -q 'No error found' tree.log
 
 $(BUILD)/protocol: $(MODEL_DIR)/protocol.m | $(BUILD) rumur
