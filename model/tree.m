@@ -349,7 +349,7 @@ end;
 -- A write to a detached leaf attaches it in place once its parent is back, or clears it and
 -- takes the miss path. Both are allowed, so both are checked.
 rule "attach in place"
-  hit(WR, false) & parent_cached(parent_of(request.line)) & !walk
+  hit(WR, false) & parent_cached(parent_of(request.line))
 ==>
 begin
   leaf[way_of(request.line)].attached := true;
@@ -357,7 +357,7 @@ begin
 end;
 
 rule "clear for write"
-  hit(WR, false) & !walk
+  hit(WR, false)
 ==>
 begin
   assert !leaf[way_of(request.line)].dirty "a dirty detached leaf is cleared";
@@ -420,7 +420,7 @@ endruleset;
 -- victim is clean and leaves by clearing its row. An attached one is written back if dirty and
 -- leaves its parent.
 rule "leaf eviction"
-  !walk & !way_free(0) & !way_free(1) & (leaf[0].valid | leaf[1].valid) &
+  !way_free(0) & !way_free(1) & (leaf[0].valid | leaf[1].valid) &
   (leaf[victim()].dirty -> queue_count < QUEUE_DEPTH)
 ==>
 var w : way_t;
@@ -439,6 +439,9 @@ begin
 end;
 
 -- WALK
+-- A leaf parent starts to leave only with no fetch in flight, and no fetch starts until it has
+-- left, because a leaf fetch that returns after its parent has gone has no counter to check.
+-- Writes, leaf evictions and attaching in place may still run beside it.
 rule "walk start"
   fill_idle() & !walk & parent.valid
 ==>
