@@ -329,6 +329,84 @@ module mee_tb;
   int fab_rsp_window = 0;                 // responses the engine may still send
   bit fab_rsp_ready_seen = 0;
 
+  // LINE-BUFFER RING
+  // Each slice hands out its 64 line-buffer entries in request order, and a read keeps its entry
+  // until its DRAM data is back and checked. While such a read waits, its slice must not answer the
+  // request 64 places after it, which would have taken the same entry. Only reads that must return
+  // non-zero data with OK are followed, because only their DRAM reads are certain.
+  localparam int LINE_ENTRIES = 64;
+
+  typedef struct {
+    longint place;
+    bit [26:0] line;
+    longint sent;
+    int id;
+  } data_read_t;
+
+  longint slice_requests [4];             // requests sent to each slice
+  longint request_place [256];            // place of each outstanding id in its slice's order
+  data_read_t data_reads [4][$];          // reads still waiting for DRAM data, in request order
+  bit [26:0] slice_read_line [bit [9:0]]; // slices' data-line reads at the partner, by DRAM id
+  longint slice_read_issued [bit [9:0]];
+  longint entry_span = 0;                 // most requests answered past a waiting read
+
+  function automatic int slice_of(input bit [26:0] line);
+    return int'(line[7:6]);
+  endfunction
+
+  function automatic void drop_data_reads();
+    for (int slice = 0; slice < 4; slice++)
+      data_reads[slice].delete();
+  endfunction
+
+  function automatic void entry_request(input int id, input bit [26:0] line, input bit write);
+    int slice;
+    slice = slice_of(line);
+    request_place[id] = slice_requests[slice];
+    slice_requests[slice]++;
+    if (!write && !expect_loose[id] && expect_status[id] == STATUS_OK && expect_data[id] != 0)
+      data_reads[slice].push_back('{place: request_place[id], line: line, sent: cycle, id: id});
+  endfunction
+
+  function automatic void entry_response(input int id);
+    int slice;
+    longint span;
+    slice = slice_of(sent_addr[id]);
+    if (data_reads[slice].size() > 0) begin
+      span = request_place[id] - data_reads[slice][0].place;
+      if (span > entry_span)
+        entry_span = span;
+      if (span >= LINE_ENTRIES)
+        fail($sformatf("slice %0d answered id %0d %0d requests after a read of line %h that still waits for its DRAM data in the same entry",
+                       slice, id, span, data_reads[slice][0].line));
+    end
+    for (int i = 0; i < data_reads[slice].size(); i++)
+      if (data_reads[slice][i].id == id && data_reads[slice][i].place == request_place[id]) begin
+        data_reads[slice].delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void entry_dram_read(input bit [9:0] id, input bit [27:0] addr);
+    if (!addr[27] && id[8:6] < 3'd4) begin
+      slice_read_line[id] = addr[26:0];
+      slice_read_issued[id] = cycle;
+    end
+  endfunction
+
+  // The data may belong to any read of the line that reached the fabric link before the DRAM read.
+  function automatic void entry_dram_response(input bit [9:0] id);
+    int slice;
+    if (!slice_read_line.exists(id))
+      return;
+    slice = slice_of(slice_read_line[id]);
+    for (int i = data_reads[slice].size() - 1; i >= 0; i--)
+      if (data_reads[slice][i].line == slice_read_line[id] && data_reads[slice][i].sent < slice_read_issued[id])
+        data_reads[slice].delete(i);
+    slice_read_line.delete(id);
+    slice_read_issued.delete(id);
+  endfunction
+
   initial
     for (int i = 0; i < 256; i++) begin
       outstanding[i] = 0;
@@ -353,6 +431,9 @@ module mee_tb;
 
   function automatic void drop_fabric();
     fab_queue.delete();
+    drop_data_reads();
+    slice_read_line.delete();
+    slice_read_issued.delete();
     for (int i = 0; i < 256; i++)
       outstanding[i] = 0;
     outstanding_count = 0;
@@ -366,8 +447,10 @@ module mee_tb;
     bit [511:0] data;
 
     // credits
-    if (fab_req_ready !== 1'b1)
+    if (fab_req_ready !== 1'b1) begin
       fab_credits = 0;
+      drop_data_reads();
+    end
     else if (!fab_req_ready_seen)
       fab_credits = FAB_REQ_DEPTH;
     else if (fab_req_credit === 1'b1)
@@ -410,6 +493,7 @@ module mee_tb;
           fail($sformatf("%s of line %h id %0d: 64-bit words %b differ, word 7 %h, expected %h",
                          kind_name(expect_write[id]), sent_addr[id], id, word_differences(fab_rsp_data, expect_data[id]),
                          fab_rsp_data[511:448], expect_data[id][511:448]));
+        entry_response(id);
         outstanding[id] = 0;
         outstanding_count--;
         rsp_credit_owed++;
@@ -482,6 +566,7 @@ module mee_tb;
           if (request.loose)
             expect_data[id] = model.plain.exists(request.addr) ? model.plain[request.addr] : 0;
         end
+        entry_request(id, request.addr, request.write);
       end
     end
   end
@@ -682,6 +767,7 @@ module mee_tb;
           dram_reads[addr]++;
         else
           dram_reads[addr] = 1;
+        entry_dram_read(dram_req_id, addr);
         if (!addr[27]) begin
           if (!need_dram.exists(addr[26:0]) || need_dram[addr[26:0]] == 0)
             fail($sformatf("DRAM read of data line %h, which is known zero to every read in flight", addr));
@@ -750,6 +836,7 @@ module mee_tb;
         dram_pending.delete(pick);
         dram_rsp_valid <= 1'b1;
         dram_rsp_id <= response.id;
+        entry_dram_response(response.id);
         dram_rsp_data <= response.data;
         dram_rsp_meta <= response.meta;
         dram_rsp_credits--;
@@ -1416,6 +1503,39 @@ module mee_tb;
     dram_credit_spacing = 0;
   endtask
 
+  // ENTRY WALK
+  // Slice 0 gets a read of a written line and then 64 known-zero reads, 64 times over, so that the
+  // read moves on by one entry each time. The partner answers every read after exactly 140 cycles,
+  // so each entry in turn holds a read while the allocation pointer waits in front of it, with
+  // more requests of the slice queued in the top than the eight entries ahead of the pointer.
+  task automatic run_entry_walk();
+    int saved_latency;
+    int saved_jitter;
+    phase("slice 0 holds a read 140 cycles in each of its 64 entries in turn");
+    for (int i = 0; i < 64; i++)
+      fab_write(line_of(148, i), 0, random_line());
+    for (int i = 0; i < 64; i++)
+      fab_read(line_of(152, i), 0);
+    wait_fabric_idle();
+    for (int i = 0; i < 64; i++)
+      wait_written(line_of(148, i));
+
+    saved_latency = dram_latency;
+    saved_jitter = dram_jitter;
+    dram_latency = 140;
+    dram_jitter = 0;
+    for (int round = 0; round < 64; round++) begin
+      fab_read(line_of(148, round), 0);
+      for (int j = 0; j < 64; j++)
+        fab_read(line_of(152, j), 0);
+      while (fab_queue.size() > 32)
+        @(negedge clk);
+    end
+    wait_fabric_idle();
+    dram_latency = saved_latency;
+    dram_jitter = saved_jitter;
+  endtask
+
   // RUN: RANDOM
   task automatic run_random();
     bit [26:0] addr;
@@ -1455,8 +1575,13 @@ module mee_tb;
         fab_read(line_of(pages[p], line), keys[line % 3]);
     wait_fabric_idle();
     run_slow_partner();
+    run_entry_walk();
     $display("random: %0d requests, %0d data and %0d metadata writes checked", requests_sent,
              data_writes_checked, meta_writes_checked);
+    $display("random: at most %0d later requests of a slice answered while one of its reads waited for DRAM data",
+             entry_span);
+    if (entry_span < LINE_ENTRIES - 1)
+      fail($sformatf("no slice took all %0d entries behind a waiting read", LINE_ENTRIES - 1));
     if (data_writes_checked == 0 || meta_writes_checked == 0)
       fail("random run checked no DRAM writes");
   endtask
