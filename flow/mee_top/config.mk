@@ -21,12 +21,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/m
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mee_slice_fast.lib
 
 # FLOORPLAN
-# Slices of 231.822 x 155.25 um with 2.16 um edges, an 11.952 um channel and a 178.47 um spine give a
-# die of 549.072 x 493.29 um (1.113:1), with 34.56 um of empty die beside each row of slices. The
-# spine is 86 um taller than the node cache needs, because its horizontal layers carry the links of
-# all four slices and the node cache buses toward the middle (runs/top-4.rst).
-export DIE_AREA = 0 0 549.072 493.29
-export CORE_AREA = 2.16 2.16 546.912 491.13
+# Slices of 231.822 x 155.25 um with 2.16 um edges, an 11.952 um channel and a 213.03 um spine give a
+# die of 583.632 x 527.85 um (1.106:1), with 51.84 um of empty die beside each row of slices. The
+# spine is 121 um taller than the node cache needs, because its horizontal layers carry the links of
+# all four slices and the node cache buses toward the middle. At 178.47 um the top's global route
+# ended 30,362 tracks over and the detailed router stopped short of closing (runs/top-11.rst).
+export DIE_AREA = 0 0 583.632 527.85
+export CORE_AREA = 2.16 2.16 581.472 525.69
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/scripts/mee_top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl

@@ -110,19 +110,16 @@ create_blockage -region [list [expr {$middle_x - 110}] $spine_bottom [expr {$mid
 create_blockage -region [list [expr {$middle_x - 110}] [expr {$spine_top - 20}] [expr {$middle_x + 110}] $spine_top] -max_density 30
 
 # SOUTH PORT REGISTERS
-# The DRAM response's port registers and the DRAM request's output registers are kept in the south
-# mouth, so that the south link crosses the south slices with no logic on either side. The density
-# cap above keeps them back from the edge otherwise, and the output registers' fan-in from the
-# merge's line slots pulled them up to 130 um into the spine (top-10, top-11a).
+# The DRAM response's port registers are kept in the south mouth, so that the south inputs reach a
+# flop soon after crossing the south slices. The density cap above keeps them back from the edge
+# otherwise.
 set region [odb::dbRegion_create $block port_south]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($middle_x - 110) * $dbu)}] [expr {round($spine_bottom * $dbu)}] [expr {round(($middle_x + 110) * $dbu)}] [expr {round(($spine_bottom + 20) * $dbu)}]
 set group [odb::dbGroup_create $region port_south]
 set members 0
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match {u_merge.port_*} $name] || [string match {u_merge.dram_*_inverted*} $name] ||
-      [string match {u_merge.rsp_*_inverted*} $name]} {
+  if {[string match {u_merge.port_*} [string map {\\ {}} [$inst getName]]]} {
     $group addInst $inst
     incr members
   }
