@@ -98,7 +98,9 @@ Found on the way, not mended
   synchronisers' clear arc, which no timing check bounds.
 - A TAP-only tester cannot read ``ENABLED``, so it can only retry a refused BIST start.
 - The bench hangs in pure four-state simulation at ``d00bc2a`` and after (reads never answered);
-  with a random two-state start of the design every run passes. The cause is not found.
+  with a random two-state start of the design every run passes. The merge's ``generation`` bit
+  turns at the end of each reset and has no reset value, so in four-state simulation it stays
+  unknown, and so does bit 9 of every DRAM request's ID, which no response then matches.
 - After scan the ring node keeps its scanned state unless ``ring_rst_n`` is applied with an idle
   ring cycle in it.
 - The netlist key-leak simulation with the new test-mode sequence has not run, since it needs the
