@@ -173,13 +173,13 @@ Second review
        gcells.
      - high
      - Partly fixed in the floorplan. The top's logic was cut from 117,693 to 101,678 cells,
-       which left the overflow at 1.12 million tracks. The spine is now 178 um tall, in a die
+       which left the overflow at 1.12 million tracks. The spine is now 213 um tall, in a die
        widened to 1.11:1, the key table has left the middle of the spine for the west group,
-       and cells are held back where the links enter the spine. The global route at placement
-       overflows by about 3,000 tracks, and by 3,739 after the clock tree, which the detailed
-       router clears. The tree's row datapath still sits in the middle, and the top is still 1.7
+       and cells are held back where the links enter the spine. The global route overflows by
+       1,374 tracks after the clock tree, which the detailed router clears. At 178 um the
+       two-way leaf sets took it to 30,362 tracks, which the router could not clear. The tree's row datapath still sits in the middle, and the top is still 1.7
        times the 60,000 cells planned.
-     - ``runs/top-2.rst``, ``runs/top-3.rst``, ``runs/top-4.rst``, ``runs/top-5.rst``
+     - ``runs/top-2.rst``, ``runs/top-3.rst``, ``runs/top-4.rst``, ``runs/top-5.rst``, ``runs/top-11.rst``
    * - S9
      - The plan gives the south link's inputs 250 ps inside the top and a minimum input delay of 0,
        both against the mean clock arrival. The top's tree waits for the slices' 330 ps of

@@ -462,6 +462,61 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 110,965
      - 500
+   * - route-6
+     - ``1d80e66``
+     - mee_slice
+     - routed, GDS, hold margin 15 ps
+     - -2.8
+     - -4.6
+     - +2.3 (FF)
+     - 1,133
+     - 0
+     - 116,907
+     - 500
+   * - top-11 T4
+     - ``1d80e66``
+     - mee_top
+     - detailed route stopped, output registers in the south region, 178 um spine
+     - -530.5 (placed)
+     - -1,181,153 (placed)
+     -
+     - 26,569
+     - 6,501
+     - 112,243
+     - 500
+   * - top-11 A
+     - ``1d80e66`` with ``21b9828`` undone
+     - mee_top
+     - global route, 178 um spine
+     - -217.5 (placed)
+     - -228,366 (placed)
+     -
+     - 30,362
+     -
+     - 112,243
+     -
+   * - top-11 E
+     - as A, 195.75 um spine
+     - mee_top
+     - detailed route stopped
+     - -244.3 (placed)
+     - -213,675 (placed)
+     -
+     - 12,794
+     - 112
+     - 112,243
+     -
+   * - top-11
+     - ``a7b3970``
+     - mee_top
+     - routed, routed ECO, GDS, 213 um spine
+     - -364.7
+     - -563,533
+     - -33.3 (SS), -12.1 (FF)
+     - 1,374
+     - 0
+     - 112,243
+     - 500
 
 Records
 -------
@@ -507,5 +562,10 @@ Records
   placement padding at the top, and the routed ECO.
 - ``eco-1.rst``: the routed ECO stage on top-9, the setup repair that did not route again, and the
   hold and slew repair that did.
+- ``route-6.rst``: the slice with 15 ps of hold margin, and its partial sign-off.
+- ``repair-3.rst``: two-way leaf sets that outlive their parents, against the node cache's
+  thrashing.
+- ``top-11.rst``: the top on that RTL, whose global route overflowed the 178 um spine, and the
+  213 um spine that routes.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
