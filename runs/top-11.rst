@@ -98,4 +98,33 @@ DRAM request registers (-238.8 ps). The slot pointer of ``6ac4fe2`` did not take
 because the arbiter's grant still reads the head entry's write flag. The hold misses are eight
 south link inputs, whose setup misses too, so the ECO's hold repair stopped there (RSZ-0064).
 
-Not run on top-11: the sign-off command's checks, flat timing and the scan simulations.
+Partial sign-off of top-11
+--------------------------
+
+``slack`` and ``electrical`` ran on top-11 (``-j 2``, 1 hour 43 minutes). Against top-9's run:
+
+===============================  ========================  ========================
+item (func)                      top-9                     top-11
+===============================  ========================  ========================
+setup at SS                      -399.8 ps, 6,262 ends     -387.8 ps, 5,953 ends
+setup at FF                      -117.4 ps, 99 ends        -98.0 ps, 62 ends
+hold at SS                       -18.8 ps, 22 ends         -32.2 ps, 44 ends
+hold at FF                       -25.1 ps, 356 ends        -20.9 ps, 34 ends
+output setup at SS               -184.2 ps, 531 ends       -141.2 ps, 377 ends
+pins over the slew limit at SS   197, worst 541.6 ps       142, worst 502.1 ps
+===============================  ========================  ========================
+
+The worst setup and hold paths are the south link's inputs into their port registers (review
+S9), and the worst output path is ``rst_n`` to ``dram_rsp_ready``. One item is new: the minimum
+period at the slices' clock pins, -2.8 ps at SS in func and bist, which the slice's slow timing
+view gives from route-6's flow extraction (the slice's own sign-off reads +15.0 ps setup). Every
+failing item has its pending row. The slew misses were not traced.
+
+::
+
+  FAIL  slack        40 of 63 items passed, 6156 s
+  OPEN  electrical   10 of 19 items passed, 6147 s
+  figures: period_ns=0.714 setup_slack_ns=-0.3878 hold_slack_ns=-0.032223
+
+Not run on top-11: the other sign-off checks but those named here, flat timing and the scan
+simulations.
