@@ -126,5 +126,29 @@ failing item has its pending row. The slew misses were not traced.
   OPEN  electrical   10 of 19 items passed, 6147 s
   figures: period_ns=0.714 setup_slack_ns=-0.3878 hold_slack_ns=-0.032223
 
-Not run on top-11: the other sign-off checks but those named here, flat timing and the scan
+A second partial run on top-11 (``-j 3``) gave:
+
+===========  ======  ===================================================================
+check        result  figure or finding
+===========  ======  ===================================================================
+size         open    111,960 cells counted against at most 90,000 (pending)
+structure    pass    6 of 6
+placement    pass    4 of 4
+grid         pass    7 of 7
+crossings    fail    10 of 13: crossings with no entry, 10 in func, 10 in bist, 235 in shift
+===========  ======  ===================================================================
+
+The unlisted crossings in func and bist start at ``rst_n``, which since the ready-level mend
+(``runs/repair-1.rst``) lowers ``fab_req_ready`` and ``dram_rsp_ready`` at once. Both levels feed
+clk flops in the steer, the merge and the tree (``u_steer.ready_inverted``, ``credit_inverted``,
+the request queue's count and write pointer, ``u_merge.rsp_ready_inverted``,
+``rsp_credit_inverted``, ``port_valid`` and ``u_tree.rsp_open``), which then sample a level that
+falls with no relation to ``clk``. Those in shift run from ``u_reset_ctrl.u_ring_done_sync.q``
+(clk) into the ring_clk and tck state, command and shift registers, from the clearing of the ring
+and TAP state at test-mode entry (``runs/repair-1.rst``). Neither group has been analysed, so no
+entry was written, and each mode has a pending row. No earlier sign-off run had read the top
+since those mends.
+
+Not run on top-11: the sign-off command's other checks (among them DRC, LVS, power, IR drop and
+equivalence; the landing check's own equivalence proof passes), flat timing and the scan
 simulations.
