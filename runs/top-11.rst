@@ -146,8 +146,7 @@ the request queue's count and write pointer, ``u_merge.rsp_ready_inverted``,
 falls with no relation to ``clk``. Those in shift run from ``u_reset_ctrl.u_ring_done_sync.q``
 (clk) into the ring_clk and tck state, command and shift registers, from the clearing of the ring
 and TAP state at test-mode entry (``runs/repair-1.rst``). Neither group has been analysed, so no
-entry was written, and each mode has a pending row. No earlier sign-off run had read the top
-since those mends.
+entry was written, and each mode has a pending row.
 
 Not run on top-11: the sign-off command's other checks (among them DRC, LVS, power, IR drop and
 equivalence; the landing check's own equivalence proof passes), flat timing and the scan
