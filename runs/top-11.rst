@@ -144,9 +144,18 @@ clk flops in the steer, the merge and the tree (``u_steer.ready_inverted``, ``cr
 the request queue's count and write pointer, ``u_merge.rsp_ready_inverted``,
 ``rsp_credit_inverted``, ``port_valid`` and ``u_tree.rsp_open``), which then sample a level that
 falls with no relation to ``clk``. Those in shift run from ``u_reset_ctrl.u_ring_done_sync.q``
-(clk) into the ring_clk and tck state, command and shift registers, from the clearing of the ring
-and TAP state at test-mode entry (``runs/repair-1.rst``). Neither group has been analysed, so no
-entry was written, and each mode has a pending row.
+(clk), the synchronised end of the ring's test-mode hold, through the gated scan enable into the
+ring_clk and tck registers.
+
+Both groups were then read in the RTL. The link registers take the falling level in at most the
+two clk edges before ``link_rst_n`` (registered from the core reset) resets them. A request, credit
+or tree read taken in that window is wiped by the reset, or answered with the old DRAM generation
+and dropped, and a sender reloads its credits when ``ready`` rises, so only the assertion crosses
+and nothing of it survives the reset. The ring's hold flag is static in shift once ``test_mode``
+has settled, like the hold counter that already had an entry. Each group got an entry of scheme
+``other`` with that reason (``signoff/mee_top.toml``). The crossings check alone on the same
+layout (``--only crossings``) then found no unlisted crossing, and failed only on the three
+pending rows, which were removed.
 
 Not run on top-11: the sign-off command's other checks (among them DRC, LVS, power, IR drop and
 equivalence; the landing check's own equivalence proof passes), flat timing and the scan

@@ -90,6 +90,15 @@ to = ["u_reset_ctrl.u_reset_sync.first_stage", "u_reset_ctrl.u_reset_sync.sync",
 modes = ["func", "bist"]
 reason = "the core reset asserts asynchronously and is released through the clk domain's synchroniser, and through one beside each of fab_req_ready and dram_rsp_ready, which it lowers at once"
 
+# The ready pins fall with rst_n itself, and the link logic that reads them is reset only at the
+# second clk edge after the assertion.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_steer.ready_inverted", "u_steer.credit_inverted", "u_steer.u_request_queue.count", "u_steer.u_request_queue.write_ptr", "u_merge.rsp_ready_inverted", "u_merge.rsp_credit_inverted", "u_merge.port_valid", "u_tree.rsp_open"]
+modes = ["func", "bist"]
+reason = "assertion only: rst_n lowers fab_req_ready and dram_rsp_ready at once, and these registers take the falling level in at most the two clk edges before link_rst_n resets them; a request, credit or DRAM read taken in that window is wiped by the reset or answered with the old DRAM generation and dropped, and the credits reload when ready rises; release reaches them only through the synchronisers"
+
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
@@ -109,9 +118,9 @@ reason = "the TAP reset asserts asynchronously and is released through the tck d
 # chains only shift there, with the resets held off by the tester.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "trst_n", "u_reset_ctrl.hold_count"]
+from = ["rst_n", "ring_rst_n", "trst_n", "u_reset_ctrl.hold_count", "u_reset_ctrl.u_ring_done_sync.q"]
 modes = ["shift"]
-reason = "test-mode reset bypass: the tester holds every reset pin inactive while the chains shift, and the hold counter is static once test_mode has settled"
+reason = "test-mode reset bypass: the tester holds every reset pin inactive while the chains shift, and the hold counter and the synchronised end of the ring's hold, which gate the scan enable of every domain, are static once test_mode has settled"
 
 [[crossing]]
 scheme = "synchroniser"
