@@ -332,7 +332,8 @@ Firmware obligations
   value. With H = 0 the line MAC does not depend on the data.
 - A data key is loaded by writing ``KEY_DATA0..3`` and then ``KEY_CMD``. Poll ``KEY_BUSY``
   before the next ``KEY_CMD``; a command that finds the table busy is dropped. A rekey finishes
-  only while the fabric takes responses. Do not wait on ``KEY_BUSY`` while holding them.
+  only while the fabric takes responses. Do not wait on ``KEY_BUSY`` while holding them. A load
+  with ``ENABLE`` clear finishes while the enable stays clear.
 - Clear ``ENABLE`` only with no fabric request outstanding. Clearing it lowers the ``ready``
   levels and the engine takes no DRAM response after that.
 - To start BIST, clear ``ENABLE`` and wait for ``STATUS.ENABLED`` to read 0, which it does once the

@@ -905,6 +905,9 @@ module mee_steer (
     assign slice_drained[s] = (drain_count == '0);
   end
 
-  assign rekey_drained = hold_seen && (&slice_drained);
+  // The drain is skipped while ENABLE is clear, because every fabric request has then been
+  // answered. Only known-zero reads are answered before their key read, and their contexts, which
+  // the tree holds until the next enable, are dropped unused in the slice.
+  assign rekey_drained = hold_seen && ((&slice_drained) || !cfg_enable);
 
 endmodule

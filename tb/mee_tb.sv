@@ -1980,6 +1980,88 @@ module mee_tb;
     wait_fabric_idle();
   endtask
 
+  // Known-zero reads are answered from the bitmap before their contexts, and with ENABLE clear
+  // the tree keeps their versions until the next enable. A key load must still end while the
+  // engine stays disabled, and the contexts that arrive after the enable must not disturb the
+  // requests behind them. Traffic runs on key_id, and rekeyed_id is loaded.
+  task automatic rekey_while_disabled(input int round, input int key_id, input int rekeyed_id);
+    bit [26:0] written [$];
+    bit [26:0] zero_lines [$];
+    bit [127:0] key;
+    bit [31:0] status;
+    int polls;
+
+    phase($sformatf("round %0d: rekey of key %0d with ENABLE clear, after writes and known-zero reads of key %0d",
+                    round, rekeyed_id, key_id));
+    for (int i = 0; i < 10; i++)
+      written.push_back(line_of(1000 + 1000 * round + $urandom % 500, $urandom % 64));
+    for (int i = 0; i < 10; i++)
+      zero_lines.push_back(line_of(1500 + 1000 * round + $urandom % 500, $urandom % 64));
+    foreach (written[i])
+      fab_write(written[i], key_id, random_line());
+    foreach (zero_lines[i])
+      fab_read(zero_lines[i], key_id);
+    wait_fabric_idle();
+
+    forbid_ready(200);
+    ring_write(REG_CTRL, 32'h0);
+    wait_enabled_clear(polls);
+
+    // KEY_BUSY must fall without the enable
+    key = make_key(rekeyed_id, 10 + round);
+    for (int w = 0; w < 4; w++)
+      ring_write(REG_KEY_DATA0 + 16'(w), key[32 * w +: 32]);
+    ring_write(REG_KEY_CMD, 32'(rekeyed_id));
+    polls = 0;
+    do begin
+      ring_read(REG_KEY_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 250);
+    if (status[0])
+      fail($sformatf("KEY_BUSY still set after %0d polls with ENABLE clear", polls));
+    else
+      $display("rekey_while_disabled: round %0d, KEY_BUSY fell after %0d polls", round, polls);
+    ring_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("STATUS %h during a key load with ENABLE clear: ENABLED is set", status));
+    model.set_key(rekeyed_id, key);
+
+    // A load that hung ends once the engine runs again, so that the checks below still run.
+    enable_engine();
+    if (polls >= 250) begin
+      polls = 0;
+      do begin
+        ring_read(REG_KEY_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 250);
+      if (status[0]) begin
+        fail("KEY_BUSY still set after the enable");
+        finish_run();
+      end
+    end
+
+    // Old lines, known-zero lines, then new writes and reads on the slices that took the contexts
+    foreach (written[i])
+      fab_read(written[i], key_id);
+    foreach (zero_lines[i])
+      fab_read(zero_lines[i], rekeyed_id);
+    wait_fabric_idle();
+    foreach (written[i])
+      fab_write(written[i], rekeyed_id, random_line());
+    foreach (zero_lines[i])
+      fab_write(zero_lines[i], rekeyed_id, random_line());
+    foreach (written[i])
+      fab_read(written[i], rekeyed_id);
+    foreach (zero_lines[i])
+      fab_read(zero_lines[i], rekeyed_id);
+    wait_fabric_idle();
+  endtask
+
+  task automatic run_rekey_disabled();
+    rekey_while_disabled(0, 2, 2);
+    rekey_while_disabled(1, 3, 2);
+  endtask
+
   // RUN: MAC_FAIL
   task automatic run_mac_fail();
     bit [26:0] line;
@@ -3530,6 +3612,7 @@ module mee_tb;
     wait (run_started);
     if (test_name == "rekey") begin
       run_rekey();
+      run_rekey_disabled();
       run_finished = 1'b1;
     end
   end
