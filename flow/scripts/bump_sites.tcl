@@ -26,22 +26,24 @@ proc bump_sites {} {
   return $sites
 }
 
-# Centre lines of a net's M9 straps
+# Centre lines of a net's M9 straps, each with its ends: {x y_low y_high}
 proc strap_lines {net_name} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set lines {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend lines [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        lappend lines [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
       }
     }
   }
-  return [lsort -unique -real $lines]
+  return [lsort -unique -real -index 0 $lines]
 }
 
 # The sign-off feed points, one a bump on its own net's nearest strap, as the [power] table of the
-# top's configuration takes them. A bump without a strap of its net under its 16 um pad is an error.
+# top's configuration takes them. The grid's straps end short of the outer bump rows, so a point
+# past a strap's end is taken to that end, which still lies under the bump's 16 um pad. A bump
+# without a strap of its net under its pad is an error.
 proc write_bump_sources {file_name} {
   set out [open $file_name w]
   foreach net {VDD VSS} {
@@ -52,12 +54,17 @@ proc write_bump_sources {file_name} {
       if {$site_net ne $net} continue
       set nearest [lindex $lines 0]
       foreach line $lines {
-        if {abs($line - $x) < abs($nearest - $x)} { set nearest $line }
+        if {abs([lindex $line 0] - $x) < abs([lindex $nearest 0] - $x)} { set nearest $line }
       }
-      if {$nearest eq "" || abs($nearest - $x) > 8.0} {
+      if {$nearest eq ""} {
         error "bump at $x $y has no $net strap under it"
       }
-      lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+      lassign $nearest strap_x strap_low strap_high
+      set strap_y [expr {min(max($y, $strap_low), $strap_high)}]
+      if {abs($strap_x - $x) > 8.0 || abs($strap_y - $y) > 8.0} {
+        error "bump at $x $y has no $net strap under it"
+      }
+      lappend points [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
     }
     puts $out "sources.$net = \[[join $points {, }]\]"
   }
