@@ -2320,6 +2320,11 @@ module mee_tb;
     for (int round = 0; round < 6; round++) begin
       next = 1024 + 832 * round;
       phase($sformatf("round %0d: 24 reads in address order from line %0d, then ENABLE cleared", round, next));
+
+      // The first line's path is brought in alone, so that the read-ahead of the run behind it
+      // starts with the run and is still fetching when the run's last read is answered.
+      fab_read(region_line(next), 0);
+      wait_fabric_idle(30000);
       for (int i = 0; i < 24; i++)
         fab_read(region_line(next++), 0);
       wait_fabric_idle(30000);
