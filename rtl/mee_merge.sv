@@ -454,7 +454,9 @@ module mee_merge (
   // Routing by source
   // A slice line leaves the queue with its lower beat, and the response flops keep the line
   // for the upper beat, which has the next cycle to itself. The entry's credit then returns a
-  // cycle before the upper beat, so the port's cycle does not lengthen the credit loop.
+  // cycle before the upper beat, so the port's cycle does not lengthen the credit loop. A tree
+  // line has flops of its own and may leave in an upper beat's cycle, so that tree reads take
+  // nothing from the slices' 0.5 line per cycle.
   logic head_stale;
   logic [2:0] head_source;
   logic [1:0] head_slice;
@@ -472,7 +474,7 @@ module mee_merge (
   assign head_to_slice = !head_stale && !head_source[2];
   assign beat0_send = (head_valid && !upper_due && head_to_slice && slice_free[head_slice])
                       ? (4'b0001 << head_slice) : 4'b0000;
-  assign head_pop = head_valid && (head_stale || (!upper_due && head_to_tree) || (|beat0_send));
+  assign head_pop = head_valid && (head_stale || head_to_tree || (|beat0_send));
 
   // Ready rises only with the port and the queue empty, because the partner loads its full
   // credit count then. Both pins are driven from flops that hold the inverted level, as the
@@ -569,15 +571,32 @@ module mee_merge (
       tree_mem_rsp_valid <= 1'b0;
     end else begin
       upper_beat <= upper_due;
-      tree_mem_rsp_valid <= head_valid && !upper_due && head_to_tree;
+      tree_mem_rsp_valid <= head_valid && head_to_tree;
     end
   end
 
   assign mem_rsp_last = upper_beat;
   assign mem_rsp_data = ~(upper_beat ? south_inverted[511:256] : south_inverted[255:0]);
   assign mem_rsp_meta = ~meta_inverted;
-  assign tree_mem_rsp_tag = mem_rsp_tag;
-  assign tree_mem_rsp_data = ~south_inverted;
-  assign tree_mem_rsp_meta = mem_rsp_meta;
+
+  // TREE RESPONSE FLOPS
+  logic [511:0] tree_inverted;
+  logic [63:0] tree_meta_inverted;
+  logic tree_clk;
+
+  mee_clock_gate u_tree_gate (
+    .clk(clk),
+    .enable(head_valid && head_to_tree),
+    .test_enable(test_mode),
+    .gated_clk(tree_clk));
+
+  always_ff @(posedge tree_clk) begin
+    tree_inverted <= head.data;
+    tree_mem_rsp_tag <= head.id[5:0];
+    tree_meta_inverted <= head.meta;
+  end
+
+  assign tree_mem_rsp_data = ~tree_inverted;
+  assign tree_mem_rsp_meta = ~tree_meta_inverted;
 
 endmodule
