@@ -46,6 +46,8 @@ module mee_steer (
   output logic         ver_rsp_ready,
   input  logic [55:0]  ver_rsp_version,
   input  logic         ver_rsp_error,
+  output logic         ver_ask_valid,        // a version request joins the queue, a cycle late
+  output logic [23:0]  ver_ask_leaf,
 
   // KEY TABLE
   output logic         key_rd_en,
@@ -487,6 +489,20 @@ module mee_steer (
     .head_data(version_head),
     .pop(ver_sent),
     .count(version_count));
+
+  // The tree follows ascending runs from here, ahead of its own queue, so that a run whose first
+  // leaf misses is found while that miss still waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ver_ask_valid <= 1'b0;
+    end else begin
+      ver_ask_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ver_ask_leaf <= head.addr[26:3];
+  end
 
   assign ver_req_valid = version_valid && flight_room;
   assign ver_req_write = version_head.write;

@@ -483,6 +483,8 @@ module mee_top (
   logic ver_rsp_ready;
   logic [55:0] ver_rsp_version;
   logic ver_rsp_error;
+  logic ver_ask_valid;
+  logic [23:0] ver_ask_leaf;
   logic key_rd_en;
   logic [6:0] key_rd_id;
   logic [127:0] key_rd_key;
@@ -526,6 +528,8 @@ module mee_top (
     .ver_rsp_ready(ver_rsp_ready),
     .ver_rsp_version(ver_rsp_version),
     .ver_rsp_error(ver_rsp_error),
+    .ver_ask_valid(ver_ask_valid),
+    .ver_ask_leaf(ver_ask_leaf),
     .key_rd_en(key_rd_en),
     .key_rd_id(key_rd_id),
     .key_rd_key(key_rd_key),
@@ -619,6 +623,8 @@ module mee_top (
     .ver_rsp_ready(ver_rsp_ready),
     .ver_rsp_version(ver_rsp_version),
     .ver_rsp_error(ver_rsp_error),
+    .ver_ask_valid(ver_ask_valid),
+    .ver_ask_leaf(ver_ask_leaf),
     .bm_req_valid(bm_req_valid),
     .bm_req_ready(bm_req_ready),
     .bm_req_slice(bm_req_slice),

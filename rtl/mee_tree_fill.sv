@@ -1,6 +1,6 @@
 // Fill engine for leaves and their parents, with many fetches in flight ahead of an ascending run.
 module mee_tree_fill #(
-  parameter int SLOTS = 12,                  // fetches in flight, one DRAM tag each
+  parameter int SLOTS = 16,                  // fetches in flight, one DRAM tag each
   parameter int LEAF_AHEAD = 24,             // leaves kept installed ahead of the run
   parameter int PAGE_AHEAD = 4,              // leaf parents kept installed ahead of the run
   parameter int WRITE_BACKS = 2              // evicted nodes waiting for their MAC and DRAM write
@@ -17,8 +17,9 @@ module mee_tree_fill #(
   output logic              err_node_mac,
 
   // version stream and misses
-  input  logic              seen_valid,
+  input  logic              seen_valid,        // a version request joins the steer's queue
   input  logic [23:0]       seen_leaf,
+  input  logic [23:0]       pipe_leaf,         // the leaf of the last request the pipeline took
   input  logic              miss_valid,
   input  logic [23:0]       miss_leaf,
   output logic              miss_done,
@@ -1228,8 +1229,10 @@ module mee_tree_fill #(
       end
 
       // frontiers
-      // A node taken from a frontier moves it past that node. A run restarts the frontiers next to
-      // its leaf, and a frontier that the run has overtaken moves up to it.
+      // A node taken from a frontier moves it past that node. A run is seen as its requests join
+      // the steer's queue, ahead of the pipeline. A run restarts the frontiers next to its leaf, or
+      // next to the pipeline's own leaf while that waits on a miss, so that the leaves between are
+      // fetched ahead. A frontier that the run has overtaken moves up to it.
       if (seen_valid && (seen_leaf == run_leaf + 24'd1)) begin
         run_leaf <= seen_leaf;
         if (seen_leaf[2:0] == 3'd0) begin
@@ -1240,8 +1243,8 @@ module mee_tree_fill #(
           run_active <= 1'b1;
           leaf_stop <= 1'b0;
           page_stop <= 1'b0;
-          leaf_next <= seen_leaf + 24'd1;
-          page_next <= seen_leaf[23:3] + 21'd1;
+          leaf_next <= (miss_valid ? pipe_leaf : seen_leaf) + 24'd1;
+          page_next <= (miss_valid ? pipe_leaf[23:3] : seen_leaf[23:3]) + 21'd1;
         end else begin
           if (advance_leaf && (cand_index >= leaf_next) && (cand_index > seen_leaf)) begin
             leaf_next <= cand_index + 24'd1;

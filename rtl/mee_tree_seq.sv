@@ -23,6 +23,8 @@ module mee_tree_seq (
   input  logic             ver_rsp_ready,
   output logic [55:0]      ver_rsp_version,
   output logic             ver_rsp_error,
+  input  logic             ver_ask_valid,       // a version request joins the steer's queue
+  input  logic [23:0]      ver_ask_leaf,
 
   // bitmap service
   input  logic             bm_req_valid,
@@ -417,6 +419,7 @@ module mee_tree_seq (
   logic        push_room;
   logic        seen_valid;
   logic [23:0] seen_leaf;
+  logic [23:0] pipe_leaf;
 
   // BANK ARBITER
   logic [1:0]  ver_write_on;
@@ -569,10 +572,14 @@ module mee_tree_seq (
     if (!rst_n || clear) begin
       seen_valid <= 1'b0;
       seen_leaf <= '0;
+      pipe_leaf <= '0;
       walk_pending <= 1'b0;
     end else begin
-      seen_valid <= ver_req_valid && ver_req_ready;
-      seen_leaf <= ver_req_addr[26:3];
+      seen_valid <= ver_ask_valid;
+      seen_leaf <= ver_ask_leaf;
+      if (ver_req_valid && ver_req_ready) begin
+        pipe_leaf <= ver_req_addr[26:3];
+      end
       if (fill_walk_request) begin
         walk_pending <= 1'b1;
       end else if (walk_miss_done || walk_miss_error || !miss_valid) begin
@@ -596,6 +603,7 @@ module mee_tree_seq (
     .err_node_mac(fill_err),
     .seen_valid(seen_valid),
     .seen_leaf(seen_leaf),
+    .pipe_leaf(pipe_leaf),
     .miss_valid(miss_valid),
     .miss_leaf(miss_addr[26:3]),
     .miss_done(fill_miss_done),

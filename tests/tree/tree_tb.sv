@@ -74,6 +74,8 @@ module tree_tb;
     .err_node_mac(err_node_mac),
     .ver_req_valid(ver_req_valid),
     .ver_req_ready(ver_req_ready),
+    .ver_ask_valid(ver_req_valid && ver_req_ready),
+    .ver_ask_leaf(ver_req_addr[26:3]),
     .ver_req_write(ver_req_write),
     .ver_req_addr(ver_req_addr),
     .ver_rsp_valid(ver_rsp_valid),
