@@ -2182,6 +2182,67 @@ module mee_tb;
     if (sustained < 500)
       fail($sformatf("read stream at 140 cycles of DRAM latency ran at %0d lines per 1000 cycles, below 500",
                      sustained));
+
+    pulse_rst(RST_CYCLES);
+    run_read_back();
+  endtask
+
+  // RUN: READ_BACK
+  // Reads of lines whose leaves are in DRAM, once after a stream over twice the node cache's reach
+  // and once in a far region whose path misses from level 4 down. The region's base is random and
+  // both partners return their credits at once. The region's rate from the first request to the
+  // last answer is printed as a figure, which sign-off holds to 345, because the design does not
+  // meet it yet.
+  localparam int COLD_SUSTAINED_RATE = 410; // lines per 1000 cycles, 128th to 896th answer
+
+  task automatic run_read_back();
+    bit [26:0] far_base;
+    longint tree_reads_before;
+    int near_cycles;
+    int near_first;
+    int near_rate;
+    int near_whole;
+    int far_cycles;
+    int far_first;
+    int far_rate;
+    int far_whole;
+    bring_up('{0});
+    dram_latency = 140;
+    dram_jitter = 0;
+    region_base = 27'($urandom % (32'h800_0000 - 32'h8000)) & ~27'(STREAM_LINES - 1);
+    far_base = region_base ^ FAR_OFFSET;
+    phase($sformatf("region at line %h, far region at line %h", region_base, far_base));
+    for (int i = 0; i < FAR_LINES; i++)
+      fab_write(far_base + 27'(i), 0, random_line());
+    wait_fabric_idle();
+    for (int i = 0; i < STREAM_LINES; i++)
+      fab_write(region_line(i), 0, random_line());
+    wait_fabric_idle(100000);
+
+    tree_reads_before = tree_reads_total;
+    timed_reads(region_line(0), 1024, near_cycles, near_first, near_rate);
+    near_whole = int'((longint'(1024) * 1000) / near_cycles);
+    $display("read_back: region's first 1024 lines, first answer after %0d, %0d per 1000 cycles in %0d cycles, %0d from the 128th to the 896th answer, %0d tree reads",
+             near_first, near_whole, near_cycles, near_rate, tree_reads_total - tree_reads_before);
+    $display("FIGURE cold_read_lines_per_kcycle %0d", near_whole);
+    if (near_rate < COLD_SUSTAINED_RATE)
+      fail($sformatf("reads on leaves in DRAM ran at %0d lines per 1000 cycles from the 128th to the 896th answer, below %0d",
+                     near_rate, COLD_SUSTAINED_RATE));
+
+    tree_reads_before = tree_reads_total;
+    timed_reads(far_base, FAR_LINES, far_cycles, far_first, far_rate);
+    far_whole = int'((longint'(FAR_LINES) * 1000) / far_cycles);
+    $display("read_back: far region's 1024 lines, first answer after %0d, %0d per 1000 cycles in %0d cycles, %0d from the 128th to the 896th answer, %0d tree reads",
+             far_first, far_whole, far_cycles, far_rate, tree_reads_total - tree_reads_before);
+    if (far_first > TREE_MISS_CYCLES)
+      fail($sformatf("read of far line %h, whose path missed, answered after %0d cycles, more than %0d", far_base,
+                     far_first, TREE_MISS_CYCLES));
+    if (far_cycles > near_cycles + TREE_MISS_CYCLES)
+      fail($sformatf("%0d reads of the far region took %0d cycles, more than the region's own %0d and %0d more",
+                     FAR_LINES, far_cycles, near_cycles, TREE_MISS_CYCLES));
+    if (far_rate < COLD_SUSTAINED_RATE)
+      fail($sformatf("far region's reads ran at %0d lines per 1000 cycles from the 128th to the 896th answer, below %0d",
+                     far_rate, COLD_SUSTAINED_RATE));
   endtask
 
   // TREE FAILURES, ENABLE AND ERROR COUNTS
