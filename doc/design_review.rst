@@ -194,8 +194,11 @@ Second review
        tree, with the slices' clock pins reached first and the top's registers balanced against
        them. Registers in a strip of rows at the pins met the input paths on the placement
        estimate, but the tree clocked them through up to three crossings of the slice and the
-       strip did not route. That strip needs its own clock buffers, crossing once.
-     - ``runs/top-5.rst``, ``runs/top-6.rst``
+       strip did not route. That strip needs its own clock buffers, crossing once. Port buffers
+       alone in such strips routed and met the inputs' setup better (-129 ps), but hold then
+       missed on port registers clocked away from the mean, and with the outputs' buffers there
+       too the router stalled.
+     - ``runs/top-5.rst``, ``runs/top-6.rst``, ``runs/top-12.rst``
    * - S10
      - The DRAM partner returns ``dram_req`` credits 2 to 25 cycles late, as the interface allows.
        The write stream sends 0.57 requests a cycle, so a line waits in the merge for a credit and

@@ -517,6 +517,61 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 112,243
      - 500
+   * - top-12 S
+     - ``a7b3970`` with port strips for inputs
+     - mee_top
+     - routed, routed ECO, die 8.64 um taller
+     - -406.4
+     - -441,229
+     - -54.5 (SS), -29.1 (FF)
+     - 3,473
+     - 0
+     - 112,243
+     -
+   * - top-12 L0
+     - ``5413bde``
+     - mee_top
+     - routed, routed ECO, GDS
+     - -396.2
+     - -371,316
+     - +1.3 (SS), -16.9 (FF)
+     - 1,204
+     - 0
+     - 114,559
+     - 500
+   * - top-12 L1
+     - ``5413bde`` with port strips for inputs and outputs
+     - mee_top
+     - detailed route stopped
+     - -1,235 (repair estimate)
+     -
+     -
+     - 843
+     - 2,230
+     - 114,559
+     -
+   * - top-12 L2
+     - as L1, with the grid of ``56501e8``
+     - mee_top
+     - detailed route stopped
+     - -1,237 (repair estimate)
+     -
+     -
+     - 1,266
+     - 1,016
+     - 114,559
+     -
+   * - top-12 L3
+     - ``56501e8``
+     - mee_top
+     - routed, routed ECO, GDS
+     - -382.6
+     - -255,086
+     - +3.3 (SS), +0.7 (FF)
+     - 1,058
+     - 0
+     - 114,559
+     - 500
 
 Records
 -------
@@ -567,5 +622,8 @@ Records
   thrashing.
 - ``top-11.rst``: the top on that RTL, whose global route overflowed the 178 um spine, and the
   213 um spine that routes.
+- ``repair-4.rst``: a key load while disabled, and reads whose leaves are in DRAM.
+- ``top-12.rst``: the top on that RTL, port buffers in strips at the pins, and the top's first IR
+  run with the wider M8 and M9 meshes that followed.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
