@@ -623,6 +623,7 @@ Records
 - ``top-11.rst``: the top on that RTL, whose global route overflowed the 178 um spine, and the
   213 um spine that routes.
 - ``repair-4.rst``: a key load while disabled, and reads whose leaves are in DRAM.
+- ``signoff-4.rst``: the slice's whole run on route-6, which passed every check but the record.
 - ``top-12.rst``: the top on that RTL, port buffers in strips at the pins, and the top's first IR
   run with the wider M8 and M9 meshes that followed.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
