@@ -122,8 +122,23 @@ pins and the straps whole. These are estimates of our own, not the sign-off chec
 model the rest lies on M8 (8.2 mV, at its widest) and on the slices' own M6 pins (5.3 mV), so no
 legal M8 or M9 brings that model to 12.6 mV.
 
+The sign-off command's power and ir checks then ran on L3 alone:
+
+::
+
+  PASS  power        5 of 5 items passed, 1446 s
+  OPEN  ir           0 of 2 items passed, 2750 s
+        fail drop/VDD: 3.1999 % (at most 1.8), 22.4 mV at u_slice2 (169.911, 447.546)
+        fail drop/VSS: 2.766 % (at most 1.8), 19.4 mV at u_slice2 (169.911, 447.93)
+  figures: power_mw=520.82
+
+VSS reads as the estimate of the check's model foretold (19.3 mV), and VDD reads 22.4 mV. Both
+stay pending with the analysis above. The drop at the slices' pins with their current spread has
+not been measured by the command.
+
 Not run
 -------
 
 The sign-off command's slack, electrical and other checks on L3 (the top's sign-off timing
-figures in the README are still top-11's), DRC and LVS at the top, and the strips' M7 shorts.
+figures in the README are still top-11's), DRC and LVS at the top, VDD's own analysis, and the
+strips' M7 shorts.
