@@ -572,6 +572,17 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 114,559
      - 500
+   * - top-13
+     - ``56501e8`` with port strips for inputs and ``-max_skew 40``
+     - mee_top
+     - detailed route stopped
+     - -426.3 (tree's estimate)
+     - -389,386
+     -
+     - 4,837
+     -
+     - 114,559
+     -
 
 Records
 -------
@@ -626,5 +637,7 @@ Records
 - ``signoff-4.rst``: the slice's whole run on route-6, which passed every check but the record.
 - ``top-12.rst``: the top on that RTL, port buffers in strips at the pins, and the top's first IR
   run with the wider M8 and M9 meshes that followed.
+- ``signoff-5.rst``: the slice's whole run on route-6 with ``--record``.
+- ``top-13.rst``: input strips with a skew limit on the top's tree, stopped on its outputs.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
