@@ -142,3 +142,32 @@ Not run
 The sign-off command's slack, electrical and other checks on L3 (the top's sign-off timing
 figures in the README are still top-11's), DRC and LVS at the top, VDD's own analysis, and the
 strips' M7 shorts.
+
+Timing sign-off on L3
+---------------------
+
+The sign-off command then ran on L3 with ``--only slack,electrical,clocks`` (``6808a3c``, 8 jobs),
+which also ran the checks that these take their inputs from. Slack and electrical read:
+
+::
+
+  OPEN  electrical   10 of 19 items passed, 3967 s
+        fail slew/func/SS: 218 pins over; worst load_slew201151/A 0.503 ns (at most 0.32)
+        fail slew/func/TT: 22 pins over; worst u_merge.g_assemble[2]...meta[23]$_DFF_P_/D 0.4051 ns
+        fail slew/func/FF: 5 pins over
+  FAIL  slack        46 of 69 items passed, 3973 s
+        fail pending/hold/func/SS: nothing fails under the pending row mee_top:slack:hold/func/SS
+        fail output_setup/func/SS: -0.15775 ns, rst_n to dram_rsp_ready; 384 of 1177 endpoints miss
+        fail setup/func/SS: -0.36869 ns, dram_rsp_data[21] to u_merge.port_data[21]$_DFF_P_/D;
+             3684 of 81251 endpoints miss, by 192.8 ns in all
+        fail min_period/func/SS: -0.002802 ns, u_slice0/clk
+        fail output_setup/func/TT: -0.082436 ns, u_merge.dram_data_inverted[263]$_DFF_P_/QN to dram_req_data[263]
+        fail setup/func/TT: -0.18874 ns, dram_rsp_data[21] to u_merge.port_data[21]$_DFF_P_/D
+        fail output_setup/func/FF: -0.047752 ns, u_merge.dram_data_inverted[263]$_DFF_P_/QN to dram_req_data[263]
+
+Hold is met at SS and TT in every mode, so the six pending rows of those items are removed. Setup
+at SS reads -368.7 ps on the same south input as the flow's -382.6 ps, with 3,684 ends missing
+by 192.8 ns in all (5,953 and 454.8 ns on top-11). The slew misses are the load and slew buffers
+that the ECO put on the south inputs' far ends (218 pins at SS, against 142 on top-11). The
+other failing items, and the clocks check, were read only from the log above; the remaining
+pending rows of the slack and electrical checks still give top-11's figures.
