@@ -638,6 +638,7 @@ Records
 - ``top-12.rst``: the top on that RTL, port buffers in strips at the pins, and the top's first IR
   run with the wider M8 and M9 meshes that followed.
 - ``signoff-5.rst``: the slice's whole run on route-6 with ``--record``.
+- ``signoff-6.rst``: the slice's whole run on route-6, SIGNOFF PASS.
 - ``top-13.rst``: input strips with a skew limit on the top's tree, stopped on its outputs.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.

@@ -146,8 +146,8 @@ strips' M7 shorts.
 Timing sign-off on L3
 ---------------------
 
-The sign-off command then ran on L3 with ``--only slack,electrical,clocks`` (``6808a3c``, 8 jobs),
-which also ran the checks that these take their inputs from. Slack and electrical read:
+The sign-off command then ran on L3 with ``--only slack,electrical,clocks`` (``6808a3c``, 8 jobs).
+Slack and electrical read:
 
 ::
 
@@ -169,5 +169,6 @@ Hold is met at SS and TT in every mode, so the six pending rows of those items a
 at SS reads -368.7 ps on the same south input as the flow's -382.6 ps, with 3,684 ends missing
 by 192.8 ns in all (5,953 and 454.8 ns on top-11). The slew misses are the load and slew buffers
 that the ECO put on the south inputs' far ends (218 pins at SS, against 142 on top-11). The
-other failing items, and the clocks check, were read only from the log above; the remaining
-pending rows of the slack and electrical checks still give top-11's figures.
+other failing items were read only from the log above, and the remaining pending rows of the
+slack and electrical checks still give top-11's figures. The clocks check had not ended when this
+record was written and is not reported.
