@@ -393,32 +393,31 @@ module mee_merge (
   // The port counts as one of the link's entries, so the queue behind it has one fewer. It loads
   // the pins while it is empty or passes its line on, which it does whenever the queue has room.
   // A line never arrives while it holds, because the port and the queue together hold every
-  // credit.
+  // credit. The port holds by its data enable, not by a clock gate, so that its registers take the
+  // ungated clock as the link's other port registers do.
   logic port_valid;
   logic [9:0] port_id;
   logic [511:0] port_data;
   logic [63:0] port_meta;
-  logic port_clk;
+  logic port_hold;
   logic queue_full;
 
-  mee_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(!(port_valid && queue_full)),
-    .test_enable(test_mode),
-    .gated_clk(port_clk));
+  assign port_hold = port_valid && queue_full;
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       port_valid <= 1'b0;
-    end else if (!(port_valid && queue_full)) begin
+    end else if (!port_hold) begin
       port_valid <= dram_rsp_valid && dram_rsp_ready;
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    port_id <= dram_rsp_id;
-    port_data <= dram_rsp_data;
-    port_meta <= dram_rsp_meta;
+  always_ff @(posedge clk) begin
+    if (!port_hold) begin
+      port_id <= dram_rsp_id;
+      port_data <= dram_rsp_data;
+      port_meta <= dram_rsp_meta;
+    end
   end
 
   // Response queue
