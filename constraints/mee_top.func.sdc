@@ -45,6 +45,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
+# The ready pins fall with rst_n itself, at any point in the partner's cycle, so the link's output
+# budget has no meaning for that edge. It is held to one period at the pin instead, and the budget,
+# which the timer takes off a max delay to an output, is added back.
+set_max_delay [expr {714 + 290}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports fab_req_ready]
+set_max_delay [expr {714 + 464}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports dram_rsp_ready]
+
 # FABRIC LINK
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
