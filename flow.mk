@@ -226,7 +226,7 @@ equiv-synth-mee_top: $(TOP_BUILD)/synth.v
 TOP_LAYOUT_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(FLOW_ROOT)/constraints/scan_free.sdc $(FLOW_ROOT)/constraints/mee_top.layout.sdc $(FLOW_ROOT)/flow/mee_top/config.mk \
   $(FLOW_ROOT)/flow/mee_top/route.mk \
   $(SLICE_VIEWS)/mee_slice.lef $(SLICE_VIEWS)/mee_slice_slow.lib $(SLICE_VIEWS)/mee_slice_fast.lib \
-  $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_top_,pins.tcl macros.tcl pdn.tcl bumps.tcl scan.tcl port_buffers.tcl groute.tcl groute_repair.tcl) $(FLOW_ROOT)/flow/scripts/bump_sites.tcl \
+  $(LAYOUT_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/scripts/mee_top_,pins.tcl macros.tcl pdn.tcl bumps.tcl scan.tcl pin_order.tcl port_mouth.tcl port_buffers.tcl groute.tcl groute_repair.tcl) $(FLOW_ROOT)/flow/scripts/bump_sites.tcl \
   $(FLOW_ROOT)/tools/pnr_route_settings.tcl
 $(eval $(call stamp_rule,layout-mee_top,$(TOP_LAYOUT_INPUTS),$(LAYOUT_SETTINGS)))
 

@@ -109,13 +109,16 @@ set middle_x [expr {$die_width / 2}]
 create_blockage -region [list [expr {$middle_x - 110}] $spine_bottom [expr {$middle_x + 110}] [expr {$spine_bottom + 20}]] -max_density 30
 create_blockage -region [list [expr {$middle_x - 110}] [expr {$spine_top - 20}] [expr {$middle_x + 110}] $spine_top] -max_density 30
 
-# SOUTH PORT REGISTERS
-# The DRAM response's port registers are kept in the south mouth, so that the south inputs reach a
-# flop soon after crossing the south slices. The density cap above keeps them back from the edge
-# otherwise.
+# SOUTH PORT BUFFERS AND REGISTERS
+# The DRAM link's port buffers take the first rows of the south mouth, right above their pins
+# (mee_top_port_mouth.tcl), and global placement keeps out of them until then. The DRAM response's
+# port registers are kept in the rows behind, so that the south inputs reach a flop right after
+# crossing the south slices. The density cap above keeps them back from the edge otherwise.
+set mouth 4.32
+create_blockage -region [list [expr {$middle_x - 110}] $spine_bottom [expr {$middle_x + 110}] [expr {$spine_bottom + $mouth}]]
 set region [odb::dbRegion_create $block port_south]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($middle_x - 110) * $dbu)}] [expr {round($spine_bottom * $dbu)}] [expr {round(($middle_x + 110) * $dbu)}] [expr {round(($spine_bottom + 20) * $dbu)}]
+odb::dbBox_create $region [expr {round(($middle_x - 110) * $dbu)}] [expr {round(($spine_bottom + $mouth) * $dbu)}] [expr {round(($middle_x + 110) * $dbu)}] [expr {round(($spine_bottom + $mouth + 20) * $dbu)}]
 set group [odb::dbGroup_create $region port_south]
 set members 0
 foreach inst [$block getInsts] {

@@ -45,3 +45,8 @@ foreach port [$block getBTerms] {
   $stale rename "[string map {[ _ ] {}} [$port getName]]_constant"
   puts "scan: net [$port getName] renamed, the port has left it"
 }
+
+# SOUTH LINK
+# After the chains, which take register outputs.
+source [file join [file dirname [info script]] mee_top_pin_order.tcl]
+source [file join [file dirname [info script]] mee_top_port_mouth.tcl]
