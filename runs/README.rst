@@ -583,6 +583,39 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      -
      - 114,559
      -
+   * - top-14 T2
+     - ``e83ea19`` with pins in register order and port buffers in a strip under the slices
+     - mee_top
+     - detailed route stopped
+     - -342.5 (tree's estimate)
+     - -317,492
+     -
+     - 1,858
+     - 6,305
+     - 115,860
+     -
+   * - top-14 T3
+     - as T2, port buffers in the mouth, output registers held there
+     - mee_top
+     - routed, routed ECO, GDS
+     - -348.8
+     - -702,456
+     - +4.5 (SS), -10.6 (FF)
+     - 5,922
+     - 0
+     - 115,860
+     -
+   * - top-14 T4
+     - ``c121643``
+     - mee_top
+     - routed, routed ECO, GDS
+     - -269.4
+     - -353,678
+     - +0.9 (SS), -0.9 (FF)
+     - 3,031
+     - 0
+     - 115,860
+     -
 
 Records
 -------
@@ -640,5 +673,7 @@ Records
 - ``signoff-5.rst``: the slice's whole run on route-6 with ``--record``.
 - ``signoff-6.rst``: the slice's whole run on route-6, SIGNOFF PASS.
 - ``top-13.rst``: input strips with a skew limit on the top's tree, stopped on its outputs.
+- ``top-14.rst``: the south pins in their registers' order and the port buffers in the south
+  mouth, the top's layout since ``c121643``.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
