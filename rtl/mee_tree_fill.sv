@@ -3,6 +3,8 @@ module mee_tree_fill #(
   parameter int SLOTS = 16,                  // fetches in flight, one DRAM tag each
   parameter int LEAF_AHEAD = 24,             // leaves kept installed ahead of the run
   parameter int PAGE_AHEAD = 4,              // leaf parents kept installed ahead of the run
+  parameter int LEAF_URGENT = 10,            // leaves ahead of the run that go before a flush
+  parameter int LEAF_FIRST = 6,              // leaves ahead of the run that go before the page frontier
   parameter int WRITE_BACKS = 2              // evicted nodes waiting for their MAC and DRAM write
 ) (
   input  logic              clk,
@@ -213,6 +215,31 @@ module mee_tree_fill #(
   logic        cand_evict;                   // a child of a victim, evicted and not replaced
   logic        cand_for_miss;                // taken one level up for the missing leaf below
   logic [23:0] raise_leaf;
+  logic        cand_early;                   // a leaf parent fetched before its row is emptied
+  logic        cand_vacate;                  // the held parent's row is emptied
+  logic        cand_taken;                   // the candidate's fetch has its slot
+  logic [SLOT_W-1:0] taken_slot;
+  logic        taken_busy;                   // the writes before the taken slot's install are not all out
+
+  // HELD FETCH
+  // A leaf parent whose row needs a flush is fetched at once, and the row's old parent leaves once
+  // the flush is over. Its install waits for that, so one such fetch is held at a time.
+  logic              held_valid;
+  logic [SLOT_W-1:0] held_slot;
+  logic [20:0]       held_index;
+  logic              held_on_grant;          // the row is empty once the main access is granted
+  logic              flush_busy;             // a flush or a held fetch was under way a cycle ago
+  logic              flush_over;
+
+  // ISSUE ORDER
+  logic        issue_go;                     // a new node may be taken
+  logic        flush_go;                     // a flush step or the held row's release may start
+  logic        miss_ready;
+  logic        leaf_urgent;
+  logic        leaf_first;
+  logic        held_line;                    // the held fetch's line is in, waiting for its row
+  logic        flush_first;                  // a flush step or a row's release goes next
+  logic        leaf_yield;                   // a blocked leaf lets the flush take a step
 
   // FLUSH
   // A leaf parent that must leave while leaves under it are attached first detaches its eight
@@ -266,6 +293,7 @@ module mee_tree_fill #(
   logic        v_have;
   logic [87:0] x_top;                        // row bits [471:384] of the candidate's row
   logic        x_way;                        // the way of a leaf candidate's row
+  logic        x_wb_ok;                      // the row was also taken into a free write-back entry
   logic [87:0] p_top;                        // row bits [471:384] of the parent
   logic        p_match;                      // the parent row holds the parent
   logic        p_ready;                      // the parent's row is known, in the row register or held
@@ -314,6 +342,7 @@ module mee_tree_fill #(
   logic [SLOT_W-1:0]                  install_slot;
   logic                               install_q;
   logic                               verified;
+  logic                               install_now;     // a line goes to the install port as it is verified
   logic [63:0]                        buffer_expect [2];  // pad and line MAC, taken when the hash starts
   logic [63:0]                        expect_next;
   logic                               result_buffer;
@@ -351,6 +380,10 @@ module mee_tree_fill #(
   logic               mem_free;
   logic               pad_q;
   logic               pad_free;
+  logic               pad_direct;              // a fetch's pad goes to the port as it takes its slot
+  logic               fetch_pad_valid;         // a fetch's pad waits for the port
+  logic [SLOT_W-1:0]  fetch_pad_slot;
+  logic [55:0]        fetch_pad_counter;
   logic               hash_q;
   logic [WB_W-1:0]    hash_wb_index;
   logic               lock_q;
@@ -358,11 +391,29 @@ module mee_tree_fill #(
 
   // ISSUE STEPS
   logic               alloc_now;
+  logic               alloc_direct;            // the fetch's DRAM read is loaded with its slot
+  logic               wb_head_ready;
   logic               wb_push;
   logic               fail_free;
   logic               x_cached;
   logic               leaf_stop;               // the leaf frontier met a page without a cached parent
   logic               page_stop;               // the page frontier met a parent it can't take
+
+  // ISSUE ORDER
+  // Flush steps and the release of a held row wait behind the miss, the page frontier and the
+  // leaves close to the run, so that a run that starts behind a flush is not held up by the flushes
+  // of the pages after it. They go ahead once the held fetch's line is in, because it holds one of
+  // the two line buffers until its row is free.
+  assign issue_go = enable && !hold && slot_free_any && !wb_full && !held_on_grant;
+  assign flush_go = !held_on_grant && (held_valid || (enable && !hold && slot_free_any));
+  assign miss_ready = miss_valid && !miss_done && !miss_error && !miss_parked;
+  assign leaf_urgent = leaf_wanted && !leaf_yield
+                    && ({1'b0, leaf_next} <= ({1'b0, run_leaf} + 25'(LEAF_URGENT)));
+  assign leaf_first = leaf_wanted && !leaf_yield
+                   && ({1'b0, leaf_next} <= ({1'b0, run_leaf} + 25'(LEAF_FIRST)));
+  assign flush_over = flush_busy && !flush_valid && !held_valid;
+  assign held_line = held_valid && (slot_state[held_slot] == SLOT_HAVE);
+  assign flush_first = held_line || !(issue_go && (page_wanted || leaf_urgent));
 
   // FRONTIERS
   assign leaf_wanted = run_active && !leaf_stop && ({1'b0, leaf_next} <= ({1'b0, run_leaf} + 25'(LEAF_AHEAD)));
@@ -461,7 +512,9 @@ module mee_tree_fill #(
         buffer_free_any = 1'b1;
         buffer_free_index = 1'(b);
       end
-      if ((buffer_state[b] == BUF_GOOD) && !(install_q && (install_spare == 1'(b)))) begin
+      if ((buffer_state[b] == BUF_GOOD) && !(install_q && (install_spare == 1'(b)))
+          && !(held_valid && (buffer_owner[b] == held_slot))
+          && !(taken_busy && (buffer_owner[b] == taken_slot))) begin
         buffer_good_any = 1'b1;
         buffer_good_index = 1'(b);
       end
@@ -485,6 +538,12 @@ module mee_tree_fill #(
   // MAC are combined when the hash starts, so the result is compared with one register.
   assign result_buffer = result_tag[0];
   assign verified = (result_hash == buffer_expect[result_buffer]);
+  assign taken_busy = cand_taken;
+  assign install_now = result_valid
+                    && (result_tag[5:4] == KIND_LINE)
+                    && verified
+                    && !(held_valid && (buffer_owner[result_buffer] == held_slot))
+                    && !(taken_busy && (buffer_owner[result_buffer] == taken_slot));
 
   // WRITE-BACK SEARCH
   assign wb_full = wb_valid[wb_tail];
@@ -496,17 +555,27 @@ module mee_tree_fill #(
   // Conditions shared by the issue sequence and the slot, write-back and frontier updates.
   assign x_cached = x_top[ROW_VALID - 384] && (x_top[ROW_TAG - 384 +: 17] == node_tag(cand_level, cand_index));
   assign cand_ready = x_cached && ((cand_level != 3'd0) || x_top[ROW_ATTACHED - 384]);
-  // A fetch takes its slot with the write that empties its row when the pad port is free.
+  // A fetch takes its slot with the write that empties its row. Its pad goes to the pad port then
+  // or waits beside it, so the issue sequence waits for the node MAC only behind a waiting pad.
+  // The slot is taken as the parent's write goes out, once the parent's counter is held, and the
+  // writes for the victim follow. Its line is not installed before the sequence has ended.
   assign alloc_now = ((state == I_ALLOC)
-                      || ((state == I_WRITE_X) && main_free && !cand_evict && (cand_counter != 56'd0)))
-                  && pad_free
-                  && !wb_pad_pick;
-  assign wb_push = (state == I_VPARENT) && v_have && victim_dirty && main_free;
+                      || ((state == I_WRITE_X) && main_free && !cand_taken)
+                      || ((state == I_PARENT) && main_free && p_have && p_match))
+                  && !cand_evict
+                  && !cand_vacate
+                  && (cand_counter != 56'd0)
+                  && !fetch_pad_valid;
+  assign pad_direct = alloc_now && pad_free && !wb_pad_pick;
+  // A fetch goes straight to an empty DRAM port, a cycle sooner than through its slot.
+  assign alloc_direct = alloc_now && !mem_q && !wb_head_ready && !slot_read_any && read_open;
+
+  assign wb_push = (state == I_VPARENT) && v_have && p_ready && victim_dirty && main_free;
   assign fail_free = (state == I_FAIL_WRITE) && main_free;
 
   // The victim's incremented counter goes through the sequencer's counter register, so the write
   // data holds no increment. The write is granted a cycle later at the earliest.
-  assign row_count_load = (state == I_VPARENT) && v_have && main_free;
+  assign row_count_load = (state == I_VPARENT) && v_have && p_ready && main_free;
 
   // A parent's write changes its child count alone, which lies in the top macro with the tag. So
   // does the write that detaches a leaf, which clears its dirty and attached bits.
@@ -547,6 +616,7 @@ module mee_tree_fill #(
   assign unpark = (install_q && install_grant)
                || fail_free
                || (park_on_write && mem_q && mem_ready && mem_from_wb)
+               || flush_over
                || !miss_valid
                || miss_done
                || miss_error;
@@ -576,7 +646,8 @@ module mee_tree_fill #(
   assign mem_free = !mem_q || mem_ready;
   // The pad and the hash of a write-back run side by side and meet here. The entry at the head
   // stays put until its write is accepted, so the data goes out from the entry itself.
-  assign mem_load = mem_free && wb_valid[wb_head] && wb_pad_ok[wb_head] && wb_hash_ok[wb_head] && !wb_head_sent;
+  assign wb_head_ready = wb_valid[wb_head] && wb_pad_ok[wb_head] && wb_hash_ok[wb_head] && !wb_head_sent;
+  assign mem_load = mem_free && wb_head_ready;
   assign mem_data = {wb_hash[wb_head] ^ wb_pad[wb_head], wb_line[wb_head]};
 
   assign pad_valid = pad_q;
@@ -588,6 +659,7 @@ module mee_tree_fill #(
 
   assign idle = (state == I_IDLE)
              && !busy_any
+             && !held_valid
              && (wb_valid == '0)
              && !main_q
              && !install_q
@@ -597,6 +669,7 @@ module mee_tree_fill #(
 
   assign quiet = (state == I_IDLE)
               && !active_any
+              && !held_valid
               && (wb_valid == '0)
               && !main_q
               && !install_q
@@ -654,7 +727,7 @@ module mee_tree_fill #(
 
     mee_clock_gate u_gate (
       .clk(clk),
-      .enable((x_load || push_valid) && (wb_tail == WB_W'(e))),
+      .enable(((x_load && !wb_full) || push_valid) && (wb_tail == WB_W'(e))),
       .test_enable(test_mode),
       .gated_clk(gated_clk));
 
@@ -775,6 +848,18 @@ module mee_tree_fill #(
     assign wb_hash[e] = hash;
   end
 
+  logic fetch_pad_clk;
+
+  mee_clock_gate u_fetch_pad_gate (
+    .clk(clk),
+    .enable(alloc_now && !pad_direct),
+    .test_enable(test_mode),
+    .gated_clk(fetch_pad_clk));
+
+  always_ff @(posedge fetch_pad_clk) begin
+    fetch_pad_counter <= cand_counter;
+  end
+
   logic spare_clk;
 
   mee_clock_gate u_spare_gate (.clk(clk), .enable(spare_load), .test_enable(test_mode), .gated_clk(spare_clk));
@@ -822,6 +907,16 @@ module mee_tree_fill #(
       cand_evict <= 1'b0;
       cand_for_miss <= 1'b0;
       raise_leaf <= '0;
+      cand_early <= 1'b0;
+      cand_vacate <= 1'b0;
+      cand_taken <= 1'b0;
+      taken_slot <= '0;
+      held_valid <= 1'b0;
+      held_slot <= '0;
+      held_index <= '0;
+      held_on_grant <= 1'b0;
+      flush_busy <= 1'b0;
+      leaf_yield <= 1'b0;
       flush_valid <= 1'b0;
       flush_left <= '0;
       flush_level <= '0;
@@ -860,6 +955,7 @@ module mee_tree_fill #(
       lock_q <= 1'b0;
       lock_set <= '0;
       x_have <= 1'b0;
+      x_wb_ok <= 1'b0;
       p_have <= 1'b0;
       v_have <= 1'b0;
       fail_slot <= '0;
@@ -884,9 +980,14 @@ module mee_tree_fill #(
           done_on_grant <= 1'b0;
           miss_done <= miss_valid && (miss_leaf == done_leaf);
         end
+        if (held_on_grant) begin
+          held_on_grant <= 1'b0;
+          held_valid <= 1'b0;
+        end
       end
       if (x_load) begin
         x_have <= 1'b1;
+        x_wb_ok <= !wb_full;
       end
       if (p_take) begin
         p_have <= 1'b1;
@@ -903,8 +1004,12 @@ module mee_tree_fill #(
       end
 
       case (state)
-        // A failed fetch first, then a flush, the miss, the page frontier and the leaf frontier.
+        // A failed fetch first, then the miss, the leaves closest to the run, a flush step or the
+        // release of a held row, the page frontier, the leaves close to the run and the rest of the
+        // leaf frontier. A flush step or release goes after the page frontier and those leaves
+        // unless the held fetch's line is in.
         I_IDLE: begin
+          cand_taken <= 1'b0;
           if (slot_failed_any) begin
             fail_slot <= slot_failed_index;
             fail_level <= slot_level[slot_failed_index];
@@ -912,35 +1017,62 @@ module mee_tree_fill #(
             cand_level <= slot_level[slot_failed_index] + 3'd1;
             cand_index <= slot_index[slot_failed_index] >> 3;
             state <= I_FAIL_READ;
-          end else if (enable && !hold && slot_free_any && !wb_full) begin
+          end else begin
+            // The walk can't start while a fetch is held, so its flush and the row's release go on
+            // under a hold too.
             cand_miss <= 1'b0;
             cand_page <= 1'b0;
             cand_leaf <= 1'b0;
             cand_raised <= 1'b0;
             cand_evict <= 1'b0;
             cand_for_miss <= 1'b0;
-            if (flush_valid) begin
-              cand_level <= flush_level - 3'd1;
-              cand_index <= {flush_index[20:0], flush_child};
-              cand_set <= node_set(flush_level - 3'd1, {flush_index[20:0], flush_child}, 1'b0);
-              parent_index <= flush_index;
-              cand_evict <= 1'b1;
-              state <= I_CHECK;
-            end else if (miss_valid && !miss_done && !miss_error && !miss_parked) begin
+            cand_early <= 1'b0;
+            cand_vacate <= 1'b0;
+            if (issue_go && miss_ready) begin
               cand_level <= 3'd0;
               cand_index <= miss_leaf;
               cand_set <= node_set(3'd0, miss_leaf, 1'b0);
               parent_index <= miss_leaf >> 3;
               cand_miss <= 1'b1;
               state <= I_CHECK;
-            end else if (page_wanted) begin
+            end else if (issue_go && leaf_first) begin
+              cand_level <= 3'd0;
+              cand_index <= leaf_next;
+              cand_set <= node_set(3'd0, leaf_next, 1'b0);
+              parent_index <= leaf_next >> 3;
+              cand_leaf <= 1'b1;
+              state <= I_CHECK;
+            end else if (flush_go && !wb_full && held_valid && !flush_valid && flush_first) begin
+              cand_level <= 3'd1;
+              cand_index <= {3'b0, held_index};
+              cand_set <= node_set(3'd1, {3'b0, held_index}, 1'b0);
+              parent_index <= {6'b0, held_index[20:3]};
+              cand_vacate <= 1'b1;
+              leaf_yield <= 1'b0;
+              state <= I_CHECK;
+            end else if (flush_go && flush_valid && flush_first) begin
+              cand_level <= flush_level - 3'd1;
+              cand_index <= {flush_index[20:0], flush_child};
+              cand_set <= node_set(flush_level - 3'd1, {flush_index[20:0], flush_child}, 1'b0);
+              parent_index <= flush_index;
+              cand_evict <= 1'b1;
+              leaf_yield <= 1'b0;
+              state <= I_CHECK;
+            end else if (issue_go && page_wanted) begin
               cand_level <= 3'd1;
               cand_index <= {3'b0, page_next};
               cand_set <= node_set(3'd1, {3'b0, page_next}, 1'b0);
               parent_index <= {6'b0, page_next[20:3]};
               cand_page <= 1'b1;
               state <= I_CHECK;
-            end else if (leaf_wanted) begin
+            end else if (issue_go && leaf_urgent) begin
+              cand_level <= 3'd0;
+              cand_index <= leaf_next;
+              cand_set <= node_set(3'd0, leaf_next, 1'b0);
+              parent_index <= leaf_next >> 3;
+              cand_leaf <= 1'b1;
+              state <= I_CHECK;
+            end else if (issue_go && leaf_wanted) begin
               cand_level <= 3'd0;
               cand_index <= leaf_next;
               cand_set <= node_set(3'd0, leaf_next, 1'b0);
@@ -953,7 +1085,9 @@ module mee_tree_fill #(
 
         I_CHECK: begin
           parent_level <= cand_level + 3'd1;
-          if (same_node || same_set || parent_flight || write_back_pending) begin
+          if (!cand_vacate && (same_node || (same_set && !cand_evict) || parent_flight || write_back_pending)) begin
+            leaf_yield <= cand_leaf && !same_node;
+            leaf_stop <= leaf_stop || (cand_leaf && parent_flight);
             state <= I_IDLE;
           end else if (main_free) begin
             main_q <= 1'b1;
@@ -1005,13 +1139,20 @@ module mee_tree_fill #(
             end
             if (cand_evict) begin
               // The attached child leaves its parent and stays cached, clean and detached. Its
-              // parent is the candidate's, whose row the row register keeps from its read.
-              if (cand_ready) begin
+              // parent is the candidate's, whose row the row register keeps from its read. A flush
+              // step starts without a free write-back entry, so a dirty child whose row found none
+              // is tried again.
+              if (cand_ready && x_top[ROW_DIRTY - 384] && !x_wb_ok) begin
+                lock_q <= 1'b0;
+                state <= I_IDLE;
+              end else if (cand_ready) begin
                 victim <= 1'b1;
                 victim_dirty <= x_top[ROW_DIRTY - 384];
                 victim_index <= cand_index;
                 v_have <= 1'b1;
-                state <= I_PARENT;
+                row_slot <= cand_index[2:0];
+                row_dirty <= x_top[ROW_DIRTY - 384];
+                state <= I_VPARENT;
               end else begin
                 lock_q <= 1'b0;
                 state <= I_IDLE;
@@ -1026,18 +1167,26 @@ module mee_tree_fill #(
               // A leaf parent with attached leaves has them detached first, and a higher node is
               // left to the walk.
               lock_q <= 1'b0;
+              // The candidate's own fetch goes out during the flush, unless another is held.
               if ((cand_level == 3'd1) && !flush_valid) begin
                 flush_valid <= 1'b1;
                 flush_level <= 3'd1;
                 flush_index <= node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]);
                 flush_child <= '0;
                 flush_left <= x_top[ROW_CHILDREN - 384 +: 4];
+              end else if (cand_for_miss && (cand_level == 3'd1)) begin
+                miss_parked <= 1'b1;
               end else if (cand_for_miss) begin
                 walk_request <= miss_valid && (miss_leaf == raise_leaf);
               end else begin
                 page_stop <= 1'b1;
               end
-              state <= I_IDLE;
+              if ((cand_level == 3'd1) && !flush_valid && !held_valid) begin
+                cand_early <= 1'b1;
+                state <= I_PARENT;
+              end else begin
+                state <= I_IDLE;
+              end
             end else if (x_top[ROW_VALID - 384] && (cand_level == 3'd0) && !x_top[ROW_ATTACHED - 384]) begin
               // A detached leaf, the candidate itself included, is clean and only cleared.
               victim <= 1'b1;
@@ -1060,11 +1209,30 @@ module mee_tree_fill #(
           end
         end
 
+        // An early fetch needs the counter, so it waits for the parent's row to be held.
         I_PARENT: begin
-          if (p_ready && main_free) begin
+          if (cand_early) begin
+            if (p_have && main_free) begin
+              if (p_match && (cand_counter != 56'd0)) begin
+                main_q <= 1'b1;
+                main_write <= 1'b1;
+                main_set <= node_set(parent_level, parent_index, 1'b0);
+                main_kind <= WRITE_TOP;
+                main_unlock <= 1'b0;
+                top_release <= 1'b0;
+                top_detach <= 1'b0;
+                state <= I_WRITE_X;
+              end else begin
+                cand_early <= 1'b0;
+                state <= I_IDLE;
+              end
+            end
+          end else if (p_ready && main_free) begin
             row_slot <= victim_index[2:0];
             row_dirty <= victim_dirty;
-            if (cand_evict) begin
+            if (cand_vacate) begin
+              state <= victim ? I_VPARENT : I_WRITE_X;
+            end else if (cand_evict) begin
               state <= I_VPARENT;
             end else if (!p_match_now) begin
               lock_q <= 1'b0;
@@ -1106,7 +1274,7 @@ module mee_tree_fill #(
         // The parent of a cached node is cached, so the victim's parent is on chip. It is never the
         // candidate's parent, because siblings never share a set.
         I_VPARENT: begin
-          if (v_have && main_free) begin
+          if (v_have && p_ready && main_free) begin
             victim_parent_cached : assert (row_holds(row, parent_level, victim_index >> 3));
             main_q <= 1'b1;
             main_write <= 1'b1;
@@ -1120,7 +1288,19 @@ module mee_tree_fill #(
         // A node under a zero counter was never written back and starts as zeros.
         I_WRITE_X: begin
           if (main_free) begin
-            if (cand_evict) begin
+            if (cand_vacate) begin
+              if (victim) begin
+                main_q <= 1'b1;
+                main_write <= 1'b1;
+                main_set <= cand_set;
+                main_kind <= WRITE_ZERO;
+                main_unlock <= 1'b1;
+                held_on_grant <= 1'b1;
+              end else begin
+                held_valid <= 1'b0;
+              end
+              state <= I_IDLE;
+            end else if (cand_evict) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
               main_set <= cand_set;
@@ -1148,7 +1328,7 @@ module mee_tree_fill #(
               end else begin
                 lock_q <= 1'b0;
               end
-              state <= alloc_now ? I_IDLE : I_ALLOC;
+              state <= (alloc_now || cand_taken) ? I_IDLE : I_ALLOC;
             end
           end
         end
@@ -1210,6 +1390,16 @@ module mee_tree_fill #(
         end
       endcase
 
+      if (alloc_now) begin
+        cand_taken <= 1'b1;
+        taken_slot <= slot_free_index;
+      end
+      if (alloc_now && cand_early) begin
+        held_valid <= 1'b1;
+        held_slot <= slot_free_index;
+        held_index <= cand_index[20:0];
+      end
+
       if (flush_step) begin
         flush_child <= flush_child + 3'd1;
         if (flush_child == 3'd7) begin
@@ -1226,6 +1416,11 @@ module mee_tree_fill #(
       if (park || unpark) begin
         miss_parked <= park && !unpark;
         parked_on_write <= park_on_write;
+      end
+
+      flush_busy <= flush_valid || held_valid;
+      if (!flush_valid && !held_valid) begin
+        leaf_yield <= 1'b0;
       end
 
       // frontiers
@@ -1269,6 +1464,14 @@ module mee_tree_fill #(
           page_next <= cand_index[20:0] + 21'd1;
         end
       end
+
+      // A leaf parent's install lets a stopped leaf frontier try again.
+      if (install_q && install_grant && (slot_level[install_slot] == 3'd1)) begin
+        leaf_stop <= 1'b0;
+      end
+      if (flush_over) begin
+        page_stop <= 1'b0;
+      end
     end
   end
 
@@ -1299,6 +1502,8 @@ module mee_tree_fill #(
       pad_addr <= '0;
       pad_counter <= '0;
       pad_tag <= '0;
+      fetch_pad_valid <= 1'b0;
+      fetch_pad_slot <= '0;
       hash_q <= 1'b0;
       hash_tag <= '0;
       hash_from_wb <= 1'b0;
@@ -1337,6 +1542,13 @@ module mee_tree_fill #(
           slot_state[slot_read_index] <= SLOT_WAIT;
         end
       end
+      if (alloc_direct) begin
+        mem_q <= 1'b1;
+        mem_write <= 1'b0;
+        mem_addr <= mee_pkg::node_addr(cand_level, cand_index);
+        mem_tag <= {KIND_FETCH, 4'(slot_free_index)};
+        mem_from_wb <= 1'b0;
+      end
 
       // Reads without their response go again once reads are open, because the partner drops every
       // response that is due when dram_rsp_ready falls. A read still in the port is taken back.
@@ -1353,7 +1565,7 @@ module mee_tree_fill #(
 
       // slots and write-back entries taken by the issue sequence
       if (alloc_now) begin
-        slot_state[slot_free_index] <= SLOT_READ;
+        slot_state[slot_free_index] <= alloc_direct ? SLOT_WAIT : SLOT_READ;
         slot_pad_ok[slot_free_index] <= 1'b0;
       end
       if (fail_free) begin
@@ -1390,11 +1602,21 @@ module mee_tree_fill #(
         pad_tag <= {KIND_WRITE_BACK, 4'(wb_pad_next)};
         wb_pad_sent[wb_pad_next] <= 1'b1;
         wb_pad_next <= wb_pad_next + WB_W'(1);
-      end else if (alloc_now) begin
+      end else if (pad_free && fetch_pad_valid) begin
+        pad_q <= 1'b1;
+        pad_addr <= mee_pkg::node_addr(slot_level[fetch_pad_slot], slot_index[fetch_pad_slot]);
+        pad_counter <= fetch_pad_counter;
+        pad_tag <= {KIND_LINE, 4'(fetch_pad_slot)};
+        fetch_pad_valid <= 1'b0;
+      end else if (pad_direct) begin
         pad_q <= 1'b1;
         pad_addr <= mee_pkg::node_addr(cand_level, cand_index);
         pad_counter <= cand_counter;
         pad_tag <= {KIND_LINE, 4'(slot_free_index)};
+      end
+      if (alloc_now && !pad_direct) begin
+        fetch_pad_valid <= 1'b1;
+        fetch_pad_slot <= slot_free_index;
       end
       if (pad_out_valid && (pad_out_tag[5:4] == KIND_LINE)) begin
         slot_pad_ok[pad_out_tag[SLOT_W-1:0]] <= 1'b1;
@@ -1451,6 +1673,15 @@ module mee_tree_fill #(
                                 slot_way[buffer_owner[buffer_good_index]]);
         install_tag <= node_tag(slot_level[buffer_owner[buffer_good_index]],
                                 slot_index[buffer_owner[buffer_good_index]]);
+      end else if (!install_q && install_now) begin
+        install_q <= 1'b1;
+        install_spare <= result_buffer;
+        install_slot <= buffer_owner[result_buffer];
+        install_set <= node_set(slot_level[buffer_owner[result_buffer]],
+                                slot_index[buffer_owner[result_buffer]],
+                                slot_way[buffer_owner[result_buffer]]);
+        install_tag <= node_tag(slot_level[buffer_owner[result_buffer]],
+                                slot_index[buffer_owner[result_buffer]]);
       end
     end
   end
