@@ -2190,9 +2190,9 @@ module mee_tb;
   // RUN: READ_BACK
   // Reads of lines whose leaves are in DRAM, once after a stream over twice the node cache's reach
   // and once in a far region whose path misses from level 4 down. The region's base is random and
-  // both partners return their credits at once. The region's rate from the first request to the
-  // last answer is printed as a figure, which sign-off holds to 345, because the design does not
-  // meet it yet.
+  // both partners return their credits at once. The region's read must reach 345 lines per 1000
+  // cycles from the first request to the last answer, which the start decides, and 410 once running.
+  localparam int COLD_WHOLE_RATE = 345;     // lines per 1000 cycles, first request to last answer
   localparam int COLD_SUSTAINED_RATE = 410; // lines per 1000 cycles, 128th to 896th answer
 
   task automatic run_read_back();
@@ -2225,6 +2225,9 @@ module mee_tb;
     $display("read_back: region's first 1024 lines, first answer after %0d, %0d per 1000 cycles in %0d cycles, %0d from the 128th to the 896th answer, %0d tree reads",
              near_first, near_whole, near_cycles, near_rate, tree_reads_total - tree_reads_before);
     $display("FIGURE cold_read_lines_per_kcycle %0d", near_whole);
+    if (near_whole < COLD_WHOLE_RATE)
+      fail($sformatf("1024 reads on leaves in DRAM ran at %0d lines per 1000 cycles from the first request to the last answer, below %0d",
+                     near_whole, COLD_WHOLE_RATE));
     if (near_rate < COLD_SUSTAINED_RATE)
       fail($sformatf("reads on leaves in DRAM ran at %0d lines per 1000 cycles from the 128th to the 896th answer, below %0d",
                      near_rate, COLD_SUSTAINED_RATE));
