@@ -3,8 +3,8 @@ module mee_tree_fill #(
   parameter int SLOTS = 16,                  // fetches in flight, one DRAM tag each
   parameter int LEAF_AHEAD = 24,             // leaves kept installed ahead of the run
   parameter int PAGE_AHEAD = 4,              // leaf parents kept installed ahead of the run
-  parameter int LEAF_URGENT = 10,            // leaves ahead of the run that go before a flush
-  parameter int LEAF_FIRST = 6,              // leaves ahead of the run that go before the page frontier
+  parameter int LEAF_URGENT = 10,            // leaves ahead of the run that go before a flush and the page frontier
+  parameter int LEAF_FIRST = 6,              // leaves ahead of the run that go before a held row's release too
   parameter int WRITE_BACKS = 2              // evicted nodes waiting for their MAC and DRAM write
 ) (
   input  logic              clk,
@@ -240,6 +240,7 @@ module mee_tree_fill #(
   logic        held_line;                    // the held fetch's line is in, waiting for its row
   logic        flush_first;                  // a flush step or a row's release goes next
   logic        leaf_yield;                   // a blocked leaf lets the flush take a step
+  logic        flush_chain;                  // the next flush step follows without an idle cycle
 
   // FLUSH
   // A leaf parent that must leave while leaves under it are attached first detaches its eight
@@ -414,6 +415,9 @@ module mee_tree_fill #(
   assign flush_over = flush_busy && !flush_valid && !held_valid;
   assign held_line = held_valid && (slot_state[held_slot] == SLOT_HAVE);
   assign flush_first = held_line || !(issue_go && (page_wanted || leaf_urgent));
+  // A detached child leads straight to the next one when the idle state would choose it anyway.
+  assign flush_chain = (flush_left != 4'd1) && (flush_child != 3'd7) && !slot_failed_any && flush_go && flush_first
+                    && !(issue_go && (miss_ready || leaf_first));
 
   // FRONTIERS
   assign leaf_wanted = run_active && !leaf_stop && ({1'b0, leaf_next} <= ({1'b0, run_leaf} + 25'(LEAF_AHEAD)));
@@ -1005,7 +1009,7 @@ module mee_tree_fill #(
 
       case (state)
         // A failed fetch first, then the miss, the leaves closest to the run, a flush step or the
-        // release of a held row, the page frontier, the leaves close to the run and the rest of the
+        // release of a held row, the leaves close to the run, the page frontier and the rest of the
         // leaf frontier. A flush step or release goes after the page frontier and those leaves
         // unless the held fetch's line is in.
         I_IDLE: begin
@@ -1058,19 +1062,19 @@ module mee_tree_fill #(
               cand_evict <= 1'b1;
               leaf_yield <= 1'b0;
               state <= I_CHECK;
-            end else if (issue_go && page_wanted) begin
-              cand_level <= 3'd1;
-              cand_index <= {3'b0, page_next};
-              cand_set <= node_set(3'd1, {3'b0, page_next}, 1'b0);
-              parent_index <= {6'b0, page_next[20:3]};
-              cand_page <= 1'b1;
-              state <= I_CHECK;
             end else if (issue_go && leaf_urgent) begin
               cand_level <= 3'd0;
               cand_index <= leaf_next;
               cand_set <= node_set(3'd0, leaf_next, 1'b0);
               parent_index <= leaf_next >> 3;
               cand_leaf <= 1'b1;
+              state <= I_CHECK;
+            end else if (issue_go && page_wanted) begin
+              cand_level <= 3'd1;
+              cand_index <= {3'b0, page_next};
+              cand_set <= node_set(3'd1, {3'b0, page_next}, 1'b0);
+              parent_index <= {6'b0, page_next[20:3]};
+              cand_page <= 1'b1;
               state <= I_CHECK;
             end else if (issue_go && leaf_wanted) begin
               cand_level <= 3'd0;
@@ -1307,7 +1311,13 @@ module mee_tree_fill #(
               main_kind <= WRITE_TOP;
               top_detach <= 1'b1;
               main_unlock <= 1'b1;
-              state <= I_IDLE;
+              if (flush_chain) begin
+                cand_index <= {flush_index[20:0], flush_child + 3'd1};
+                cand_set <= node_set(3'd0, {flush_index[20:0], flush_child + 3'd1}, 1'b0);
+                state <= I_CHECK;
+              end else begin
+                state <= I_IDLE;
+              end
             end else if (cand_counter == 56'd0) begin
               main_q <= 1'b1;
               main_write <= 1'b1;
