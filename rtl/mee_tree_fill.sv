@@ -1178,6 +1178,7 @@ module mee_tree_fill #(
                 flush_index <= node_index(cand_level, cand_set, x_top[ROW_TAG - 384 +: 17]);
                 flush_child <= '0;
                 flush_left <= x_top[ROW_CHILDREN - 384 +: 4];
+                miss_parked <= cand_for_miss;
               end else if (cand_for_miss && (cand_level == 3'd1)) begin
                 miss_parked <= 1'b1;
               end else if (cand_for_miss) begin
