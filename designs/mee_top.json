@@ -103,7 +103,7 @@
       "+test=ring",
       "+test=tap",
       "+test=bist +fault_fakeram_256x64 +fault_fakeram_256x128",
-      "+test=read_stream"
+      "+test=read_stream +seed=4"
     ]
   },
   "spec": "doc/spec.rst",
