@@ -137,9 +137,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # GOALS
 # The read_stream run's reads of 1,024 lines whose leaves are in DRAM, from the first request to
-# the last answer, in lines per 1,000 cycles. The start waits for the leaf parent, the first leaf
-# and the first line's data one after another, so the figure stays below the bound while the
-# rate once running meets it. The bench checks that running rate itself.
+# the last answer, in lines per 1,000 cycles. The bench itself fails below this bound, and below
+# 410 between the 128th and the 896th answer.
 [[goal]]
 figure = "bench_cold_read_lines_per_kcycle"
 min = 345
