@@ -616,6 +616,50 @@ and DRC the detailed router's count. Bench figures are lines per 1,000 cycles of
      - 0
      - 115,860
      -
+   * - top-15 T5
+     - ``2f7a245`` with a spacing rule on every south crossing and the pins over 260 um
+     - mee_top
+     - global route stopped
+     -
+     -
+     -
+     - 2,092
+     -
+     - 115,860
+     -
+   * - top-15 T5b
+     - as T5, the rule on the input crossings alone
+     - mee_top
+     - detailed route stopped
+     -
+     -
+     -
+     - 60
+     - 7,063
+     - 115,860
+     -
+   * - top-15 T5c
+     - as T5, no rule
+     - mee_top
+     - routed, routed ECO, GDS
+     - -299.2
+     - -460,396
+     - +4.9 (SS), +2.2 (FF)
+     -
+     - 0
+     - 115,860
+     -
+   * - top-15
+     - ``0cba924``
+     - mee_top
+     - routed, routed ECO, GDS
+     - -202.2
+     - -326,408
+     - +3.0 (SS), +0.7 (FF)
+     - 2,235
+     - 0
+     - 117,065
+     - 500
 
 Records
 -------
@@ -675,5 +719,8 @@ Records
 - ``top-13.rst``: input strips with a skew limit on the top's tree, stopped on its outputs.
 - ``top-14.rst``: the south pins in their registers' order and the port buffers in the south
   mouth, the top's layout since ``c121643``.
+- ``repair-5.rst``: the fill engine's held fetch, and reads whose leaves are in DRAM at 345.
+- ``top-15.rst``: the top on that RTL, and spacing rules and spread pins tried on the south
+  crossings.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
