@@ -3,6 +3,10 @@ design = "designs/mee_top.json"
 # Each tool time-out is six times the default. The bench compiles for activity and gate-level runs
 # took over an hour while layout runs shared the machine.
 patience = 6
+# Each slice draws the power of its own whole run (94.90 mW, signoff-6). Without a figure here the
+# power check gives a slice nothing when the slice's run is not in the same build folder, and the
+# IR drop then leaves out four fifths of the die's current.
+power.macro_mw.mee_slice = 94.90
 
 [files]
 synth = "build/mee_top/synth.v"
