@@ -722,5 +722,6 @@ Records
 - ``repair-5.rst``: the fill engine's held fetch, and reads whose leaves are in DRAM at 345.
 - ``top-15.rst``: the top on that RTL, and spacing rules and spread pins tried on the south
   crossings.
+- ``signoff-7.rst``: the sign-off command's partial runs on top-15, LVS among them.
 - ``signoff.csv``: the figures of each whole sign-off run made with ``--record``, as the sign-off
   command writes them.
